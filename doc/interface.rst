@@ -1,0 +1,171 @@
+.. ===========================================================================
+.. interface.rst : Yangqin-LOM ports and registers
+.. ===========================================================================
+
+=====================================
+Yangqin-LOM interface specification
+=====================================
+
+1. Ports
+========
+
+The block has the following ports. Budgets count from the mean clock arrival
+at the block's registers. Every input is driven by a BUFx4_ASAP7_75t_L cell and
+every output carries 10 fF.
+
+==================  ===  =====  =========  =====================================
+Port                Dir  Width  Clock      Function
+==================  ===  =====  =========  =====================================
+clk                 in   1      .          core clock, 1.125 GHz
+lite_clk            in   1      .          AXI4-Lite clock, clk divided by two
+rst_n               in   1      clk        core reset, active low, synchronous
+lite_rst_n          in   1      lite_clk   register reset, active low, synchronous
+s_pt_tvalid         in   1      clk        point stream, 360 ps
+s_pt_tready         out  1      clk
+s_pt_tdata          in   64     clk        x 15:0, y 31:16, z 47:32, range 63:48
+s_pt_tlast          in   1      clk        last point of a scan line
+s_map_tvalid        in   1      clk        map fill stream, 400 ps
+s_map_tready        out  1      clk
+s_map_tdata         in   64     clk        feature word format
+s_map_tlast         in   1      clk        last map point
+m_feat_tvalid       out  1      clk        feature stream, 445 ps
+m_feat_tready       in   1      clk
+m_feat_tdata        out  64     clk        feature word format
+m_feat_tlast        out  1      clk        last feature of the sweep
+s_axil_awvalid      in   1      lite_clk   AXI4-Lite, 890 ps
+s_axil_awready      out  1      lite_clk
+s_axil_awaddr       in   12     lite_clk
+s_axil_wvalid       in   1      lite_clk
+s_axil_wready       out  1      lite_clk
+s_axil_wdata        in   32     lite_clk
+s_axil_wstrb        in   4      lite_clk   byte enables
+s_axil_bvalid       out  1      lite_clk
+s_axil_bready       in   1      lite_clk
+s_axil_bresp        out  2      lite_clk   always OKAY
+s_axil_arvalid      in   1      lite_clk
+s_axil_arready      out  1      lite_clk
+s_axil_araddr       in   12     lite_clk
+s_axil_rvalid       out  1      lite_clk
+s_axil_rready       in   1      lite_clk
+s_axil_rdata        out  32     lite_clk
+s_axil_rresp        out  2      lite_clk   always OKAY
+irq                 out  1      lite_clk   level, from a lite_clk register
+scan_en             in   1      .          scan enable, 0 in functional mode
+scan_in             in   12     .          scan chain inputs
+scan_out            out  12     .          scan chain outputs, tied low in RTL
+==================  ===  =====  =========  =====================================
+
+The feature word and the map word share one format: x in bits 15:0, y in
+31:16 and z in 47:32 (16-bit two's complement at 1 cm), the type in bit 63 (1
+for an edge) and the clipped curvature in bits 62:48.
+
+2. Streams
+==========
+
+The three streams are AXI4-Stream without TKEEP, TSTRB, TID or TDEST. A
+transfer takes place at a rising clk edge where TVALID and TREADY are both
+high.
+
+- s_pt_tready is high while selection is active, the sweep's last line has not
+  ended and the stall is low. It is low in every other cycle.
+- s_map_tready is high from the cycle after MAP_START is taken until the word
+  with TLAST has been accepted.
+- m_feat_tvalid is high while the output buffer holds a feature that is not
+  held back (section 4.4 of the datasheet). m_feat_tdata and m_feat_tlast are
+  stable while TVALID is high and TREADY low.
+
+3. AXI4-Lite
+============
+
+The register block is clocked by lite_clk and reset by lite_rst_n. Addresses
+are byte addresses, and bits 1:0 are ignored.
+
+- The write address and write data channels are independent. A write is
+  performed when both have been accepted, in either order or in the same cycle.
+  One write and one read can be in progress. awready and wready are high when
+  the channel's holding register is empty.
+- WSTRB selects the bytes written in read-write registers. CTRL and IRQ_STATUS
+  act on the bits of the bytes selected.
+- A read returns the register's value at the lite_clk edge where ARVALID and
+  ARREADY are both high. A read and a write to the same address in the same
+  cycle return the old value, and the write then takes effect.
+- Reads of unmapped addresses return 0, and writes to them or to read-only
+  registers are ignored. BRESP and RRESP are always OKAY.
+- While lite_rst_n is low, or while the core is in reset, awready, wready and
+  arready are low and no transfer is accepted. A transfer in flight when the
+  core reset begins completes normally.
+
+4. Registers
+============
+
+The following table lists the registers. Reset values apply at lite_rst_n.
+
+=======  ================  ====  ==========  ===========================================
+Offset   Name              Type  Reset       Bits
+=======  ================  ====  ==========  ===========================================
+0x000    ID                RO    0x4C4F4D01  block identifier
+0x004    CTRL              WO    .           0 SEL_START, 1 MAP_START, 2 MATCH_START
+0x008    STATUS            RO    .           0 SEL_BUSY, 1 MAP_BUSY, 2 MATCH_BUSY,
+                                             8 CORE_RESET
+0x00C    IRQ_STATUS        W1C   0           0 SEL_DONE, 1 MAP_DONE, 2 MATCH_DONE,
+                                             3 ERROR
+0x010    IRQ_ENABLE        RW    0           3:0, one bit for each IRQ_STATUS bit
+0x014    VOXEL_SHIFT       RW    6           3:0, values below 2 or above 10 read as
+                                             2 or 10
+0x018    LINES_PER_SWEEP   RW    16          7:0, 0 reads as 1
+0x01C    LINE_CAP          RW    64          10:0, at most 1,024
+0x020    MIN_GAP           RW    2           3:0
+0x024    EDGE_THR          RW    256         15:0
+0x028    PLANE_THR         RW    26          15:0
+0x02C    MAX_DIST2         RW    16384       23:0, in cm squared
+0x040    POSE_R0 .. R8     RW    identity    15:0 each, Q2.14, row major, 4 bytes
+                                             apart (R0, R4, R8 reset to 16384)
+0x064    POSE_T0 .. T2     RW    0           15:0 each, cm, 4 bytes apart
+0x080    FEAT_COUNT        RO    .           10:0, features of the last sweep
+0x084    MAP_COUNT         RO    .           11:0, map points stored
+0x088    MAP_DROPPED       RO    .           15:0, map points dropped, saturating
+0x08C    USED              RO    .           10:0, features fitted in the last pass
+0x090    SKIPPED           RO    .           10:0, features skipped in the last pass
+0x094    PASS_CYCLES       RO    .           31:0, clk cycles of the last pass
+0x100    JTJ[0..20]        RO    .           low word at 0x100 + 8k, high at +4
+0x1A8    JTR[0..5]         RO    .           low word at 0x1A8 + 8k, high at +4
+=======  ================  ====  ==========  ===========================================
+
+Signed register fields read sign-extended to 32 bits. The high word of a
+48-bit sum holds bits 47:32 sign-extended. Reading a low word latches bits
+47:32 of the same sum, and the next read, if it is of that sum's high word,
+returns the latched bits. Any other read returns the live bits.
+
+The core registers behind STATUS, FEAT_COUNT, MAP_COUNT, MAP_DROPPED, USED,
+SKIPPED, PASS_CYCLES and the sums are cleared by rst_n, not by lite_rst_n.
+CORE_RESET reads 1 while the core is in reset.
+
+IRQ_STATUS bits are set by the core's events and cleared by writing 1. A
+completion sets the bit of its phase; a refused start or a core reset during a
+busy phase sets ERROR. irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+zero, from a lite_clk register, one lite cycle after the cause.
+
+5. Requests that meet
+=====================
+
+The following table states the outcome wherever two requests can meet on one
+register or resource.
+
+=============================================  ======================================================
+Case                                           Outcome
+=============================================  ======================================================
+configuration or pose write during a phase     taken by the register at once; the core uses it at
+                                               the next start of a phase that copies it
+CTRL with several start bits                   taken in the order SEL, MAP, MATCH; MATCH_START is
+                                               then refused because the others are busy
+start while a conflicting phase runs           refused, ERROR set
+IRQ_STATUS write-1 and an event on one bit     the event wins, the bit stays set
+in the same lite cycle
+two-word read of a 48-bit sum                  consistent when the high word follows its low word
+map fill during selection                      allowed, they use different memories
+map fill or selection during a match pass      the start is refused
+read of a result during a pass                 returns the live value
+AW and W in the same cycle, or in either       one write, performed once both are accepted
+order
+first cycle after rst_n or lite_rst_n ends     transfers are accepted normally
+=============================================  ======================================================

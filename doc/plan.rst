@@ -1,0 +1,386 @@
+.. ===========================================================================
+.. plan.rst : Yangqin-LOM block specification
+.. ===========================================================================
+
+============================================
+Yangqin-LOM lidar odometry engine datasheet
+============================================
+
+1. Overview
+===========
+
+Yangqin-LOM is the lidar feature-matching odometry engine of the vehicle SLAM
+SoC. It is one flat ASAP7 hard macro, ``yangqin_lom``, timed at 1.125 GHz at
+the SS corner (0.63 V, 100 C) with 5% OCV and checked for hold at FF. It holds
+ten SRAM macros and about 48,000 placed standard cells. The SoC has one
+instance, shared by every lidar of the vehicle.
+
+The block works in three phases that the host starts over AXI4-Lite.
+
+- Selection: one sweep of lidar points arrives on the point stream, one point
+  per cycle. The selector writes up to 1,024 edge and plane features into the
+  feature store and copies them to the feature stream.
+- Map fill: the host streams the previous sweep's features, already in the map
+  frame, into the eight map banks.
+- Match pass: every stored feature is transformed by the current pose, its
+  2x2x2 voxel neighbourhood is searched for the five nearest map points of its
+  own type, a line or plane is fitted, and the residual and Jacobian row are
+  added into JᵀJ and Jᵀr. The host reads the sums, solves the
+  Levenberg-Marquardt step, writes the next pose and starts another pass.
+
+Selection and map fill use different memories and may run at the same time. A
+match pass excludes both. Configuration and pose are copied into core
+registers when a phase starts, so a register write during a phase takes effect
+at the next start.
+
+Ports and registers are specified in the interface document (Yangqin-LOM
+interface specification). This document fixes the arithmetic, the phases, the
+throughput and the physical plan.
+
+2. Parameters
+=============
+
+The following table lists the sizing parameters of the RTL.
+
+=================  =======  ====================================================
+Name               Value    Meaning
+=================  =======  ====================================================
+LANES              8        search lanes; 4 and 8 are built, section 9 fixes it
+ISSUE              32/LANES cycles between two features in a match pass
+BANKS              8        map banks, 32 buckets of 8 slots each
+FEATURES           1,024    feature store capacity
+POWER_ITERATIONS   6        fixed iteration count of the fit
+OUTBUF_DEPTH       16       feature output buffer entries
+SCAN_CHAINS        12       scan_in and scan_out width
+=================  =======  ====================================================
+
+3. Number formats and rounding
+==============================
+
+Positions and translation are 16-bit two's complement at 1 cm. Range is
+unsigned 16-bit at 1 cm. Rotation entries are Q2.14 (16-bit, 16384 is 1.0).
+Unit vectors are Q1.14.
+
+Every narrowing goes through one shared rounding function and then
+saturation. The model and the RTL use exactly these definitions.
+
+- ``rnd(v, s)`` for ``s >= 1`` rounds ``v / 2^s`` to nearest with ties away
+  from zero: ``(v + 2^(s-1)) >> s`` for ``v >= 0`` and
+  ``-((-v + 2^(s-1)) >> s)`` for ``v < 0``. ``rnd(v, 0) = v``.
+- ``satN(v)`` clamps ``v`` to ``[-2^(N-1), 2^(N-1) - 1]``.
+- ``bitlen(m)`` for ``m >= 0`` is the number of significant bits
+  (``bitlen(0) = 0``).
+- ``norm11(w)`` scales an integer 3-vector so that its largest magnitude lies
+  in ``[2^10, 2^11]``. With ``L = bitlen(max |w_a|)``: if ``L = 0`` the result
+  is zero; if ``L > 11`` each component is ``rnd(w_a, L - 11)``; otherwise
+  each is ``w_a << (11 - L)``. The result fits 13-bit signed.
+
+All intermediate sums are exact. A width given below is large enough for every
+input, so no other wrap or saturation happens.
+
+4. Feature selection
+====================
+
+4.1 Window and curvature
+------------------------
+
+The selector counts points within the current scan line, from index 0. A point
+``j`` is a candidate when points ``j - 5`` to ``j + 5`` all belong to its line
+and none of the eleven has range 0. The first five and last five points of a
+line are never candidates. The curvature is
+
+``c = | (r[j-5] + ... + r[j-1] + r[j+1] + ... + r[j+5]) - 10 * r[j] |``
+
+which is below 2^20. The point is an edge when ``256 * c > EDGE_THR * r[j]``,
+and otherwise a plane when ``256 * c < PLANE_THR * r[j]``. Both thresholds are
+16-bit unsigned registers.
+
+4.2 Caps and spacing
+--------------------
+
+A candidate that is an edge or a plane is selected unless one of these holds:
+
+- the line already has LINE_CAP features,
+- the sweep already has 1,024 features,
+- one of the previous MIN_GAP points of the line was selected.
+
+Points are decided in their order on the stream. Only a selected point counts
+for MIN_GAP.
+
+4.3 Feature word
+----------------
+
+A feature keeps the point's x, y and z. Bits 63:48 hold the attributes: bit
+63 is the type (1 for an edge, 0 for a plane) and bits 62:48 hold
+``min(c, 32767)``. Map words use the same format, so the host can send back as
+map what it received as features. Only bit 63 is read from a map word.
+
+4.4 End of a sweep
+------------------
+
+LINES_PER_SWEEP is copied at SEL_START. Lines are counted by TLAST. The sweep
+ends with the TLAST of the line whose number equals that copy. After that point
+s_pt_tready stays low until the next SEL_START. Two different line counts can
+follow each other with no other action than writing the register before the
+start.
+
+The feature output buffer holds back the newest feature until the next feature
+is selected or the sweep ends. The sweep's last feature then leaves with TLAST
+set. A sweep without features sends no word on the feature stream and reports
+FEAT_COUNT = 0 with SEL_DONE. Selection is done, and SEL_DONE raised, when the
+sweep's last point has passed the selector, every feature is written to the
+store and the last one has entered the output buffer. Draining the feature
+stream is not part of the phase.
+
+4.5 Feature store
+-----------------
+
+Feature ``k`` is stored in macro ``k[9]`` at address ``k[8:1]``, in bits 63:0
+when ``k`` is even and bits 127:64 when it is odd. A word is written once both
+halves are known, or at the end of the sweep with the odd half zero. The store
+keeps the last completed sweep for later match passes. A new SEL_START
+overwrites it.
+
+5. Map
+======
+
+5.1 Voxels and banks
+--------------------
+
+VOXEL_SHIFT (``S``, 2 to 10) is copied at MAP_START and at MATCH_START. A
+point's voxel is ``(x >>> S, y >>> S, z >>> S)``, with an arithmetic shift. The
+bank is ``vx[0] + 2 * vy[0] + 4 * vz[0]``. The bucket within the bank is
+
+``bucket = a ^ rotl5(b, 1) ^ rotl5(c, 2)``
+
+where ``a``, ``b`` and ``c`` are bits 5:1 of ``vx``, ``vy`` and ``vz`` and
+``rotl5`` rotates a 5-bit value left. A bucket holds up to eight points, in
+slots 0 to 7, at bank address ``bucket * 8 + slot``.
+
+5.2 Map fill
+------------
+
+MAP_START clears every bucket count and MAP_COUNT and MAP_DROPPED. Map words
+are then taken, one per cycle, until a word with TLAST. Each goes into the next
+free slot of its bucket. A point for a full bucket is dropped and counted in
+MAP_DROPPED. Map fill is never held by the stall (section 7), so a host that
+streams the map before draining the feature stream cannot deadlock the block.
+
+6. Match pass
+=============
+
+6.1 Transform and neighbourhood
+-------------------------------
+
+Features ``0`` to ``FEAT_COUNT - 1`` are read from the store in order. For a
+feature ``p`` and pose ``R``, ``t`` (copied at MATCH_START):
+
+- ``h_a = rnd(R_a0 * p_x + R_a1 * p_y + R_a2 * p_z, 14)`` (19-bit signed),
+- ``q_a = sat16(h_a + t_a)``.
+
+The neighbourhood's low corner on each axis is
+``v0_a = (q_a - 2^(S-1)) >>> S``, computed on 17 bits. For bank ``b`` with
+parity bits ``(bx, by, bz)`` the wanted voxel on axis ``a`` is ``v0_a`` when
+``v0_a[0]`` equals the bank's bit and ``v0_a + 1`` otherwise. Each bank
+therefore holds exactly one bucket of the neighbourhood, found by the hash of
+its wanted voxel.
+
+6.2 Search
+----------
+
+Lane ``k`` serves banks ``k * 8 / LANES`` onwards, ``8 / LANES`` banks in bank
+order. It reads every occupied slot of its buckets, one slot per cycle. A map
+point ``m`` is usable when its type equals the feature's and its voxel is the
+bank's wanted voxel. Its distance is
+``d = (m_x - q_x)^2 + (m_y - q_y)^2 + (m_z - q_z)^2``, below 2^23 for every
+usable point. The five nearest usable points over all banks are kept, ordered
+by ``(d, bank, slot)``, so that they are unique. ``U`` counts usable points.
+
+6.3 Fit
+-------
+
+The fit takes the five points ``m_0`` to ``m_4`` in that order.
+
+A feature is skipped, and counted in SKIPPED, when ``U < 5``, when
+``d(m_4) > MAX_DIST2``, or when one of the degenerate cases below occurs.
+Otherwise it is counted in USED and added to the sums.
+
+1. Local coordinates: ``u_i = sat12(m_i - q)``, ``s = u_0 + ... + u_4``.
+2. Scaled covariance (25 times the covariance):
+   ``A_ab = 5 * sum_i u_ia * u_ib - s_a * s_b``. ``A``, ``M`` and ``T`` fit
+   32-bit signed.
+3. Matrix: ``M = A`` for an edge, ``M = trace(A) * I - A`` for a plane.
+4. ``T = trace(M)``. ``T = 0`` is degenerate. With ``L = bitlen(T)``,
+   ``N_ab = rnd(M_ab, L - 11)`` when ``L > 11``, else ``M_ab << (11 - L)``
+   (13-bit signed).
+5. Start vector: ``v = norm11(column j of N)`` where ``j`` is the index of the
+   largest diagonal entry, the lowest on ties.
+6. POWER_ITERATIONS times: ``v = norm11(N * v)``. A zero ``v`` is degenerate.
+7. ``n = unit(v)``.
+8. Plane: ``nu = n``. Edge: ``W = -s``, ``P = rnd(W . n, 14)``,
+   ``G_a = W_a * 2^14 - P * n_a``, ``nu = unit(G)``. A zero ``G`` is
+   degenerate.
+9. Residual, LSB 1/16 cm: ``r = sat16(rnd(-(nu . s) * 13107, 26))``.
+10. Jacobian row: ``J_0..2 = sat16(rnd(h x nu, 14))`` (LSB 1 cm) and
+    ``J_3..5 = nu`` (Q1.14), where ``h x nu`` is the cross product
+    ``(h_y nu_z - h_z nu_y, h_z nu_x - h_x nu_z, h_x nu_y - h_y nu_x)``.
+
+``unit(x)`` returns a Q1.14 unit vector along an integer 3-vector ``x``, or
+zero for a zero ``x``:
+
+- ``a = norm11(x)``, ``e = sum a_a^2`` (between 2^20 and 3 * 2^22),
+- ``z = 20`` when ``e < 2^22``, else ``z = 22``; ``i = e >> (z - 6)`` (64 to
+  255),
+- ``RSQ[i] = round(2^19 / sqrt(i + 0.5))`` (16-bit unsigned, a table of 192
+  entries generated by the reference model),
+- ``unit_a = rnd(a_a * RSQ[i], 12 + (z - 20) / 2)``.
+
+The table's step limits the length error of ``nu`` to about 0.4%.
+
+6.4 Accumulation
+----------------
+
+The accumulator holds 21 JᵀJ sums ``JTJ[ab]`` for ``a <= b`` (in the order
+(0,0), (0,1) ... (0,5), (1,1) ... (5,5)) and six Jᵀr sums ``JTR[a]``, each 48-bit
+two's complement. A used feature adds the exact 32-bit products
+``J_a * J_b`` and ``J_a * r``. With at most 1,024 features and products below
+2^31 in magnitude, a sum stays below 2^41 and never wraps. MATCH_START clears
+the sums, USED and SKIPPED.
+
+6.5 Match-pass timing
+---------------------
+
+A feature is issued every ISSUE cycles. Lane ``k`` needs ``c_k`` cycles, the
+sum of the counts of its buckets. A feature therefore takes
+``max(ISSUE, max_k c_k)`` cycles. PASS_CYCLES counts from the clk cycle after
+MATCH_START is taken to the cycle in which the pass ends, and equals the sum
+of those slot lengths plus a fixed pipeline latency ``LATENCY`` of the RTL. The
+testbench accepts PASS_CYCLES in ``[sum, sum + 96]``.
+
+7. Stall
+========
+
+The stall is zero-cycle and has no skid buffers. It is the OR of registered
+sources:
+
+- one flag per lane, set while the lane's read count for the current feature
+  exceeds what remains of its ISSUE-cycle budget,
+- one flag of the feature output buffer, set while selection is active and the
+  registered fill level is at or above OUTBUF_DEPTH - 6.
+
+Each source register is duplicated for every floorplan region that uses it,
+kept through synthesis, and ORed locally, so that no stall net crosses the die.
+
+The stall holds, in the same cycle, every pipeline register (through its clock
+gate's enable), every SRAM request and every accumulator of the selection and
+match pipelines, except the work that clears it:
+
+- a lane that is still reading its current feature keeps reading, computing
+  distances and sorting;
+- a lane that finishes a feature during a stall moves its sorted list into its
+  finished-list register, which holds it until the merge takes it;
+- the feature output buffer keeps draining to the feature stream;
+- map fill is never held.
+
+During a stall each held SRAM is driven with its last issued request through a
+stall-selected register, so that the word on its output is read again and
+survives the stall. That multiplexer belongs to the stall path in timing
+reports. The output buffer has room for every feature that can be produced
+after its level reaches the threshold, plus the feature held back for TLAST.
+
+8. Phases and resets
+====================
+
+8.1 Commands
+------------
+
+CTRL starts a phase. A start is refused, and ERROR raised, when a conflicting
+phase is busy: SEL_START while selection or a match pass runs, MAP_START while
+map fill or a match pass runs, MATCH_START while any phase runs. A start that
+arrives while the core is in reset is refused in the same way.
+
+8.2 Resets
+----------
+
+``rst_n`` and ``lite_rst_n`` are synchronous and active low. The following
+table gives what each reset does when asserted alone.
+
+==============  ==========================================  =====================================
+Reset           Effect                                      Phase in progress
+==============  ==========================================  =====================================
+rst_n           pipelines, output buffer, bucket counts,    every phase ends; the register block
+                accumulators, counters and the feature      sets ERROR for each phase that was
+                stream are cleared; configuration and       busy; s_axil_ accepts no transfer
+                pose are kept                               while the core is in reset
+lite_rst_n      registers return to reset values,           a match pass is cancelled with no
+                IRQ_STATUS cleared, irq low                 done; selection and map fill run to
+                                                            the end and then raise their done
+==============  ==========================================  =====================================
+
+While either reset is asserted, the ports behind it accept no transfer: s_pt_,
+s_map_ and m_feat_ are idle while rst_n is low, and s_axil_ while lite_rst_n is
+low. lite_rst_n reaches only lite_clk registers. A clk register that a lite
+reset clears takes a copy of it registered on lite_clk, one lite cycle later.
+The first cycle after either reset ends accepts transfers normally.
+
+9. Sizing and throughput
+========================
+
+A lane reads one point per cycle, so a feature takes ISSUE cycles plus the
+excess of the largest lane count over ISSUE. The sustained workload is a
+synthetic sweep generated by the reference model: 16 scan lines of 1,024
+points of a street scene, up to 1,024 features, and a full map from the
+previous sweep displaced by a small pose change. Its cycles per feature is
+printed by the testbench as ``FIGURE cycles_per_feature``, PASS_CYCLES over
+FEAT_COUNT.
+
+The choice of LANES and the cell counts of the first synthesis are recorded
+in the run records (runs/). LANES is the value nearest 48,000 cells among those
+whose model figure meets 11 cycles per feature.
+
+10. Clocks
+==========
+
+The following table gives the clocks.
+
+==========  ======================  ===========  ==========
+Port        Function                Functional   Scan shift
+==========  ======================  ===========  ==========
+clk         core clock              888.888 ps   10 ns
+lite_clk    AXI4-Lite clock         1777.777 ps  10 ns
+==========  ======================  ===========  ==========
+
+lite_clk is clk divided by two upstream, with rising edges aligned, so every
+crossing is synchronous and timed by STA. There are no synchronizers. Signals
+from the core to the register block are levels or toggles, since a
+single-cycle clk pulse can fall between two lite_clk edges. Commands from the
+register block are toggles, which the core samples once per clk cycle.
+
+Uncertainty is 27 ps for setup and 8 ps for hold, with 5% derates early and
+late. Both clocks enter at the southwest corner. Insertion delay is at most
+350 ps and skew at most 80 ps over every register and macro clock pin.
+
+11. Floorplan
+=============
+
+The outline is a rectangle near 1.3:1, sized from 54% starting utilization of
+the first synthesis. Signals use M1 to M7. M8 and M9 carry the SoC grid.
+
+The map banks form two rows of four along the north and south edges, east of
+the feature store. Each pair is mirrored so that both pin edges face one
+channel, with the pair's lanes at its mouth. A channel that holds cells is at
+least 14 um wide. The two feature store macros stand at the west, centred
+vertically, mirrored to face one shared channel. The transform, broadcast,
+stall OR and merge take the centre, the fit and accumulator the east, and the
+registers the southeast next to the AXI4-Lite pins.
+
+Pins: s_pt_ on the west edge; s_map_ and m_feat_ on the north edge; s_axil_,
+irq and scan on the south edge; clocks and resets at the southwest corner.
+
+12. Power grid and IR drop
+==========================
+
+The grid has M1 and M2 rails and straps on M5, M6 and M7, with M5 straps over
+the macros to reach their M4 pins. The block's supply pins are its M7 straps.
+Static drop is at most 2% per rail, with 4 mW per 256x64 macro and 6 mW per
+256x128 macro.
