@@ -1,0 +1,182 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their cover
+.. ===========================================================================
+
+==============================
+Yangqin-LOM design review table
+==============================
+
+1. Findings on the plan
+=======================
+
+The plan was reviewed against the requirements before design work started.
+Each row below gives a failing case, its severity, the fix taken into the
+datasheet (or the reason for none) and the testbench run or flow run that
+covers it. Testbench runs are named by their plusargs. The state of each cover
+is given in section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R1
+     - A lane with 12 points against an 8-cycle budget raises the stall, and
+       the stall also holds that lane's read counter, so the flag never
+       clears. A stall from the output buffer held the buffer's read side, so
+       it never drained.
+     - high
+     - The stall holds everything except the work that clears it. A lane
+       still reading goes on, and the output buffer goes on draining.
+     - ``test=dense`` (every lane over budget, pass length against the
+       model) and ``test=map_full`` and ``test=backpressure`` (m_feat_tready
+       low across the threshold)
+   * - R2
+     - The feature store is read in cycle 0 and a stall starts in cycle 1.
+       The held request is another address or an idle cycle, so the macro
+       model drives another word or X, and the word of cycle 0 is lost.
+     - high
+     - Each held macro repeats the address of its last request through a
+       stall-selected register. The multiplexer is part of the stall path.
+     - ``test=dense`` on the RTL and in gate simulation with the kit's SRAM
+       model (sign-off check gatesim), and the stall slack report
+   * - R3
+     - A full map holds 4 points per bucket and a neighbourhood also holds
+       the feature's own match, so 4 lanes take 11.1 to 12.0 cycles per
+       feature against the goal of 11.
+     - high
+     - The model measures cycles per feature at LANES 4 and 8 before sizing.
+       LANES is the value nearest 48,000 cells among those that meet 11
+       cycles.
+     - the model's figures in the sizing record and ``test=workload``
+       (``FIGURE cycles_per_feature``, a locked goal)
+   * - R4
+     - The host streams the whole map before draining the feature stream.
+       The buffer's stall held map fill, so neither stream completed.
+     - medium
+     - Map fill is never held by the stall.
+     - ``test=map_full`` (map streamed while m_feat_tready is low)
+   * - R5
+     - A bucket holds points of other voxels with the same hash, so distant
+       points complete the five nearest and a saturated residual dominates
+       the sums while the word-exact testbench still passes.
+     - medium
+     - A lane uses a point only if its voxel is the one wanted from that
+       bank. A feature with fewer than five usable points is skipped and
+       counted.
+     - ``test=collide`` (SKIPPED and USED against the model)
+   * - R6
+     - The sweep's last feature leaves before the selector knows it is the
+       last, so TLAST cannot be set. A sweep with no features has no word to
+       carry TLAST.
+     - medium
+     - The output buffer holds back the newest feature until the next one or
+       the sweep's end. A sweep without features sends no word and reports
+       FEAT_COUNT 0 with SEL_DONE.
+     - ``test=select`` (trailing non-feature points, a sweep with no
+       features)
+   * - R7
+     - lite_rst_n arrives half a lite period after a lite edge, which is the
+       next clk edge, so a clk register reset by it misses setup.
+     - medium
+     - lite_rst_n reaches only lite_clk registers. A clk register that a lite
+       reset clears takes a copy registered on lite_clk.
+     - sign-off timing of lite_rst_n in func mode and ``test=lite_reset``
+       (an access in the first cycle after the reset)
+   * - R8
+     - Eight banks in one north row with 14 um channels leave no room for the
+       output buffer, the west column is taller than the core, and the
+       feature store's first macro faces the back of the second.
+     - medium
+     - Two rows of four banks on the north and south edges in facing pairs,
+       the feature store pair at the west facing a shared channel, and
+       channels that hold cells at least 14 um wide.
+     - the floorplan check in CI and the placed layout picture
+   * - R9
+     - A period of 0.8889 ns is longer than 1/1.125 GHz, and 1.7778 ns
+       likewise for lite_clk.
+     - low
+     - The limits give 0.888888 and 1.777777 ns.
+     - sign-off check sdc
+   * - R10
+     - The cell ceiling of 96,000 is twice the estimate, and the unit
+       estimates add up to 52,800.
+     - none
+     - No change. The estimate is a planning figure and the first synthesis
+       replaces it. The ceiling stays at twice the estimate.
+     - the sizing record
+   * - R11
+     - Goals on the command's clock latency and skew figures were proposed.
+     - none
+     - No change, because those figures leave out the SRAM clock pins. The
+       project's own script measures both over register and macro clock
+       pins.
+     - the clock tree script (after clock tree synthesis)
+
+2. Findings from a second reading
+=================================
+
+A second reading of the plan found the cases below. Each is settled in the
+datasheet and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - S1
+     - The effect of a reset of one domain on a running phase was open. After
+       a lite reset alone an old pass could complete into a freshly reset
+       status, and after a core reset alone the host could wait forever for a
+       completion. A start written while rst_n is low could be lost.
+     - high
+     - A lite reset cancels a match pass and lets selection and map fill
+       finish. A core reset ends every phase with ERROR. s_axil_ accepts no
+       transfer while the core is in reset, and a start that reaches the core
+       in reset is refused with ERROR.
+     - ``test=lite_reset`` and ``test=core_reset``
+   * - S2
+     - Nothing told the block where a sweep ends, so lidars with different
+       line counts cut or merged sweeps.
+     - high
+     - LINES_PER_SWEEP is copied at SEL_START, and the sweep ends with the
+       TLAST of that line.
+     - ``test=select`` (3 lines, then 5 lines, back to back)
+   * - S3
+     - During a stall a lane sorts the first point of feature n into its list
+       before the merge has taken the list of feature n-1, so n-1 is fitted
+       to wrong neighbours.
+     - high
+     - Each lane has a finished-list register, written when a feature's last
+       point has been sorted, even during a stall, and held until the merge
+       copies it.
+     - ``test=dense`` (every feature stalls at LANES 8)
+
+3. State of the cover
+=====================
+
+The following table gives the last result of each cover.
+
+=====  ===============================================  ==========
+Row    Cover run                                        Result
+=====  ===============================================  ==========
+R1     test=dense, test=map_full, test=backpressure     not run
+R2     test=dense, gatesim                              not run
+R3     model figures, test=workload                     not run
+R4     test=map_full                                    not run
+R5     test=collide                                     not run
+R6     test=select                                      not run
+R7     test=lite_reset, sign-off timing                 not run
+R8     floorplan check, placed picture                  not run
+S1     test=lite_reset, test=core_reset                 not run
+S2     test=select                                      not run
+S3     test=dense                                       not run
+=====  ===============================================  ==========
