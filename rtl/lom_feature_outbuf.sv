@@ -1,0 +1,189 @@
+// ============================================================================
+// lom_feature_outbuf.sv : feature stream buffer with TLAST holdback
+// ============================================================================
+
+module lom_feature_outbuf (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic [lom_pkg::STALL_COPIES-1:0]   match_stall_src,
+  output logic [lom_pkg::STALL_COPIES-1:0]   outbuf_stall_src,
+
+  input  logic                               sel_start,
+  input  logic                               feature_valid,
+  input  logic [63:0]                        feature_data,
+  input  logic                               sweep_end,
+
+  output logic                               m_feat_tvalid,
+  input  logic                               m_feat_tready,
+  output logic [63:0]                        m_feat_tdata,
+  output logic                               m_feat_tlast
+);
+
+  localparam int REGION    = lom_pkg::REGION_WEST;
+  localparam int COPIES    = lom_pkg::STALL_COPIES;
+  localparam int DEPTH     = lom_pkg::OUTBUF_DEPTH;
+  localparam int THRESHOLD = DEPTH - 6;
+
+  // The output register is one of the DEPTH entries
+  localparam int SLOTS     = DEPTH - 1;
+
+  logic advance;
+  logic push;
+  logic end_seen;
+
+  assign advance  = ~(match_stall_src[REGION] | outbuf_stall_src[REGION]);
+  assign push     = advance & feature_valid;
+  assign end_seen = advance & sweep_end;
+
+  // ==========================================================================
+  // Ring of entries
+  // ==========================================================================
+
+  logic [SLOTS-1:0][63:0] slot_data;
+  logic [SLOTS-1:0]       slot_last;
+  logic [3:0]             write_slot;
+  logic [3:0]             read_slot;
+  logic [3:0]             newest_slot;
+  logic [3:0]             stored;
+  logic                   holding;
+  logic                   releasable;
+  logic                   load;
+
+  function automatic logic [3:0] next_slot(input logic [3:0] slot);
+    return (slot == 4'(SLOTS - 1)) ? 4'd0 : slot + 4'd1;
+  endfunction
+
+  assign newest_slot = (write_slot == 4'd0) ? 4'(SLOTS - 1) : write_slot - 4'd1;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic        slot_clk;
+    logic [63:0] data;
+
+    lom_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (push & (write_slot == 4'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= feature_data;
+    end
+
+    assign slot_data[i] = data;
+
+    // The sweep end marks the held feature as the last one
+    always_ff @(posedge clk) begin
+      if (push & (write_slot == 4'(i))) begin
+        slot_last[i] <= sweep_end;
+      end else if (end_seen & holding & (newest_slot == 4'(i))) begin
+        slot_last[i] <= 1'b1;
+      end
+    end
+  end
+
+  // The newest feature is held back until the next one or the sweep end
+  assign releasable = (stored > 4'd1) | ((stored == 4'd1) & ~holding);
+  assign load       = releasable & (~m_feat_tvalid | m_feat_tready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      read_slot  <= '0;
+      stored     <= '0;
+      holding    <= 1'b0;
+    end else begin
+      if (push) begin
+        write_slot <= next_slot(write_slot);
+      end
+      if (load) begin
+        read_slot <= next_slot(read_slot);
+      end
+      stored <= stored + 4'(push) - 4'(load);
+      if (push | end_seen) begin
+        holding <= push & ~sweep_end;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  logic out_clk;
+
+  lom_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    m_feat_tdata <= slot_data[read_slot];
+    m_feat_tlast <= slot_last[read_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_feat_tvalid <= 1'b0;
+    end else if (~m_feat_tvalid | m_feat_tready) begin
+      m_feat_tvalid <= releasable;
+    end
+  end
+
+  // ==========================================================================
+  // Fill level and stall
+  // ==========================================================================
+
+  // Each stall copy is its own register, kept through synthesis, so that
+  // every region ORs a local copy.
+  logic       active;
+  logic       active_next;
+  logic [4:0] fill_level;
+  logic [4:0] fill_level_next;
+  logic       over_threshold;
+
+  assign active_next     = sel_start | (active & ~end_seen);
+  assign fill_level_next = fill_level + 5'(push) - 5'(m_feat_tvalid & m_feat_tready);
+  assign over_threshold  = active_next & (fill_level_next >= 5'(THRESHOLD));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active     <= 1'b0;
+      fill_level <= '0;
+    end else begin
+      active     <= active_next;
+      fill_level <= fill_level_next;
+    end
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_stall_copy
+    (* keep *) logic stall_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stall_copy <= 1'b0;
+      end else begin
+        stall_copy <= over_threshold;
+      end
+    end
+
+    assign outbuf_stall_src[c] = stall_copy;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The level never passes the threshold by more than one, so the ring
+  // cannot overflow.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && stored == 4'(SLOTS) && !load));
+      assert (fill_level <= 5'(THRESHOLD + 1));
+    end
+  end
+
+endmodule

@@ -1,0 +1,404 @@
+// ============================================================================
+// lom_selector.sv : edge and plane feature selection
+// ============================================================================
+
+module lom_selector (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic [lom_pkg::STALL_COPIES-1:0]   match_stall_src,
+  input  logic [lom_pkg::STALL_COPIES-1:0]   outbuf_stall_src,
+
+  input  logic                               sel_start,
+  input  logic [7:0]                         cfg_lines_per_sweep,
+  input  logic [10:0]                        cfg_line_cap,
+  input  logic [3:0]                         cfg_min_gap,
+  input  logic [15:0]                        cfg_edge_thr,
+  input  logic [15:0]                        cfg_plane_thr,
+
+  input  logic                               s_pt_tvalid,
+  output logic                               s_pt_tready,
+  input  logic [63:0]                        s_pt_tdata,
+  input  logic                               s_pt_tlast,
+
+  output logic                               feature_valid,
+  output logic [63:0]                        feature_data,
+  output logic [9:0]                         feature_index,
+  output logic                               sweep_end,
+  output logic                               sel_done,
+  output logic [10:0]                        feat_count
+);
+
+  localparam int REGION = lom_pkg::REGION_WEST;
+  localparam int WINDOW = 11;
+  localparam int CENTRE = 5;
+
+  logic stall;
+  logic advance;
+
+  assign stall   = match_stall_src[REGION] | outbuf_stall_src[REGION];
+  assign advance = ~stall;
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  logic pipe_clk;
+  logic pipe_enable;
+  logic window_clk;
+  logic window_enable;
+  logic config_clk;
+  logic in_valid;
+
+  // The reset term lets a stall source that is still high at reset not keep
+  // the valid bits from clearing.
+  assign pipe_enable   = advance | ~rst_n;
+  assign window_enable = advance & in_valid;
+
+  lom_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (pipe_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  lom_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_enable),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  lom_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (sel_start),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  // ==========================================================================
+  // Configuration copied at the start
+  // ==========================================================================
+
+  logic [10:0] line_cap;
+  logic [3:0]  min_gap;
+  logic [15:0] edge_thr;
+  logic [15:0] plane_thr;
+
+  always_ff @(posedge config_clk) begin
+    line_cap  <= cfg_line_cap;
+    min_gap   <= cfg_min_gap;
+    edge_thr  <= cfg_edge_thr;
+    plane_thr <= cfg_plane_thr;
+  end
+
+  // ==========================================================================
+  // Point intake and sweep end
+  // ==========================================================================
+
+  logic       accepting;
+  logic [7:0] lines_left;
+  logic       last_line;
+  logic       take;
+  logic       take_end;
+
+  assign s_pt_tready = accepting & advance;
+  assign take        = s_pt_tvalid & s_pt_tready;
+  assign take_end    = take & s_pt_tlast & last_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepting  <= 1'b0;
+      lines_left <= '0;
+      last_line  <= 1'b0;
+    end else if (sel_start) begin
+      accepting  <= 1'b1;
+      lines_left <= cfg_lines_per_sweep;
+      last_line  <= (cfg_lines_per_sweep == 8'd1);
+    end else if (take & s_pt_tlast) begin
+      accepting  <= ~last_line;
+      lines_left <= lines_left - 8'd1;
+      last_line  <= (lines_left == 8'd2);
+    end
+  end
+
+  logic        in_last;
+  logic        in_end;
+  logic [47:0] in_position;
+  logic [15:0] in_range;
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= s_pt_tvalid & accepting;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    in_last     <= s_pt_tlast;
+    in_end      <= take_end;
+    in_position <= s_pt_tdata[47:0];
+    in_range    <= s_pt_tdata[63:48];
+  end
+
+  // ==========================================================================
+  // Window
+  // ==========================================================================
+
+  logic [WINDOW-1:0][15:0]   window_range;
+  logic [CENTRE:0][47:0]     window_position;
+  logic [3:0]                newest_index;
+  logic                      line_begins;
+  logic                      window_valid;
+  logic                      window_last;
+  logic                      window_end;
+
+  always_ff @(posedge window_clk) begin
+    window_range    <= {window_range[WINDOW-2:0], in_range};
+    window_position <= {window_position[CENTRE-1:0], in_position};
+  end
+
+  // Index of the newest point within its line, saturating at the window size
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_index <= '0;
+      line_begins  <= 1'b1;
+    end else if (sel_start) begin
+      newest_index <= '0;
+      line_begins  <= 1'b1;
+    end else if (advance & in_valid) begin
+      line_begins <= in_last;
+      if (line_begins) begin
+        newest_index <= '0;
+      end else if (newest_index != 4'(WINDOW - 1)) begin
+        newest_index <= newest_index + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    window_last <= in_last;
+    window_end  <= in_end;
+  end
+
+  // ==========================================================================
+  // Neighbour sum and threshold products
+  // ==========================================================================
+
+  logic [19:0] neighbour_sum;
+  logic        all_nonzero;
+  logic [23:0] edge_low_next;
+  logic [23:0] edge_high_next;
+  logic [23:0] plane_low_next;
+  logic [23:0] plane_high_next;
+
+  always_comb begin
+    neighbour_sum = '0;
+    all_nonzero   = 1'b1;
+    for (int i = 0; i < WINDOW; i++) begin
+      if (i != CENTRE) begin
+        neighbour_sum = neighbour_sum + 20'(window_range[i]);
+      end
+      all_nonzero = all_nonzero & (window_range[i] != 16'd0);
+    end
+  end
+
+  // Each 16x16 product is split at the range byte so that its two halves
+  // fit one cycle and are added in the next.
+  assign edge_low_next   = edge_thr * window_range[CENTRE][7:0];
+  assign edge_high_next  = edge_thr * window_range[CENTRE][15:8];
+  assign plane_low_next  = plane_thr * window_range[CENTRE][7:0];
+  assign plane_high_next = plane_thr * window_range[CENTRE][15:8];
+
+  logic        sum_valid;
+  logic        sum_candidate;
+  logic        sum_last;
+  logic        sum_end;
+  logic [19:0] sum_neighbours;
+  logic [15:0] sum_centre;
+  logic [47:0] sum_position;
+  logic [23:0] sum_edge_low;
+  logic [23:0] sum_edge_high;
+  logic [23:0] sum_plane_low;
+  logic [23:0] sum_plane_high;
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    sum_candidate  <= (newest_index == 4'(WINDOW - 1)) & all_nonzero;
+    sum_last       <= window_last;
+    sum_end        <= window_end;
+    sum_neighbours <= neighbour_sum;
+    sum_centre     <= window_range[CENTRE];
+    sum_position   <= window_position[CENTRE];
+    sum_edge_low   <= edge_low_next;
+    sum_edge_high  <= edge_high_next;
+    sum_plane_low  <= plane_low_next;
+    sum_plane_high <= plane_high_next;
+  end
+
+  // ==========================================================================
+  // Curvature and full products
+  // ==========================================================================
+
+  logic signed [20:0] curvature_signed;
+  logic [19:0]        curvature_next;
+
+  assign curvature_signed = $signed({1'b0, sum_neighbours}) - $signed({1'b0, sum_centre, 3'b000})
+                          - $signed({4'b0000, sum_centre, 1'b0});
+  assign curvature_next   = curvature_signed[20] ? 20'(-curvature_signed) : curvature_signed[19:0];
+
+  logic        curve_valid;
+  logic        curve_candidate;
+  logic        curve_last;
+  logic        curve_end;
+  logic [19:0] curvature;
+  logic [31:0] edge_product;
+  logic [31:0] plane_product;
+  logic [47:0] curve_position;
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      curve_valid <= 1'b0;
+    end else begin
+      curve_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    curve_candidate <= sum_candidate;
+    curve_last      <= sum_last;
+    curve_end       <= sum_end;
+    curvature       <= curvature_next;
+    edge_product    <= {sum_edge_high, 8'd0} + 32'(sum_edge_low);
+    plane_product   <= {sum_plane_high, 8'd0} + 32'(sum_plane_low);
+    curve_position  <= sum_position;
+  end
+
+  // ==========================================================================
+  // Classification
+  // ==========================================================================
+
+  logic [31:0] curvature_scaled;
+  logic        is_edge;
+  logic        is_plane;
+
+  assign curvature_scaled = {4'd0, curvature, 8'd0};
+  assign is_edge          = curvature_scaled > edge_product;
+  assign is_plane         = curvature_scaled < plane_product;
+
+  logic        class_valid;
+  logic        class_candidate;
+  logic        class_edge;
+  logic        class_last;
+  logic        class_end;
+  logic [14:0] class_curvature;
+  logic [47:0] class_position;
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      class_valid <= 1'b0;
+    end else begin
+      class_valid <= curve_valid;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    class_candidate <= curve_candidate & (is_edge | is_plane);
+    class_edge      <= is_edge;
+    class_last      <= curve_last;
+    class_end       <= curve_end;
+    class_curvature <= (curvature > 20'd32767) ? 15'h7FFF : curvature[14:0];
+    class_position  <= curve_position;
+  end
+
+  // ==========================================================================
+  // Caps and spacing
+  // ==========================================================================
+
+  // Points are decided in stream order, one per cycle, so the counters form
+  // a loop of one cycle.
+  logic [10:0] line_count;
+  logic [10:0] sweep_count;
+  logic [4:0]  gap;
+  logic        decide;
+  logic        select;
+
+  assign decide = advance & class_valid;
+  assign select = class_candidate
+                & (line_count < line_cap)
+                & ~sweep_count[10]
+                & (gap > {1'b0, min_gap});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_count  <= '0;
+      sweep_count <= '0;
+      gap         <= 5'd16;
+    end else if (sel_start) begin
+      line_count  <= '0;
+      sweep_count <= '0;
+      gap         <= 5'd16;
+    end else if (decide) begin
+      if (select) begin
+        sweep_count <= sweep_count + 11'd1;
+      end
+      if (class_last) begin
+        line_count <= '0;
+        gap        <= 5'd16;
+      end else if (select) begin
+        line_count <= line_count + 11'd1;
+        gap        <= 5'd1;
+      end else if (gap != 5'd16) begin
+        gap        <= gap + 5'd1;
+      end
+    end
+  end
+
+  assign feat_count = sweep_count;
+
+  // ==========================================================================
+  // Feature output
+  // ==========================================================================
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      feature_valid <= 1'b0;
+      sweep_end     <= 1'b0;
+    end else begin
+      feature_valid <= class_valid & select;
+      sweep_end     <= class_valid & class_end;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    feature_data  <= {class_edge, class_curvature, class_position};
+    feature_index <= sweep_count[9:0];
+  end
+
+  // The last feature and the store's last word are taken at the edge where
+  // the end marker leaves, so the phase is done one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_done <= 1'b0;
+    end else begin
+      sel_done <= advance & sweep_end;
+    end
+  end
+
+endmodule
