@@ -833,10 +833,11 @@ def main(arguments):
         count = len(result.features)
         print(f"FEAT_COUNT {count}")
         for lanes in (4, 8):
+            print(f"LANES {lanes} slot_sum {result.slot_sums[lanes]}")
+        for lanes in (4, 8):
             figure = result.slot_sums[lanes] / count if count else 0.0
-            print(f"LANES {lanes} slot_sum {result.slot_sums[lanes]}"
-                  f" cycles_per_feature {figure:.2f}")
-        print("The RTL adds its fixed pipeline latency to the slot sum.")
+            print(f"LANES {lanes} cycles_per_feature {figure:.2f}")
+        print("PASS_CYCLES of the RTL adds its fixed pipeline latency to the slot sum.")
         return 0
 
     if command == "results":
