@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eqcheck.sh : eqcheck job of a netlist against the RTL
+# ============================================================================
+#
+# Settings come from the environment (see tools.mk): EQUIV_WORK, EQUIV_TOP,
+# EQUIV_FILES, EQUIV_LANES, EQUIV_LIBS, EQUIV_NETLIST, EQUIV_HINTS,
+# EQUIV_THREADS and EQUIV_WALL.
+
+set -euo pipefail
+
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so the job runs in the real folder with its inputs one level down.
+work=$(realpath -m "$EQUIV_WORK")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# ----------------------------------------------------------------------------
+# Reference
+# ----------------------------------------------------------------------------
+
+lib_args=()
+for lib in $EQUIV_LIBS; do
+  lib_args+=(--lib "$lib")
+done
+
+# Scan outputs are taken off both sides, since the chains exist only in the
+# layout and the RTL ties them low.
+gatesyn ref --top "$EQUIV_TOP" -G "LANES=$EQUIV_LANES" "${lib_args[@]}" \
+  --remove-port scan_out --threads "$EQUIV_THREADS" \
+  --findings "$work/in/reference.found" -o "$work/in/reference.v" \
+  -f "$EQUIV_FILES" > "$work/reference.log" 2>&1
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+python3 - "$EQUIV_NETLIST" "$work/in/netlist.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+head_end = text.index(");") + 2
+head = re.sub(r"\s*,\s*scan_out\b|\bscan_out\s*,\s*", "", text[:head_end], count=1)
+body, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[head_end:], count=1)
+if count != 1 or "scan_out" in head:
+    sys.exit("scan_out was not found as an output of the netlist's top")
+open(sys.argv[2], "w").write(head + body)
+PYTHON
+
+hints=()
+if [[ -n "${EQUIV_HINTS:-}" ]]; then
+  cp -r "$EQUIV_HINTS" "$work/in/hints"
+  hints=("'in/hints'")
+fi
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+
+# An x of the RTL (undriven bits, a full case) may take any value in the
+# netlist only where the reference's findings name one.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/reference.found"; then
+  golden_x=dont_care
+fi
+
+libs_yaml=$(printf "'%s', " $EQUIV_LIBS)
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$EQUIV_TOP'
+verilog_design2_top: '$EQUIV_TOP'
+liberty_files: [${libs_yaml%, }]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk', 'lite_clk']
+control_rule: off
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL*']
+hints: [${hints[*]:-}]
+threads: $EQUIV_THREADS
+budget_wall_s: $EQUIV_WALL
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -n 5 run.log
+case $status in
+  0) echo "eqcheck: equivalent (golden_x $golden_x)" ;;
+  1) echo "eqcheck: NOT equivalent, see $work/report.json" ;;
+  2) echo "eqcheck: no answer within the budget" ;;
+  *) echo "eqcheck: could not run (exit $status), see $work/run.log" ;;
+esac
+exit $status
