@@ -857,15 +857,21 @@ def case_collide():
     add_near(q, corner, [[6 * k - 13, 4 * k - 9, -3 * k + 7] for k in range(6)], 0)
     expected.append("used")
 
-    # a feature whose moved x saturates at 32767
-    point = (32767, rng.randint(-200, 200), rng.randint(-200, 200))
-    q = moved(config, point)
-    assert q[0] == 32767
-    features.append((0, point))
-    for k in range(7):
-        builder.add([32767 - rng.randint(0, 40), q[1] + rng.randint(-25, 25),
-                     q[2] + rng.randint(-3, 3)], 0, rng)
-    expected.append("used")
+    # Features whose moved x saturates. Their wanted voxels on x need 11
+    # bits (512 at the top, -513 at the bottom), so the traps placed at the
+    # other end of the range share the wanted bucket and are usable only to
+    # a compare that drops the eleventh bit.
+    for point, real in (((32767, 2000, -1500), 4), ((-32768, 32767, 0), 7)):
+        q = moved(config, point)
+        assert abs(q[0]) >= 32767
+        features.append((0, point))
+        for _ in range(real):
+            builder.add([q[0] - (1 if q[0] > 0 else -1) * rng.randint(0, 40),
+                         q[1] + rng.randint(-25, 25), q[2] + rng.randint(-3, 3)], 0, rng)
+        for _ in range(3):
+            builder.add([-q[0] + (1 if q[0] > 0 else -1) * rng.randint(0, 40) - (q[0] < 0),
+                         q[1] + rng.randint(-25, 25), q[2] + rng.randint(-3, 3)], 0, rng)
+        expected.append("used" if real >= 5 else "fewer")
 
     kinds = [edge for edge, _ in features]
     lines = [block_ranges(kinds[:8], rng, 2500), block_ranges(kinds[8:], rng, 1800)]
@@ -889,8 +895,9 @@ skipped. The case also has type mismatches, exactly five usable points, a
 fifth point just past MAX_DIST2 and one exactly at it, five equal points for
 a plane and an edge (zero trace), an edge centred on its own five points
 (zero G), ties in distance across banks and within one bucket, an empty
-neighbourhood, collinear points under a plane feature and a feature whose
-moved x saturates.
+neighbourhood, collinear points under a plane feature, and two features
+whose moved x saturates (at 32767 and -32768), with points at the other end
+of the range in their wanted buckets.
 """
     return write_case("collide", config, points, builder.words(), note, expect)
 
