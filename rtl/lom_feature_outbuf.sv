@@ -77,15 +77,22 @@ module lom_feature_outbuf (
     always_ff @(posedge clk) begin
       if (push & (write_slot == 4'(i))) begin
         slot_last[i] <= sweep_end;
-      end else if (end_seen & holding & (newest_slot == 4'(i))) begin
+      end else if (end_seen & ~feature_valid & holding & (newest_slot == 4'(i))) begin
         slot_last[i] <= 1'b1;
       end
     end
   end
 
   // The newest feature is held back until the next one or the sweep end
-  assign releasable = (stored > 4'd1) | ((stored == 4'd1) & ~holding);
-  assign load       = releasable & (~m_feat_tvalid | m_feat_tready);
+  logic [3:0] stored_kept;
+  logic [3:0] stored_sent;
+  logic [3:0] read_slot_next;
+
+  assign releasable     = (stored > 4'd1) | ((stored == 4'd1) & ~holding);
+  assign load           = releasable & (~m_feat_tvalid | m_feat_tready);
+  assign stored_kept    = stored + 4'(push);
+  assign stored_sent    = stored_kept - 4'd1;
+  assign read_slot_next = next_slot(read_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -98,9 +105,9 @@ module lom_feature_outbuf (
         write_slot <= next_slot(write_slot);
       end
       if (load) begin
-        read_slot <= next_slot(read_slot);
+        read_slot <= read_slot_next;
       end
-      stored <= stored + 4'(push) - 4'(load);
+      stored <= load ? stored_sent : stored_kept;
       if (push | end_seen) begin
         holding <= push & ~sweep_end;
       end
@@ -137,17 +144,26 @@ module lom_feature_outbuf (
   // Fill level and stall
   // ==========================================================================
 
-  // Each stall copy is its own register, kept through synthesis, so that
-  // every region ORs a local copy.
+  // m_feat_tready arrives late, so both outcomes of the level are prepared
+  // and it only picks one.
   logic       active;
   logic       active_next;
+  logic       fire;
   logic [4:0] fill_level;
-  logic [4:0] fill_level_next;
+  logic [4:0] level_kept;
+  logic [4:0] level_sent;
+  logic       over_kept;
+  logic       over_sent;
   logic       over_threshold;
 
-  assign active_next     = sel_start | (active & ~end_seen);
-  assign fill_level_next = fill_level + 5'(push) - 5'(m_feat_tvalid & m_feat_tready);
-  assign over_threshold  = active_next & (fill_level_next >= 5'(THRESHOLD));
+  assign active_next = sel_start | (active & ~end_seen);
+  assign fire        = m_feat_tvalid & m_feat_tready;
+  assign level_kept  = fill_level + 5'(push);
+  assign level_sent  = level_kept - 5'd1;
+  assign over_kept   = active_next & (level_kept >= 5'(THRESHOLD));
+  assign over_sent   = active_next & (level_kept >= 5'(THRESHOLD + 1));
+
+  assign over_threshold = fire ? over_sent : over_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,7 +171,7 @@ module lom_feature_outbuf (
       fill_level <= '0;
     end else begin
       active     <= active_next;
-      fill_level <= fill_level_next;
+      fill_level <= fire ? level_sent : level_kept;
     end
   end
 

@@ -196,10 +196,6 @@ module lom_selector (
 
   logic [19:0] neighbour_sum;
   logic        all_nonzero;
-  logic [23:0] edge_low_next;
-  logic [23:0] edge_high_next;
-  logic [23:0] plane_low_next;
-  logic [23:0] plane_high_next;
 
   always_comb begin
     neighbour_sum = '0;
@@ -212,24 +208,25 @@ module lom_selector (
     end
   end
 
-  // Each 16x16 product is split at the range byte so that its two halves
-  // fit one cycle and are added in the next.
-  assign edge_low_next   = edge_thr * window_range[CENTRE][7:0];
-  assign edge_high_next  = edge_thr * window_range[CENTRE][15:8];
-  assign plane_low_next  = plane_thr * window_range[CENTRE][7:0];
-  assign plane_high_next = plane_thr * window_range[CENTRE][15:8];
+  // Each 16x16 threshold product is taken as four 8x8 parts, which are
+  // added in the next stage, so that neither step exceeds a cycle.
+  logic [3:0][15:0] edge_parts_next;
+  logic [3:0][15:0] plane_parts_next;
 
-  logic        sum_valid;
-  logic        sum_candidate;
-  logic        sum_last;
-  logic        sum_end;
-  logic [19:0] sum_neighbours;
-  logic [15:0] sum_centre;
-  logic [47:0] sum_position;
-  logic [23:0] sum_edge_low;
-  logic [23:0] sum_edge_high;
-  logic [23:0] sum_plane_low;
-  logic [23:0] sum_plane_high;
+  for (genvar p = 0; p < 4; p++) begin : g_parts
+    assign edge_parts_next[p]  = edge_thr[8*(p/2) +: 8] * window_range[CENTRE][8*(p%2) +: 8];
+    assign plane_parts_next[p] = plane_thr[8*(p/2) +: 8] * window_range[CENTRE][8*(p%2) +: 8];
+  end
+
+  logic             sum_valid;
+  logic             sum_candidate;
+  logic             sum_last;
+  logic             sum_end;
+  logic [19:0]      sum_neighbours;
+  logic [15:0]      sum_centre;
+  logic [47:0]      sum_position;
+  logic [3:0][15:0] sum_edge_parts;
+  logic [3:0][15:0] sum_plane_parts;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -240,37 +237,39 @@ module lom_selector (
   end
 
   always_ff @(posedge pipe_clk) begin
-    sum_candidate  <= (newest_index == 4'(WINDOW - 1)) & all_nonzero;
-    sum_last       <= window_last;
-    sum_end        <= window_end;
-    sum_neighbours <= neighbour_sum;
-    sum_centre     <= window_range[CENTRE];
-    sum_position   <= window_position[CENTRE];
-    sum_edge_low   <= edge_low_next;
-    sum_edge_high  <= edge_high_next;
-    sum_plane_low  <= plane_low_next;
-    sum_plane_high <= plane_high_next;
+    sum_candidate   <= (newest_index == 4'(WINDOW - 1)) & all_nonzero;
+    sum_last        <= window_last;
+    sum_end         <= window_end;
+    sum_neighbours  <= neighbour_sum;
+    sum_centre      <= window_range[CENTRE];
+    sum_position    <= window_position[CENTRE];
+    sum_edge_parts  <= edge_parts_next;
+    sum_plane_parts <= plane_parts_next;
   end
 
   // ==========================================================================
-  // Curvature and full products
+  // Signed curvature and full products
   // ==========================================================================
 
-  logic signed [20:0] curvature_signed;
-  logic [19:0]        curvature_next;
+  // Part p holds threshold byte p/2 times range byte p%2
+  function automatic logic [31:0] join_parts(input logic [3:0][15:0] parts);
+    return 32'(parts[0]) + {8'd0, parts[1], 8'd0} + {8'd0, parts[2], 8'd0} + {parts[3], 16'd0};
+  endfunction
 
-  assign curvature_signed = $signed({1'b0, sum_neighbours}) - $signed({1'b0, sum_centre, 3'b000})
-                          - $signed({4'b0000, sum_centre, 1'b0});
-  assign curvature_next   = curvature_signed[20] ? 20'(-curvature_signed) : curvature_signed[19:0];
+  logic signed [20:0] difference_next;
 
-  logic        curve_valid;
-  logic        curve_candidate;
-  logic        curve_last;
-  logic        curve_end;
-  logic [19:0] curvature;
-  logic [31:0] edge_product;
-  logic [31:0] plane_product;
-  logic [47:0] curve_position;
+  assign difference_next = $signed({1'b0, sum_neighbours})
+                         - $signed({2'b00, sum_centre, 3'b000})
+                         - $signed({4'b0000, sum_centre, 1'b0});
+
+  logic               curve_valid;
+  logic               curve_candidate;
+  logic               curve_last;
+  logic               curve_end;
+  logic signed [20:0] difference;
+  logic [31:0]        edge_product;
+  logic [31:0]        plane_product;
+  logic [47:0]        curve_position;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -284,9 +283,9 @@ module lom_selector (
     curve_candidate <= sum_candidate;
     curve_last      <= sum_last;
     curve_end       <= sum_end;
-    curvature       <= curvature_next;
-    edge_product    <= {sum_edge_high, 8'd0} + 32'(sum_edge_low);
-    plane_product   <= {sum_plane_high, 8'd0} + 32'(sum_plane_low);
+    difference      <= difference_next;
+    edge_product    <= join_parts(sum_edge_parts);
+    plane_product   <= join_parts(sum_plane_parts);
     curve_position  <= sum_position;
   end
 
@@ -294,13 +293,27 @@ module lom_selector (
   // Classification
   // ==========================================================================
 
-  logic [31:0] curvature_scaled;
-  logic        is_edge;
-  logic        is_plane;
+  // The comparisons of the curvature c = |d| are made on both signs of d in
+  // parallel, so that no absolute value sits in front of them.
+  logic signed [33:0] scaled;
+  logic signed [33:0] edge_limit;
+  logic signed [33:0] plane_limit;
+  logic               is_edge;
+  logic               is_plane;
+  logic [14:0]        negated;
+  logic               clipped;
+  logic [14:0]        curvature_clipped;
 
-  assign curvature_scaled = {4'd0, curvature, 8'd0};
-  assign is_edge          = curvature_scaled > edge_product;
-  assign is_plane         = curvature_scaled < plane_product;
+  assign scaled      = 34'(difference) <<< 8;
+  assign edge_limit  = $signed({2'b00, edge_product});
+  assign plane_limit = $signed({2'b00, plane_product});
+
+  assign is_edge  = (scaled - edge_limit > 0) | (scaled + edge_limit < 0);
+  assign is_plane = (scaled - plane_limit < 0) & (scaled + plane_limit > 0);
+
+  assign negated           = -difference[14:0];
+  assign clipped           = (difference >= 21'sd32767) | (difference <= -21'sd32767);
+  assign curvature_clipped = clipped ? 15'h7FFF : (difference[20] ? negated : difference[14:0]);
 
   logic        class_valid;
   logic        class_candidate;
@@ -323,7 +336,7 @@ module lom_selector (
     class_edge      <= is_edge;
     class_last      <= curve_last;
     class_end       <= curve_end;
-    class_curvature <= (curvature > 20'd32767) ? 15'h7FFF : curvature[14:0];
+    class_curvature <= curvature_clipped;
     class_position  <= curve_position;
   end
 
