@@ -1,0 +1,194 @@
+// ============================================================================
+// lom_accumulator.sv : JTJ and JTR sums of the used rows
+// ============================================================================
+
+module lom_accumulator #(
+  parameter int LANES = 8
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic [lom_pkg::STALL_COPIES-1:0] match_stall_src,
+  input  logic [lom_pkg::STALL_COPIES-1:0] outbuf_stall_src,
+  input  logic                             clear,
+  input  logic                             row_valid,
+  input  logic                             row_used,
+  input  logic [5:0][15:0]                 row_j,
+  input  logic [15:0]                      row_r,
+  output logic [20:0][47:0]                jtj,
+  output logic [5:0][47:0]                 jtr,
+  output logic [10:0]                      used_count,
+  output logic [10:0]                      skipped_count,
+  output logic                             busy
+);
+
+  // Sums 0 to 20 are JTJ in the order (0,0), (0,1) .. (5,5), 21 to 26 JTR.
+  // Multiplier m serves sums m, m + MULTIPLIERS, ... in that order, one per
+  // cycle, reading the row that the fit holds for an issue interval. Its sums
+  // form a ring that turns once per used row, so that the head always meets
+  // its own product and the ring is back in place when the row is done.
+  localparam int ISSUE       = 32 / LANES;
+  localparam int SUMS        = 27;
+  localparam int MULTIPLIERS = (SUMS + ISSUE - 1) / ISSUE;
+  localparam int DEPTH       = (SUMS + MULTIPLIERS - 1) / MULTIPLIERS;
+
+  // At most 1,024 products below 2^30 in magnitude: 42 bits hold every sum
+  localparam int WIDTH = 42;
+
+  localparam int LEFT [SUMS]  = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 4, 4, 5,
+                                  0, 1, 2, 3, 4, 5};
+  localparam int RIGHT [SUMS] = '{0, 1, 2, 3, 4, 5, 1, 2, 3, 4, 5, 2, 3, 4, 5, 3, 4, 5, 4, 5, 5,
+                                  6, 6, 6, 6, 6, 6};
+
+  // ==========================================================================
+  // Stall and row phases
+  // ==========================================================================
+
+  logic             stall;
+  logic             advance;
+  logic             unused_stall_copies;
+  logic             restart;
+  logic             take;
+  logic [DEPTH:1]   phase;
+  logic             gated_phase;
+
+  assign stall               = match_stall_src[lom_pkg::REGION_EAST]
+                             | outbuf_stall_src[lom_pkg::REGION_EAST];
+  assign advance             = ~stall;
+  assign unused_stall_copies = ^{match_stall_src, outbuf_stall_src};
+  assign restart             = clear | ~rst_n;
+  assign take                = row_valid & row_used;
+
+  lom_clock_gate u_gate_phase (
+    .clk       (clk),
+    .enable    (advance | restart),
+    .scan_en   (scan_en),
+    .gated_clk (gated_phase)
+  );
+
+  always_ff @(posedge gated_phase) begin
+    if (restart) begin
+      phase <= '0;
+    end else begin
+      phase <= {phase[DEPTH-1:1], take};
+    end
+  end
+
+  assign busy = |phase;
+
+  // ==========================================================================
+  // Counts
+  // ==========================================================================
+
+  logic gated_count;
+
+  lom_clock_gate u_gate_count (
+    .clk       (clk),
+    .enable    (row_valid | restart),
+    .scan_en   (scan_en),
+    .gated_clk (gated_count)
+  );
+
+  always_ff @(posedge gated_count) begin
+    if (restart) begin
+      used_count    <= '0;
+      skipped_count <= '0;
+    end else if (row_used) begin
+      used_count    <= used_count + 11'd1;
+    end else begin
+      skipped_count <= skipped_count + 11'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Products and rings
+  // ==========================================================================
+
+  logic signed [15:0] element [7];
+
+  always_comb begin
+    for (int a = 0; a < 6; a++) begin
+      element[a] = row_j[a];
+    end
+    element[6] = row_r;
+  end
+
+  logic [SUMS-1:0][WIDTH-1:0] total;
+
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+    localparam int COUNT = (SUMS - m + MULTIPLIERS - 1) / MULTIPLIERS;
+
+    logic signed [15:0] left;
+    logic signed [15:0] right;
+    logic signed [31:0] product;
+    logic               gated_product;
+    logic               later;
+
+    // Phase 0 is the row_valid cycle and needs no select of its own
+    always_comb begin
+      later = 1'b0;
+      left  = '0;
+      right = '0;
+      for (int p = 1; p < COUNT; p++) begin
+        later = later | phase[p];
+        left  = left  | ({16{phase[p]}} & element[LEFT[m + p * MULTIPLIERS]]);
+        right = right | ({16{phase[p]}} & element[RIGHT[m + p * MULTIPLIERS]]);
+      end
+      if (!later) begin
+        left  = element[LEFT[m]];
+        right = element[RIGHT[m]];
+      end
+    end
+
+    lom_clock_gate u_gate_product (
+      .clk       (clk),
+      .enable    (advance & (take | later)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_product)
+    );
+
+    always_ff @(posedge gated_product) begin
+      product <= left * right;
+    end
+
+    // Ring: the head leaves with its product added, the others move up
+    logic [COUNT-1:0][WIDTH-1:0] ring;
+    logic                        gated_ring;
+
+    lom_clock_gate u_gate_ring (
+      .clk       (clk),
+      .enable    ((advance & |phase[COUNT:1]) | restart),
+      .scan_en   (scan_en),
+      .gated_clk (gated_ring)
+    );
+
+    always_ff @(posedge gated_ring) begin
+      if (restart) begin
+        ring <= '0;
+      end else begin
+        ring[COUNT-1] <= ring[0] + WIDTH'(product);
+        for (int k = 0; k < COUNT - 1; k++) begin
+          ring[k] <= ring[k+1];
+        end
+      end
+    end
+
+    for (genvar k = 0; k < COUNT; k++) begin : g_total
+      assign total[m + k * MULTIPLIERS] = ring[k];
+    end
+  end
+
+  // ==========================================================================
+  // Outputs, sign extended
+  // ==========================================================================
+
+  always_comb begin
+    for (int s = 0; s < 21; s++) begin
+      jtj[s] = 48'(signed'(total[s]));
+    end
+    for (int s = 0; s < 6; s++) begin
+      jtr[s] = 48'(signed'(total[21 + s]));
+    end
+  end
+
+endmodule
