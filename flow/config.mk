@@ -1,0 +1,94 @@
+# ============================================================================
+# config.mk : ORFS design configuration of yangqin_lom
+# ============================================================================
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME         = yangqin_lom
+export DESIGN_NICKNAME     = yangqin_lom
+export PLATFORM            = asap7
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/lanes8/yangqin_lom.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# SDC_FILE is gone from the environment by the clock tree step.
+export BLOCK_SDC_FILE      = $(SDC_FILE)
+
+export NUM_CORES           ?= 8
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT carries flops and clock buffers. SLVT is capped at 25% of the cells.
+export ASAP7_USE_VT        = LVT SLVT RVT
+
+# Synthesis and single-corner steps time at SS.
+export CORNER              = WC
+
+MACRO_NAMES                = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS     = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is computed in outline.tcl from the netlist, unless the frozen
+# DIE_AREA and CORE_AREA are given.
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/outline.tcl
+export FLOORPLAN_UTILIZATION   = 54
+export FLOORPLAN_ASPECT        = 1.3
+export FLOORPLAN_MARGIN        = 2.16
+
+export IO_CONSTRAINTS          = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
+export MACRO_CHANNEL           = 18.0
+export MACRO_HALO              = 1.0
+export MACRO_ROWS_HALO_X       = 1.0
+export MACRO_ROWS_HALO_Y       = 1.08
+
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER       = M1
+export MIN_CLK_ROUTING_LAYER   = M4
+export MAX_ROUTING_LAYER       = M7
+export FASTROUTE_TCL           = $(FLOW_DIR)/route_layers.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY           = 0.62
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+
+export SCAN_CHAINS             = 12
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# In library units (ps). The fakeram inputs need 50 ps of hold at every
+# corner, and flat timing at the SoC reads a few ps worse than the block.
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0

@@ -1,0 +1,162 @@
+# ============================================================================
+# flow.mk : layout stages of the block
+# ============================================================================
+
+# Included by the Makefile, which gives TOP, BUILD, THREADS, FLOW_HOME,
+# PLATFORM, SYNTH_NETLIST, SYNTH_STAMP, SYNTH_KEY, SYNTH_LIBS, SDC_FUNC,
+# SDC_SHIFT, SIGNOFF_CFG, content_key and the PNR_ settings of tools.mk.
+
+FLOW_CONFIG  ?= flow/config.mk
+FLOW_VARIANT := base
+FLOW_WORK    := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(TOP)/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(TOP)/$(FLOW_VARIANT)
+FLOW_STAMPS  := $(FLOW_WORK)/stamps
+
+# Without -o on the synthesis results, the flow's make would redo every
+# stage from synthesis on each call.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) $(PNR_FLOW_VARS) \
+         -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A stage's key covers its own scripts, its own section of config.mk and the
+# key of the stage before it, so an edit restarts the flow at the first stage
+# that reads it. A setting must therefore stand in the section of the first
+# stage that uses it.
+config_section = $(shell awk -v title='$(1)' \
+                   '/^# -+$$/ && previous ~ /^# / && before ~ /^# -+$$/ { section = substr(previous, 3) } \
+                    section == title { print } { before = previous; previous = $$0 }' $(FLOW_CONFIG) \
+                 | sha256sum | cut -c 1-16)
+
+FLOW_KEY_netlist   := $(call content_key,flow/flow.mk,$(SYNTH_KEY) $(PNR_VERSION) threads=$(THREADS) \
+                        $(call config_section,Design) $(call config_section,Libraries and corners))
+FLOW_KEY_floorplan := $(call content_key,flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+                        flow/scan_swap.tcl flow/route_layers.tcl $(SDC_FUNC) $(SDC_SHIFT),\
+                        $(FLOW_KEY_netlist) $(call config_section,Floorplan))
+FLOW_KEY_place     := $(call content_key,flow/scan_stitch.tcl,$(FLOW_KEY_floorplan) $(call config_section,Placement))
+FLOW_KEY_cts       := $(call content_key,flow/cts_post.tcl,$(FLOW_KEY_place) $(call config_section,Clock tree) \
+                        $(call config_section,Timing repair))
+FLOW_KEY_route     := $(call content_key,,$(FLOW_KEY_cts) $(call config_section,Routing))
+FLOW_KEY_final     := $(call content_key,,$(FLOW_KEY_route) final)
+
+flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Stage results handed to other tools and checks
+PLACED_DB      := $(FLOW_RESULTS)/3_place.odb
+PLACED_DEF     := $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
+FLOORPLAN_DEF  := $(FLOW_RESULTS)/2_floorplan.def
+
+.PHONY: floorplan place cts route final gds
+floorplan: $(call flow_stamp,floorplan)
+place:     $(call flow_stamp,place)
+cts:       $(call flow_stamp,cts)
+route:     $(call flow_stamp,route)
+final gds: $(call flow_stamp,final)
+
+# Every stage first takes back the stamps of its own and later stages.
+flow_begin = mkdir -p $(FLOW_STAMPS) && rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage).*)
+
+# Writes a stage database out as DEF (and Verilog), which other tools read.
+flow_export = { echo 'read_db $(abspath $(1)).odb'; echo 'write_def $(abspath $(1)).def'; \
+                $(if $(2),echo 'write_verilog $(abspath $(1)).v';) } > $(1).export.tcl && \
+              $(PNR_BATCH) $(1).export.tcl > $(FLOW_LOGS)/$(notdir $(1))_export.log 2>&1
+
+$(call flow_stamp,netlist): | $(SYNTH_STAMP)
+	$(call flow_begin,netlist floorplan place cts route final)
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC_FUNC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+$(call flow_stamp,floorplan): | $(call flow_stamp,netlist)
+	$(call flow_begin,floorplan place cts route final)
+	$(ORFS) do-floorplan
+	$(call flow_export,$(FLOW_RESULTS)/2_floorplan)
+	touch $@
+
+# Placement runs through detailed placement, so that the placed design handed
+# to sign-off and to the equivalence check is legal and carries its chains.
+$(call flow_stamp,place): | $(call flow_stamp,floorplan)
+	$(call flow_begin,place cts route final)
+	$(ORFS) do-place
+	$(call flow_export,$(FLOW_RESULTS)/3_place,netlist)
+	$(MAKE) --no-print-directory check-placed
+	touch $@
+
+$(call flow_stamp,cts): | $(call flow_stamp,place)
+	$(call flow_begin,cts route final)
+	$(ORFS) do-cts
+	touch $@
+
+$(call flow_stamp,route): | $(call flow_stamp,cts)
+	$(call flow_begin,route final)
+	$(ORFS) do-route
+	touch $@
+
+$(call flow_stamp,final): | $(call flow_stamp,route)
+	$(call flow_begin,final)
+	$(ORFS) do-finish
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Placed design checks
+# ----------------------------------------------------------------------------
+
+# The placed design must show no unconstrained endpoint or other gap of the
+# constraints, no constraint that matches nothing, no illegal macro and no
+# unconnected supply. check_placed.tcl checks the database, and the flow's
+# logs up to placement are searched for the messages of PNR_FAULTS.
+.PHONY: check-placed
+check-placed:
+	mkdir -p $(FLOW_REPORTS)
+	PLACED_DB=$(abspath $(PLACED_DB)) SDC_FILE=$(abspath $(SDC_FUNC)) LIB_FILES="$(abspath $(SYNTH_LIBS))" \
+	  REPORTS_DIR=$(abspath $(FLOW_REPORTS)) SET_RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+	  $(PNR_BATCH) flow/check_placed.tcl > $(FLOW_LOGS)/3_place_check.log 2>&1 \
+	  || { cat $(FLOW_LOGS)/3_place_check.log; echo "check-placed: the placed design has faults"; exit 1; }
+	@grep -E '^(constraints|timing|macros|supplies):' $(FLOW_LOGS)/3_place_check.log
+	@logs=$$(ls $(FLOW_LOGS)/1_*.log $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_*.log 2>/dev/null || true); \
+	 if [[ -z "$$logs" ]]; then echo "check-placed: no flow logs in $(FLOW_LOGS)"; exit 1; fi; \
+	 if grep -HnE '$(strip $(PNR_FAULTS))' $$logs > $(FLOW_REPORTS)/flow_faults.txt; then \
+	   cat $(FLOW_REPORTS)/flow_faults.txt; echo "check-placed: the flow logs show the faults above"; exit 1; \
+	 fi; \
+	 echo "check-placed: no faults in the placed design or in $$(echo $$logs | wc -w) flow logs"
+
+# Floorplan and scan targets, held against the placed DEF and the settings.
+.PHONY: check-floorplan
+check-floorplan: | $(call flow_stamp,place)
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
+	  --pdn flow/pdn.tcl --report $(FLOW_REPORTS)/check_floorplan.txt
+
+# Early sign-off on the placed DEF, in a folder of its own because a run
+# empties it.
+.PHONY: early
+early: | $(call flow_stamp,place)
+	signoff run $(SIGNOFF_CFG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Picture of the placed design
+.PHONY: placed-image
+placed-image: | $(call flow_stamp,place)
+	mkdir -p $(FLOW_REPORTS)
+	PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $(FLOW_REPORTS))/placed.png \
+	  LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/fakeram_256x64.lef \
+	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/fakeram_256x128.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/3_place_image.log; exit 1; }
+	@echo "placed-image: $(FLOW_REPORTS)/placed.png"
