@@ -1,0 +1,229 @@
+// ============================================================================
+// lom_match_control.sv : match pass sequencing and lane stall source
+// ============================================================================
+
+module lom_match_control #(
+  parameter int LANES = 8
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  input  logic                                  match_start,
+  input  logic                                  match_abort,
+  output logic                                  match_done,
+  input  logic [10:0]                           feat_count,
+  input  logic                                  fit_busy,
+
+  input  logic                                  outbuf_stall,
+  output logic [lom_pkg::STALL_COPIES-1:0]      match_stall_src,
+
+  input  logic [lom_pkg::BANKS-1:0][3:0]        issue_count,
+  input  logic                                  pass_flushed,
+
+  output logic                                  pass_active,
+  output logic [$clog2(32/LANES)-1:0]           phase,
+  output logic                                  fetch_valid,
+  output logic                                  fetch_end,
+  output logic [9:0]                            fetch_index,
+
+  output logic [LANES-1:0]                      lane_start,
+  output logic [LANES-1:0]                      lane_settle,
+  output logic [LANES-1:0]                      lane_clear
+);
+
+  localparam int ISSUE          = 32 / LANES;
+  localparam int PHASE_BITS     = $clog2(ISSUE);
+  localparam int BANKS_PER_LANE = lom_pkg::BANKS / LANES;
+
+  // --------------------------------------------------------------------------
+  // Slot length of the feature in issue
+  // --------------------------------------------------------------------------
+
+  logic [LANES-1:0][4:0] lane_reads;
+  logic [4:0]            longest;
+  logic [4:0]            issue_length;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_reads[lane] = '0;
+      for (int bank = 0; bank < BANKS_PER_LANE; bank++) begin
+        lane_reads[lane] = lane_reads[lane] + 5'(issue_count[lane * BANKS_PER_LANE + bank]);
+      end
+    end
+  end
+
+  always_comb begin
+    longest = 5'(ISSUE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_reads[lane] > longest) begin
+        longest = lane_reads[lane];
+      end
+    end
+  end
+
+  assign issue_length = longest;
+
+  // --------------------------------------------------------------------------
+  // Slot counter
+  // --------------------------------------------------------------------------
+
+  // The slot counter runs on every cycle, stalled or not, since the slot
+  // length is known when the feature is issued. A cycle is a stall cycle
+  // when the count has passed ISSUE, so the stall and the lane start are
+  // both decided one cycle ahead from registers.
+
+  logic                  done_armed;
+  logic                  finishing;
+  logic                  active_next;
+  logic [4:0]            slot_cycle;
+  logic [4:0]            slot_length;
+  logic                  slot_end;
+  logic [4:0]            slot_cycle_next;
+  logic [4:0]            slot_length_next;
+  logic                  stall_next;
+  logic                  start_next;
+  logic                  settle_next;
+
+  assign finishing   = done_armed & ~fit_busy;
+  assign active_next = (pass_active | match_start) & ~match_abort & ~finishing;
+  assign slot_end    = slot_cycle == slot_length - 5'd1;
+
+  always_comb begin
+    if (match_start) begin
+      slot_cycle_next  = 5'(ISSUE - 1);
+      slot_length_next = 5'(ISSUE);
+    end else if (slot_end) begin
+      slot_cycle_next  = '0;
+      slot_length_next = issue_length;
+    end else begin
+      slot_cycle_next  = slot_cycle + 5'd1;
+      slot_length_next = slot_length;
+    end
+  end
+
+  assign stall_next  = active_next & (slot_cycle_next >= 5'(ISSUE));
+  assign start_next  = active_next & (slot_cycle_next == slot_length_next - 5'd1);
+  assign settle_next = active_next & (slot_cycle_next == 5'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      slot_cycle  <= '0;
+      slot_length <= 5'(ISSUE);
+      phase       <= '0;
+    end else begin
+      pass_active <= active_next;
+      if (active_next) begin
+        slot_cycle  <= slot_cycle_next;
+        slot_length <= slot_length_next;
+        phase       <= slot_cycle_next < 5'(ISSUE) ? PHASE_BITS'(slot_cycle_next) : '0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stall source copies, one for each region
+  // --------------------------------------------------------------------------
+
+  for (genvar region = 0; region < lom_pkg::STALL_COPIES; region++) begin : g_stall_copy
+    (* keep *) logic source;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        source <= 1'b0;
+      end else begin
+        source <= stall_next;
+      end
+    end
+
+    assign match_stall_src[region] = source;
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane start, settle and clear copies
+  // --------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_copy
+    (* keep *) logic start_copy;
+    (* keep *) logic settle_copy;
+    (* keep *) logic clear_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_copy  <= 1'b0;
+        settle_copy <= 1'b0;
+        clear_copy  <= 1'b1;
+      end else begin
+        start_copy  <= start_next;
+        settle_copy <= settle_next;
+        clear_copy  <= match_abort;
+      end
+    end
+
+    assign lane_start[lane]  = start_copy;
+    assign lane_settle[lane] = settle_copy;
+    assign lane_clear[lane]  = clear_copy;
+  end
+
+  // --------------------------------------------------------------------------
+  // Feature counter
+  // --------------------------------------------------------------------------
+
+  logic        stall;
+  logic        counter_clk;
+  logic        counter_load;
+  logic [10:0] feature_total;
+  logic [10:0] feature_next;
+
+  assign stall        = match_stall_src[lom_pkg::REGION_CENTRE] | outbuf_stall;
+  assign counter_load = match_start | (~stall & pass_active & phase == PHASE_BITS'(ISSUE - 1));
+
+  lom_clock_gate u_counter_gate (
+    .clk       (clk),
+    .enable    (counter_load),
+    .scan_en   (scan_en),
+    .gated_clk (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (match_start) begin
+      feature_next  <= '0;
+      feature_total <= feat_count;
+    end else if (feature_next <= feature_total) begin
+      feature_next  <= feature_next + 11'd1;
+    end
+  end
+
+  assign fetch_valid = feature_next < feature_total;
+  assign fetch_end   = feature_next == feature_total;
+  assign fetch_index = feature_next[9:0];
+
+  // --------------------------------------------------------------------------
+  // Pass end
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_armed <= 1'b0;
+      match_done <= 1'b0;
+    end else begin
+      done_armed <= pass_active & ~match_abort & ~finishing & (done_armed | pass_flushed);
+      match_done <= pass_active & ~match_abort & finishing;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The lanes follow the slot counter alone, so the output buffer stall must
+  // never meet a match pass. Selection and a match pass exclude each other.
+  always_ff @(posedge clk) begin
+    if (rst_n && pass_active) begin
+      assert (!outbuf_stall)
+        else $error("output buffer stall during a match pass");
+    end
+  end
+
+endmodule

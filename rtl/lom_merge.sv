@@ -1,0 +1,209 @@
+// ============================================================================
+// lom_merge.sv : five nearest of the lane lists, fit interface
+// ============================================================================
+
+module lom_merge #(
+  parameter int LANES = 8
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              stall,
+  input  logic                              match_start,
+  input  logic                              match_abort,
+  input  logic [$clog2(32/LANES)-1:0]       phase,
+
+  input  logic [LANES-1:0][4:0][58:0]       lane_list,
+
+  input  logic                              issue_valid,
+  input  logic                              issue_end,
+  input  logic                              issue_type,
+  input  logic [2:0][15:0]                  issue_q,
+  input  logic [2:0][18:0]                  issue_h,
+
+  output logic                              pass_flushed,
+  output logic                              fit_valid,
+  output logic                              fit_type,
+  output logic [2:0][15:0]                  fit_q,
+  output logic [2:0][18:0]                  fit_h,
+  output logic                              fit_enough,
+  output logic [4:0][2:0][15:0]             fit_points,
+  output logic [22:0]                       fit_far_distance
+);
+
+  localparam int ISSUE      = 32 / LANES;
+  localparam int PHASE_BITS = $clog2(ISSUE);
+
+  // The lanes write a feature's finished list four cycles after the next
+  // feature is issued, and overwrite it four cycles after the feature after
+  // that. The merge reads the lists in the four non-stall cycles from that
+  // point on, a quarter of the lanes in each, and the fit registers take
+  // the result in the next non-stall cycle.
+  localparam int GROUP_LANES = LANES / 4;
+  localparam int FIT_STEP    = LANES == 8 ? 1 : 0;
+  localparam int META_DEPTH  = LANES == 8 ? 3 : 2;
+
+  function automatic logic at_step(input logic [PHASE_BITS-1:0] now, input int step);
+    return now == PHASE_BITS'(step % ISSUE);
+  endfunction
+
+  logic run;
+  logic flush;
+
+  assign run   = ~stall;
+  assign flush = ~rst_n | match_start | match_abort;
+
+  // --------------------------------------------------------------------------
+  // Feature data, delayed to the fit registers
+  // --------------------------------------------------------------------------
+
+  logic                               meta_clk;
+  logic [META_DEPTH-1:0]              meta_valid;
+  logic [META_DEPTH-1:0]              meta_end;
+  logic [META_DEPTH-1:0]              meta_type;
+  logic [META_DEPTH-1:0][2:0][15:0]   meta_q;
+  logic [META_DEPTH-1:0][2:0][18:0]   meta_h;
+
+  lom_clock_gate u_meta_gate (
+    .clk       (clk),
+    .enable    ((run & at_step(phase, 2)) | flush),
+    .scan_en   (scan_en),
+    .gated_clk (meta_clk)
+  );
+
+  always_ff @(posedge meta_clk) begin
+    if (flush) begin
+      meta_valid <= '0;
+      meta_end   <= '0;
+    end else begin
+      meta_valid <= {meta_valid[META_DEPTH-2:0], issue_valid};
+      meta_end   <= {meta_end[META_DEPTH-2:0], issue_end};
+    end
+    meta_type <= {meta_type[META_DEPTH-2:0], issue_type};
+    meta_q    <= {meta_q[META_DEPTH-2:0], issue_q};
+    meta_h    <= {meta_h[META_DEPTH-2:0], issue_h};
+  end
+
+  // --------------------------------------------------------------------------
+  // Running merge
+  // --------------------------------------------------------------------------
+
+  logic [4:0][58:0] running;
+  logic [4:0][58:0] running_base;
+  logic [4:0][58:0] running_next;
+  logic [4:0][58:0] group_list;
+  logic             running_clk;
+  logic             running_first;
+  logic             running_load;
+
+  always_comb begin
+    running_base = running;
+    for (int rank = 0; rank < 5; rank++) begin
+      running_base[rank][58:36] = running[rank][58:36] | {23{running_first}};
+    end
+  end
+
+  lom_list_merge u_running_merge (
+    .first  (running_base),
+    .second (group_list),
+    .merged (running_next)
+  );
+
+  lom_clock_gate u_running_gate (
+    .clk       (clk),
+    .enable    (running_load),
+    .scan_en   (scan_en),
+    .gated_clk (running_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
+    running <= running_next;
+  end
+
+  if (GROUP_LANES == 2) begin : g_pairs
+    // Lanes are merged in pairs, and the pair list joins the running list
+    // one cycle later.
+    logic [4:0][58:0] pair;
+    logic [4:0][58:0] pair_q;
+    logic             pair_clk;
+
+    lom_list_merge u_pair_merge (
+      .first  (lane_list[2 * int'(phase)]),
+      .second (lane_list[2 * int'(phase) + 1]),
+      .merged (pair)
+    );
+
+    lom_clock_gate u_pair_gate (
+      .clk       (clk),
+      .enable    (run),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      pair_q <= pair;
+    end
+
+    assign group_list    = pair_q;
+    assign running_first = at_step(phase, 1);
+    assign running_load  = run;
+  end else begin : g_single
+    assign group_list    = lane_list[phase[1:0]];
+    assign running_first = at_step(phase, 4);
+    assign running_load  = run & phase[2];
+  end
+
+  // --------------------------------------------------------------------------
+  // Fit registers
+  // --------------------------------------------------------------------------
+
+  logic                  fit_clk;
+  logic                  strobe_clk;
+  logic [4:0]            present;
+  logic [4:0][2:0][15:0] points;
+
+  always_comb begin
+    for (int rank = 0; rank < 5; rank++) begin
+      present[rank] = running[rank][58:36] != '1;
+      for (int axis = 0; axis < 3; axis++) begin
+        points[rank][axis] = present[rank]
+                           ? meta_q[META_DEPTH-1][axis] + 16'($signed(running[rank][12 * axis +: 12]))
+                           : 16'd0;
+      end
+    end
+  end
+
+  lom_clock_gate u_fit_gate (
+    .clk       (clk),
+    .enable    (run & at_step(phase, FIT_STEP) & meta_valid[META_DEPTH-1]),
+    .scan_en   (scan_en),
+    .gated_clk (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk) begin
+    fit_type         <= meta_type[META_DEPTH-1];
+    fit_q            <= meta_q[META_DEPTH-1];
+    fit_h            <= meta_h[META_DEPTH-1];
+    fit_enough       <= present[4];
+    fit_points       <= points;
+    fit_far_distance <= present[4] ? running[4][58:36] : 23'd0;
+  end
+
+  lom_clock_gate u_strobe_gate (
+    .clk       (clk),
+    .enable    (run | flush),
+    .scan_en   (scan_en),
+    .gated_clk (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk) begin
+    if (flush) begin
+      fit_valid    <= 1'b0;
+      pass_flushed <= 1'b0;
+    end else begin
+      fit_valid    <= at_step(phase, FIT_STEP) & meta_valid[META_DEPTH-1];
+      pass_flushed <= at_step(phase, FIT_STEP) & meta_end[META_DEPTH-1];
+    end
+  end
+
+endmodule
