@@ -2,10 +2,6 @@
 # ============================================================================
 # eqcheck.sh : eqcheck job of a netlist against the RTL
 # ============================================================================
-#
-# Settings come from the environment (see tools.mk): EQUIV_WORK, EQUIV_TOP,
-# EQUIV_FILES, EQUIV_LANES, EQUIV_LIBS, EQUIV_NETLIST, EQUIV_HINTS,
-# EQUIV_THREADS and EQUIV_WALL.
 
 set -euo pipefail
 
@@ -23,6 +19,9 @@ lib_args=()
 for lib in $EQUIV_LIBS; do
   lib_args+=(--lib "$lib")
 done
+for module in ${EQUIV_BLACKBOX:-}; do
+  lib_args+=(--blackbox "$module")
+done
 
 # Scan outputs are taken off both sides, since the chains exist only in the
 # layout and the RTL ties them low.
@@ -35,9 +34,13 @@ gatesyn ref --top "$EQUIV_TOP" -G "LANES=$EQUIV_LANES" "${lib_args[@]}" \
 # Netlist
 # ----------------------------------------------------------------------------
 
-python3 - "$EQUIV_NETLIST" "$work/in/netlist.v" <<'PYTHON'
+# A black box is written with its parameters, which the checker refuses,
+# and the reference names the box without them.
+python3 - "$EQUIV_NETLIST" "$work/in/netlist.v" ${EQUIV_BLACKBOX:-} <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
+for module in sys.argv[3:]:
+    text = re.sub(r"^(\s*" + module + r")\s+#\(.*?\)\s+", r"\1 ", text, flags=re.M)
 head_end = text.index(");") + 2
 head = re.sub(r"\s*,\s*scan_out\b|\bscan_out\s*,\s*", "", text[:head_end], count=1)
 body, count = re.subn(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[head_end:], count=1)

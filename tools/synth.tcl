@@ -66,17 +66,25 @@ if {$keep_units} {
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-# The RTL's own gates, always enabled ones included, stay as placed.
-set placed_gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]
-if {[llength $placed_gates]} {
-  set_dont_touch $placed_gates
+# The RTL's own gates, always enabled ones included, stay as placed. They
+# are found by instance name, since a filter on ref_name also meets
+# registers that have no cell yet.
+set placed_gates [get_cells -hierarchical -quiet *.u_icg]
+if {![llength $placed_gates]} {
+  error "no clock gate of the RTL was found"
 }
+puts "placed clock gates: [llength $placed_gates]"
+set_dont_touch $placed_gates
 
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+
+# SLVT is held to a quarter of the cells. At the default price of 0.04 the
+# boxed first build took 28% SLVT, so the leakiest twin is priced higher.
+set_layout_estimate -figures {leak_price 0.12}
 
 synthesize -effort medium -stages $out/stages
 

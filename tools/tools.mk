@@ -17,6 +17,11 @@ synth_run = SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_LANES=$(LANES) SYNTH_THREADS=$
             SYNTH_FILES=$(2) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
             SYNTH_KEEP_UNITS=$(3) SYNTH_BLACKBOX="$(BLACKBOX)" $(SYNTH) $(SYNTH_SCRIPT)
 
+# An SDC line that synthesis cannot run is only a warning there, so the log
+# is searched for it and for errors that left a netlist behind.
+SYNTH_FAULTS  := \[SDC-[0-9]+\]|^ERROR
+synth_faults  = if grep -nE '$(SYNTH_FAULTS)' $(1); then echo "synthesis: the log shows the faults above"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -27,6 +32,7 @@ EQUIV_WALL    ?= 1800
 
 equiv_run = EQUIV_WORK=$(1) EQUIV_NETLIST=$(2) EQUIV_HINTS=$(3) EQUIV_FILES=$(4) EQUIV_TOP=$(TOP) \
             EQUIV_LANES=$(LANES) EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+            EQUIV_BLACKBOX="$(BLACKBOX)" \
             $(EQUIV)
 
 # ----------------------------------------------------------------------------
