@@ -1,0 +1,168 @@
+# ============================================================================
+# Makefile : build stages of the Yangqin-LOM hard macro
+# ============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -euo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("design.json")).get("$(1)"); print(" ".join(value) if isinstance(value, list) else value)')
+
+TOP       := $(call design_field,top)
+RTL_FILES ?= $(call design_field,files)
+
+# LANES comes from design.json's defines, else from the default of the RTL.
+LANES ?= $(strip $(or \
+  $(shell python3 -c 'import json; print((json.load(open("design.json")).get("defines") or {}).get("LANES", ""))'), \
+  $(shell sed -nE 's/.*parameter +(int +)?LANES *= *([0-9]+).*/\2/p' rtl/$(TOP).sv 2>/dev/null | head -n 1)))
+
+BUILD       := build
+SIGNOFF_DIR := /opt/signoff
+SIGNOFF_CFG := signoff/$(TOP).toml
+SDC_FUNC    := constraints/func.sdc
+SDC_SHIFT   := constraints/shift.sdc
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM  := asap7
+LIB_DIR   := $(FLOW_HOME)/platforms/$(PLATFORM)/lib/NLDM
+
+# SS libraries with LVT first, then SLVT and RVT, and the SRAM views last
+SYNTH_LIBS := $(strip $(foreach vt,LVT SLVT RVT, \
+                $(foreach group,AO INVBUF OA SEQ SIMPLE, \
+                  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+              $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib)
+
+# Modules read as black boxes, to try the scripts before the RTL is whole
+BLACKBOX ?=
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the key of its inputs changes: the contents of its
+# files, its settings and the key of the stage before it. Each finished stage
+# leaves a stamp named after its key, so file dates play no part.
+content_key = $(shell { printf '%s\n' $(2); \
+                        for file in $(1); do printf '%s\n' "$$file"; cat "$$file" 2>/dev/null || echo missing; done; \
+                      } | sha256sum | cut -c 1-16)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_TAG     := lanes$(LANES)$(if $(strip $(BLACKBOX)),_boxed)
+SYNTH_DIR     := $(BUILD)/synth/$(SYNTH_TAG)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_KEY     := $(call content_key,tools/tools.mk $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC),\
+                   $(SYNTH_VERSION) lanes=$(LANES) blackbox=$(BLACKBOX) rtl=$(RTL_FILES) libs=$(SYNTH_LIBS))
+SYNTH_STAMP   := $(SYNTH_DIR)/stamp.$(SYNTH_KEY)
+
+UNITS_DIR     := $(BUILD)/synth/$(SYNTH_TAG)_units
+UNITS_STAMP   := $(UNITS_DIR)/stamp.$(SYNTH_KEY)
+
+.PHONY: synth units
+synth: $(SYNTH_STAMP)
+	@cat $(SYNTH_DIR)/summary.txt
+
+$(SYNTH_STAMP):
+	$(if $(LANES),,$(error LANES is set neither in design.json nor in rtl/$(TOP).sv))
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/rtl.f
+	@echo "synthesis of $(TOP) at LANES = $(LANES) into $(SYNTH_DIR)"
+	$(call synth_run,$(SYNTH_DIR),$(SYNTH_DIR)/rtl.f,0) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_faults,$(SYNTH_DIR)/synth.log)
+	awk '$$1 == "slvt_share" && $$2 > 0.25 { print "SLVT share " $$2 " is over 0.25"; bad = 1 } END { exit bad }' \
+	  $(SYNTH_DIR)/summary.txt
+	touch $@
+
+# Cells of each unit of the top, from a run that keeps every unit as a module
+units: $(UNITS_STAMP)
+	@cat $(UNITS_DIR)/units.txt
+
+$(UNITS_STAMP):
+	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(UNITS_DIR)/rtl.f
+	$(call synth_run,$(UNITS_DIR),$(UNITS_DIR)/rtl.f,1) > $(UNITS_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(UNITS_DIR)/synth.log; exit 1; }
+	$(call synth_faults,$(UNITS_DIR)/synth.log)
+	awk '/^ *[A-Za-z][A-Za-z0-9_]* +[^ ]+ *\($$/ { \
+	       name = $$2; sub(/^\\/, "", name); \
+	       unit = index(name, ".") ? substr(name, 1, index(name, ".") - 1) : "(top)"; \
+	       count[unit]++; total++ } \
+	     END { for (unit in count) printf "%-24s %8d\n", unit, count[unit] | "sort"; close("sort"); \
+	           printf "%-24s %8d\n", "total", total }' $(UNITS_DIR)/$(TOP).v > $(UNITS_DIR)/units.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR    := $(BUILD)/equiv
+EQUIV_KEY    := $(call content_key,$(EQUIV),$(EQUIV_VERSION) $(SYNTH_VERSION) wall=$(EQUIV_WALL))
+EQUIV_PLACED := $(EQUIV_DIR)/placed/stamp.$(call content_key,,$(EQUIV_KEY) $(FLOW_KEY_place))
+EQUIV_SYNTH  := $(EQUIV_DIR)/synth/stamp.$(call content_key,,$(EQUIV_KEY) $(SYNTH_KEY))
+
+.PHONY: eqcheck eqcheck-synth
+eqcheck: $(EQUIV_PLACED)
+eqcheck-synth: $(EQUIV_SYNTH)
+
+$(EQUIV_PLACED): | $(call flow_stamp,place)
+	mkdir -p $(EQUIV_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/rtl.f
+	$(call equiv_run,$(EQUIV_DIR)/placed,$(abspath $(PLACED_NETLIST)),$(abspath $(SYNTH_DIR)/hints),$(abspath $(EQUIV_DIR)/rtl.f))
+	touch $@
+
+$(EQUIV_SYNTH): | $(SYNTH_STAMP)
+	mkdir -p $(EQUIV_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/rtl.f
+	$(call equiv_run,$(EQUIV_DIR)/synth,$(abspath $(SYNTH_NETLIST)),$(abspath $(SYNTH_DIR)/hints),$(abspath $(EQUIV_DIR)/rtl.f))
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Each run has a folder of its own, because a run empties it first.
+.PHONY: bench signoff
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+signoff:
+	@echo "signoff: the whole sign-off run is not part of the build yet"; exit 1
+
+.PHONY: ci
+ci:
+	bash .ci/run
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: help keys clean
+help:
+	@echo "targets: synth units floorplan place cts route final eqcheck eqcheck-synth"
+	@echo "         bench early check-placed check-floorplan ci keys clean"
+	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"
+
+keys:
+	@printf '%-10s %s\n' synth $(SYNTH_KEY) netlist $(FLOW_KEY_netlist) floorplan $(FLOW_KEY_floorplan) \
+	  place $(FLOW_KEY_place) cts $(FLOW_KEY_cts) route $(FLOW_KEY_route) final $(FLOW_KEY_final)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff
