@@ -68,8 +68,9 @@ read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
 # The RTL's own gates, always enabled ones included, stay as placed. They
 # are found by instance name, since a filter on ref_name also meets
-# registers that have no cell yet.
-set placed_gates [get_cells -hierarchical -quiet *.u_icg]
+# registers that have no cell yet. The leaf name is u_icg when units are
+# kept and ends the flat name otherwise.
+set placed_gates [get_cells -hierarchical -quiet *u_icg]
 if {![llength $placed_gates]} {
   error "no clock gate of the RTL was found"
 }
