@@ -97,7 +97,9 @@ $(UNITS_STAMP):
 	$(call synth_faults,$(UNITS_DIR)/synth.log)
 	awk '/^ *[A-Za-z][A-Za-z0-9_]* +[^ ]+ *\($$/ { \
 	       name = $$2; sub(/^\\/, "", name); \
-	       unit = index(name, ".") ? substr(name, 1, index(name, ".") - 1) : "(top)"; \
+	       depth = split(name, part, "."); \
+	       unit = depth > 1 ? part[1] : "(top)"; \
+	       if (unit == "u_match" && depth > 2) { inner = part[2]; sub(/\[[0-9]+\]$$/, "", inner); unit = unit "." inner } \
 	       count[unit]++; total++ } \
 	     END { for (unit in count) printf "%-24s %8d\n", unit, count[unit] | "sort"; close("sort"); \
 	           printf "%-24s %8d\n", "total", total }' $(UNITS_DIR)/$(TOP).v > $(UNITS_DIR)/units.txt
