@@ -95,7 +95,7 @@ tail -n 5 run.log
 case $status in
   0) echo "eqcheck: equivalent (golden_x $golden_x)" ;;
   1) echo "eqcheck: NOT equivalent, see $work/report.json" ;;
-  2) echo "eqcheck: no answer within the budget" ;;
+  2) echo "eqcheck: no answer (undecided or out of budget), see $work/report.json" ;;
   *) echo "eqcheck: could not run (exit $status), see $work/run.log" ;;
 esac
 exit $status
