@@ -28,7 +28,8 @@ done
 gatesyn ref --top "$EQUIV_TOP" -G "LANES=$EQUIV_LANES" "${lib_args[@]}" \
   --remove-port scan_out --threads "$EQUIV_THREADS" \
   --findings "$work/in/reference.found" -o "$work/in/reference.v" \
-  -f "$EQUIV_FILES" > "$work/reference.log" 2>&1
+  -f "$EQUIV_FILES" > "$work/reference.log" 2>&1 \
+  || { tail -n 20 "$work/reference.log"; echo "eqcheck: the reference could not be written"; exit 4; }
 
 # ----------------------------------------------------------------------------
 # Netlist
