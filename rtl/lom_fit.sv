@@ -30,15 +30,15 @@ module lom_fit #(
   // Schedule, in non-stall cycles after fit_valid
   // ==========================================================================
 
-  localparam int ISSUE        = 32 / LANES;
-  localparam int POWER_STAGES = lom_pkg::POWER_ITERATIONS * 4 / ISSUE;
-  localparam int MATRIX       = ISSUE + 3;
-  localparam int POWER        = MATRIX + 3;
-  localparam int UNIT         = POWER + POWER_STAGES * ISSUE;
-  localparam int EDGE         = UNIT + 5;
-  localparam int EDGE_UNIT    = EDGE + 4;
-  localparam int RESIDUAL     = EDGE_UNIT + 5;
-  localparam int LAST         = RESIDUAL + 4;
+  localparam int ISSUE      = 32 / LANES;
+  localparam int ITERATIONS = lom_pkg::POWER_ITERATIONS;
+  localparam int MATRIX     = ISSUE + 4;
+  localparam int POWER      = MATRIX + 6;
+  localparam int UNIT       = POWER + 5 * ITERATIONS - 1;
+  localparam int EDGE       = UNIT + 5;
+  localparam int EDGE_UNIT  = EDGE + 7;
+  localparam int RESIDUAL   = EDGE_UNIT + 6;
+  localparam int LAST       = RESIDUAL + 6;
 
   // A hop line from FIRST to LAST steps: hops one issue interval apart
   function automatic int hop_count(input int first, input int last);
@@ -165,7 +165,7 @@ module lom_fit #(
     .clk          (clk),
     .scan_en      (scan_en),
     .advance      (advance),
-    .step         (stage[1 +: ISSUE+2]),
+    .step         (stage[1 +: ISSUE+3]),
     .local_points (local_points),
     .point_sum    (point_sum),
     .covariance   (covariance)
@@ -199,50 +199,49 @@ module lom_fit #(
     .data_out (flags_at_unit)
   );
 
-  logic             edge_at_matrix;
-  logic [2:0][12:0] off_diagonal [POWER_STAGES+1];
-  logic [2:0][13:0] reduced_diagonal [POWER_STAGES+1];
-  logic [2:0][12:0] vector [POWER_STAGES+1];
+  logic                  edge_at_matrix;
+  logic [5:0][12:0]      matrix [ITERATIONS+1];
+  logic [2:0][12:0]      vector [ITERATIONS+1];
+  logic [ITERATIONS-1:0] zero_power;
 
   assign edge_at_matrix = flags_taps[tap_at(FLAGS_FIRST, FLAGS_LAST, MATRIX)][1];
 
   lom_fit_matrix u_matrix (
-    .clk              (clk),
-    .scan_en          (scan_en),
-    .advance          (advance),
-    .step             (stage[MATRIX +: 3]),
-    .edge_feature     (edge_at_matrix),
-    .covariance       (covariance),
-    .off_diagonal     (off_diagonal[0]),
-    .reduced_diagonal (reduced_diagonal[0]),
-    .start            (vector[0])
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .advance      (advance),
+    .step         (stage[MATRIX +: 5]),
+    .edge_feature (edge_at_matrix),
+    .covariance   (covariance),
+    .matrix       (matrix[0]),
+    .start        (vector[0])
   );
 
   // ==========================================================================
   // Power iteration
   // ==========================================================================
 
-  for (genvar k = 0; k < POWER_STAGES; k++) begin : g_power
+  // Iteration k takes N two steps and v one step before its first product,
+  // and hands v to the next iteration five steps later.
+  for (genvar k = 0; k < ITERATIONS; k++) begin : g_power
     lom_fit_power #(
-      .ISSUE   (ISSUE),
-      .PASS_ON (k < POWER_STAGES - 1)
+      .PASS_ON (k < ITERATIONS - 1)
     ) u_power (
-      .clk                  (clk),
-      .scan_en              (scan_en),
-      .advance              (advance),
-      .step                 (stage[POWER + k * ISSUE +: ISSUE]),
-      .off_diagonal_in      (off_diagonal[k]),
-      .reduced_diagonal_in  (reduced_diagonal[k]),
-      .vector_in            (vector[k]),
-      .off_diagonal_out     (off_diagonal[k+1]),
-      .reduced_diagonal_out (reduced_diagonal[k+1]),
-      .vector_out           (vector[k+1])
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .advance    (advance),
+      .step       (stage[POWER + 5 * k - 2 +: 6]),
+      .matrix_in  (matrix[k]),
+      .vector_in  (vector[k]),
+      .matrix_out (matrix[k+1]),
+      .vector_out (vector[k+1]),
+      .zero       (zero_power[k])
     );
   end
 
-  logic unused_pass_on;
+  logic unused_power;
 
-  assign unused_pass_on = ^{off_diagonal[POWER_STAGES], reduced_diagonal[POWER_STAGES]};
+  assign unused_power = ^{matrix[ITERATIONS], zero_power[ITERATIONS-2:0]};
 
   // ==========================================================================
   // n = unit(v)
@@ -253,14 +252,14 @@ module lom_fit #(
   logic [1:0]       flags_at_edge_next;
 
   lom_fit_unit #(
-    .WIDTH  (13),
     .BYPASS (0)
   ) u_unit (
     .clk         (clk),
     .scan_en     (scan_en),
     .advance     (advance),
-    .step        (stage[UNIT +: 5]),
-    .value       (vector[POWER_STAGES]),
+    .step        (stage[UNIT +: 6]),
+    .scaled_in   (vector[ITERATIONS]),
+    .zero_in     (zero_power[ITERATIONS-1]),
     .take_bypass (1'b0),
     .bypass      ('0),
     .zero        (zero_vector),
@@ -328,24 +327,27 @@ module lom_fit #(
   // Edge offset G and nu
   // ==========================================================================
 
-  logic [2:0][31:0] offset;
+  logic [2:0][12:0] offset_scaled;
+  logic             offset_zero;
 
   lom_fit_edge u_edge (
     .clk       (clk),
     .scan_en   (scan_en),
     .advance   (advance),
-    .step      (stage[EDGE +: 4]),
+    .step      (stage[EDGE +: 7]),
     .point_sum (sum_at_edge),
     .direction (direction),
-    .offset    (offset)
+    .scaled    (offset_scaled),
+    .zero      (offset_zero)
   );
 
   // Type and skip flag, and n for planes, up to the unit of G
   localparam int LATE_FIRST = UNIT + ISSUE;
   localparam int LATE_LAST  = EDGE_UNIT + 3;
   localparam int LATE_HOPS  = hop_count(LATE_FIRST, LATE_LAST);
-  localparam int N_FIRST    = UNIT + 4 + ISSUE;
-  localparam int N_HOPS     = hop_count(N_FIRST, LATE_LAST);
+  localparam int N_FIRST    = UNIT + 5 + ISSUE;
+  localparam int N_LAST     = EDGE_UNIT + 4;
+  localparam int N_HOPS     = hop_count(N_FIRST, N_LAST);
 
   logic [LATE_HOPS-1:0]           late_hop;
   logic [LATE_HOPS-1:0][1:0]      late_taps;
@@ -360,7 +362,7 @@ module lom_fit #(
   end
 
   for (genvar k = 0; k < N_HOPS; k++) begin : g_direction_hop
-    assign direction_hop[k] = stage[hop_step(N_FIRST, LATE_LAST, k)];
+    assign direction_hop[k] = stage[hop_step(N_FIRST, N_LAST, k)];
   end
 
   lom_fit_delay #(
@@ -395,14 +397,14 @@ module lom_fit #(
   logic [2:0][15:0] normal;
 
   lom_fit_unit #(
-    .WIDTH  (32),
     .BYPASS (1)
   ) u_edge_unit (
     .clk         (clk),
     .scan_en     (scan_en),
     .advance     (advance),
-    .step        (stage[EDGE_UNIT +: 5]),
-    .value       (offset),
+    .step        (stage[EDGE_UNIT +: 6]),
+    .scaled_in   (offset_scaled),
+    .zero_in     (offset_zero),
     .take_bypass (~flags_at_edge_unit[1]),
     .bypass      (direction_late),
     .zero        (zero_offset),
@@ -414,7 +416,7 @@ module lom_fit #(
   // ==========================================================================
 
   localparam int SKIP_FIRST = EDGE_UNIT + 4;
-  localparam int SKIP_LAST  = RESIDUAL + 2;
+  localparam int SKIP_LAST  = RESIDUAL + 4;
   localparam int SKIP_HOPS  = hop_count(SKIP_FIRST, SKIP_LAST);
 
   logic                  skip_next;
@@ -477,7 +479,7 @@ module lom_fit #(
     .clk       (clk),
     .scan_en   (scan_en),
     .advance   (advance),
-    .step      (stage[RESIDUAL +: 4]),
+    .step      (stage[RESIDUAL +: 6]),
     .normal    (normal),
     .point_sum (sum_at_residual),
     .rotated   (rotated_late),

@@ -8,7 +8,7 @@ module lom_fit_covariance #(
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  advance,
-  input  logic [ISSUE+1:0]      step,
+  input  logic [ISSUE+2:0]      step,
   input  logic [4:0][2:0][11:0] local_points,
   output logic [2:0][14:0]      point_sum,
   output logic [5:0][27:0]      covariance
@@ -119,15 +119,25 @@ module lom_fit_covariance #(
     operand_y <= operand_y_next;
   end
 
-  // Accumulate into the entry registers, modulo 2^28: every entry fits
-  logic signed [29:0] product [MULTIPLIERS];
+  // Products are registered before they are added, so that no stage holds
+  // both a multiplier and an accumulator.
+  logic signed [27:0] product [MULTIPLIERS];
+  logic               gated_product;
 
-  always_comb begin
+  lom_clock_gate u_gate_product (
+    .clk       (clk),
+    .enable    (advance & |step[ISSUE+1:2]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_product)
+  );
+
+  always_ff @(posedge gated_product) begin
     for (int k = 0; k < MULTIPLIERS; k++) begin
-      product[k] = operand_x[k] * operand_y[k];
+      product[k] <= 28'(operand_x[k] * operand_y[k]);
     end
   end
 
+  // Accumulate into the entry registers, modulo 2^28: every entry fits
   for (genvar e = 0; e < 6; e++) begin : g_entry
     localparam int K     = e % MULTIPLIERS;
     localparam int GROUP = e / MULTIPLIERS;
@@ -137,8 +147,8 @@ module lom_fit_covariance #(
     logic               gated;
     logic signed [27:0] held;
 
-    assign enable = advance & |step[2+4*GROUP +: 4];
-    assign first  = step[2+4*GROUP];
+    assign enable = advance & |step[3+4*GROUP +: 4];
+    assign first  = step[3+4*GROUP];
 
     lom_clock_gate u_gate (
       .clk       (clk),
@@ -148,7 +158,7 @@ module lom_fit_covariance #(
     );
 
     always_ff @(posedge gated) begin
-      held <= (first ? 28'sd0 : held) + product[K][27:0];
+      held <= first ? product[K] : held + product[K];
     end
 
     assign covariance[e] = held;

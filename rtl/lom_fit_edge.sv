@@ -6,21 +6,32 @@ module lom_fit_edge (
   input  logic             clk,
   input  logic             scan_en,
   input  logic             advance,
-  input  logic [3:0]       step,
+  input  logic [6:0]       step,
   input  logic [2:0][14:0] point_sum,
   input  logic [2:0][15:0] direction,
-  output logic [2:0][31:0] offset
+  output logic [2:0][12:0] scaled,
+  output logic             zero
 );
 
-  // W = -s, P = rnd(W . n, 14), G_a = W_a 2^14 - P n_a. The multipliers form
-  // W_a n_a in step 0 and P n_a in step 3, and the offset register holds both.
-  logic signed [15:0] negated [3];
-  logic signed [15:0] line_position;
-  logic signed [31:0] result [3];
+  // W = -s, P = rnd(W . n, 14), G_a = W_a 2^14 - P n_a. Steps: 0 takes W,
+  // 1 forms W_a n_a, 2 their sum, 3 P and W_a 2^14, 4 P n_a, 5 G and 6 the
+  // length of G. norm11(G) is valid in the step after. The multipliers read
+  // a factor register, which holds W_a and then P, and the offset register
+  // holds W_a 2^14 and then G, because the next feature's W arrives in step 4.
+  logic signed [15:0] factor [3];
+  logic signed [15:0] line_position_next;
+  logic               gated_factor;
 
-  always_comb begin
+  lom_clock_gate u_gate_factor (
+    .clk       (clk),
+    .enable    (advance & (step[0] | step[3])),
+    .scan_en   (scan_en),
+    .gated_clk (gated_factor)
+  );
+
+  always_ff @(posedge gated_factor) begin
     for (int a = 0; a < 3; a++) begin
-      negated[a] = -16'(signed'(point_sum[a]));
+      factor[a] <= step[3] ? line_position_next : -16'(signed'(point_sum[a]));
     end
   end
 
@@ -28,33 +39,19 @@ module lom_fit_edge (
   // Products
   // ==========================================================================
 
-  logic signed [31:0] result_next [3];
-  logic               gated_result;
+  logic signed [31:0] product [3];
+  logic               gated_product;
 
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      logic signed [15:0] factor;
-      logic signed [31:0] product;
-      factor         = step[3] ? line_position : negated[a];
-      product        = factor * signed'(direction[a]);
-      result_next[a] = step[3] ? (32'(negated[a]) <<< 14) - product : product;
-    end
-  end
-
-  lom_clock_gate u_gate_result (
+  lom_clock_gate u_gate_product (
     .clk       (clk),
-    .enable    (advance & (step[0] | step[3])),
+    .enable    (advance & (step[1] | step[4])),
     .scan_en   (scan_en),
-    .gated_clk (gated_result)
+    .gated_clk (gated_product)
   );
 
-  always_ff @(posedge gated_result) begin
-    result <= result_next;
-  end
-
-  always_comb begin
+  always_ff @(posedge gated_product) begin
     for (int a = 0; a < 3; a++) begin
-      offset[a] = result[a];
+      product[a] <= factor[a] * signed'(direction[a]);
     end
   end
 
@@ -62,25 +59,22 @@ module lom_fit_edge (
   // Dot product and its rounding
   // ==========================================================================
 
-  logic signed [30:0] dot;
+  logic signed [31:0] dot;
   logic               gated_dot;
 
   lom_clock_gate u_gate_dot (
     .clk       (clk),
-    .enable    (advance & step[1]),
+    .enable    (advance & step[2]),
     .scan_en   (scan_en),
     .gated_clk (gated_dot)
   );
 
   always_ff @(posedge gated_dot) begin
-    dot <= 31'(result[0]) + 31'(result[1]) + 31'(result[2]);
+    dot <= product[0] + product[1] + product[2];
   end
 
-  logic [15:0] line_position_next;
-  logic        gated_position;
-
   lom_round #(
-    .IN_WIDTH  (31),
+    .IN_WIDTH  (32),
     .OUT_WIDTH (16),
     .SHIFT     (14)
   ) u_round (
@@ -88,15 +82,35 @@ module lom_fit_edge (
     .result (line_position_next)
   );
 
-  lom_clock_gate u_gate_position (
+  // ==========================================================================
+  // G and norm11(G)
+  // ==========================================================================
+
+  logic [2:0][31:0] offset;
+  logic             gated_offset;
+
+  lom_clock_gate u_gate_offset (
     .clk       (clk),
-    .enable    (advance & step[2]),
+    .enable    (advance & (step[3] | step[5])),
     .scan_en   (scan_en),
-    .gated_clk (gated_position)
+    .gated_clk (gated_offset)
   );
 
-  always_ff @(posedge gated_position) begin
-    line_position <= line_position_next;
+  always_ff @(posedge gated_offset) begin
+    for (int a = 0; a < 3; a++) begin
+      offset[a] <= step[5] ? offset[a] - product[a] : -(32'(signed'(point_sum[a])) <<< 14);
+    end
   end
+
+  lom_fit_norm11 #(
+    .WIDTH (32)
+  ) u_norm11 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (advance & step[6]),
+    .value   (offset),
+    .result  (scaled),
+    .zero    (zero)
+  );
 
 endmodule

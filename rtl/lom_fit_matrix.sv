@@ -6,16 +6,17 @@ module lom_fit_matrix (
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  advance,
-  input  logic [2:0]            step,
+  input  logic [4:0]            step,
   input  logic                  edge_feature,
   input  logic [5:0][27:0]      covariance,
-  output logic [2:0][12:0]      off_diagonal,
-  output logic [2:0][13:0]      reduced_diagonal,
+  output logic [5:0][12:0]      matrix,
   output logic [2:0][12:0]      start
 );
 
-  // Entries in the order 00 11 22 01 02 12. M is positive semidefinite, so
-  // every |M_ab| is at most T and the scaled N fits 13 bits.
+  // Steps: 0 forms M and T, 1 the length of T, 2 N, 3 the start column and
+  // 4 its length; start is valid in the step after. Entries are in the
+  // order 00 11 22 01 02 12. M is positive semidefinite, so every |M_ab| is
+  // at most T and N fits 13 bits.
   logic signed [27:0] a_entry [6];
   logic        [28:0] trace_next;
   logic        [29:0] total_next;
@@ -67,22 +68,42 @@ module lom_fit_matrix (
   end
 
   // ==========================================================================
-  // N = M scaled by the length of T
+  // Length of T
   // ==========================================================================
 
-  logic [4:0]       total_length;
-  logic [5:0][12:0] scaled_next;
-  logic [5:0][12:0] scaled;
-  logic             gated_scaled;
+  logic [4:0] length_next;
+  logic [4:0] total_length;
+  logic       gated_length;
 
   always_comb begin
-    total_length = '0;
+    length_next = '0;
     for (int k = 0; k < 30; k++) begin
       if (total[k]) begin
-        total_length = 5'(k + 1);
+        length_next = 5'(k + 1);
       end
     end
   end
+
+  lom_clock_gate u_gate_length (
+    .clk       (clk),
+    .enable    (advance & step[1]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_length)
+  );
+
+  // The entries wait in their registers for the length, since the next
+  // feature writes them no earlier than ISSUE steps later.
+  always_ff @(posedge gated_length) begin
+    total_length <= length_next;
+  end
+
+  // ==========================================================================
+  // N = M scaled by the length of T
+  // ==========================================================================
+
+  logic [5:0][12:0] scaled_next;
+  logic [5:0][12:0] scaled;
+  logic             gated_scaled;
 
   for (genvar e = 0; e < 6; e++) begin : g_scale
     lom_fit_scale #(
@@ -98,7 +119,7 @@ module lom_fit_matrix (
 
   lom_clock_gate u_gate_scaled (
     .clk       (clk),
-    .enable    (advance & step[1]),
+    .enable    (advance & step[2]),
     .scan_en   (scan_en),
     .gated_clk (gated_scaled)
   );
@@ -107,20 +128,19 @@ module lom_fit_matrix (
     scaled <= scaled_next;
   end
 
-  assign off_diagonal = scaled[5:3];
+  assign matrix = scaled;
 
   // ==========================================================================
-  // Start vector and reduced diagonal
+  // Start vector
   // ==========================================================================
 
   // Column of the largest diagonal entry, the lowest index on ties
   logic [12:0]      diagonal [3];
   logic [1:0]       column;
+  logic [2:0][12:0] column_next;
   logic [2:0][12:0] column_vector;
-  logic [2:0][12:0] start_next;
-  logic [2:0][13:0] reduced_next;
+  logic             gated_column;
   logic             unused_zero;
-  logic             gated_start;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
@@ -134,37 +154,32 @@ module lom_fit_matrix (
       column = 2'd2;
     end
     case (column)
-      2'd0:    column_vector = {scaled[4], scaled[3], scaled[0]};
-      2'd1:    column_vector = {scaled[5], scaled[1], scaled[3]};
-      default: column_vector = {scaled[2], scaled[5], scaled[4]};
+      2'd0:    column_next = {scaled[4], scaled[3], scaled[0]};
+      2'd1:    column_next = {scaled[5], scaled[1], scaled[3]};
+      default: column_next = {scaled[2], scaled[5], scaled[4]};
     endcase
+  end
+
+  lom_clock_gate u_gate_column (
+    .clk       (clk),
+    .enable    (advance & step[3]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_column)
+  );
+
+  always_ff @(posedge gated_column) begin
+    column_vector <= column_next;
   end
 
   lom_fit_norm11 #(
     .WIDTH (13)
   ) u_start (
-    .value  (column_vector),
-    .result (start_next),
-    .zero   (unused_zero)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (advance & step[4]),
+    .value   (column_vector),
+    .result  (start),
+    .zero    (unused_zero)
   );
-
-  // D_a = N_aa - N_ab - N_ac lets N v take six products
-  always_comb begin
-    reduced_next[0] = 14'(signed'(scaled[0])) - 14'(signed'(scaled[3])) - 14'(signed'(scaled[4]));
-    reduced_next[1] = 14'(signed'(scaled[1])) - 14'(signed'(scaled[3])) - 14'(signed'(scaled[5]));
-    reduced_next[2] = 14'(signed'(scaled[2])) - 14'(signed'(scaled[4])) - 14'(signed'(scaled[5]));
-  end
-
-  lom_clock_gate u_gate_start (
-    .clk       (clk),
-    .enable    (advance & step[2]),
-    .scan_en   (scan_en),
-    .gated_clk (gated_start)
-  );
-
-  always_ff @(posedge gated_start) begin
-    start            <= start_next;
-    reduced_diagonal <= reduced_next;
-  end
 
 endmodule

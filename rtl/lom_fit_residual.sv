@@ -6,7 +6,7 @@ module lom_fit_residual (
   input  logic             clk,
   input  logic             scan_en,
   input  logic             advance,
-  input  logic [3:0]       step,
+  input  logic [5:0]       step,
   input  logic [2:0][15:0] normal,
   input  logic [2:0][14:0] point_sum,
   input  logic [2:0][18:0] rotated,
@@ -16,71 +16,120 @@ module lom_fit_residual (
   output logic             used
 );
 
-  // Step 0 forms nu_a s_a, step 1 h_b nu_c and step 2 subtracts h_c nu_b,
-  // so that (a, b, c) runs over the cyclic orders of the cross product.
+  // Steps: 0 takes s_a and nu_a, 1 forms nu_a s_a and takes h_b and nu_c,
+  // 2 forms h_b nu_c and takes h_c and nu_b, 3 forms h_c nu_b, 4 the cross
+  // product and the residual, 5 the row. (a, b, c) runs over the cyclic
+  // orders. The multipliers read operand registers only.
   localparam int NEXT [3]  = '{1, 2, 0};
   localparam int AFTER [3] = '{2, 0, 1};
 
-  logic signed [34:0] result [3];
-  logic signed [34:0] result_next [3];
-  logic               gated_result;
+  // ==========================================================================
+  // Operands
+  // ==========================================================================
 
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      logic signed [18:0] factor;
-      logic signed [15:0] component;
-      logic signed [34:0] product;
-      factor    = step[0] ? 19'(signed'(point_sum[a]))
-                : step[1] ? signed'(rotated[NEXT[a]])
-                :           signed'(rotated[AFTER[a]]);
-      component = step[0] ? signed'(normal[a])
-                : step[1] ? signed'(normal[AFTER[a]])
-                :           signed'(normal[NEXT[a]]);
-      product   = factor * component;
-      result_next[a] = step[2] ? result[a] - product : product;
-    end
-  end
+  logic signed [18:0] left [3];
+  logic signed [15:0] right [3];
+  logic [2:0][15:0]   normal_held;
+  logic               gated_operand;
+  logic               gated_normal;
 
-  lom_clock_gate u_gate_result (
+  lom_clock_gate u_gate_operand (
     .clk       (clk),
     .enable    (advance & |step[2:0]),
     .scan_en   (scan_en),
-    .gated_clk (gated_result)
+    .gated_clk (gated_operand)
   );
 
-  always_ff @(posedge gated_result) begin
-    result <= result_next;
+  always_ff @(posedge gated_operand) begin
+    for (int a = 0; a < 3; a++) begin
+      if (step[0]) begin
+        left[a]  <= 19'(signed'(point_sum[a]));
+        right[a] <= normal[a];
+      end else if (step[1]) begin
+        left[a]  <= rotated[NEXT[a]];
+        right[a] <= normal[AFTER[a]];
+      end else begin
+        left[a]  <= rotated[AFTER[a]];
+        right[a] <= normal[NEXT[a]];
+      end
+    end
+  end
+
+  // nu is held from step 3, because the next feature's nu arrives in step 4
+  lom_clock_gate u_gate_normal (
+    .clk       (clk),
+    .enable    (advance & step[3]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_normal)
+  );
+
+  always_ff @(posedge gated_normal) begin
+    normal_held <= normal;
+  end
+
+  // ==========================================================================
+  // Products
+  // ==========================================================================
+
+  logic signed [34:0] product [3];
+  logic signed [34:0] first_product [3];
+  logic               gated_product;
+  logic               gated_first;
+
+  lom_clock_gate u_gate_product (
+    .clk       (clk),
+    .enable    (advance & |step[3:1]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_product)
+  );
+
+  always_ff @(posedge gated_product) begin
+    for (int a = 0; a < 3; a++) begin
+      product[a] <= left[a] * right[a];
+    end
+  end
+
+  lom_clock_gate u_gate_first (
+    .clk       (clk),
+    .enable    (advance & step[3]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_first)
+  );
+
+  always_ff @(posedge gated_first) begin
+    first_product <= product;
   end
 
   // ==========================================================================
   // Residual: -(nu . s) 13107, rounded by 2^26
   // ==========================================================================
 
+  // 13107 is 3 * 17 * 257, so the scaling takes eight shifted terms.
   logic signed [30:0] dot;
-  logic signed [44:0] scaled;
+  logic signed [46:0] scaled;
   logic               gated_dot;
   logic               gated_scaled;
 
   lom_clock_gate u_gate_dot (
     .clk       (clk),
-    .enable    (advance & step[1]),
+    .enable    (advance & step[2]),
     .scan_en   (scan_en),
     .gated_clk (gated_dot)
   );
 
   always_ff @(posedge gated_dot) begin
-    dot <= 31'(result[0]) + 31'(result[1]) + 31'(result[2]);
+    dot <= 31'(product[0]) + 31'(product[1]) + 31'(product[2]);
   end
 
   lom_clock_gate u_gate_scaled (
     .clk       (clk),
-    .enable    (advance & step[2]),
+    .enable    (advance & step[3]),
     .scan_en   (scan_en),
     .gated_clk (gated_scaled)
   );
 
   always_ff @(posedge gated_scaled) begin
-    scaled <= 45'(dot) * -45'sd13107;
+    scaled <= 47'(dot) * -47'sd13107;
   end
 
   // ==========================================================================
@@ -89,10 +138,12 @@ module lom_fit_residual (
 
   logic [15:0]      residual_next;
   logic [2:0][15:0] rotation_next;
-  logic             gated_row;
+  logic [15:0]      residual_q;
+  logic [2:0][34:0] cross_product;
+  logic             gated_cross;
 
   lom_round #(
-    .IN_WIDTH  (45),
+    .IN_WIDTH  (47),
     .OUT_WIDTH (16),
     .SHIFT     (26)
   ) u_round_residual (
@@ -100,27 +151,43 @@ module lom_fit_residual (
     .result (residual_next)
   );
 
+  lom_clock_gate u_gate_cross (
+    .clk       (clk),
+    .enable    (advance & step[4]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_cross)
+  );
+
+  always_ff @(posedge gated_cross) begin
+    for (int a = 0; a < 3; a++) begin
+      cross_product[a] <= first_product[a] - product[a];
+    end
+    residual_q <= residual_next;
+  end
+
   for (genvar a = 0; a < 3; a++) begin : g_round
     lom_round #(
       .IN_WIDTH  (35),
       .OUT_WIDTH (16),
       .SHIFT     (14)
     ) u_round (
-      .value  (result[a]),
+      .value  (cross_product[a]),
       .result (rotation_next[a])
     );
   end
 
+  logic gated_row;
+
   lom_clock_gate u_gate_row (
     .clk       (clk),
-    .enable    (advance & step[3]),
+    .enable    (advance & step[5]),
     .scan_en   (scan_en),
     .gated_clk (gated_row)
   );
 
   always_ff @(posedge gated_row) begin
-    jacobian <= {normal, rotation_next};
-    residual <= residual_next;
+    jacobian <= {normal_held, rotation_next};
+    residual <= residual_q;
     used     <= used_next;
   end
 

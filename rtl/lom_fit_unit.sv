@@ -3,36 +3,33 @@
 // ============================================================================
 
 module lom_fit_unit #(
-  parameter int WIDTH  = 13,
   parameter bit BYPASS = 0
 ) (
-  input  logic                  clk,
-  input  logic                  scan_en,
-  input  logic                  advance,
-  input  logic [4:0]            step,
-  input  logic [2:0][WIDTH-1:0] value,
-  input  logic                  take_bypass,
-  input  logic [2:0][15:0]      bypass,
-  output logic                  zero,
-  output logic [2:0][15:0]      unit_vector
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             advance,
+  input  logic [5:0]       step,
+  input  logic [2:0][12:0] scaled_in,
+  input  logic             zero_in,
+  input  logic             take_bypass,
+  input  logic [2:0][15:0] bypass,
+  output logic             zero,
+  output logic [2:0][15:0] unit_vector
 );
 
+  // Steps: 0 takes a = norm11(x), 1 squares it, 2 adds the squares, 3 reads
+  // the table, 4 scales a and 5 rounds. The multipliers read a factor
+  // register, which holds a for the squares and the table entry after.
+
   // ==========================================================================
-  // a = norm11(x)
+  // a and the factor
   // ==========================================================================
 
-  logic [2:0][12:0]   scaled_next;
-  logic               zero_next;
   logic signed [12:0] scaled [3];
+  logic signed [16:0] factor [3];
+  logic [15:0]        table_next;
   logic               gated_scaled;
-
-  lom_fit_norm11 #(
-    .WIDTH (WIDTH)
-  ) u_norm11 (
-    .value  (value),
-    .result (scaled_next),
-    .zero   (zero_next)
-  );
+  logic               gated_factor;
 
   lom_clock_gate u_gate_scaled (
     .clk       (clk),
@@ -43,31 +40,41 @@ module lom_fit_unit #(
 
   always_ff @(posedge gated_scaled) begin
     for (int a = 0; a < 3; a++) begin
-      scaled[a] <= scaled_next[a];
+      scaled[a] <= scaled_in[a];
     end
-    zero <= zero_next;
+    zero <= zero_in;
+  end
+
+  lom_clock_gate u_gate_factor (
+    .clk       (clk),
+    .enable    (advance & (step[0] | step[3])),
+    .scan_en   (scan_en),
+    .gated_clk (gated_factor)
+  );
+
+  always_ff @(posedge gated_factor) begin
+    for (int a = 0; a < 3; a++) begin
+      factor[a] <= step[3] ? signed'({1'b0, table_next}) : 17'(signed'(scaled_in[a]));
+    end
   end
 
   // ==========================================================================
-  // Squares in step 1 and scaled products in step 3 share the multipliers
+  // Products: squares in step 1, scaled a in step 4
   // ==========================================================================
 
-  logic signed [16:0] factor;
   logic signed [29:0] product_next [3];
   logic signed [29:0] product [3];
   logic               gated_product;
-  logic [15:0]        table_value;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      factor          = step[3] ? signed'({1'b0, table_value}) : 17'(scaled[a]);
-      product_next[a] = scaled[a] * factor;
+      product_next[a] = scaled[a] * factor[a];
     end
   end
 
   lom_clock_gate u_gate_product (
     .clk       (clk),
-    .enable    (advance & (step[1] | step[3])),
+    .enable    (advance & (step[1] | step[4])),
     .scan_en   (scan_en),
     .gated_clk (gated_product)
   );
@@ -81,19 +88,27 @@ module lom_fit_unit #(
   // ==========================================================================
 
   logic [23:0] energy;
-  logic        unused_energy;
-  logic        wide_next;
-  logic [7:0]  index;
-  logic [15:0] table_next;
-  logic        wide;
-  logic        gated_table;
+  logic        gated_energy;
 
-  always_comb begin
-    energy    = 24'(product[0][22:0]) + 24'(product[1][22:0]) + 24'(product[2][22:0]);
-    wide_next = energy[23] | energy[22];
-    index     = wide_next ? energy[23:16] : energy[21:14];
+  lom_clock_gate u_gate_energy (
+    .clk       (clk),
+    .enable    (advance & step[2]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_energy)
+  );
+
+  always_ff @(posedge gated_energy) begin
+    energy <= 24'(product[0][22:0]) + 24'(product[1][22:0]) + 24'(product[2][22:0]);
   end
 
+  logic       wide_next;
+  logic [7:0] index;
+  logic       wide;
+  logic       unused_energy;
+  logic       gated_wide;
+
+  assign wide_next     = energy[23] | energy[22];
+  assign index         = wide_next ? energy[23:16] : energy[21:14];
   assign unused_energy = ^energy[13:0];
 
   lom_rsqrt_table u_table (
@@ -101,16 +116,15 @@ module lom_fit_unit #(
     .value (table_next)
   );
 
-  lom_clock_gate u_gate_table (
+  lom_clock_gate u_gate_wide (
     .clk       (clk),
-    .enable    (advance & step[2]),
+    .enable    (advance & step[3]),
     .scan_en   (scan_en),
-    .gated_clk (gated_table)
+    .gated_clk (gated_wide)
   );
 
-  always_ff @(posedge gated_table) begin
-    table_value <= table_next;
-    wide        <= wide_next;
+  always_ff @(posedge gated_wide) begin
+    wide <= wide_next;
   end
 
   // ==========================================================================
@@ -121,12 +135,12 @@ module lom_fit_unit #(
   logic             gated_unit;
 
   for (genvar a = 0; a < 3; a++) begin : g_round
-    logic signed [29:0] doubled;
+    logic signed [30:0] doubled;
 
-    assign doubled = wide ? product[a] : product[a] <<< 1;
+    assign doubled = wide ? 31'(product[a]) : 31'(product[a]) <<< 1;
 
     lom_round #(
-      .IN_WIDTH  (30),
+      .IN_WIDTH  (31),
       .OUT_WIDTH (16),
       .SHIFT     (13)
     ) u_round (
@@ -137,7 +151,7 @@ module lom_fit_unit #(
 
   lom_clock_gate u_gate_unit (
     .clk       (clk),
-    .enable    (advance & step[4]),
+    .enable    (advance & step[5]),
     .scan_en   (scan_en),
     .gated_clk (gated_unit)
   );
