@@ -34,6 +34,9 @@ module lom_control (
   logic       reset_begin;
   logic [3:0] event_now;
   logic [3:0] event_pending;
+  logic [3:0] event_all;
+  logic [3:0] event_send;
+  logic [3:0] event_recent;
 
   // ==========================================================================
   // Commands
@@ -111,13 +114,22 @@ module lom_control (
     end
   end
 
+  assign event_all  = event_now | event_pending;
+  assign event_send = event_all & ~event_recent;
+
+  // The register block samples the toggles on every second clk edge, so two
+  // changes of one toggle in successive cycles would cancel. An event in the
+  // cycle after its toggle changed is merged into that change, which sets the
+  // same IRQ_STATUS bit.
   always_ff @(posedge clk) begin
     if (lite_reset) begin
       done_toggle  <= '0;
       error_toggle <= 1'b0;
+      event_recent <= '0;
     end else begin
-      done_toggle  <= done_toggle ^ (event_now[2:0] | event_pending[2:0]);
-      error_toggle <= error_toggle ^ (event_now[3] | event_pending[3]);
+      done_toggle  <= done_toggle ^ event_send[2:0];
+      error_toggle <= error_toggle ^ event_send[3];
+      event_recent <= event_send;
     end
   end
 

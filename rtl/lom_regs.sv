@@ -5,6 +5,7 @@
 module lom_regs (
   input  logic                lite_clk,
   input  logic                lite_rst_n,
+  input  logic                core_rst_n,
 
   input  logic                s_axil_awvalid,
   output logic                s_axil_awready,
@@ -57,6 +58,15 @@ module lom_regs (
   localparam int          SUMS      = 27;
   localparam logic [9:0]  POSE_WORD = ADDR_POSE_R0[11:2];
 
+  // The pose words and the sums are decoded as two unbroken runs
+  if (ADDR_POSE_T0 != ADDR_POSE_R0 + 12'd36) begin : g_pose_map_check
+    $error("POSE_T0 must follow POSE_R8");
+  end
+
+  if (ADDR_JTR0 != ADDR_JTJ0 + 12'd168) begin : g_sum_map_check
+    $error("JTR[0] must follow JTJ[20]");
+  end
+
   // ==========================================================================
   // Reset copy for the core
   // ==========================================================================
@@ -82,6 +92,9 @@ module lom_regs (
   logic         aw_full_next;
   logic         w_full_next;
 
+  // The readies take rst_n itself at the lite edge rather than the core's
+  // registered copy, so that only the first lite edge that samples rst_n low
+  // can still take a transfer. A start taken there is refused.
   assign aw_take  = s_axil_awvalid & s_axil_awready;
   assign w_take   = s_axil_wvalid & s_axil_wready;
   assign write_go = aw_full & w_full & ~s_axil_bvalid;
@@ -99,8 +112,8 @@ module lom_regs (
     end else begin
       aw_full        <= aw_full_next;
       w_full         <= w_full_next;
-      s_axil_awready <= ~aw_full_next & ~core_reset;
-      s_axil_wready  <= ~w_full_next & ~core_reset;
+      s_axil_awready <= ~aw_full_next & core_rst_n;
+      s_axil_wready  <= ~w_full_next & core_rst_n;
       s_axil_bvalid  <= write_go | (s_axil_bvalid & ~s_axil_bready);
     end
   end
@@ -288,7 +301,7 @@ module lom_regs (
       s_axil_arready <= 1'b0;
       s_axil_rvalid  <= 1'b0;
     end else begin
-      s_axil_arready <= ~rvalid_next & ~core_reset;
+      s_axil_arready <= ~rvalid_next & core_rst_n;
       s_axil_rvalid  <= rvalid_next;
     end
   end

@@ -355,7 +355,7 @@ module lom_selector (
   assign decide = advance & class_valid;
   assign select = class_candidate
                 & (line_count < line_cap)
-                & ~sweep_count[10]
+                & (sweep_count != 11'(lom_pkg::FEATURES))
                 & (gap > {1'b0, min_gap});
 
   always_ff @(posedge clk) begin

@@ -46,8 +46,8 @@ module yangqin_lom #(
   output logic         irq,
 
   input  logic         scan_en,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out
+  input  logic [lom_pkg::SCAN_CHAINS-1:0] scan_in,
+  output logic [lom_pkg::SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int COPIES = lom_pkg::STALL_COPIES;
@@ -135,6 +135,7 @@ module yangqin_lom #(
   lom_regs u_regs (
     .lite_clk            (lite_clk),
     .lite_rst_n          (lite_rst_n),
+    .core_rst_n          (rst_n),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
     .s_axil_awaddr       (s_axil_awaddr),
@@ -301,7 +302,9 @@ module yangqin_lom #(
   assign fit_clear = match_start | match_abort;
   assign fit_busy  = fit_unit_busy | accumulator_busy;
 
-  lom_fit u_fit (
+  lom_fit #(
+    .LANES (LANES)
+  ) u_fit (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -323,7 +326,9 @@ module yangqin_lom #(
     .busy             (fit_unit_busy)
   );
 
-  lom_accumulator u_accumulator (
+  lom_accumulator #(
+    .LANES (LANES)
+  ) u_accumulator (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
