@@ -13,17 +13,16 @@ module lom_round #(
 
   localparam int WIDE = (IN_WIDTH > OUT_WIDTH ? IN_WIDTH : OUT_WIDTH) + 1;
 
-  logic signed [WIDE-1:0] magnitude;
-  logic signed [WIDE-1:0] rounded;
   logic signed [WIDE-1:0] signed_result;
 
   // Round the magnitude so that ties move away from zero
   generate
     if (SHIFT == 0) begin : g_no_shift
-      assign magnitude     = '0;
-      assign rounded       = '0;
       assign signed_result = WIDE'(value);
     end else begin : g_shift
+      logic signed [WIDE-1:0] magnitude;
+      logic signed [WIDE-1:0] rounded;
+
       assign magnitude     = value[IN_WIDTH-1] ? -WIDE'(value) : WIDE'(value);
       assign rounded       = (magnitude + (WIDE'(1) <<< (SHIFT - 1))) >>> SHIFT;
       assign signed_result = value[IN_WIDTH-1] ? -rounded : rounded;
