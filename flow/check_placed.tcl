@@ -92,6 +92,27 @@ foreach inst [$block getInsts] {
 puts "macros: [llength $macros] placed"
 
 # ----------------------------------------------------------------------------
+# Threshold flavours
+# ----------------------------------------------------------------------------
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  if { [regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavour] } {
+    incr cells
+    if { $flavour == "SL" } {
+      incr slvt
+    }
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+if { $cells == 0 || $slvt_share > 25.0 } {
+  puts [format "FAULT: SLVT holds %.1f%% of %d cells, over 25%%" $slvt_share $cells]
+  incr faults
+}
+puts [format "flavours: SLVT %d of %d cells (%.1f%%)" $slvt $cells $slvt_share]
+
+# ----------------------------------------------------------------------------
 # Timing at SS
 # ----------------------------------------------------------------------------
 

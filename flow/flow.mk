@@ -28,18 +28,20 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage's key covers its own scripts, its own section of config.mk and the
 # key of the stage before it, so an edit restarts the flow at the first stage
 # that reads it. A setting must therefore stand in the section of the first
-# stage that uses it.
-config_section = $(shell awk -v title='$(1)' \
+# stage that uses it. Of this file, only the stage rules count, so an edit of
+# the checks below them reruns no stage.
+section_key    = $(shell awk -v title='$(2)' \
                    '/^# -+$$/ && previous ~ /^# / && before ~ /^# -+$$/ { section = substr(previous, 3) } \
-                    section == title { print } { before = previous; previous = $$0 }' $(FLOW_CONFIG) \
+                    section == title { print } { before = previous; previous = $$0 }' $(1) \
                  | sha256sum | cut -c 1-16)
+config_section = $(call section_key,$(FLOW_CONFIG),$(1))
 
-FLOW_KEY_netlist   := $(call content_key,flow/flow.mk,$(SYNTH_KEY) $(PNR_VERSION) threads=$(THREADS) \
+FLOW_KEY_netlist   := $(call content_key,,$(SYNTH_KEY) $(PNR_VERSION) threads=$(THREADS) $(call section_key,flow/flow.mk,Stages) \
                         $(call config_section,Design) $(call config_section,Libraries and corners))
 FLOW_KEY_floorplan := $(call content_key,flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                         flow/scan_swap.tcl flow/route_layers.tcl $(SDC_FUNC) $(SDC_SHIFT),\
                         $(FLOW_KEY_netlist) $(call config_section,Floorplan))
-FLOW_KEY_place     := $(call content_key,flow/scan_stitch.tcl,$(FLOW_KEY_floorplan) $(call config_section,Placement))
+FLOW_KEY_place     := $(call content_key,flow/scan_stitch.tcl flow/place_repair.tcl,$(FLOW_KEY_floorplan) $(call config_section,Placement))
 FLOW_KEY_cts       := $(call content_key,flow/cts_post.tcl,$(FLOW_KEY_place) $(call config_section,Clock tree) \
                         $(call config_section,Timing repair))
 FLOW_KEY_route     := $(call content_key,,$(FLOW_KEY_cts) $(call config_section,Routing))
@@ -126,7 +128,7 @@ check-placed:
 	  REPORTS_DIR=$(abspath $(FLOW_REPORTS)) SET_RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
 	  $(PNR_BATCH) flow/check_placed.tcl > $(FLOW_LOGS)/3_place_check.log 2>&1 \
 	  || { cat $(FLOW_LOGS)/3_place_check.log; echo "check-placed: the placed design has faults"; exit 1; }
-	@grep -E '^(constraints|timing|macros|supplies):' $(FLOW_LOGS)/3_place_check.log
+	@grep -E '^(constraints|timing|macros|supplies|flavours):' $(FLOW_LOGS)/3_place_check.log
 	@logs=$$(ls $(FLOW_LOGS)/1_*.log $(FLOW_LOGS)/2_*.log $(FLOW_LOGS)/3_*.log 2>/dev/null || true); \
 	 if [[ -z "$$logs" ]]; then echo "check-placed: no flow logs in $(FLOW_LOGS)"; exit 1; fi; \
 	 if grep -HnE '$(strip $(PNR_FAULTS))' $$logs > $(FLOW_REPORTS)/flow_faults.txt; then \
@@ -135,10 +137,16 @@ check-placed:
 	 echo "check-placed: no faults in the placed design or in $$(echo $$logs | wc -w) flow logs"
 
 # Floorplan and scan targets, held against the placed DEF and the settings.
+FLOW_LEF_DIR  := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
+FLOW_LEFS     := $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(FLOW_LEF_DIR)/fakeram_256x64.lef $(FLOW_LEF_DIR)/fakeram_256x128.lef
+
 .PHONY: check-floorplan
 check-floorplan: | $(call flow_stamp,place)
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
-	  --pdn flow/pdn.tcl --report $(FLOW_REPORTS)/check_floorplan.txt
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	  --config $(FLOW_CONFIG) --pdn flow/pdn.tcl $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --report $(FLOW_REPORTS)/check_floorplan.txt
 
 # Early sign-off on the placed DEF, in a folder of its own because a run
 # empties it.
@@ -150,13 +158,7 @@ early: | $(call flow_stamp,place)
 .PHONY: placed-image
 placed-image: | $(call flow_stamp,place)
 	mkdir -p $(FLOW_REPORTS)
-	PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $(FLOW_REPORTS))/placed.png \
-	  LEF_FILES="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/fakeram_256x64.lef \
-	             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/fakeram_256x128.lef" \
+	PLACED_DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $(FLOW_REPORTS))/placed.png LEF_FILES="$(FLOW_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/3_place_image.log; exit 1; }
 	@echo "placed-image: $(FLOW_REPORTS)/placed.png"
