@@ -44,11 +44,15 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 
 # The outline is computed in outline.tcl from the netlist, unless the frozen
-# DIE_AREA and CORE_AREA are given.
+# DIE_AREA and CORE_AREA are given. It was frozen from the first synthesis of
+# the whole RTL at LANES = 8 (96,094 cells, 15,507 um2 with scan, macros
+# 8,427 um2) at 54% and 1.3:1.
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/outline.tcl
 export FLOORPLAN_UTILIZATION   = 54
 export FLOORPLAN_ASPECT        = 1.3
 export FLOORPLAN_MARGIN        = 2.16
+export DIE_AREA                = 0 0 244.296 189.000
+export CORE_AREA               = 2.160 2.160 242.136 186.840
 
 export IO_CONSTRAINTS          = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
@@ -76,6 +80,7 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 
 export SCAN_CHAINS             = 12
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -4,9 +4,11 @@
 
 # The tool's own scan_replace crashes on asap7, and dbInst swapMaster refuses
 # masters with more terminals, so each flop is rebuilt: a scan twin of the
-# same drive and Vt takes its place, name and connections. SE goes to
-# scan_en, SI stays open until the chains are stitched after global
-# placement.
+# same drive takes its place, name and connections. SE goes to scan_en, SI
+# stays open until the chains are stitched after global placement.
+
+# Every twin is LVT, whatever the flavour that synthesis gave the flop,
+# because the flops start and end every path and LVT has no share limit.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -30,8 +32,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
-  if { [regexp {^DFF([HL])QNx([0-9])_(ASAP7_.*)$} $name -> edge drive suffix] } {
-    set twin [$db findMaster SDF${edge}x${drive}_$suffix]
+  if { [regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(L|SL|R)$} $name -> edge drive flavour] } {
+    set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_L]
     if { $twin == "NULL" } {
       lappend refused "[$inst getName] ($name, no twin loaded)"
     } else {
