@@ -439,6 +439,14 @@ module yangqin_lom_tb;
     expect_word({"IRQ_STATUS ", why}, status, wanted);
   endtask
 
+  bit irq_seen;
+
+  always @(posedge lite_sample_clk) begin
+    if (irq === 1'b1) begin
+      irq_seen = 1'b1;
+    end
+  end
+
   // Poll IRQ_STATUS until every bit of want has been seen, clearing each.
   // Bits outside want and allowed are errors.
   task automatic wait_events(input logic [3:0] want, input logic [3:0] allowed, input int timeout_lite);
@@ -1047,6 +1055,52 @@ module yangqin_lom_tb;
     stop_monitor();
     run_match(1'b0);
     check_results();
+    test_clear_meets_event();
+  endtask
+
+  // A pass of the empty sweep is replayed with a write of 1 to MATCH_DONE
+  // taken at each lite edge around the event. A write after the event
+  // clears a bit that irq has already shown, and one before it is
+  // overwritten by the event. Only a write that meets the event and wins
+  // leaves neither the bit nor a pulse on irq.
+  task automatic test_clear_meets_event();
+    longint start;
+    longint rise;
+    longint target;
+    logic [31:0] status;
+    axi_write(REG_IRQ_STATUS, 32'hF);
+    axi_write(REG_IRQ_ENABLE, 32'h4);
+    axi_write(REG_CTRL, MATCH_START);
+    start = write_done_edge;
+    while (irq !== 1'b1) begin
+      lite_sample();
+      if (edge_count - start > 4000) begin
+        fail("irq did not rise for MATCH_DONE");
+        finish_run();
+      end
+    end
+    rise = edge_count - 1 - start;
+    for (longint offset = rise - 8; offset <= rise + 2; offset += 2) begin
+      axi_write(REG_IRQ_STATUS, 32'hF);
+      axi_write(REG_CTRL, MATCH_START);
+      start  = write_done_edge;
+      target = start + offset;
+      while (edge_count + 4 < target) begin
+        lite_drive();
+      end
+      irq_seen = 1'b0;
+      axi_write(REG_IRQ_STATUS, 32'h4);
+      if (write_done_edge != target) begin
+        fail($sformatf("IRQ_STATUS write taken at cycle %0d of the pass, wanted %0d", write_done_edge - start, offset));
+      end
+      repeat (6) lite_sample();
+      axi_read(REG_IRQ_STATUS, status);
+      if (status[MATCH_DONE] !== 1'b1 && !irq_seen) begin
+        fail($sformatf("MATCH_DONE lost to a write of 1 taken at cycle %0d of the pass (irq rises at %0d)", offset, rise));
+      end
+    end
+    axi_write(REG_IRQ_STATUS, 32'hF);
+    axi_write(REG_IRQ_ENABLE, 32'hF);
   endtask
 
   // Reads and writes while a match pass runs. A pass replayed from the same
@@ -1411,6 +1465,7 @@ module yangqin_lom_tb;
     write_done_edge   = 0;
     read_accept_edge  = 0;
     reset_after_write_accept = 1'b0;
+    irq_seen          = 1'b0;
 
     rst_n         = 1'b0;
     lite_rst_n    = 1'b0;
