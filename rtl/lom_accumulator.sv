@@ -24,7 +24,9 @@ module lom_accumulator #(
 
   // Sums 0 to 20 are JTJ in the order (0,0), (0,1) .. (5,5), 21 to 26 JTR.
   // Multiplier m serves sums m, m + MULTIPLIERS, ... in that order, one per
-  // cycle, reading the row that the fit holds for an issue interval. Its sums
+  // cycle, reading the row that the fit holds for an issue interval. In row
+  // phase p it takes the operands of its p-th sum, in phase p + 1 it forms
+  // two partial products and in phase p + 2 it adds them to the sum. Its sums
   // form a ring that turns once per used row, so that the head always meets
   // its own product and the ring is back in place when the row is done.
   localparam int ISSUE       = 32 / LANES;
@@ -49,7 +51,7 @@ module lom_accumulator #(
   logic             unused_stall_copies;
   logic             restart;
   logic             take;
-  logic [DEPTH:1]   phase;
+  logic [DEPTH+1:1] phase;
   logic             gated_phase;
 
   assign stall               = match_stall_src[lom_pkg::REGION_EAST]
@@ -70,7 +72,7 @@ module lom_accumulator #(
     if (restart) begin
       phase <= '0;
     end else begin
-      phase <= {phase[DEPTH-1:1], take};
+      phase <= {phase[DEPTH:1], take};
     end
   end
 
@@ -118,37 +120,56 @@ module lom_accumulator #(
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
     localparam int COUNT = (SUMS - m + MULTIPLIERS - 1) / MULTIPLIERS;
 
+    // Operands, selected one phase ahead of the multiplier
+    logic signed [15:0] left_next;
+    logic signed [15:0] right_next;
     logic signed [15:0] left;
     logic signed [15:0] right;
-    logic signed [31:0] product;
-    logic               gated_product;
     logic               later;
+    logic               gated_operand;
 
-    // Phase 0 is the row_valid cycle and needs no select of its own
     always_comb begin
-      later = 1'b0;
-      left  = '0;
-      right = '0;
+      later      = 1'b0;
+      left_next  = '0;
+      right_next = '0;
       for (int p = 1; p < COUNT; p++) begin
-        later = later | phase[p];
-        left  = left  | ({16{phase[p]}} & element[LEFT[m + p * MULTIPLIERS]]);
-        right = right | ({16{phase[p]}} & element[RIGHT[m + p * MULTIPLIERS]]);
+        later      = later | phase[p];
+        left_next  = left_next  | ({16{phase[p]}} & element[LEFT[m + p * MULTIPLIERS]]);
+        right_next = right_next | ({16{phase[p]}} & element[RIGHT[m + p * MULTIPLIERS]]);
       end
       if (!later) begin
-        left  = element[LEFT[m]];
-        right = element[RIGHT[m]];
+        left_next  = element[LEFT[m]];
+        right_next = element[RIGHT[m]];
       end
     end
 
-    lom_clock_gate u_gate_product (
+    lom_clock_gate u_gate_operand (
       .clk       (clk),
       .enable    (advance & (take | later)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_operand)
+    );
+
+    always_ff @(posedge gated_operand) begin
+      left  <= left_next;
+      right <= right_next;
+    end
+
+    // Partial products of the high and low bytes of the right operand
+    logic signed [23:0] product_high;
+    logic signed [24:0] product_low;
+    logic               gated_product;
+
+    lom_clock_gate u_gate_product (
+      .clk       (clk),
+      .enable    (advance & |phase[COUNT:1]),
       .scan_en   (scan_en),
       .gated_clk (gated_product)
     );
 
     always_ff @(posedge gated_product) begin
-      product <= left * right;
+      product_high <= left * signed'(right[15:8]);
+      product_low  <= left * signed'({1'b0, right[7:0]});
     end
 
     // Ring: the head leaves with its product added, the others move up
@@ -157,7 +178,7 @@ module lom_accumulator #(
 
     lom_clock_gate u_gate_ring (
       .clk       (clk),
-      .enable    ((advance & |phase[COUNT:1]) | restart),
+      .enable    ((advance & |phase[COUNT+1:2]) | restart),
       .scan_en   (scan_en),
       .gated_clk (gated_ring)
     );
@@ -166,7 +187,7 @@ module lom_accumulator #(
       if (restart) begin
         ring <= '0;
       end else begin
-        ring[COUNT-1] <= ring[0] + WIDTH'(product);
+        ring[COUNT-1] <= ring[0] + (WIDTH'(product_high) <<< 8) + WIDTH'(product_low);
         for (int k = 0; k < COUNT - 1; k++) begin
           ring[k] <= ring[k+1];
         end

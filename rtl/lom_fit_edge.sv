@@ -39,6 +39,10 @@ module lom_fit_edge (
   // Products
   // ==========================================================================
 
+  // Each 16 x 16 product is kept as two partial products, of the high and
+  // the low byte of n, which the next step adds.
+  logic signed [23:0] product_high [3];
+  logic signed [24:0] product_low [3];
   logic signed [31:0] product [3];
   logic               gated_product;
 
@@ -51,7 +55,14 @@ module lom_fit_edge (
 
   always_ff @(posedge gated_product) begin
     for (int a = 0; a < 3; a++) begin
-      product[a] <= factor[a] * signed'(direction[a]);
+      product_high[a] <= factor[a] * signed'(direction[a][15:8]);
+      product_low[a]  <= factor[a] * signed'({1'b0, direction[a][7:0]});
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      product[a] = (32'(product_high[a]) <<< 8) + 32'(product_low[a]);
     end
   end
 

@@ -28,7 +28,7 @@ module lom_fit_residual (
   // ==========================================================================
 
   logic signed [18:0] left [3];
-  logic signed [15:0] right [3];
+  logic        [15:0] right [3];
   logic [2:0][15:0]   normal_held;
   logic               gated_operand;
   logic               gated_normal;
@@ -71,6 +71,10 @@ module lom_fit_residual (
   // Products
   // ==========================================================================
 
+  // Each 19 x 16 product is kept as two partial products, of the high and
+  // the low byte of nu, which the next step adds.
+  logic signed [26:0] product_high [3];
+  logic signed [27:0] product_low [3];
   logic signed [34:0] product [3];
   logic signed [34:0] first_product [3];
   logic               gated_product;
@@ -85,7 +89,14 @@ module lom_fit_residual (
 
   always_ff @(posedge gated_product) begin
     for (int a = 0; a < 3; a++) begin
-      product[a] <= left[a] * right[a];
+      product_high[a] <= left[a] * signed'(right[a][15:8]);
+      product_low[a]  <= left[a] * signed'({1'b0, right[a][7:0]});
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      product[a] = (35'(product_high[a]) <<< 8) + 35'(product_low[a]);
     end
   end
 
