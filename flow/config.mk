@@ -80,7 +80,9 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 
 export SCAN_CHAINS             = 12
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
+# Setup repair on the legal placement uses options of the router's own, so
+# its hook stands with the other tool files.
+export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/tools/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
