@@ -43,7 +43,6 @@ module lom_fit_edge (
   // the low byte of n, which the next step adds.
   logic signed [23:0] product_high [3];
   logic signed [24:0] product_low [3];
-  logic signed [31:0] product [3];
   logic               gated_product;
 
   lom_clock_gate u_gate_product (
@@ -57,12 +56,6 @@ module lom_fit_edge (
     for (int a = 0; a < 3; a++) begin
       product_high[a] <= factor[a] * signed'(direction[a][15:8]);
       product_low[a]  <= factor[a] * signed'({1'b0, direction[a][7:0]});
-    end
-  end
-
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      product[a] = (32'(product_high[a]) <<< 8) + 32'(product_low[a]);
     end
   end
 
@@ -81,7 +74,8 @@ module lom_fit_edge (
   );
 
   always_ff @(posedge gated_dot) begin
-    dot <= product[0] + product[1] + product[2];
+    dot <= (32'(product_high[0]) <<< 8) + (32'(product_high[1]) <<< 8) + (32'(product_high[2]) <<< 8)
+         + 32'(product_low[0]) + 32'(product_low[1]) + 32'(product_low[2]);
   end
 
   lom_round #(
@@ -109,7 +103,8 @@ module lom_fit_edge (
 
   always_ff @(posedge gated_offset) begin
     for (int a = 0; a < 3; a++) begin
-      offset[a] <= step[5] ? offset[a] - product[a] : -(32'(signed'(point_sum[a])) <<< 14);
+      offset[a] <= step[5] ? offset[a] - (32'(product_high[a]) <<< 8) - 32'(product_low[a])
+                           : -(32'(signed'(point_sum[a])) <<< 14);
     end
   end
 

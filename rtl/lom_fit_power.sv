@@ -26,16 +26,31 @@ module lom_fit_power #(
   logic take_matrix;
   logic take_vector;
   logic multiply;
-  logic first;
   logic last;
   logic length_step;
 
   assign take_matrix = step[0];
   assign take_vector = step[1];
   assign multiply    = |step[4:2];
-  assign first       = step[2];
   assign last        = step[4];
   assign length_step = step[5];
+
+  // The first product step, as one local register for each sum: step 1
+  // taken in every advancing cycle. It keeps the wide select of the sums
+  // off the step chain's fan-out.
+  logic [2:0] first;
+  logic       gated_first;
+
+  lom_clock_gate u_gate_first (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (gated_first)
+  );
+
+  always_ff @(posedge gated_first) begin
+    first <= {3{step[1]}};
+  end
 
   // ==========================================================================
   // Operands
@@ -103,7 +118,7 @@ module lom_fit_power #(
 
   always_ff @(posedge gated_sum) begin
     for (int a = 0; a < 3; a++) begin
-      sum[a] <= first ? product[a] : sum[a] + product[a];
+      sum[a] <= first[a] ? product[a] : sum[a] + product[a];
     end
   end
 

@@ -129,7 +129,8 @@ module lom_fit_residual (
   );
 
   always_ff @(posedge gated_dot) begin
-    dot <= 31'(product[0]) + 31'(product[1]) + 31'(product[2]);
+    dot <= (31'(product_high[0]) <<< 8) + (31'(product_high[1]) <<< 8) + (31'(product_high[2]) <<< 8)
+         + 31'(product_low[0]) + 31'(product_low[1]) + 31'(product_low[2]);
   end
 
   lom_clock_gate u_gate_scaled (
@@ -171,7 +172,7 @@ module lom_fit_residual (
 
   always_ff @(posedge gated_cross) begin
     for (int a = 0; a < 3; a++) begin
-      cross_product[a] <= first_product[a] - product[a];
+      cross_product[a] <= first_product[a] - (35'(product_high[a]) <<< 8) - 35'(product_low[a]);
     end
     residual_q <= residual_next;
   end
