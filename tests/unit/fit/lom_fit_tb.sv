@@ -114,8 +114,11 @@ module lom_fit_tb #(
   int unsigned stall_cycles;
   bit          dropping;
 
-  // Expected rows in the order of their records
+  // Expected rows in the order of their records, with the cycle of each take
   logic [112:0] expected [$];
+  longint       taken_at [$];
+  longint       cycle;
+  int unsigned  latency;
   int unsigned  in_flight;
   int unsigned  advances_since_take;
 
@@ -150,6 +153,7 @@ module lom_fit_tb #(
   assign held = match_stall_src[lom_pkg::REGION_EAST] | outbuf_stall_src[lom_pkg::REGION_EAST];
 
   always @(posedge clk) begin
+    cycle++;
     if (rst_n && held) begin
       stall_cycles++;
     end
@@ -158,6 +162,7 @@ module lom_fit_tb #(
     end
     if (rst_n && fit_valid && !held && !fit_clear) begin
       in_flight++;
+      taken_at.push_back(cycle);
     end
     if (row_valid && rst_n) begin
       if (dropping) begin
@@ -168,6 +173,10 @@ module lom_fit_tb #(
         logic [112:0] want;
         want = expected.pop_front();
         in_flight--;
+        if (cycle - taken_at[0] < latency) begin
+          latency = int'(cycle - taken_at[0]);
+        end
+        void'(taken_at.pop_front());
         rows_compared++;
         if (row_used !== want[112]) begin
           fail($sformatf("row %0d: used %b, model %b", rows_compared, row_used, want[112]));
@@ -273,6 +282,7 @@ module lom_fit_tb #(
     #1;
     dropping = 1'b1;
     expected.delete();
+    taken_at.delete();
     in_flight = 0;
     @(negedge clk);
     fit_clear = 1'b0;
@@ -301,6 +311,8 @@ module lom_fit_tb #(
     passes_checked      = 0;
     stall_cycles        = 0;
     stall_percent       = 0;
+    cycle               = 0;
+    latency             = 1000000;
     dropping            = 1'b0;
     in_flight           = 0;
     advances_since_take = ISSUE;
@@ -350,6 +362,7 @@ module lom_fit_tb #(
     $display("FIGURE fit_rows_used %0d", rows_used);
     $display("FIGURE fit_passes_checked %0d", passes_checked);
     $display("FIGURE fit_stall_cycles %0d", stall_cycles);
+    $display("FIGURE fit_latency_cycles %0d", latency);
     if (errors == 0 && passes_checked != 0 && rows_compared != 0) begin
       $display("BENCH PASS");
     end else begin
