@@ -173,7 +173,7 @@ module lom_fit_tb #(
         logic [112:0] want;
         want = expected.pop_front();
         in_flight--;
-        if (cycle - taken_at[0] < latency) begin
+        if (cycle - taken_at[0] < longint'(latency)) begin
           latency = int'(cycle - taken_at[0]);
         end
         void'(taken_at.pop_front());
@@ -199,9 +199,9 @@ module lom_fit_tb #(
     fit_valid        = 1'b0;
     fit_type         = 1'($urandom);
     fit_enough       = 1'($urandom);
-    fit_q            = {$urandom, $urandom};
-    fit_h            = {$urandom, $urandom};
-    fit_points       = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    fit_q            = 48'({$urandom, $urandom});
+    fit_h            = 57'({$urandom, $urandom});
+    fit_points       = 240'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
     fit_far_distance = 23'($urandom);
   endtask
 
@@ -214,7 +214,7 @@ module lom_fit_tb #(
 
   task automatic send(input logic [511:0] word);
     int unsigned gap;
-    gap = ISSUE + word[498:483];
+    gap = ISSUE + 32'(word[498:483]);
     while (advances_since_take < gap) begin
       advance_edge();
       advances_since_take++;
@@ -338,7 +338,7 @@ module lom_fit_tb #(
       case (word[511:508])
         OP_START: begin
           drain();
-          stall_percent  = word[31:24];
+          stall_percent  = 32'(word[31:24]);
           cfg_max_dist2  = word[23:0];
           fit_clear      = 1'b1;
           sums_clear     = 1'b1;
@@ -349,9 +349,9 @@ module lom_fit_tb #(
           advances_since_take = ISSUE;
         end
         OP_RECORD: send(word);
-        OP_CHECK:  check_sums(word[15:0]);
+        OP_CHECK:  check_sums(32'(word[15:0]));
         OP_ABORT,
-        OP_RESET:  interrupt(word[511:508], word[15:0]);
+        OP_RESET:  interrupt(word[511:508], 32'(word[15:0]));
         default:   fail($sformatf("command %0d has op %0d", pc, word[511:508]));
       endcase
     end
