@@ -62,7 +62,7 @@ content_key = $(shell { printf '%s\n' $(2); \
 SYNTH_TAG     := lanes$(LANES)$(if $(strip $(BLACKBOX)),_boxed)
 SYNTH_DIR     := $(BUILD)/synth/$(SYNTH_TAG)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_KEY     := $(call content_key,tools/tools.mk $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC),\
+SYNTH_KEY     := $(call content_key,tools/tools.mk $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC) $(SIGNOFF_DIR)/sdc.tcl,\
                    $(SYNTH_VERSION) lanes=$(LANES) blackbox=$(BLACKBOX) rtl=$(RTL_FILES) libs=$(SYNTH_LIBS))
 SYNTH_STAMP   := $(SYNTH_DIR)/stamp.$(SYNTH_KEY)
 
