@@ -4,10 +4,10 @@
 
 module yangqin_lom_tb;
 
-  import lom_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import lom_tb_pkg::*;
 
   localparam int     MAX_POINTS     = 16384;
   localparam int     MAX_MAP        = 4096;
@@ -304,6 +304,20 @@ module yangqin_lom_tb;
   endtask
 
   // ==========================================================================
+  // Stream state
+  // ==========================================================================
+
+  bit     stream_abort;
+  int     point_gap_percent;
+  int     map_gap_percent;
+  int     points_sent;
+  bit     points_done;
+  bit     points_closed;
+  int     map_sent;
+  bit     map_done;
+  bit     map_closed;
+
+  // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
 
@@ -477,15 +491,6 @@ module yangqin_lom_tb;
   // Streams
   // ==========================================================================
 
-  bit     stream_abort;
-  int     point_gap_percent;
-  int     map_gap_percent;
-  int     points_sent;
-  bit     points_done;
-  bit     points_closed;
-  int     map_sent;
-  bit     map_done;
-  bit     map_closed;
 
   task automatic drive_points();
     bit taken;
