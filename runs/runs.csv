@@ -1,0 +1,8 @@
+run,commit,netlist,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+place_a,5cb5ded,lanes8 ba3d79003205cb7a,place,-274.9,-56682.9,-2.4,not routed,not routed,16015.6,55.2,first full netlist; RVT scan flops; no setup repair at placement
+place_b,uncommitted after 5cb5ded,lanes8 ba3d79003205cb7a,place,-249.7,-99516.3,-7.5,not routed,not routed,not kept,not kept,LVT scan twins; outline frozen
+place_c,uncommitted after 5cb5ded,lanes8 ba3d79003205cb7a,place,-219.2,-219.2,-7.5,not routed,not routed,15906.2,55.0,setup repair with SLVT free; failed the SLVT limit at 30.2%
+place_d,uncommitted after 5cb5ded,lanes8 ba3d79003205cb7a,place,-235.6,-57309.1,-7.5,not routed,not routed,16069.8,55.3,setup repair without SLVT; SLVT 7.9%
+place_e,uncommitted after 5cb5ded,lanes8 ba3d79003205cb7a,place,-235.6,-57309.1,-7.5,not routed,not routed,not kept,not kept,second pass with SLVT on failing paths only; changed nothing
+place_f,9f5507a,lanes8 ba3d79003205cb7a,place,-210.2,-685.1,-7.5,not routed,not routed,16094.2,55.3,second pass with SLVT for every end within reach; SLVT 23.5%
+place_g,bdfffa4,lanes8 ba3d79003205cb7a,place,-210.2,-685.1,-7.5,not routed,not routed,16094.2,55.3,settings of place_f with the repair hook in tools; same figures
