@@ -86,8 +86,7 @@ The register paths still got worse. The worst of place_b is the squared
 distance of lane 0, 20 cells deep with RVT full adders and a weak buffer of
 86 ps on its first net. Without setup repair at placement, the outcome rests
 on the buffering and sizing of that one placement. The next step was setup
-repair on the legal placement (placement repair record, Placement setup
-repair).
+repair on the legal placement (Placement setup repair, section 2).
 
 5. Not checked
 ==============

@@ -62,11 +62,13 @@ Standard cell area (um2)   15,906     16,070     not kept   16,094
 Utilization                55.0%      55.3%      not kept   55.3%
 =========================  =========  =========  =========  =========
 
-Run place_f is the settings of the flow, and place_g repeated it with the repair hook in its new place and gave the same figures. Its placed WNS at SS is -210.2 ps
-because of the rst_n to s_map_tready path, which needs an RTL change. All
-other ends are within 16.4 ps of their requirement, inside the -45 ps that the
-placement aims for. The picture of the placed design (doc/images/placed.png)
-was made from the DEF of run place_g by ``make placed-image``.
+Run place_f is the settings of the flow. Run place_g repeated it with the
+repair hook in its new place and gave the same figures. The placed WNS at SS
+is -210.2 ps because of the rst_n to s_map_tready path, which needs an RTL
+change. All other ends are within 16.4 ps of their requirement, inside the
+-45 ps that the placement aims for. The picture of the placed design
+(doc/images/placed.png) was made from the DEF of run place_g by
+``make placed-image``.
 
 4. Not checked
 ==============
