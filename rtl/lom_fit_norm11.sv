@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lom_fit_norm11 #(
-  parameter int WIDTH = 25
+  parameter int WIDTH = 25,
+  parameter bit TWICE = 0
 ) (
   input  logic                  clk,
   input  logic                  scan_en,
@@ -14,7 +15,9 @@ module lom_fit_norm11 #(
 );
 
   // The length is registered with the magnitudes, so the shift and the
-  // rounding take the next cycle. result follows the registers.
+  // rounding take the next cycle. result follows the registers. TWICE gives
+  // norm11(norm11(value)), which differs only where a component rounds up
+  // to 2^11: the second pass then rounds every component by one more bit.
   localparam int LENGTH_WIDTH = $clog2(WIDTH + 1);
 
   logic [2:0][WIDTH-1:0]   magnitude_next;
@@ -66,6 +69,11 @@ module lom_fit_norm11 #(
   // Scale
   // ==========================================================================
 
+  logic [2:0] full;
+  logic       halve;
+
+  assign halve = TWICE && |full;
+
   for (genvar a = 0; a < 3; a++) begin : g_scale
     lom_fit_scale #(
       .WIDTH        (WIDTH),
@@ -74,6 +82,8 @@ module lom_fit_norm11 #(
       .magnitude (magnitude[a]),
       .negative  (negative[a]),
       .length    (length),
+      .halve     (halve),
+      .full      (full[a]),
       .result    (result[a])
     );
   end

@@ -126,8 +126,10 @@ module lom_fit_power #(
   // Scaling
   // ==========================================================================
 
+  // The last iteration's v goes to unit(), whose own norm11 is folded in
   lom_fit_norm11 #(
-    .WIDTH (25)
+    .WIDTH (25),
+    .TWICE (!PASS_ON)
   ) u_norm11 (
     .clk     (clk),
     .scan_en (scan_en),
