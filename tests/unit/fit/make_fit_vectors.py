@@ -97,6 +97,8 @@ class Vectors:
         self.accumulator.take(fit)
         reason = "used" if fit.used else fit.reason
         self.reasons[reason] = self.reasons.get(reason, 0) + 1
+        if fit.iterations and max(abs(c) for c in fit.iterations[-1]) == 1 << 11:
+            self.reasons["v rounded up to 2^11"] = self.reasons.get("v rounded up to 2^11", 0) + 1
         body = record_inputs(edge, q, h, enough, points, far_distance)
         body |= record_expected(fit) << 370
         body |= field(gap, 16) << 483
@@ -285,6 +287,24 @@ def saturated_pass(vectors, rng, size):
     vectors.check()
 
 
+def rounding_pass(vectors, rng, count):
+    # Records whose last iteration rounds a component of v up to 2^11, where
+    # unit() rounds v once more. About one random record in 4,000 does, so
+    # they are drawn until enough are found.
+    vectors.start((1 << 24) - 1, 20, "rounding")
+    found = 0
+    while found < count:
+        edge = rng.randrange(2)
+        q = tuple(random_position(rng) for _ in range(3))
+        h = tuple(random_rotated(rng) for _ in range(3))
+        points = random_points(rng, rng.choice(SHAPES), q)
+        fit = lom.fit_feature(edge, q, h, 1, points, 0, 1 << 24)
+        if fit.iterations and max(abs(c) for c in fit.iterations[-1]) == 1 << 11:
+            vectors.record(edge, q, h, 1, points, 0)
+            found += 1
+    vectors.check()
+
+
 def interrupted_passes(vectors, rng, count):
     for number in range(count):
         vectors.start(random_max_dist2(rng), rng.choice([0, 30]), f"interrupted {number}")
@@ -336,6 +356,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--passes", type=int, default=22)
     parser.add_argument("--size", type=int, default=1000)
+    parser.add_argument("--rounding", type=int, default=48)
     parser.add_argument("--no-cases", action="store_true")
     parser.add_argument("--corrupt-row", type=int, default=-1,
                         help="flip the used flag of this record, to see the bench fail")
@@ -352,6 +373,7 @@ def main():
                          if os.path.isfile(os.path.join(cases, name, "counts.hex")))
         case_passes(vectors, rng, folders)
     saturated_pass(vectors, rng, 1024)
+    rounding_pass(vectors, rng, arguments.rounding)
     interrupted_passes(vectors, rng, 8)
     random_passes(vectors, rng, arguments.passes, arguments.size)
 
