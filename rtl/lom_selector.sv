@@ -191,42 +191,34 @@ module lom_selector (
   end
 
   // ==========================================================================
-  // Neighbour sum and threshold products
+  // Half sums of the neighbours
   // ==========================================================================
 
-  logic [19:0] neighbour_sum;
+  logic [18:0] before_sum;
+  logic [18:0] after_sum;
   logic        all_nonzero;
 
   always_comb begin
-    neighbour_sum = '0;
-    all_nonzero   = 1'b1;
+    before_sum  = '0;
+    after_sum   = '0;
+    all_nonzero = 1'b1;
+    for (int i = 0; i < CENTRE; i++) begin
+      before_sum = before_sum + 19'(window_range[CENTRE + 1 + i]);
+      after_sum  = after_sum + 19'(window_range[i]);
+    end
     for (int i = 0; i < WINDOW; i++) begin
-      if (i != CENTRE) begin
-        neighbour_sum = neighbour_sum + 20'(window_range[i]);
-      end
       all_nonzero = all_nonzero & (window_range[i] != 16'd0);
     end
   end
 
-  // Each 16x16 threshold product is taken as four 8x8 parts, which are
-  // added in the next stage, so that neither step exceeds a cycle.
-  logic [3:0][15:0] edge_parts_next;
-  logic [3:0][15:0] plane_parts_next;
-
-  for (genvar p = 0; p < 4; p++) begin : g_parts
-    assign edge_parts_next[p]  = edge_thr[8*(p/2) +: 8] * window_range[CENTRE][8*(p%2) +: 8];
-    assign plane_parts_next[p] = plane_thr[8*(p/2) +: 8] * window_range[CENTRE][8*(p%2) +: 8];
-  end
-
-  logic             sum_valid;
-  logic             sum_candidate;
-  logic             sum_last;
-  logic             sum_end;
-  logic [19:0]      sum_neighbours;
-  logic [15:0]      sum_centre;
-  logic [47:0]      sum_position;
-  logic [3:0][15:0] sum_edge_parts;
-  logic [3:0][15:0] sum_plane_parts;
+  logic        sum_valid;
+  logic        sum_candidate;
+  logic        sum_last;
+  logic        sum_end;
+  logic [18:0] sum_before;
+  logic [18:0] sum_after;
+  logic [15:0] sum_centre;
+  logic [47:0] sum_position;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -237,30 +229,70 @@ module lom_selector (
   end
 
   always_ff @(posedge pipe_clk) begin
-    sum_candidate   <= (newest_index == 4'(WINDOW - 1)) & all_nonzero;
-    sum_last        <= window_last;
-    sum_end         <= window_end;
-    sum_neighbours  <= neighbour_sum;
-    sum_centre      <= window_range[CENTRE];
-    sum_position    <= window_position[CENTRE];
-    sum_edge_parts  <= edge_parts_next;
-    sum_plane_parts <= plane_parts_next;
+    sum_candidate <= (newest_index == 4'(WINDOW - 1)) & all_nonzero;
+    sum_last      <= window_last;
+    sum_end       <= window_end;
+    sum_before    <= before_sum;
+    sum_after     <= after_sum;
+    sum_centre    <= window_range[CENTRE];
+    sum_position  <= window_position[CENTRE];
   end
 
   // ==========================================================================
-  // Signed curvature and full products
+  // Signed curvature and threshold parts
   // ==========================================================================
-
-  // Part p holds threshold byte p/2 times range byte p%2
-  function automatic logic [31:0] join_parts(input logic [3:0][15:0] parts);
-    return 32'(parts[0]) + {8'd0, parts[1], 8'd0} + {8'd0, parts[2], 8'd0} + {parts[3], 16'd0};
-  endfunction
 
   logic signed [20:0] difference_next;
 
-  assign difference_next = $signed({1'b0, sum_neighbours})
+  assign difference_next = $signed({2'b00, sum_before}) + $signed({2'b00, sum_after})
                          - $signed({2'b00, sum_centre, 3'b000})
                          - $signed({4'b0000, sum_centre, 1'b0});
+
+  // Each 16x16 threshold product is taken as four 8x8 parts, which are
+  // added in the next stage, so that neither step exceeds a cycle. Part p
+  // holds threshold byte p/2 times range byte p%2.
+  logic [3:0][15:0] edge_parts_next;
+  logic [3:0][15:0] plane_parts_next;
+
+  for (genvar p = 0; p < 4; p++) begin : g_parts
+    assign edge_parts_next[p]  = edge_thr[8*(p/2) +: 8] * sum_centre[8*(p%2) +: 8];
+    assign plane_parts_next[p] = plane_thr[8*(p/2) +: 8] * sum_centre[8*(p%2) +: 8];
+  end
+
+  logic               part_valid;
+  logic               part_candidate;
+  logic               part_last;
+  logic               part_end;
+  logic signed [20:0] part_difference;
+  logic [3:0][15:0]   part_edge;
+  logic [3:0][15:0]   part_plane;
+  logic [47:0]        part_position;
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    part_candidate  <= sum_candidate;
+    part_last       <= sum_last;
+    part_end        <= sum_end;
+    part_difference <= difference_next;
+    part_edge       <= edge_parts_next;
+    part_plane      <= plane_parts_next;
+    part_position   <= sum_position;
+  end
+
+  // ==========================================================================
+  // Full products
+  // ==========================================================================
+
+  function automatic logic [31:0] join_parts(input logic [3:0][15:0] parts);
+    return 32'(parts[0]) + {8'd0, parts[1], 8'd0} + {8'd0, parts[2], 8'd0} + {parts[3], 16'd0};
+  endfunction
 
   logic               curve_valid;
   logic               curve_candidate;
@@ -275,18 +307,18 @@ module lom_selector (
     if (!rst_n) begin
       curve_valid <= 1'b0;
     end else begin
-      curve_valid <= sum_valid;
+      curve_valid <= part_valid;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    curve_candidate <= sum_candidate;
-    curve_last      <= sum_last;
-    curve_end       <= sum_end;
-    difference      <= difference_next;
-    edge_product    <= join_parts(sum_edge_parts);
-    plane_product   <= join_parts(sum_plane_parts);
-    curve_position  <= sum_position;
+    curve_candidate <= part_candidate;
+    curve_last      <= part_last;
+    curve_end       <= part_end;
+    difference      <= part_difference;
+    edge_product    <= join_parts(part_edge);
+    plane_product   <= join_parts(part_plane);
+    curve_position  <= part_position;
   end
 
   // ==========================================================================

@@ -669,6 +669,17 @@ module front_tb;
     check_read("0xFFC", 12'hFFC, 32'd0);
     check_read("ID at 0x003", 12'h003, 32'h4C4F_4D01);
 
+    // A read and a write of one register taken at the same edge
+    lite_write(REG_PLANE_THR, 32'd111);
+    fork
+      lite_write(REG_PLANE_THR, 32'd222, 4'hF, 0);
+      begin
+        lite_read(REG_PLANE_THR, value);
+        expect_value("PLANE_THR read with its write", value, 32'd111);
+      end
+    join
+    check_read("PLANE_THR after the write", REG_PLANE_THR, 32'd222);
+
     // Refused start and IRQ_STATUS write-1-to-clear
     lite_write(REG_IRQ_ENABLE, 32'h8);
     lite_write(REG_LINES_PER_SWEEP, 32'd1);
@@ -979,6 +990,8 @@ module front_tb;
       "lines": begin
         play_selection("sel_lines3", 1'b1);
         play_selection("sel_lines5", 1'b0);
+        fill_map("sel_lines5");
+        check_pass("sel_lines5");
       end
       "pass": begin
         play_selection(case_name, 1'b0);
