@@ -447,6 +447,25 @@ module front_tb;
     lite_low_before      <= !lite_rst_n;
   end
 
+  // No control output may be unknown once both resets have acted, nor the
+  // data of a valid word
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_done) begin
+      if ($isunknown({s_pt_tready, s_map_tready, m_feat_tvalid, s_axil_awready, s_axil_wready,
+                      s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq})) begin
+        fail("a control output is unknown");
+      end
+      if (m_feat_tvalid && $isunknown({m_feat_tlast, m_feat_tdata})) begin
+        fail("a valid feature word holds unknown bits");
+      end
+      if (s_axil_rvalid && $isunknown(s_axil_rdata)) begin
+        fail("a read returns unknown bits");
+      end
+    end
+  end
+
   // ==========================================================================
   // Sequences
   // ==========================================================================
@@ -477,6 +496,7 @@ module front_tb;
     rst_n      <= #1 1'b1;
     lite_rst_n <= #1 1'b1;
     repeat (2) @(posedge lite_clk);
+    reset_done = 1'b1;
   endtask
 
   // One sweep of the loaded case, with its feature stream and FEAT_COUNT
