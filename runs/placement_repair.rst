@@ -70,6 +70,13 @@ change. All other ends are within 16.4 ps of their requirement, inside the
 (doc/images/placed.png) was made from the DEF of run place_g by
 ``make placed-image``.
 
+Run place_h placed a later synthesis (97,158 cells, 22,263 registers) of the
+working tree, which held RTL edits not yet committed, in the frozen outline
+with the same settings. The utilization at the floorplan rose to 56.4%, still
+inside the target band. The rst_n to s_map_tready path failed by 237.8 ps
+and every other end met, the next worst with 9.2 ps to spare. SLVT held
+13.1% of the cells.
+
 4. Not checked
 ==============
 
