@@ -61,7 +61,7 @@ runs: files
 	cd $(ROOT) && passed=0 && failed=0 && \
 	while read -r name args; do \
 	  log=$(BUILD)/$$name.log; \
-	  if $(UNIT_SIM) $(FILES) front_tb $(SEED) $$args > $$log 2>&1 && grep -q '^FRONT PASS' $$log; then \
+	  if $(UNIT_SIM) $(FILES) front_tb $(SEED) $$args > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
 	    echo "PASS  $$name"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL  $$name"; grep -m 4 '^ERROR' $$log | sed 's/^/      /' || true; failed=$$((failed + 1)); \
@@ -83,7 +83,7 @@ selftest: files
 	    sed -i '8s/.*/00000021/' $$cases/sel_edges/counts.hex; \
 	  fi; \
 	  if $(UNIT_SIM) $(FILES) front_tb $(SEED) +test=select +case=sel_edges +cases=$$cases \
-	       > $$cases.log 2>&1 && grep -q '^FRONT PASS' $$cases.log; then \
+	       > $$cases.log 2>&1 && grep -q '^BENCH PASS' $$cases.log; then \
 	    echo "SELFTEST FAIL: the harness passed a wrong $$fault"; exit 1; \
 	  fi; \
 	  grep -m 1 '^ERROR' $$cases.log; \
@@ -100,7 +100,7 @@ verilator: files
 	cd $(ROOT) && passed=0 && failed=0 && \
 	while read -r name args; do \
 	  log=$(BUILD)/verilator_$$name.log; \
-	  if $(BUILD)/verilator/front_tb $$args > $$log 2>&1 && grep -q '^FRONT PASS' $$log; then \
+	  if $(BUILD)/verilator/front_tb $$args > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
 	    echo "PASS  $$name"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL  $$name"; grep -m 4 '^ERROR' $$log | sed 's/^/      /' || true; failed=$$((failed + 1)); \

@@ -996,7 +996,7 @@ module front_tb;
       begin
         #(longint'(limit_us) * 1_000_000);
         fail($sformatf("watchdog after %0d us", limit_us));
-        $display("FRONT FAIL %s", test_name);
+        $display("BENCH FAIL %s", test_name);
         $finish;
       end
     join_none
@@ -1044,9 +1044,9 @@ module front_tb;
 
     repeat (10) @(posedge clk);
     if (errors == 0) begin
-      $display("FRONT PASS %s", test_name);
+      $display("BENCH PASS %s", test_name);
     end else begin
-      $display("FRONT FAIL %s (%0d errors)", test_name, errors);
+      $display("BENCH FAIL %s (%0d errors)", test_name, errors);
     end
     $finish;
   end
