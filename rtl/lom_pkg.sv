@@ -11,13 +11,13 @@ package lom_pkg;
   localparam int OUTBUF_DEPTH    = 16;
   localparam int SCAN_CHAINS     = 12;
 
-  // Stall copies, one for each floorplan region
-  localparam int STALL_COPIES    = 5;
+  // Stall copies, one for each floorplan region that holds stalled logic.
+  // The lanes at the bank rows are never held, so the north and south rows
+  // take no copy.
+  localparam int STALL_COPIES    = 3;
   localparam int REGION_WEST     = 0;
   localparam int REGION_CENTRE   = 1;
-  localparam int REGION_NORTH    = 2;
-  localparam int REGION_SOUTH    = 3;
-  localparam int REGION_EAST     = 4;
+  localparam int REGION_EAST     = 2;
 
   // Register offsets
   localparam logic [11:0] ADDR_ID              = 12'h000;
