@@ -587,6 +587,37 @@ module front_tb;
              name, case_counts[4], value, slot_sum);
   endtask
 
+  // The high word of a sum read straight after its low word holds the bits
+  // latched by that read, even once MATCH_START has cleared the sums. After
+  // any other read it is live, and still zero so soon after the start.
+  task automatic check_high_latch(input string name);
+    logic [31:0] value;
+    int          index;
+
+    index = -1;
+    for (int i = 5; i < int'(case_counts[4]); i += 2) begin
+      if (case_results[i + 1][31:0] != 32'd0 && index < 0) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      fail({name, ": no sum with a nonzero high word"});
+      return;
+    end
+
+    lite_read(case_results[index][43:32], value);
+    lite_write(REG_CTRL, 32'h4);
+    check_read({name, " high word after its low word"}, case_results[index + 1][43:32],
+               case_results[index + 1][31:0]);
+    wait_event(MATCH, 400 * int'(case_counts[7]) + 2000, {name, " second pass"});
+
+    lite_read(case_results[index][43:32], value);
+    lite_read(REG_ID, value);
+    lite_write(REG_CTRL, 32'h4);
+    check_read({name, " high word after another read"}, case_results[index + 1][43:32], 32'd0);
+    wait_event(MATCH, 400 * int'(case_counts[7]) + 2000, {name, " third pass"});
+  endtask
+
   // ==========================================================================
   // Register map
   // ==========================================================================
@@ -774,6 +805,10 @@ module front_tb;
         repeat (2) @(posedge lite_clk);
         lite_read(REG_LINES_PER_SWEEP, value);
         expect_value("LINES_PER_SWEEP kept through rst_n", value, 32'd3);
+      end
+      begin
+        repeat (2) @(posedge lite_clk);
+        lite_write(REG_IRQ_ENABLE, 32'hF, 4'hF, 0);
       end
       begin
         lite_edge    = 0;
@@ -1017,6 +1052,7 @@ module front_tb;
         play_selection(case_name, 1'b0);
         fill_map(case_name);
         check_pass(case_name, 1'b1);
+        check_high_latch(case_name);
       end
       "map_early": begin
         load_case("sel_lines3");
