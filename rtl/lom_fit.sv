@@ -95,6 +95,12 @@ module lom_fit #(
   assign busy      = |stage[LAST:1];
   assign row_valid = stage[LAST] & advance;
 
+  // Every stage shares its multipliers over the issue interval, so a record
+  // must come at least ISSUE advancing steps after the one before it.
+  assert property (@(posedge clk) disable iff (!rst_n || clear)
+                   !(fit_valid && advance && |stage[ISSUE-1:1]))
+    else $error("fit record less than ISSUE steps after the one before");
+
   // ==========================================================================
   // Capture
   // ==========================================================================
