@@ -30,18 +30,21 @@ lanes8 lanes4: vectors
 	grep -q '^BENCH PASS' $(BUILD)/$@.log
 
 # ----------------------------------------------------------------------------
-# Self-test: a bad row and a bad sum must both fail the harness
+# Self-test: a bad row, a bad sum and an early record must each fail
 # ----------------------------------------------------------------------------
 
+SELFTEST_FAULTS := corrupt-row corrupt-sum early
+
 selftest:
-	for fault in row sum; do \
-	  python3 make_fit_vectors.py --out $(BUILD)/bad_$$fault --seed $(SEED) --passes 1 --corrupt-$$fault 700 > /dev/null; \
+	for fault in $(SELFTEST_FAULTS); do \
+	  python3 make_fit_vectors.py --out $(BUILD)/bad_$$fault --seed $(SEED) --passes 1 --rounding 0 --$$fault 700 > /dev/null; \
 	  if (cd $(ROOT) && $(UNIT_SIM) tests/unit/fit/files.f lom_fit_tb $(SEED) +vectors=$(BUILD)/bad_$$fault) \
 	       > $(BUILD)/bad_$$fault.log 2>&1; then \
-	    echo "SELFTEST FAIL: the harness passed a corrupted $$fault"; exit 1; \
+	    echo "SELFTEST FAIL: the harness passed with $$fault"; exit 1; \
 	  fi; \
-	  grep -m 1 'BENCH ERROR' $(BUILD)/bad_$$fault.log; \
+	  grep -m 1 -E 'BENCH ERROR|less than ISSUE' $(BUILD)/bad_$$fault.log; \
 	done
+	grep -q 'less than ISSUE' $(BUILD)/bad_early.log
 	@echo "SELFTEST PASS"
 
 # ----------------------------------------------------------------------------

@@ -214,7 +214,7 @@ module lom_fit_tb #(
 
   task automatic send(input logic [511:0] word);
     int unsigned gap;
-    gap = ISSUE + 32'(word[498:483]);
+    gap = word[499] ? ISSUE - 1 : ISSUE + 32'(word[498:483]);
     while (advances_since_take < gap) begin
       advance_edge();
       advances_since_take++;

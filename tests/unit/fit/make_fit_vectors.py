@@ -362,6 +362,8 @@ def main():
                         help="flip the used flag of this record, to see the bench fail")
     parser.add_argument("--corrupt-sum", type=int, default=-1,
                         help="flip one bit of JTR[5] of the pass that holds this record")
+    parser.add_argument("--early", type=int, default=-1,
+                        help="send this record one step before the issue interval ends")
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
@@ -382,8 +384,10 @@ def main():
     for index, word in enumerate(vectors.commands):
         if word >> 508 != OP_RECORD:
             continue
+        if seen == arguments.early:
+            vectors.commands[index] |= 1 << 499
         if seen == arguments.corrupt_row:
-            vectors.commands[index] = word ^ (1 << 482)
+            vectors.commands[index] ^= 1 << 482
         if seen == arguments.corrupt_sum:
             following = [later for later in vectors.commands[index:] if later >> 508 == OP_CHECK]
             vectors.sums[following[0] & 0xFFFF] ^= 1 << 1295
