@@ -50,9 +50,9 @@ module lom_selector (
   logic config_clk;
   logic in_valid;
 
-  // The reset term lets a stall source that is still high at reset not keep
-  // the valid bits from clearing.
-  assign pipe_enable   = advance | ~rst_n;
+  // The valid bits sit on the free clock with advance as their enable, so
+  // that rst_n reaches no clock gate enable and clears them under a stall.
+  assign pipe_enable   = advance;
   assign window_enable = advance & in_valid;
 
   lom_clock_gate u_pipe_gate (
@@ -127,10 +127,10 @@ module lom_selector (
   logic [47:0] in_position;
   logic [15:0] in_range;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       in_valid <= s_pt_tvalid & accepting;
     end
   end
@@ -177,10 +177,10 @@ module lom_selector (
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       window_valid <= in_valid;
     end
   end
@@ -220,10 +220,10 @@ module lom_selector (
   logic [15:0] sum_centre;
   logic [47:0] sum_position;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       sum_valid <= window_valid;
     end
   end
@@ -268,10 +268,10 @@ module lom_selector (
   logic [3:0][15:0]   part_plane;
   logic [47:0]        part_position;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       part_valid <= sum_valid;
     end
   end
@@ -303,10 +303,10 @@ module lom_selector (
   logic [31:0]        plane_product;
   logic [47:0]        curve_position;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       curve_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       curve_valid <= part_valid;
     end
   end
@@ -355,10 +355,10 @@ module lom_selector (
   logic [14:0] class_curvature;
   logic [47:0] class_position;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       class_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       class_valid <= curve_valid;
     end
   end
@@ -421,11 +421,11 @@ module lom_selector (
   // Feature output
   // ==========================================================================
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       feature_valid <= 1'b0;
       sweep_end     <= 1'b0;
-    end else begin
+    end else if (advance) begin
       feature_valid <= class_valid & select;
       sweep_end     <= class_valid & class_end;
     end
