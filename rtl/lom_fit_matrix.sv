@@ -103,7 +103,6 @@ module lom_fit_matrix (
 
   logic [5:0][12:0] scaled_next;
   logic [5:0][12:0] scaled;
-  logic [5:0]       unused_full;
   logic             gated_scaled;
 
   for (genvar e = 0; e < 6; e++) begin : g_scale
@@ -114,8 +113,6 @@ module lom_fit_matrix (
       .magnitude ({2'b00, magnitude[e]}),
       .negative  (e >= 3 && negative[e % 3]),
       .length    (total_length),
-      .halve     (1'b0),
-      .full      (unused_full[e]),
       .result    (scaled_next[e])
     );
   end

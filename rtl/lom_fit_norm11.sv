@@ -14,27 +14,29 @@ module lom_fit_norm11 #(
   output logic                  zero
 );
 
-  // The length is registered with the magnitudes, so the shift and the
-  // rounding take the next cycle. result follows the registers. TWICE gives
-  // norm11(norm11(value)), which differs only where a component rounds up
-  // to 2^11: the second pass then rounds every component by one more bit.
+  // The length is registered in the enable step and the value is scaled in
+  // the step after, so the caller must hold value through both steps. TWICE
+  // gives norm11(norm11(value)), which differs only where a component rounds
+  // up to 2^11: the second pass then rounds every component by one more bit.
   localparam int LENGTH_WIDTH = $clog2(WIDTH + 1);
 
-  logic [2:0][WIDTH-1:0]   magnitude_next;
+  // ==========================================================================
+  // Length of the largest magnitude
+  // ==========================================================================
+
+  logic [2:0][WIDTH-1:0]   magnitude;
   logic [WIDTH-1:0]        combined;
   logic [LENGTH_WIDTH-1:0] length_next;
-
-  // ==========================================================================
-  // Magnitudes and length
-  // ==========================================================================
+  logic [LENGTH_WIDTH-1:0] length;
+  logic                    gated;
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      magnitude_next[a] = value[a][WIDTH-1] ? -value[a] : value[a];
+      magnitude[a] = value[a][WIDTH-1] ? -value[a] : value[a];
     end
   end
 
-  assign combined = magnitude_next[0] | magnitude_next[1] | magnitude_next[2];
+  assign combined = magnitude[0] | magnitude[1] | magnitude[2];
 
   always_comb begin
     length_next = '0;
@@ -45,11 +47,6 @@ module lom_fit_norm11 #(
     end
   end
 
-  logic [2:0][WIDTH-1:0]   magnitude;
-  logic [2:0]              negative;
-  logic [LENGTH_WIDTH-1:0] length;
-  logic                    gated;
-
   lom_clock_gate u_gate (
     .clk       (clk),
     .enable    (enable),
@@ -58,9 +55,7 @@ module lom_fit_norm11 #(
   );
 
   always_ff @(posedge gated) begin
-    magnitude <= magnitude_next;
-    negative  <= {value[2][WIDTH-1], value[1][WIDTH-1], value[0][WIDTH-1]};
-    length    <= length_next;
+    length <= length_next;
   end
 
   assign zero = length == '0;
@@ -69,23 +64,48 @@ module lom_fit_norm11 #(
   // Scale
   // ==========================================================================
 
-  logic [2:0] full;
-  logic       halve;
+  // rnd(w, s) with ties away from zero is ((w - [w < 0]) >>> (s - 1) + 1)
+  // >>> 1, so the signed value is shifted as it is and no magnitude is
+  // formed. With s = length - 11, the window below is (w - [w < 0]) 2^12
+  // shifted right by length. It fits 13 bits, and so does the result.
+  logic                    shift_right;
+  logic signed [12:0]      window [3];
+  logic signed [12:0]      rounded [3];
+  logic signed [12:0]      halved [3];
+  logic [2:0]              full;
+  logic                    halve;
+
+  assign shift_right = length > LENGTH_WIDTH'(11);
+
+  for (genvar a = 0; a < 3; a++) begin : g_scale
+    logic signed [WIDTH-1:0]    biased;
+    logic signed [WIDTH+11:0]   extended;
+    logic signed [WIDTH+11:0]   shifted;
+    logic signed [13:0]         incremented;
+    logic signed [13:0]         halved_sum;
+    logic                       unused_bits;
+
+    assign biased      = signed'(value[a]) - WIDTH'(value[a][WIDTH-1] & shift_right);
+    assign extended    = {biased, 12'd0};
+    assign shifted     = extended >>> length;
+    assign window[a]   = shifted[12:0];
+    assign incremented = 14'(window[a]) + 14'sd1;
+    assign rounded[a]  = incremented[13:1];
+    assign unused_bits = ^{shifted[WIDTH+11:13], incremented[0]};
+
+    // A second norm11 rounds r once more: (t + 3) >> 2 for r >= 0 and
+    // (t + 1) >>> 2 below, where t is the window
+    assign full[a]     = window[a] == 13'sd4095 || window[a] == -13'sd4096;
+    assign halved_sum  = 14'(window[a]) + (window[a][12] ? 14'sd1 : 14'sd3);
+    assign halved[a]   = 13'(halved_sum >>> 2);
+  end
 
   assign halve = TWICE && |full;
 
-  for (genvar a = 0; a < 3; a++) begin : g_scale
-    lom_fit_scale #(
-      .WIDTH        (WIDTH),
-      .LENGTH_WIDTH (LENGTH_WIDTH)
-    ) u_scale (
-      .magnitude (magnitude[a]),
-      .negative  (negative[a]),
-      .length    (length),
-      .halve     (halve),
-      .full      (full[a]),
-      .result    (result[a])
-    );
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      result[a] = halve ? halved[a] : rounded[a];
+    end
   end
 
 endmodule

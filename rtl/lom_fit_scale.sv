@@ -9,25 +9,17 @@ module lom_fit_scale #(
   input  logic [WIDTH-1:0]        magnitude,
   input  logic                    negative,
   input  logic [LENGTH_WIDTH-1:0] length,
-  input  logic                    halve,
-  output logic                    full,
   output logic [12:0]             result
 );
 
   logic [11:0] aligned;
   logic [12:0] rounded;
-  logic [12:0] halved;
 
   // The top twelve bits below the reference length, then one rounding bit.
   // A magnitude below 2^length never loses a leading one here.
   assign aligned = 12'({magnitude, 12'd0} >> length);
   assign rounded = 13'(({1'b0, aligned} + 13'd1) >> 1);
 
-  // Only an aligned 0xFFF rounds up to 2^11. halve rounds the result once
-  // more by one bit, as a second norm11 does then: (aligned + 3) >> 2.
-  assign full   = &aligned;
-  assign halved = 13'(({1'b0, aligned} + 13'd3) >> 2);
-
-  assign result = negative ? -(halve ? halved : rounded) : (halve ? halved : rounded);
+  assign result = negative ? -rounded : rounded;
 
 endmodule
