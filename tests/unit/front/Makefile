@@ -25,6 +25,7 @@ lines                 +test=lines +seed=5
 regs                  +test=regs +seed=6
 core_reset            +test=core_reset +seed=7
 lite_reset            +test=lite_reset +seed=8
+lite_reset_end        +test=lite_reset_end +seed=12
 map_early             +test=map_early +seed=9
 pass_sel_edges        +test=pass +case=sel_edges +seed=10
 pass_sel_lines3       +test=pass +case=sel_lines3 +seed=11

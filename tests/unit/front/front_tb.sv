@@ -999,6 +999,43 @@ module front_tb;
     check_pass("sel_lines3 after a cancelled pass");
   endtask
 
+  // Selection that ends while lite_rst_n is low raises SEL_DONE once the
+  // register block is out of reset
+  task automatic test_lite_reset_at_end();
+    logic [31:0] value;
+
+    load_case("sel_lines3");
+    write_case_registers();
+    features_seen    = 0;
+    features_wanted  = int'(case_counts[3]);
+    feature_check_on = 1'b1;
+    junk_after_sweep = 1'b1;
+    fork
+      send_points();
+    join_none
+    lite_write(REG_CTRL, 32'h1);
+    wait (points_accepted == int'(case_counts[1]) - 20);
+
+    @(posedge lite_clk);
+    lite_rst_n <= #1 1'b0;
+    wait (points_accepted == int'(case_counts[1]));
+    repeat (100) @(posedge lite_clk);
+    lite_rst_n <= #1 1'b1;
+    @(posedge lite_clk);
+
+    check_read("IRQ_STATUS after a sweep that ended in lite_rst_n", REG_IRQ_STATUS, 32'h1);
+    lite_read(REG_STATUS, value);
+    expect_value("STATUS after a sweep that ended in lite_rst_n", value, 32'h0);
+    wait (features_seen == features_wanted);
+    repeat (40) @(posedge clk);
+    junk_after_sweep = 1'b0;
+    feature_check_on = 1'b0;
+    if (junk_accepted != 0) begin
+      fail("points taken after a sweep that ended in lite_rst_n");
+    end
+    check_read("FEAT_COUNT after a sweep that ended in lite_rst_n", REG_FEAT_COUNT, case_counts[7]);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1072,6 +1109,9 @@ module front_tb;
       end
       "lite_reset": begin
         test_lite_reset();
+      end
+      "lite_reset_end": begin
+        test_lite_reset_at_end();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
