@@ -141,6 +141,20 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 
+# Worst slack of the layout estimate, which buffers high-fanout nets as
+# placement will, so it reads closer to the placed design than wns_ps.
+set estimate_wns ""
+set report [open $out/estimate.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Path from .* slack (-?[\d.]+)$} $line -> slack]} {
+    if {$estimate_wns eq "" || $slack < $estimate_wns} { set estimate_wns $slack }
+  }
+}
+close $report
+if {$estimate_wns eq ""} {
+  error "no path was found in $out/estimate.rpt"
+}
+
 set cells [dict get $results cells]
 set summary [open $out/summary.txt w]
 puts $summary [format "%-12s %s" lanes $lanes]
@@ -149,6 +163,7 @@ puts $summary [format "%-12s %s" registers [dict get $results registers]]
 puts $summary [format "%-12s %s" area_um2 [dict get $results area]]
 puts $summary [format "%-12s %s" wns_ps [dict get $results {worst slack}]]
 puts $summary [format "%-12s %s" tns_ps [dict get $results {total negative slack}]]
+puts $summary [format "%-12s %s" est_wns_ps $estimate_wns]
 foreach flavour {L SL R macro} {
   puts $summary [format "%-12s %d" cells_$flavour [dict get $counts $flavour]]
 }
