@@ -153,8 +153,8 @@ The following items failed or were not checked in these runs.
   transform and the merge are where it can be reduced.
 - The clock is missed by an estimated 199 ps at LANES = 8. The fit's
   product sums, the reset input and the two ready outputs are the worst.
-- Equivalence with the RTL was proved for both LANES = 8 netlists and for the
-  LANES = 4 netlist of ef9fe09, with an x of the RTL taken as don't-care,
+- Equivalence with the RTL was proved for all four netlists, with an x of
+  the RTL taken as don't-care,
   because the RTL has reads that can pass the end of an array (lom_regs,
   lom_feature_outbuf, lom_lane).
 - No placement was run on these netlists as part of this record, and no
