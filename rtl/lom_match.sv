@@ -49,6 +49,11 @@ module lom_match #(
   localparam int PHASE_BITS     = $clog2(32 / LANES);
   localparam int REGION         = lom_pkg::REGION_CENTRE;
 
+  // Store request phase: the transform takes 9 cycles from the request to
+  // the lane copies, which must load in the last cycle of a slot
+  localparam int ISSUE          = 32 / LANES;
+  localparam int FETCH_PHASE    = ((ISSUE - 10) % ISSUE + ISSUE) % ISSUE;
+
   if (LANES != 4 && LANES != 8) begin : g_lanes_check
     $error("LANES must be 4 or 8");
   end
@@ -127,7 +132,8 @@ module lom_match #(
   // ==========================================================================
 
   lom_match_control #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .FETCH_PHASE (FETCH_PHASE)
   ) u_control (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -156,7 +162,8 @@ module lom_match #(
   // ==========================================================================
 
   lom_transform #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .FETCH_PHASE (FETCH_PHASE)
   ) u_transform (
     .clk             (clk),
     .rst_n           (rst_n),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lom_match_control #(
-  parameter int LANES = 8
+  parameter int LANES       = 8,
+  parameter int FETCH_PHASE = 3
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -91,7 +92,7 @@ module lom_match_control #(
 
   always_comb begin
     if (match_start) begin
-      slot_cycle_next  = 5'(ISSUE - 1);
+      slot_cycle_next  = 5'(FETCH_PHASE);
       slot_length_next = 5'(ISSUE);
     end else if (slot_end) begin
       slot_cycle_next  = '0;
@@ -177,7 +178,7 @@ module lom_match_control #(
   logic [10:0] feature_next;
 
   assign stall        = match_stall_src[lom_pkg::REGION_CENTRE] | outbuf_stall;
-  assign counter_load = match_start | (~stall & pass_active & phase == PHASE_BITS'(ISSUE - 1));
+  assign counter_load = match_start | (~stall & pass_active & phase == PHASE_BITS'(FETCH_PHASE));
 
   lom_clock_gate u_counter_gate (
     .clk       (clk),
@@ -206,12 +207,12 @@ module lom_match_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_armed <= 1'b0;
-      match_done <= 1'b0;
     end else begin
       done_armed <= pass_active & ~match_abort & ~finishing & (done_armed | pass_flushed);
-      match_done <= pass_active & ~match_abort & finishing;
     end
   end
+
+  assign match_done = pass_active & ~match_abort & finishing;
 
   // --------------------------------------------------------------------------
   // Checks

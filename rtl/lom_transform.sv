@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lom_transform #(
-  parameter int LANES = 8
+  parameter int LANES       = 8,
+  parameter int FETCH_PHASE = 3
 ) (
   input  logic                                              clk,
   input  logic                                              rst_n,
@@ -50,8 +51,17 @@ module lom_transform #(
   localparam int BANKS          = lom_pkg::BANKS;
   localparam int BANKS_PER_LANE = BANKS / LANES;
 
+  // Steps count from the cycle after the store request. The request phase
+  // is chosen so that the lane copies, one step after the issue registers,
+  // fall in the last cycle of a slot.
+  localparam int ISSUE_STEP = 7;
+
+  if ((FETCH_PHASE + ISSUE_STEP + 2) % ISSUE != ISSUE - 1) begin : g_phase_check
+    $error("FETCH_PHASE does not place the lane copies at a slot end");
+  end
+
   function automatic logic at_step(input logic [PHASE_BITS-1:0] now, input int step);
-    return now == PHASE_BITS'(step % ISSUE);
+    return now == PHASE_BITS'((step + FETCH_PHASE + 1) % ISSUE);
   endfunction
 
   function automatic logic [4:0] rotl5(input logic [4:0] value, input int count);
@@ -103,25 +113,19 @@ module lom_transform #(
   // Feature store read
   // --------------------------------------------------------------------------
 
-  // The request is held in its register through a stall, and the store
-  // holds its read word, so the word is taken in the first cycle after
-  // the stall.
-
-  logic       request_clk;
+  // The request goes to the store in the fetch cycle itself. The store
+  // registers it and holds its read word through a stall.
   logic       fetch_clk;
+  logic       fetch_now;
   logic       fetch_load;
   logic       fetch_token_valid;
   logic       fetch_token_end;
   logic       fetch_token_odd;
 
-  assign fetch_load = (run & at_step(phase, ISSUE - 1)) | flush;
-
-  lom_clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (run | flush),
-    .scan_en   (scan_en),
-    .gated_clk (request_clk)
-  );
+  assign fetch_now  = run & at_step(phase, ISSUE - 1);
+  assign fetch_load = fetch_now | flush;
+  assign fs_rd_en   = fetch_now & pass_active & fetch_valid & ~fetch_index[0];
+  assign fs_rd_addr = fetch_index[9:1];
 
   lom_clock_gate u_fetch_gate (
     .clk       (clk),
@@ -129,14 +133,6 @@ module lom_transform #(
     .scan_en   (scan_en),
     .gated_clk (fetch_clk)
   );
-
-  always_ff @(posedge request_clk) begin
-    if (flush) begin
-      fs_rd_en <= 1'b0;
-    end else begin
-      fs_rd_en <= pass_active & at_step(phase, ISSUE - 1) & fetch_valid & ~fetch_index[0];
-    end
-  end
 
   always_ff @(posedge fetch_clk) begin
     if (flush) begin
@@ -146,7 +142,6 @@ module lom_transform #(
       fetch_token_valid <= pass_active & fetch_valid;
       fetch_token_end   <= pass_active & fetch_end;
     end
-    fs_rd_addr      <= fetch_index[9:1];
     fetch_token_odd <= fetch_index[0];
   end
 
@@ -156,7 +151,6 @@ module lom_transform #(
 
   // A store word holds two features. The odd half is kept for the next
   // feature, so the store is read once for every two features.
-
   logic              point_clk;
   logic              spare_clk;
   logic [2:0][15:0]  point;
@@ -166,14 +160,14 @@ module lom_transform #(
 
   lom_clock_gate u_point_gate (
     .clk       (clk),
-    .enable    (run & at_step(phase, 1) & fetch_token_valid),
+    .enable    (run & at_step(phase, 0) & fetch_token_valid),
     .scan_en   (scan_en),
     .gated_clk (point_clk)
   );
 
   lom_clock_gate u_spare_gate (
     .clk       (clk),
-    .enable    (run & at_step(phase, 1) & fetch_token_valid & ~fetch_token_odd),
+    .enable    (run & at_step(phase, 0) & fetch_token_valid & ~fetch_token_odd),
     .scan_en   (scan_en),
     .gated_clk (spare_clk)
   );
@@ -203,9 +197,9 @@ module lom_transform #(
   logic signed [31:0]      product_q [3];
 
   always_comb begin
-    if (at_step(phase, 2)) begin
+    if (at_step(phase, 1)) begin
       row_coefficient = pose_r[2:0];
-    end else if (at_step(phase, 3)) begin
+    end else if (at_step(phase, 2)) begin
       row_coefficient = pose_r[5:3];
     end else begin
       row_coefficient = pose_r[8:6];
@@ -220,7 +214,7 @@ module lom_transform #(
 
   lom_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (run & (at_step(phase, 2) | at_step(phase, 3) | at_step(phase, 4))),
+    .enable    (run & (at_step(phase, 1) | at_step(phase, 2) | at_step(phase, 3))),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
@@ -229,57 +223,55 @@ module lom_transform #(
     product_q <= product;
   end
 
-  // Row sums
+  // Row sum and rounding in one step. With s = v + 2^13, rnd(v, 14) is
+  // s >>> 14, less one where v is negative and s has no bits below 14.
   logic signed [32:0] row_sum;
-  logic signed [32:0] row_sum_q [3];
+  logic               row_negative;
+  logic               row_down;
+  logic signed [18:0] row_rounded;
+  logic [2:0][18:0]   rotated_q;
 
-  assign row_sum = 33'(product_q[0]) + 33'(product_q[1]) + 33'(product_q[2]);
+  assign row_sum      = 33'(product_q[0]) + 33'(product_q[1]) + 33'(product_q[2]) + 33'sd8192;
+  assign row_negative = row_sum[32] | (row_sum[31:13] == 19'd0);
+  assign row_down     = row_negative & (row_sum[13:0] == 14'd0);
+  assign row_rounded  = 19'(row_sum >>> 14) - {18'd0, row_down};
 
-  for (genvar row = 0; row < 3; row++) begin : g_row_sum
-    logic               sum_clk;
-    logic signed [32:0] sum_q;
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    logic        row_clk;
+    logic [18:0] rounded_q;
 
-    lom_clock_gate u_sum_gate (
+    lom_clock_gate u_row_gate (
       .clk       (clk),
-      .enable    (run & at_step(phase, 3 + row)),
+      .enable    (run & at_step(phase, 2 + row)),
       .scan_en   (scan_en),
-      .gated_clk (sum_clk)
+      .gated_clk (row_clk)
     );
 
-    always_ff @(posedge sum_clk) begin
-      sum_q <= row_sum;
+    always_ff @(posedge row_clk) begin
+      rounded_q <= row_rounded;
     end
 
-    assign row_sum_q[row] = sum_q;
+    assign rotated_q[row] = rounded_q;
   end
 
   // --------------------------------------------------------------------------
-  // Rounding, translation and low corner
+  // Translation and low corner
   // --------------------------------------------------------------------------
 
-  logic                 rotated_clk;
   logic                 moved_clk;
   logic                 corner_clk;
-  logic [2:0][18:0]     rotated;
-  logic [2:0][18:0]     rotated_q;
   logic [2:0][15:0]     moved;
   logic [2:0][15:0]     moved_q;
+  logic [2:0][18:0]     rotated_late;
   logic [2:0][16:0]     offset;
   logic [2:0][14:0]     low;
   logic [2:0][5:0]      corner;
   logic [2:0][14:0]     low_q;
   logic [2:0][5:0]      corner_q;
+  logic [2:0][15:0]     corner_moved;
+  logic [2:0][18:0]     corner_rotated;
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    lom_round #(
-      .IN_WIDTH  (33),
-      .OUT_WIDTH (19),
-      .SHIFT     (14)
-    ) u_round_rotated (
-      .value  (row_sum_q[axis]),
-      .result (rotated[axis])
-    );
-
     lom_round #(
       .IN_WIDTH  (20),
       .OUT_WIDTH (16),
@@ -294,38 +286,32 @@ module lom_transform #(
     assign corner[axis] = 6'($signed(offset[axis]) >>> shift);
   end
 
-  lom_clock_gate u_rotated_gate (
-    .clk       (clk),
-    .enable    (run & at_step(phase, 6)),
-    .scan_en   (scan_en),
-    .gated_clk (rotated_clk)
-  );
-
   lom_clock_gate u_moved_gate (
     .clk       (clk),
-    .enable    (run & at_step(phase, 7)),
+    .enable    (run & at_step(phase, 5)),
     .scan_en   (scan_en),
     .gated_clk (moved_clk)
   );
 
   lom_clock_gate u_corner_gate (
     .clk       (clk),
-    .enable    (run & at_step(phase, 8)),
+    .enable    (run & at_step(phase, 6)),
     .scan_en   (scan_en),
     .gated_clk (corner_clk)
   );
 
-  always_ff @(posedge rotated_clk) begin
-    rotated_q <= rotated;
-  end
-
+  // The first row's h is overwritten four steps after it is formed, so h
+  // travels with q from here on
   always_ff @(posedge moved_clk) begin
-    moved_q <= moved;
+    moved_q      <= moved;
+    rotated_late <= rotated_q;
   end
 
   always_ff @(posedge corner_clk) begin
-    low_q    <= low;
-    corner_q <= corner;
+    low_q          <= low;
+    corner_q       <= corner;
+    corner_moved   <= moved_q;
+    corner_rotated <= rotated_late;
   end
 
   // --------------------------------------------------------------------------
@@ -334,16 +320,11 @@ module lom_transform #(
 
   // Each axis has an even and an odd wanted voxel: the low corner and the
   // one above it. Bank b takes the parity of its bank bit on each axis.
-
-  logic                          wanted_clk;
   logic [2:0][14:0]              low_even;
   logic [2:0][14:0]              low_odd;
   logic [2:0][4:0]               hash_even;
   logic [2:0][4:0]               hash_odd;
   logic [BANKS-1:0][4:0]         bucket;
-  logic [2:0][14:0]              low_even_q;
-  logic [2:0][14:0]              low_odd_q;
-  logic [BANKS-1:0][4:0]         bucket_q;
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
@@ -362,19 +343,6 @@ module lom_transform #(
                    ^ rotl5(bank[1] ? hash_odd[1] : hash_even[1], 1)
                    ^ rotl5(bank[2] ? hash_odd[2] : hash_even[2], 2);
     end
-  end
-
-  lom_clock_gate u_wanted_gate (
-    .clk       (clk),
-    .enable    (run & at_step(phase, 9)),
-    .scan_en   (scan_en),
-    .gated_clk (wanted_clk)
-  );
-
-  always_ff @(posedge wanted_clk) begin
-    low_even_q <= low_even;
-    low_odd_q  <= low_odd;
-    bucket_q   <= bucket;
   end
 
   // --------------------------------------------------------------------------
@@ -399,7 +367,7 @@ module lom_transform #(
 
   lom_clock_gate u_late_gate (
     .clk       (clk),
-    .enable    ((run & at_step(phase, 7)) | flush),
+    .enable    ((run & at_step(phase, 6)) | flush),
     .scan_en   (scan_en),
     .gated_clk (late_clk)
   );
@@ -437,7 +405,7 @@ module lom_transform #(
 
   lom_clock_gate u_issue_gate (
     .clk       (clk),
-    .enable    ((run & at_step(phase, 10)) | flush),
+    .enable    ((run & at_step(phase, ISSUE_STEP)) | flush),
     .scan_en   (scan_en),
     .gated_clk (issue_clk)
   );
@@ -451,15 +419,15 @@ module lom_transform #(
       issue_valid <= late_valid;
       issue_end   <= late_end;
       for (int bank = 0; bank < BANKS; bank++) begin
-        issue_count[bank] <= late_valid ? bucket_count[bank * 32 + int'(bucket_q[bank])] : 4'd0;
+        issue_count[bank] <= late_valid ? bucket_count[bank * 32 + int'(bucket[bank])] : 4'd0;
       end
     end
     issue_type     <= late_type;
-    issue_q        <= moved_q;
-    issue_h        <= rotated_q;
-    issue_low_even <= low_even_q;
-    issue_low_odd  <= low_odd_q;
-    issue_bucket   <= bucket_q;
+    issue_q        <= corner_moved;
+    issue_h        <= corner_rotated;
+    issue_low_even <= low_even;
+    issue_low_odd  <= low_odd;
+    issue_bucket   <= bucket;
   end
 
   // --------------------------------------------------------------------------
