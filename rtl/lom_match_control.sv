@@ -54,13 +54,18 @@ module lom_match_control #(
     end
   end
 
+  // Pairwise maximum, as a tree
+  logic [LANES-1:0][4:0] reads_tree;
+
   always_comb begin
-    longest = 5'(ISSUE);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_reads[lane] > longest) begin
-        longest = lane_reads[lane];
+    reads_tree = lane_reads;
+    for (int width = LANES; width > 1; width = width / 2) begin
+      for (int lane = 0; lane < width / 2; lane++) begin
+        reads_tree[lane] = reads_tree[2 * lane] > reads_tree[2 * lane + 1]
+                         ? reads_tree[2 * lane] : reads_tree[2 * lane + 1];
       end
     end
+    longest = reads_tree[0] > 5'(ISSUE) ? reads_tree[0] : 5'(ISSUE);
   end
 
   assign issue_length = longest;
@@ -72,53 +77,64 @@ module lom_match_control #(
   // The slot counter runs on every cycle, stalled or not, since the slot
   // length is known when the feature is issued. A cycle is a stall cycle
   // when the count has passed ISSUE, so the stall and the lane start are
-  // both decided one cycle ahead from registers.
+  // both decided one cycle ahead from registers. The new length is only
+  // stored at a slot end, where the next count is zero and no decision
+  // needs it.
 
   logic                  done_armed;
   logic                  finishing;
   logic                  active_next;
   logic [4:0]            slot_cycle;
-  logic [4:0]            slot_length;
+  logic [4:0]            slot_last;
+  logic [4:0]            cycle_plus;
   logic                  slot_end;
-  logic [4:0]            slot_cycle_next;
-  logic [4:0]            slot_length_next;
   logic                  stall_next;
   logic                  start_next;
   logic                  settle_next;
 
   assign finishing   = done_armed & ~fit_busy;
   assign active_next = (pass_active | match_start) & ~match_abort & ~finishing;
-  assign slot_end    = slot_cycle == slot_length - 5'd1;
+  assign slot_end    = slot_cycle == slot_last;
+  assign cycle_plus  = slot_cycle + 5'd1;
 
   always_comb begin
     if (match_start) begin
-      slot_cycle_next  = 5'(FETCH_PHASE);
-      slot_length_next = 5'(ISSUE);
+      stall_next  = 1'b0;
+      start_next  = FETCH_PHASE == ISSUE - 1;
+      settle_next = FETCH_PHASE == 1;
     end else if (slot_end) begin
-      slot_cycle_next  = '0;
-      slot_length_next = issue_length;
+      stall_next  = 1'b0;
+      start_next  = 1'b0;
+      settle_next = 1'b0;
     end else begin
-      slot_cycle_next  = slot_cycle + 5'd1;
-      slot_length_next = slot_length;
+      stall_next  = cycle_plus >= 5'(ISSUE);
+      start_next  = cycle_plus == slot_last;
+      settle_next = slot_cycle == 5'd0;
     end
+    stall_next  = stall_next & active_next;
+    start_next  = start_next & active_next;
+    settle_next = settle_next & active_next;
   end
-
-  assign stall_next  = active_next & (slot_cycle_next >= 5'(ISSUE));
-  assign start_next  = active_next & (slot_cycle_next == slot_length_next - 5'd1);
-  assign settle_next = active_next & (slot_cycle_next == 5'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
       slot_cycle  <= '0;
-      slot_length <= 5'(ISSUE);
+      slot_last   <= 5'(ISSUE - 1);
       phase       <= '0;
     end else begin
       pass_active <= active_next;
-      if (active_next) begin
-        slot_cycle  <= slot_cycle_next;
-        slot_length <= slot_length_next;
-        phase       <= slot_cycle_next < 5'(ISSUE) ? PHASE_BITS'(slot_cycle_next) : '0;
+      if (match_start) begin
+        slot_cycle <= 5'(FETCH_PHASE);
+        slot_last  <= 5'(ISSUE - 1);
+        phase      <= PHASE_BITS'(FETCH_PHASE);
+      end else if (active_next && slot_end) begin
+        slot_cycle <= '0;
+        slot_last  <= issue_length - 5'd1;
+        phase      <= '0;
+      end else if (active_next) begin
+        slot_cycle <= cycle_plus;
+        phase      <= cycle_plus < 5'(ISSUE) ? PHASE_BITS'(cycle_plus) : '0;
       end
     end
   end
