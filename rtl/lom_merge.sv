@@ -38,9 +38,9 @@ module lom_merge #(
   // feature is issued, and overwrite it four cycles after the feature after
   // that. The merge reads the lists in the four non-stall cycles from that
   // point on, a quarter of the lanes in each, and the fit registers take
-  // the result in the next non-stall cycle.
+  // the output of the last merge step.
   localparam int GROUP_LANES = LANES / 4;
-  localparam int FIT_STEP    = LANES == 8 ? 1 : 0;
+  localparam int FIT_STEP    = LANES == 8 ? 0 : 7;
   localparam int META_DEPTH  = LANES == 8 ? 3 : 2;
 
   function automatic logic at_step(input logic [PHASE_BITS-1:0] now, input int step);
@@ -164,10 +164,10 @@ module lom_merge #(
 
   always_comb begin
     for (int rank = 0; rank < 5; rank++) begin
-      present[rank] = running[rank][58:36] != '1;
+      present[rank] = running_next[rank][58:36] != '1;
       for (int axis = 0; axis < 3; axis++) begin
         points[rank][axis] = present[rank]
-                           ? meta_q[META_DEPTH-1][axis] + 16'($signed(running[rank][12 * axis +: 12]))
+                           ? meta_q[META_DEPTH-1][axis] + 16'($signed(running_next[rank][12 * axis +: 12]))
                            : 16'd0;
       end
     end
@@ -186,7 +186,7 @@ module lom_merge #(
     fit_h            <= meta_h[META_DEPTH-1];
     fit_enough       <= present[4];
     fit_points       <= points;
-    fit_far_distance <= present[4] ? running[4][58:36] : 23'd0;
+    fit_far_distance <= present[4] ? running_next[4][58:36] : 23'd0;
   end
 
   lom_clock_gate u_strobe_gate (
