@@ -149,43 +149,29 @@ module lom_transform #(
   // Feature point
   // --------------------------------------------------------------------------
 
-  // A store word holds two features. The odd half is kept for the next
-  // feature, so the store is read once for every two features.
-  logic              point_clk;
-  logic              spare_clk;
+  // A store word holds two features and is read for the even one. It is
+  // registered as it leaves the store and kept for the odd one, and the
+  // half is chosen in front of the multipliers.
+  logic              word_clk;
+  logic [48:0]       word_even;
+  logic [48:0]       word_odd;
   logic [2:0][15:0]  point;
   logic              point_type;
-  logic [2:0][15:0]  spare;
-  logic              spare_type;
 
-  lom_clock_gate u_point_gate (
-    .clk       (clk),
-    .enable    (run & at_step(phase, 0) & fetch_token_valid),
-    .scan_en   (scan_en),
-    .gated_clk (point_clk)
-  );
-
-  lom_clock_gate u_spare_gate (
+  lom_clock_gate u_word_gate (
     .clk       (clk),
     .enable    (run & at_step(phase, 0) & fetch_token_valid & ~fetch_token_odd),
     .scan_en   (scan_en),
-    .gated_clk (spare_clk)
+    .gated_clk (word_clk)
   );
 
-  always_ff @(posedge point_clk) begin
-    if (fetch_token_odd) begin
-      point      <= spare;
-      point_type <= spare_type;
-    end else begin
-      point      <= fs_rd_data[47:0];
-      point_type <= fs_rd_data[63];
-    end
+  always_ff @(posedge word_clk) begin
+    word_even <= {fs_rd_data[63], fs_rd_data[47:0]};
+    word_odd  <= {fs_rd_data[127], fs_rd_data[111:64]};
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare      <= fs_rd_data[111:64];
-    spare_type <= fs_rd_data[127];
-  end
+  assign point      = fetch_token_odd ? word_odd[47:0] : word_even[47:0];
+  assign point_type = fetch_token_odd ? word_odd[48] : word_even[48];
 
   // --------------------------------------------------------------------------
   // Rotation, one row a cycle
