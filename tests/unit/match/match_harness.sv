@@ -29,6 +29,7 @@ module match_harness #(
   int          feature_total;
   int          map_total;
   int          map_gap;
+  int          abort_at;
 
   // ==========================================================================
   // Units
@@ -229,7 +230,7 @@ module match_harness #(
       if (match_stall_src[lom_pkg::REGION_CENTRE]) begin
         stall_cycles <= stall_cycles + 1;
       end
-      if (match_done) begin
+      if (match_done || match_abort) begin
         in_pass <= 1'b0;
       end
     end
@@ -293,6 +294,9 @@ module match_harness #(
     end
     if (!$value$plusargs("map_gap=%d", map_gap)) begin
       map_gap = 0;
+    end
+    if (!$value$plusargs("abort_at=%d", abort_at)) begin
+      abort_at = 0;
     end
     $readmemh({folder, "/setup.hex"}, setup);
     feature_total = int'(setup[15]);
@@ -364,6 +368,19 @@ module match_harness #(
     end
     wait_cycles(3);
     $fwrite(log_file, "map %0d %0d\n", map_count, map_dropped);
+
+    // A pass cancelled part way, as by a lite reset, before the compared one
+    if (abort_at > 0) begin
+      match_start = 1'b1;
+      wait_cycles(1);
+      match_start = 1'b0;
+      wait_cycles(abort_at);
+      match_abort = 1'b1;
+      wait_cycles(1);
+      match_abort = 1'b0;
+      wait_cycles(20);
+      $fwrite(log_file, "abort\n");
+    end
 
     // Match pass
     match_start = 1'b1;

@@ -30,7 +30,7 @@ RTL = ["lom_pkg.sv", "lom_round.sv", "lom_clock_gate.sv", "lom_sram_256x64.sv",
        "lom_fit_scale.sv", "lom_fit.sv", "lom_accumulator.sv"]
 
 DEFAULT_CASES = ["workload", "dense", "collide", "map_full", "random_small",
-                 "sel_edges", "stall_lane0"]
+                 "sel_edges", "sel_none", "stall_lane0"]
 
 LATENCY_LIMIT = 96
 THREADS = 4
@@ -191,10 +191,11 @@ def build(lanes, build_root):
     return binary
 
 
-def run(binary, folder, map_gap):
+def run(binary, folder, map_gap, abort_at):
     log = os.path.join(folder, "sim.log")
     with open(log, "w") as handle:
-        done = subprocess.run([binary, f"+dir={folder}", f"+map_gap={map_gap}"],
+        done = subprocess.run([binary, f"+dir={folder}", f"+map_gap={map_gap}",
+                               f"+abort_at={abort_at}"],
                               stdout=handle, stderr=subprocess.STDOUT, timeout=600)
     if done.returncode != 0:
         raise RuntimeError(f"simulation exited with {done.returncode}, see {log}")
@@ -237,7 +238,9 @@ def compare(case, lanes, folder, corrupt):
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == "fit":
+            if fields[0] == "abort":
+                fits = []
+            elif fields[0] == "fit":
                 fits.append([int(field) for field in fields[2:]])
             elif fields[0] in ("jtj", "jtr"):
                 sums[(fields[0], int(fields[1]))] = int(fields[2])
@@ -307,6 +310,8 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "h_match"))
     parser.add_argument("--map-gap", type=int, default=0,
                         help="idle cycles inserted into the map stream")
+    parser.add_argument("--abort-at", type=int, default=0,
+                        help="cancel a first pass this many cycles after its start")
     parser.add_argument("--corrupt", action="store_true",
                         help="move one expected point to show that the comparison fails")
     arguments = parser.parse_args()
@@ -324,7 +329,7 @@ def main():
             folder = os.path.join(arguments.build, "run", f"{name}_lanes{lanes}")
             write_inputs(case, folder)
             try:
-                run(binary, folder, arguments.map_gap)
+                run(binary, folder, arguments.map_gap, arguments.abort_at)
                 results = compare(case, lanes, folder, arguments.corrupt)
             except (RuntimeError, subprocess.TimeoutExpired) as error:
                 results = [("simulation", False, str(error))]
