@@ -49,10 +49,10 @@ module lom_match #(
   localparam int PHASE_BITS     = $clog2(32 / LANES);
   localparam int REGION         = lom_pkg::REGION_CENTRE;
 
-  // Store request phase: the transform takes 9 cycles from the request to
+  // Store request phase: the transform takes 8 cycles from the request to
   // the lane copies, which must load in the last cycle of a slot
   localparam int ISSUE          = 32 / LANES;
-  localparam int FETCH_PHASE    = ((ISSUE - 10) % ISSUE + ISSUE) % ISSUE;
+  localparam int FETCH_PHASE    = ((ISSUE - 9) % ISSUE + ISSUE) % ISSUE;
 
   if (LANES != 4 && LANES != 8) begin : g_lanes_check
     $error("LANES must be 4 or 8");

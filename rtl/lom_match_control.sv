@@ -37,6 +37,9 @@ module lom_match_control #(
   localparam int PHASE_BITS     = $clog2(ISSUE);
   localparam int BANKS_PER_LANE = lom_pkg::BANKS / LANES;
 
+  // The cycle of match_start is the first fetch, at FETCH_PHASE
+  localparam int START_CYCLE    = (FETCH_PHASE + 1) % ISSUE;
+
   // --------------------------------------------------------------------------
   // Slot length of the feature in issue
   // --------------------------------------------------------------------------
@@ -100,8 +103,8 @@ module lom_match_control #(
   always_comb begin
     if (match_start) begin
       stall_next  = 1'b0;
-      start_next  = FETCH_PHASE == ISSUE - 1;
-      settle_next = FETCH_PHASE == 1;
+      start_next  = START_CYCLE == ISSUE - 1;
+      settle_next = START_CYCLE == 1;
     end else if (slot_end) begin
       stall_next  = 1'b0;
       start_next  = 1'b0;
@@ -125,9 +128,9 @@ module lom_match_control #(
     end else begin
       pass_active <= active_next;
       if (match_start) begin
-        slot_cycle <= 5'(FETCH_PHASE);
+        slot_cycle <= 5'(START_CYCLE);
         slot_last  <= 5'(ISSUE - 1);
-        phase      <= PHASE_BITS'(FETCH_PHASE);
+        phase      <= PHASE_BITS'(START_CYCLE);
       end else if (active_next && slot_end) begin
         slot_cycle <= '0;
         slot_last  <= issue_length - 5'd1;
@@ -203,18 +206,20 @@ module lom_match_control #(
     .gated_clk (counter_clk)
   );
 
+  // Feature 0, or the end token of an empty pass, is fetched in the cycle
+  // of match_start, before the counter holds the new count
   always_ff @(posedge counter_clk) begin
     if (match_start) begin
-      feature_next  <= '0;
+      feature_next  <= 11'd1;
       feature_total <= feat_count;
     end else if (feature_next <= feature_total) begin
       feature_next  <= feature_next + 11'd1;
     end
   end
 
-  assign fetch_valid = feature_next < feature_total;
-  assign fetch_end   = feature_next == feature_total;
-  assign fetch_index = feature_next[9:0];
+  assign fetch_valid = match_start ? feat_count != 11'd0 : feature_next < feature_total;
+  assign fetch_end   = match_start ? feat_count == 11'd0 : feature_next == feature_total;
+  assign fetch_index = match_start ? 10'd0 : feature_next[9:0];
 
   // --------------------------------------------------------------------------
   // Pass end

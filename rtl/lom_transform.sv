@@ -53,8 +53,9 @@ module lom_transform #(
 
   // Steps count from the cycle after the store request. The request phase
   // is chosen so that the lane copies, one step after the issue registers,
-  // fall in the last cycle of a slot.
-  localparam int ISSUE_STEP = 7;
+  // fall in the last cycle of a slot. The first request of a pass leaves in
+  // the cycle of match_start.
+  localparam int ISSUE_STEP = 6;
 
   if ((FETCH_PHASE + ISSUE_STEP + 2) % ISSUE != ISSUE - 1) begin : g_phase_check
     $error("FETCH_PHASE does not place the lane copies at a slot end");
@@ -122,9 +123,9 @@ module lom_transform #(
   logic       fetch_token_end;
   logic       fetch_token_odd;
 
-  assign fetch_now  = run & at_step(phase, ISSUE - 1);
+  assign fetch_now  = match_start | (run & pass_active & at_step(phase, ISSUE - 1));
   assign fetch_load = fetch_now | flush;
-  assign fs_rd_en   = fetch_now & pass_active & fetch_valid & ~fetch_index[0];
+  assign fs_rd_en   = fetch_now & fetch_valid & ~fetch_index[0];
   assign fs_rd_addr = fetch_index[9:1];
 
   lom_clock_gate u_fetch_gate (
@@ -135,12 +136,12 @@ module lom_transform #(
   );
 
   always_ff @(posedge fetch_clk) begin
-    if (flush) begin
+    if (!rst_n || match_abort) begin
       fetch_token_valid <= 1'b0;
       fetch_token_end   <= 1'b0;
     end else begin
-      fetch_token_valid <= pass_active & fetch_valid;
-      fetch_token_end   <= pass_active & fetch_end;
+      fetch_token_valid <= fetch_now & fetch_valid;
+      fetch_token_end   <= fetch_now & fetch_end;
     end
     fetch_token_odd <= fetch_index[0];
   end
@@ -244,60 +245,51 @@ module lom_transform #(
   // Translation and low corner
   // --------------------------------------------------------------------------
 
-  logic                 moved_clk;
+  // q - 2^(S-1) is formed beside q = sat16(h + t) and replaced by the
+  // saturated value's offset where h + t leaves the 16-bit range
   logic                 corner_clk;
+  logic [2:0][20:0]     moved_wide;
+  logic [2:0][20:0]     offset_wide;
+  logic [2:0]           moved_high;
+  logic [2:0]           moved_low;
   logic [2:0][15:0]     moved;
+  logic [2:0][16:0]     offset;
   logic [2:0][15:0]     moved_q;
   logic [2:0][18:0]     rotated_late;
-  logic [2:0][16:0]     offset;
-  logic [2:0][14:0]     low;
-  logic [2:0][5:0]      corner;
-  logic [2:0][14:0]     low_q;
-  logic [2:0][5:0]      corner_q;
-  logic [2:0][15:0]     corner_moved;
-  logic [2:0][18:0]     corner_rotated;
+  logic [2:0][16:0]     offset_q;
 
-  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    lom_round #(
-      .IN_WIDTH  (20),
-      .OUT_WIDTH (16),
-      .SHIFT     (0)
-    ) u_round_moved (
-      .value  (20'($signed(rotated_q[axis])) + 20'($signed(pose_t[axis]))),
-      .result (moved[axis])
-    );
-
-    assign offset[axis] = 17'($signed(moved_q[axis])) - half_voxel;
-    assign low[axis]    = offset[axis][16:2] & voxel_mask;
-    assign corner[axis] = 6'($signed(offset[axis]) >>> shift);
+  always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      moved_wide[axis]  = 21'($signed(rotated_q[axis])) + 21'($signed(pose_t[axis]));
+      offset_wide[axis] = 21'($signed(rotated_q[axis])) + 21'($signed(pose_t[axis])) - 21'(half_voxel);
+      moved_high[axis]  = $signed(moved_wide[axis]) > 21'sd32767;
+      moved_low[axis]   = $signed(moved_wide[axis]) < -21'sd32768;
+      if (moved_high[axis]) begin
+        moved[axis]  = 16'h7FFF;
+        offset[axis] = 17'h07FFF - half_voxel;
+      end else if (moved_low[axis]) begin
+        moved[axis]  = 16'h8000;
+        offset[axis] = 17'h18000 - half_voxel;
+      end else begin
+        moved[axis]  = moved_wide[axis][15:0];
+        offset[axis] = offset_wide[axis][16:0];
+      end
+    end
   end
-
-  lom_clock_gate u_moved_gate (
-    .clk       (clk),
-    .enable    (run & at_step(phase, 5)),
-    .scan_en   (scan_en),
-    .gated_clk (moved_clk)
-  );
 
   lom_clock_gate u_corner_gate (
     .clk       (clk),
-    .enable    (run & at_step(phase, 6)),
+    .enable    (run & at_step(phase, 5)),
     .scan_en   (scan_en),
     .gated_clk (corner_clk)
   );
 
   // The first row's h is overwritten four steps after it is formed, so h
   // travels with q from here on
-  always_ff @(posedge moved_clk) begin
+  always_ff @(posedge corner_clk) begin
     moved_q      <= moved;
     rotated_late <= rotated_q;
-  end
-
-  always_ff @(posedge corner_clk) begin
-    low_q          <= low;
-    corner_q       <= corner;
-    corner_moved   <= moved_q;
-    corner_rotated <= rotated_late;
+    offset_q     <= offset;
   end
 
   // --------------------------------------------------------------------------
@@ -312,7 +304,14 @@ module lom_transform #(
   logic [2:0][4:0]               hash_odd;
   logic [BANKS-1:0][4:0]         bucket;
 
+  logic [2:0][14:0]              low_q;
+  logic [2:0][5:0]               corner_q;
+
   always_comb begin
+    for (int axis = 0; axis < 3; axis++) begin
+      low_q[axis]    = offset_q[axis][16:2] & voxel_mask;
+      corner_q[axis] = 6'($signed(offset_q[axis]) >>> shift);
+    end
     for (int axis = 0; axis < 3; axis++) begin
       if (corner_q[axis][0]) begin
         low_even[axis] = low_q[axis] + voxel_step;
@@ -353,7 +352,7 @@ module lom_transform #(
 
   lom_clock_gate u_late_gate (
     .clk       (clk),
-    .enable    ((run & at_step(phase, 6)) | flush),
+    .enable    ((run & at_step(phase, 5)) | flush),
     .scan_en   (scan_en),
     .gated_clk (late_clk)
   );
@@ -409,8 +408,8 @@ module lom_transform #(
       end
     end
     issue_type     <= late_type;
-    issue_q        <= corner_moved;
-    issue_h        <= corner_rotated;
+    issue_q        <= moved_q;
+    issue_h        <= rotated_late;
     issue_low_even <= low_even;
     issue_low_odd  <= low_odd;
     issue_bucket   <= bucket;
