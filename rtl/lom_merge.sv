@@ -34,13 +34,13 @@ module lom_merge #(
   localparam int ISSUE      = 32 / LANES;
   localparam int PHASE_BITS = $clog2(ISSUE);
 
-  // The lanes write a feature's finished list four cycles after the next
-  // feature is issued, and overwrite it four cycles after the feature after
-  // that. The merge reads the lists in the four non-stall cycles from that
-  // point on, a quarter of the lanes in each, and the fit registers take
-  // the output of the last merge step.
-  localparam int GROUP_LANES = LANES / 4;
-  localparam int FIT_STEP    = LANES == 8 ? 0 : 7;
+  // The lanes write a feature's finished list in the fourth cycle of the
+  // next slot and keep it for ISSUE non-stall cycles. With eight lanes the
+  // merge takes one pair of lists in each of the next four cycles into a
+  // running list. With four lanes both pairs are merged in the next cycle
+  // and the two pair lists in the one after. The fit registers take the
+  // output of the last merge step.
+  localparam int FIT_STEP    = LANES == 8 ? 0 : 5;
   localparam int META_DEPTH  = LANES == 8 ? 3 : 2;
 
   function automatic logic at_step(input logic [PHASE_BITS-1:0] now, input int step);
@@ -85,47 +85,27 @@ module lom_merge #(
   end
 
   // --------------------------------------------------------------------------
-  // Running merge
+  // Merge
   // --------------------------------------------------------------------------
 
-  logic [4:0][58:0] running;
-  logic [4:0][58:0] running_base;
-  logic [4:0][58:0] running_next;
-  logic [4:0][58:0] group_list;
-  logic             running_clk;
-  logic             running_first;
-  logic             running_load;
+  logic [4:0][58:0] final_first;
+  logic [4:0][58:0] final_second;
+  logic [4:0][58:0] final_list;
 
-  always_comb begin
-    running_base = running;
-    for (int rank = 0; rank < 5; rank++) begin
-      running_base[rank][58:36] = running[rank][58:36] | {23{running_first}};
-    end
-  end
-
-  lom_list_merge u_running_merge (
-    .first  (running_base),
-    .second (group_list),
-    .merged (running_next)
+  lom_list_merge u_final_merge (
+    .first  (final_first),
+    .second (final_second),
+    .merged (final_list)
   );
 
-  lom_clock_gate u_running_gate (
-    .clk       (clk),
-    .enable    (running_load),
-    .scan_en   (scan_en),
-    .gated_clk (running_clk)
-  );
-
-  always_ff @(posedge running_clk) begin
-    running <= running_next;
-  end
-
-  if (GROUP_LANES == 2) begin : g_pairs
-    // Lanes are merged in pairs, and the pair list joins the running list
-    // one cycle later.
+  if (LANES == 8) begin : g_running
+    // Pair p is merged in phase p and joins the running list one cycle later
     logic [4:0][58:0] pair;
     logic [4:0][58:0] pair_q;
+    logic [4:0][58:0] running;
     logic             pair_clk;
+    logic             running_clk;
+    logic             running_first;
 
     lom_list_merge u_pair_merge (
       .first  (lane_list[2 * int'(phase)]),
@@ -140,17 +120,64 @@ module lom_merge #(
       .gated_clk (pair_clk)
     );
 
+    lom_clock_gate u_running_gate (
+      .clk       (clk),
+      .enable    (run),
+      .scan_en   (scan_en),
+      .gated_clk (running_clk)
+    );
+
     always_ff @(posedge pair_clk) begin
       pair_q <= pair;
     end
 
-    assign group_list    = pair_q;
+    always_ff @(posedge running_clk) begin
+      running <= final_list;
+    end
+
     assign running_first = at_step(phase, 1);
-    assign running_load  = run;
-  end else begin : g_single
-    assign group_list    = lane_list[phase[1:0]];
-    assign running_first = at_step(phase, 4);
-    assign running_load  = run & phase[2];
+
+    always_comb begin
+      final_first = running;
+      for (int rank = 0; rank < 5; rank++) begin
+        final_first[rank][58:36] = running[rank][58:36] | {23{running_first}};
+      end
+    end
+
+    assign final_second = pair_q;
+  end else begin : g_tree
+    logic [4:0][58:0] low_pair;
+    logic [4:0][58:0] high_pair;
+    logic [4:0][58:0] low_pair_q;
+    logic [4:0][58:0] high_pair_q;
+    logic             pair_clk;
+
+    lom_list_merge u_low_merge (
+      .first  (lane_list[0]),
+      .second (lane_list[1]),
+      .merged (low_pair)
+    );
+
+    lom_list_merge u_high_merge (
+      .first  (lane_list[2]),
+      .second (lane_list[3]),
+      .merged (high_pair)
+    );
+
+    lom_clock_gate u_pair_gate (
+      .clk       (clk),
+      .enable    (run & at_step(phase, 4)),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      low_pair_q  <= low_pair;
+      high_pair_q <= high_pair;
+    end
+
+    assign final_first  = low_pair_q;
+    assign final_second = high_pair_q;
   end
 
   // --------------------------------------------------------------------------
@@ -164,10 +191,10 @@ module lom_merge #(
 
   always_comb begin
     for (int rank = 0; rank < 5; rank++) begin
-      present[rank] = running_next[rank][58:36] != '1;
+      present[rank] = final_list[rank][58:36] != '1;
       for (int axis = 0; axis < 3; axis++) begin
         points[rank][axis] = present[rank]
-                           ? meta_q[META_DEPTH-1][axis] + 16'($signed(running_next[rank][12 * axis +: 12]))
+                           ? meta_q[META_DEPTH-1][axis] + 16'($signed(final_list[rank][12 * axis +: 12]))
                            : 16'd0;
       end
     end
@@ -186,7 +213,7 @@ module lom_merge #(
     fit_h            <= meta_h[META_DEPTH-1];
     fit_enough       <= present[4];
     fit_points       <= points;
-    fit_far_distance <= present[4] ? running_next[4][58:36] : 23'd0;
+    fit_far_distance <= present[4] ? final_list[4][58:36] : 23'd0;
   end
 
   lom_clock_gate u_strobe_gate (
