@@ -14,6 +14,8 @@ HERE      := tests/unit/front
 FILES     := $(BUILD)/files.f
 KIT_RAMS  := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
              $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+NETLIST   ?= $(ROOT)/build/synth/lanes8/yangqin_lom.v
 
 # Runs: a name, then the plusargs of the run
 define RUNS
@@ -32,7 +34,7 @@ pass_sel_lines3       +test=pass +case=sel_lines3 +seed=11
 endef
 export RUNS
 
-.PHONY: check lint runs selftest verilator files
+.PHONY: check lint runs selftest verilator gates files
 .DEFAULT_GOAL := check
 
 check:
@@ -102,6 +104,33 @@ verilator: files
 	while read -r name args; do \
 	  log=$(BUILD)/verilator_$$name.log; \
 	  if $(BUILD)/verilator/front_tb $$args > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "PASS  $$name"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$name"; grep -m 4 '^ERROR' $$log | sed 's/^/      /' || true; failed=$$((failed + 1)); \
+	  fi; \
+	done <<< "$$RUNS" && \
+	echo "$$passed passed, $$failed failed" && (( failed == 0 ))
+
+# ----------------------------------------------------------------------------
+# The same runs on the synthesized netlist
+# ----------------------------------------------------------------------------
+
+# The kit has RVT cell models only. The LVT and SLVT cells of the netlist take
+# copies with their names, made under the build folder.
+gates:
+	test -s $(NETLIST) || { echo "no netlist at $(NETLIST); run make synth first"; exit 1; }
+	rm -rf $(BUILD)/cells && mkdir -p $(BUILD)/cells
+	for model in $(KIT_CELLS)/asap7sc7p5t_*_RVT_TT_*.v; do \
+	  name=$$(basename $$model); cp $$model $(BUILD)/cells/$$name; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(BUILD)/cells/lvt_$$name; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(BUILD)/cells/slvt_$$name; \
+	done
+	{ ls $(BUILD)/cells/*.v; echo $(NETLIST); printf '%s\n' $(HERE)/sram_models.sv $(HERE)/front_tb.sv; } \
+	  > $(BUILD)/gates.f
+	cd $(ROOT) && passed=0 && failed=0 && \
+	while read -r name args; do \
+	  log=$(BUILD)/gates_$$name.log; \
+	  if $(UNIT_SIM) $(BUILD)/gates.f front_tb $(SEED) $$args > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
 	    echo "PASS  $$name"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL  $$name"; grep -m 4 '^ERROR' $$log | sed 's/^/      /' || true; failed=$$((failed + 1)); \
