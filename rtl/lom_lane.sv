@@ -28,6 +28,11 @@ module lom_lane #(
   localparam int BANKS_PER_LANE = lom_pkg::BANKS / LANES;
   localparam int BANK_BITS      = BANKS_PER_LANE > 1 ? $clog2(BANKS_PER_LANE) : 1;
 
+  // Bank of a lane with one bank is always 0
+  function automatic logic [BANK_BITS-1:0] local_bank(input logic [BANK_BITS-1:0] bank);
+    return BANKS_PER_LANE > 1 ? bank : '0;
+  endfunction
+
   // List entry: distance in 58:36, offset from the feature z, y, x in
   // 35:24, 23:12 and 11:0. An empty entry has a distance of all ones, which
   // no usable point reaches.
@@ -80,7 +85,7 @@ module lom_lane #(
     end
   end
 
-  assign last_in_bank = 4'(current_slot) + 4'd1 == count[current_bank];
+  assign last_in_bank = 4'(current_slot) + 4'd1 == count[local_bank(current_bank)];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -110,7 +115,7 @@ module lom_lane #(
     end
   end
 
-  assign bank_addr = {bucket[current_bank], current_slot};
+  assign bank_addr = {bucket[local_bank(current_bank)], current_slot};
 
   // --------------------------------------------------------------------------
   // Read word
@@ -173,8 +178,8 @@ module lom_lane #(
     point_bank <= read_word_bank;
   end
 
-  assign point      = bank_word[point_bank][47:0];
-  assign point_type = bank_word[point_bank][48];
+  assign point      = bank_word[local_bank(point_bank)][47:0];
+  assign point_type = bank_word[local_bank(point_bank)][48];
 
   // --------------------------------------------------------------------------
   // Usable test and offset
@@ -193,7 +198,7 @@ module lom_lane #(
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      voxel_match[axis] = ((({point[axis][15], point[axis][15:2]}) ^ voxel_low[point_bank][axis])
+      voxel_match[axis] = ((({point[axis][15], point[axis][15:2]}) ^ voxel_low[local_bank(point_bank)][axis])
                            & voxel_mask) == 15'd0;
       offset[axis]      = 12'(point[axis] - feature_q[axis]);
     end

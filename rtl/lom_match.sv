@@ -81,6 +81,7 @@ module lom_match #(
 
   logic                                             pass_active;
   logic [PHASE_BITS-1:0]                            phase;
+  logic [ISSUE-1:0]                                 phase_select;
   logic                                             fetch_valid;
   logic                                             fetch_end;
   logic [9:0]                                       fetch_index;
@@ -149,6 +150,7 @@ module lom_match #(
     .pass_flushed    (pass_flushed),
     .pass_active     (pass_active),
     .phase           (phase),
+    .phase_select    (phase_select),
     .fetch_valid     (fetch_valid),
     .fetch_end       (fetch_end),
     .fetch_index     (fetch_index),
@@ -248,7 +250,7 @@ module lom_match #(
     .stall            (stall),
     .match_start      (match_start),
     .match_abort      (match_abort),
-    .phase            (phase),
+    .phase_select     (phase_select),
     .lane_list        (lane_list),
     .issue_valid      (issue_valid),
     .issue_end        (issue_end),

@@ -24,6 +24,7 @@ module lom_match_control #(
 
   output logic                                  pass_active,
   output logic [$clog2(32/LANES)-1:0]           phase,
+  output logic [32/LANES-1:0]                   phase_select,
   output logic                                  fetch_valid,
   output logic                                  fetch_end,
   output logic [9:0]                            fetch_index,
@@ -117,6 +118,19 @@ module lom_match_control #(
     stall_next  = stall_next & active_next;
     start_next  = start_next & active_next;
     settle_next = settle_next & active_next;
+  end
+
+  // phase_select is phase one-hot, for the wide multiplexers of the merge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_select <= ISSUE'(1);
+    end else if (match_start) begin
+      phase_select <= ISSUE'(1) << START_CYCLE;
+    end else if (active_next && slot_end) begin
+      phase_select <= ISSUE'(1);
+    end else if (active_next) begin
+      phase_select <= cycle_plus < 5'(ISSUE) ? ISSUE'(1) << cycle_plus : ISSUE'(1);
+    end
   end
 
   always_ff @(posedge clk) begin

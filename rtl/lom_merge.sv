@@ -11,7 +11,7 @@ module lom_merge #(
   input  logic                              stall,
   input  logic                              match_start,
   input  logic                              match_abort,
-  input  logic [$clog2(32/LANES)-1:0]       phase,
+  input  logic [32/LANES-1:0]               phase_select,
 
   input  logic [LANES-1:0][4:0][58:0]       lane_list,
 
@@ -32,7 +32,6 @@ module lom_merge #(
 );
 
   localparam int ISSUE      = 32 / LANES;
-  localparam int PHASE_BITS = $clog2(ISSUE);
 
   // The lanes write a feature's finished list in the fourth cycle of the
   // next slot and keep it for ISSUE non-stall cycles. With eight lanes the
@@ -43,8 +42,8 @@ module lom_merge #(
   localparam int FIT_STEP    = LANES == 8 ? 0 : 5;
   localparam int META_DEPTH  = LANES == 8 ? 3 : 2;
 
-  function automatic logic at_step(input logic [PHASE_BITS-1:0] now, input int step);
-    return now == PHASE_BITS'(step % ISSUE);
+  function automatic logic at_step(input logic [ISSUE-1:0] select, input int step);
+    return select[step % ISSUE];
   endfunction
 
   logic run;
@@ -66,7 +65,7 @@ module lom_merge #(
 
   lom_clock_gate u_meta_gate (
     .clk       (clk),
-    .enable    ((run & at_step(phase, 2)) | flush),
+    .enable    ((run & at_step(phase_select, 2)) | flush),
     .scan_en   (scan_en),
     .gated_clk (meta_clk)
   );
@@ -107,9 +106,21 @@ module lom_merge #(
     logic             running_clk;
     logic             running_first;
 
+    logic [4:0][58:0] pair_first;
+    logic [4:0][58:0] pair_second;
+
+    always_comb begin
+      pair_first  = '0;
+      pair_second = '0;
+      for (int pair_index = 0; pair_index < 4; pair_index++) begin
+        pair_first  = pair_first  | ({5 * 59{phase_select[pair_index]}} & lane_list[2 * pair_index]);
+        pair_second = pair_second | ({5 * 59{phase_select[pair_index]}} & lane_list[2 * pair_index + 1]);
+      end
+    end
+
     lom_list_merge u_pair_merge (
-      .first  (lane_list[2 * int'(phase)]),
-      .second (lane_list[2 * int'(phase) + 1]),
+      .first  (pair_first),
+      .second (pair_second),
       .merged (pair)
     );
 
@@ -135,7 +146,7 @@ module lom_merge #(
       running <= final_list;
     end
 
-    assign running_first = at_step(phase, 1);
+    assign running_first = at_step(phase_select, 1);
 
     always_comb begin
       final_first = running;
@@ -166,7 +177,7 @@ module lom_merge #(
 
     lom_clock_gate u_pair_gate (
       .clk       (clk),
-      .enable    (run & at_step(phase, 4)),
+      .enable    (run & at_step(phase_select, 4)),
       .scan_en   (scan_en),
       .gated_clk (pair_clk)
     );
@@ -202,7 +213,7 @@ module lom_merge #(
 
   lom_clock_gate u_fit_gate (
     .clk       (clk),
-    .enable    (run & at_step(phase, FIT_STEP) & meta_valid[META_DEPTH-1]),
+    .enable    (run & at_step(phase_select, FIT_STEP) & meta_valid[META_DEPTH-1]),
     .scan_en   (scan_en),
     .gated_clk (fit_clk)
   );
@@ -228,8 +239,8 @@ module lom_merge #(
       fit_valid    <= 1'b0;
       pass_flushed <= 1'b0;
     end else begin
-      fit_valid    <= at_step(phase, FIT_STEP) & meta_valid[META_DEPTH-1];
-      pass_flushed <= at_step(phase, FIT_STEP) & meta_end[META_DEPTH-1];
+      fit_valid    <= at_step(phase_select, FIT_STEP) & meta_valid[META_DEPTH-1];
+      pass_flushed <= at_step(phase_select, FIT_STEP) & meta_end[META_DEPTH-1];
     end
   end
 
