@@ -155,9 +155,8 @@ module lom_accumulator #(
       right <= right_next;
     end
 
-    // Partial products of the high and low bytes of the right operand
-    logic signed [23:0] product_high;
-    logic signed [24:0] product_low;
+    // Product, registered before it is added
+    logic signed [31:0] product;
     logic               gated_product;
 
     lom_clock_gate u_gate_product (
@@ -168,8 +167,7 @@ module lom_accumulator #(
     );
 
     always_ff @(posedge gated_product) begin
-      product_high <= left * signed'(right[15:8]);
-      product_low  <= left * signed'({1'b0, right[7:0]});
+      product <= left * right;
     end
 
     // Ring: the head leaves with its product added, the others move up
@@ -187,7 +185,7 @@ module lom_accumulator #(
       if (restart) begin
         ring <= '0;
       end else begin
-        ring[COUNT-1] <= ring[0] + (WIDTH'(product_high) <<< 8) + WIDTH'(product_low);
+        ring[COUNT-1] <= ring[0] + WIDTH'(product);
         for (int k = 0; k < COUNT - 1; k++) begin
           ring[k] <= ring[k+1];
         end
