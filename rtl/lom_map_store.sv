@@ -83,7 +83,7 @@ module lom_map_store (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || map_start) begin
+    if (!rst_n) begin
       input_valid <= 1'b0;
       input_last  <= 1'b0;
     end else begin
