@@ -232,7 +232,6 @@ module lom_lane #(
   // --------------------------------------------------------------------------
 
   logic                   distance_clk;
-  logic                   distance_start;
   logic                   distance_valid;
   logic [22:0]            distance;
   logic [22:0]            distance_q;
@@ -259,10 +258,8 @@ module lom_lane #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      distance_start <= 1'b0;
       distance_valid <= 1'b0;
     end else begin
-      distance_start <= offset_start;
       distance_valid <= offset_valid;
     end
   end
@@ -272,13 +269,12 @@ module lom_lane #(
   // --------------------------------------------------------------------------
 
   // Points arrive in bank and slot order, so a new point goes behind every
-  // entry of equal distance. A feature's first token starts from an empty
-  // list.
+  // entry of equal distance.
+  localparam logic [58:0] EMPTY = {23'h7FFFFF, 36'd0};
 
   logic                   list_clk;
   logic                   finished_clk;
   logic [4:0][58:0]       list;
-  logic [4:0][58:0]       base;
   logic [4:0][58:0]       inserted;
   logic [4:0]             nearer;
   logic [58:0]            entry;
@@ -287,37 +283,37 @@ module lom_lane #(
 
   always_comb begin
     for (int rank = 0; rank < 5; rank++) begin
-      base[rank]         = list[rank];
-      base[rank][58:36]  = list[rank][58:36] | {23{distance_start}};
-      nearer[rank]       = distance_valid & (distance_q < base[rank][58:36]);
+      nearer[rank] = distance_valid & (distance_q < list[rank][58:36]);
     end
-    inserted[0] = nearer[0] ? entry : base[0];
+    inserted[0] = nearer[0] ? entry : list[0];
     for (int rank = 1; rank < 5; rank++) begin
       if (!nearer[rank]) begin
-        inserted[rank] = base[rank];
+        inserted[rank] = list[rank];
       end else if (!nearer[rank - 1]) begin
         inserted[rank] = entry;
       end else begin
-        inserted[rank] = base[rank - 1];
+        inserted[rank] = list[rank - 1];
       end
     end
-  end
-
-  lom_clock_gate u_list_gate (
-    .clk       (clk),
-    .enable    (distance_start | distance_valid),
-    .scan_en   (scan_en),
-    .gated_clk (list_clk)
-  );
-
-  always_ff @(posedge list_clk) begin
-    list <= inserted;
   end
 
   // The finished list is written while the next feature's first token is
   // one stage before the list, so it holds the complete list of the
   // feature, with a point still being inserted in this cycle. This happens
-  // during a stall too, because the lane is never held.
+  // during a stall too, because the lane is never held. The list is emptied
+  // in the same cycle, so the next feature's first point meets no stale
+  // entry.
+  lom_clock_gate u_list_gate (
+    .clk       (clk),
+    .enable    (offset_start | distance_valid),
+    .scan_en   (scan_en),
+    .gated_clk (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    list <= offset_start ? {5{EMPTY}} : inserted;
+  end
+
   lom_clock_gate u_finished_gate (
     .clk       (clk),
     .enable    (offset_start),

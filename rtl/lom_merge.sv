@@ -142,18 +142,14 @@ module lom_merge #(
       pair_q <= pair;
     end
 
-    always_ff @(posedge running_clk) begin
-      running <= final_list;
-    end
-
+    // The first pair starts the running list in place of a merge
     assign running_first = at_step(phase_select, 1);
 
-    always_comb begin
-      final_first = running;
-      for (int rank = 0; rank < 5; rank++) begin
-        final_first[rank][58:36] = running[rank][58:36] | {23{running_first}};
-      end
+    always_ff @(posedge running_clk) begin
+      running <= running_first ? pair_q : final_list;
     end
+
+    assign final_first = running;
 
     assign final_second = pair_q;
   end else begin : g_tree
