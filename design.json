@@ -51,6 +51,8 @@
       "+test=map_full",
       "+test=dense",
       "+test=collide",
+      "+test=voxel",
+      "+test=mirror",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=regs",

@@ -325,6 +325,7 @@ module yangqin_lom_tb;
   int     write_order;
   longint write_done_edge;
   longint read_accept_edge;
+  logic [31:0] last_pass_cycles;
   bit     reset_after_write_accept;
 
   task automatic axi_idle();
@@ -681,7 +682,7 @@ module yangqin_lom_tb;
   // Match pass timed against the interrupt. PASS_CYCLES lies within the
   // datasheet's margin over the model's slot sum, and within IRQ_MARGIN
   // below the clk cycles from the accepted start to the rise of irq.
-  task automatic run_match(input bit figure);
+  task automatic run_match(input bit figure, input bit check_slots = 1'b1);
     logic [31:0] cycles;
     logic [31:0] feat_total;
     longint      start;
@@ -703,14 +704,17 @@ module yangqin_lom_tb;
     wait_events(4'b0100, 4'b0000, 1000);
     axi_write(REG_IRQ_ENABLE, 32'hF);
     axi_read(REG_PASS_CYCLES, cycles);
-    if (longint'(cycles) < longint'(slot_sum) || longint'(cycles) > longint'(slot_sum + PASS_MARGIN)) begin
+    if (check_slots && (longint'(cycles) < longint'(slot_sum) || longint'(cycles) > longint'(slot_sum + PASS_MARGIN))) begin
       fail($sformatf("PASS_CYCLES %0d outside [%0d, %0d]", cycles, slot_sum, slot_sum + PASS_MARGIN));
     end
     if (longint'(cycles) > irq_edge - start || irq_edge - start - longint'(cycles) > IRQ_MARGIN) begin
       fail($sformatf("PASS_CYCLES %0d against %0d clk cycles from start to irq", cycles, irq_edge - start));
     end
-    $display("INFO %s %s: PASS_CYCLES %0d, slot sum %0d, start to irq %0d", test_name, case_name,
-             cycles, slot_sum, irq_edge - start);
+    last_pass_cycles = cycles;
+    if (check_slots) begin
+      $display("INFO %s %s: PASS_CYCLES %0d, slot sum %0d, start to irq %0d", test_name, case_name,
+               cycles, slot_sum, irq_edge - start);
+    end
     if (figure) begin
       axi_read(REG_FEAT_COUNT, feat_total);
       if (feat_total == 0) begin
@@ -733,6 +737,10 @@ module yangqin_lom_tb;
   // One case from configuration to results
   task automatic play_case(input string name, input bit figure = 1'b0);
     load_case(name);
+    play_loaded(figure);
+  endtask
+
+  task automatic play_loaded(input bit figure = 1'b0);
     write_case_registers();
     axi_write(REG_IRQ_STATUS, 32'hF);
     axi_write(REG_IRQ_ENABLE, 32'hF);
@@ -748,7 +756,7 @@ module yangqin_lom_tb;
 
     run_match(figure);
     check_results();
-    $display("INFO %s: case %s done, %0d features", test_name, name, features_seen);
+    $display("INFO %s: case %s done, %0d features", test_name, case_name, features_seen);
   endtask
 
   // ==========================================================================
@@ -821,6 +829,161 @@ module yangqin_lom_tb;
     play_case("random_small");
     write_order       = ORDER_W_FIRST;
     play_case("collide");
+  endtask
+
+  // The identity pose maps a feature to itself, so scaling x, y and z of
+  // every point and map word by 2^k and raising VOXEL_SHIFT by k keeps
+  // every voxel, bucket, usable point and distance order. Selection reads
+  // only the range, so the features scale with the points. USED, SKIPPED,
+  // MAP_COUNT, MAP_DROPPED and PASS_CYCLES must not change with the shift.
+  // The map is the sweep's own features, each with six neighbours one unit
+  // away, so that points are usable down to VOXEL_SHIFT 2.
+  task automatic test_voxel();
+    localparam logic [11:0] COUNTERS [5] = '{REG_MAP_COUNT, REG_MAP_DROPPED, REG_USED, REG_SKIPPED, REG_PASS_CYCLES};
+    localparam int          NEIGHBOURS = 6;
+    localparam int          OFFSETS [NEIGHBOURS][3] = '{'{1, 0, 0}, '{0, 1, 0}, '{0, 0, 1}, '{-1, 0, 0},
+                                                        '{0, -1, 1}, '{1, 1, -1}};
+    logic [64:0] base_points   [MAX_POINTS];
+    logic [64:0] base_map      [MAX_MAP];
+    logic [64:0] base_features [MAX_FEATURES];
+    logic [64:0] word;
+    logic [31:0] reference [5];
+    logic [31:0] measured [5];
+    int          scale;
+
+    load_case("dense");
+    base_points   = point_words;
+    base_features = feature_words;
+    map_count     = feature_count * NEIGHBOURS;
+    for (int index = 0; index < feature_count; index++) begin
+      for (int neighbour = 0; neighbour < NEIGHBOURS; neighbour++) begin
+        word = {1'b0, base_features[index][63:0]};
+        for (int axis = 0; axis < 3; axis++) begin
+          word[16 * axis +: 16] = base_features[index][16 * axis +: 16] + 16'(OFFSETS[neighbour][axis]);
+        end
+        base_map[index * NEIGHBOURS + neighbour] = word;
+      end
+    end
+    base_map[map_count - 1][64] = 1'b1;
+
+    write_case_registers();
+    for (int index = 0; index < 9; index++) begin
+      axi_write(REG_POSE_R0 + 12'(4 * index), index % 4 == 0 ? 32'd16384 : 32'd0);
+    end
+    for (int index = 0; index < 3; index++) begin
+      axi_write(REG_POSE_T0 + 12'(4 * index), 32'd0);
+    end
+    axi_write(REG_IRQ_STATUS, 32'hF);
+    axi_write(REG_IRQ_ENABLE, 32'hF);
+
+    for (int shift = 5; shift >= 2; shift--) begin
+      scale = 1 << (shift - 2);
+      for (int index = 0; index < point_count; index++) begin
+        point_words[index] = scaled_word(base_points[index], scale);
+      end
+      for (int index = 0; index < map_count; index++) begin
+        map_words[index] = scaled_word(base_map[index], scale);
+      end
+      for (int index = 0; index < feature_count; index++) begin
+        feature_words[index] = scaled_word(base_features[index], scale);
+      end
+      axi_write(REG_VOXEL_SHIFT, 32'(shift));
+      axi_write(REG_MAX_DIST2, 32'(600 * scale * scale));
+
+      start_monitor();
+      start_selection();
+      wait_events(4'b0001, 4'b0000, 8 * point_count + 4000);
+      check_selection();
+      stop_monitor();
+      start_map();
+      wait_events(4'b0010, 4'b0000, 8 * map_count + 4000);
+      run_match(1'b0, 1'b0);
+
+      for (int index = 0; index < 5; index++) begin
+        axi_read(COUNTERS[index], measured[index]);
+        if (shift == 5) begin
+          reference[index] = measured[index];
+        end else begin
+          expect_word($sformatf("%s at VOXEL_SHIFT %0d, coordinates times %0d", register_name(COUNTERS[index]),
+                                shift, scale), measured[index], reference[index]);
+        end
+      end
+      $display("INFO %s: VOXEL_SHIFT %0d, coordinates times %0d: MAP_COUNT %0d MAP_DROPPED %0d USED %0d SKIPPED %0d PASS_CYCLES %0d",
+               test_name, shift, scale, measured[0], measured[1], measured[2], measured[3], measured[4]);
+    end
+    if (reference[2] == 0) begin
+      fail("no feature was fitted, so the shift series judged no usable point");
+    end
+  endtask
+
+  function automatic logic [64:0] scaled_word(input logic [64:0] word, input int scale);
+    logic [64:0] result;
+    result = word;
+    for (int axis = 0; axis < 3; axis++) begin
+      result[16 * axis +: 16] = 16'(int'($signed(word[16 * axis +: 16])) * scale);
+    end
+    return result;
+  endfunction
+
+  // Negated points, complemented map words and a translation of -t - 1
+  // turn every voxel into its complement, bank b into bank 7 - b and every
+  // bucket into its complement, while rounding is symmetric. The loaded
+  // case then gives its own counts and sums, with JTJ(a,b) negated where
+  // exactly one of a and b is below 3 and JTR(a) negated for a of 3 or more.
+  task automatic mirror_case();
+    logic signed [47:0] sum;
+    int                 first;
+    int                 second;
+    int                 term;
+    for (int index = 0; index < point_count; index++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        point_words[index][16 * axis +: 16] = -point_words[index][16 * axis +: 16];
+      end
+    end
+    for (int index = 0; index < feature_count; index++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        feature_words[index][16 * axis +: 16] = -feature_words[index][16 * axis +: 16];
+      end
+    end
+    for (int index = 0; index < map_count; index++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        map_words[index][16 * axis +: 16] = ~map_words[index][16 * axis +: 16];
+      end
+    end
+    for (int index = 0; index < REG_WRITES; index++) begin
+      if (reg_writes[index][43:32] >= REG_POSE_T0 && reg_writes[index][43:32] <= REG_POSE_T0 + 12'h8) begin
+        reg_writes[index][31:0] = {16'd0, ~reg_writes[index][15:0]};
+      end
+    end
+
+    // Sums 0 to 20 are JTJ in row order, 21 to 26 JTR
+    term   = 0;
+    first  = 0;
+    second = 0;
+    for (int index = 5; index < RESULT_READS; index += 2) begin
+      sum = {result_reads[index + 1][15:0], result_reads[index][31:0]};
+      if (term < 21 ? ((first < 3) != (second < 3)) : (term - 21 >= 3)) begin
+        sum = -sum;
+      end
+      result_reads[index][31:0]     = sum[31:0];
+      result_reads[index + 1][31:0] = {{16{sum[47]}}, sum[47:32]};
+      term++;
+      second++;
+      if (second == 6) begin
+        first++;
+        second = first;
+      end
+    end
+    case_name = {case_name, " mirrored"};
+  endtask
+
+  task automatic test_mirror();
+    string names [3] = '{"workload", "sel_lines5", "random_small"};
+    foreach (names[index]) begin
+      load_case(names[index]);
+      mirror_case();
+      play_loaded();
+    end
   endtask
 
   // Register file against the interface specification
@@ -1437,6 +1600,62 @@ module yangqin_lom_tb;
     write_case_registers();
     run_match(1'b0);
     check_results();
+
+    test_restart();
+  endtask
+
+  // A pass cancelled by a lite reset of one lite cycle and started again at
+  // once must give the sums of an undisturbed pass at the same settings.
+  // dense keeps every lane reading when the reset lands.
+  task automatic test_restart();
+    logic [31:0] clean [RESULT_READS + 1];
+    logic [31:0] data;
+    logic [31:0] status;
+    int          attempts;
+    load_case("dense");
+    write_case_registers();
+    axi_write(REG_IRQ_STATUS, 32'hF);
+    axi_write(REG_IRQ_ENABLE, 32'hF);
+    start_monitor();
+    start_selection();
+    wait_events(4'b0001, 4'b0000, 8 * point_count + 4000);
+    check_selection();
+    stop_monitor();
+    start_map();
+    wait_events(4'b0010, 4'b0000, 8 * map_count + 4000);
+
+    // Undisturbed pass at the reset settings
+    pulse_reset(1'b0, REG_ID, data);
+    axi_write(REG_CTRL, MATCH_START);
+    wait_events(4'b0100, 4'b0000, 4 * slot_sum + 4000);
+    for (int index = 0; index < RESULT_READS; index++) begin
+      axi_read(result_reads[index][43:32], clean[index]);
+    end
+    axi_read(REG_PASS_CYCLES, clean[RESULT_READS]);
+
+    for (int offset = 40; offset < 70; offset += 9) begin
+      axi_write(REG_CTRL, MATCH_START);
+      while (edge_count < write_done_edge + longint'(offset)) begin
+        lite_drive();
+      end
+      lite_rst_n = 1'b0;
+      lite_drive();
+      lite_rst_n = 1'b1;
+      attempts = 0;
+      do begin
+        axi_write(REG_CTRL, MATCH_START);
+        axi_read(REG_STATUS, status);
+        attempts++;
+      end while (status[MATCH_BUSY] !== 1'b1 && attempts < 4);
+      wait_events(4'b0100, 4'b1000, 4 * slot_sum + 4000);
+      for (int index = 0; index < RESULT_READS; index++) begin
+        axi_read(result_reads[index][43:32], data);
+        expect_word($sformatf("%s after a restart at cycle %0d", register_name(result_reads[index][43:32]), offset),
+                    data, clean[index]);
+      end
+      read_expect(REG_PASS_CYCLES, clean[RESULT_READS]);
+      $display("INFO %s: pass cancelled at cycle %0d and started again, %0d start writes", test_name, offset, attempts);
+    end
   endtask
 
   // ==========================================================================
@@ -1496,6 +1715,8 @@ module yangqin_lom_tb;
       "map_full":     test_map_full();
       "dense":        test_dense();
       "collide":      test_collide();
+      "voxel":        test_voxel();
+      "mirror":       test_mirror();
       "backpressure": begin
         int seed;
         seed = 1;
