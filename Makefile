@@ -145,8 +145,19 @@ $(EQUIV_SYNTH): | $(SYNTH_STAMP)
 bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
-signoff:
-	@echo "signoff: the whole sign-off run is not part of the build yet"; exit 1
+# The project's own checks of what the sign-off command does not measure.
+# Every target named here must exist, so a check that is missing fails.
+SIGNOFF_CHECKS ?= check-placed check-floorplan
+
+# The whole run from the final layout, then the project's checks. All of
+# them run, and the target fails if any of them failed.
+signoff: | $(call flow_stamp,final)
+	status=0; \
+	 signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	 for check in $(SIGNOFF_CHECKS); do \
+	   $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	 done; \
+	 exit $$status
 
 .PHONY: ci
 ci:
