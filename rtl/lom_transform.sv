@@ -422,7 +422,9 @@ module lom_transform #(
   // A lane reads with its bucket copy from the first cycle of the slot and
   // compares with its feature copy two cycles later, when its first word
   // reaches the compare stage. Both copies are taken from the issue
-  // registers, which change only in the third cycle of the slot.
+  // registers, which change in the cycle before the last of the ISSUE-cycle
+  // budget, after the feature copy of cycle 1 and before the bucket copy of
+  // the slot's last cycle.
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                                bucket_clk;
