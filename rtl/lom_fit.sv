@@ -33,8 +33,8 @@ module lom_fit #(
   localparam int ISSUE      = 32 / LANES;
   localparam int ITERATIONS = lom_pkg::POWER_ITERATIONS;
   localparam int MATRIX     = ISSUE + 4;
-  localparam int POWER      = MATRIX + 6;
-  localparam int UNIT       = POWER + 5 * ITERATIONS - 1;
+  localparam int POWER      = MATRIX + 5;
+  localparam int UNIT       = POWER + 4 * ITERATIONS;
   localparam int EDGE       = UNIT + 5;
   localparam int EDGE_UNIT  = EDGE + 7;
   localparam int RESIDUAL   = EDGE_UNIT + 6;
@@ -227,8 +227,8 @@ module lom_fit #(
   // Power iteration
   // ==========================================================================
 
-  // Iteration k takes N two steps and v one step before its first product,
-  // and hands v to the next iteration five steps later.
+  // Iteration k takes N and v one step before its first row, and hands v
+  // to the next iteration four steps later.
   for (genvar k = 0; k < ITERATIONS; k++) begin : g_power
     lom_fit_power #(
       .PASS_ON (k < ITERATIONS - 1)
@@ -236,7 +236,7 @@ module lom_fit #(
       .clk        (clk),
       .scan_en    (scan_en),
       .advance    (advance),
-      .step       (stage[POWER + 5 * k - 2 +: 6]),
+      .step       (stage[POWER + 4 * k +: 4]),
       .matrix_in  (matrix[k]),
       .vector_in  (vector[k]),
       .matrix_out (matrix[k+1]),

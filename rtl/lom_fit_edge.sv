@@ -111,12 +111,13 @@ module lom_fit_edge (
   lom_fit_norm11 #(
     .WIDTH (32)
   ) u_norm11 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (advance & step[6]),
-    .value   (offset),
-    .result  (scaled),
-    .zero    (zero)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .enable    (advance & step[6]),
+    .value     (offset),
+    .length_in ('0),
+    .result    (scaled),
+    .zero      (zero)
   );
 
 endmodule

@@ -174,12 +174,13 @@ module lom_fit_matrix (
   lom_fit_norm11 #(
     .WIDTH (13)
   ) u_start (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (advance & step[4]),
-    .value   (column_vector),
-    .result  (start),
-    .zero    (unused_zero)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .enable    (advance & step[4]),
+    .value     (column_vector),
+    .length_in ('0),
+    .result    (start),
+    .zero      (unused_zero)
   );
 
 endmodule

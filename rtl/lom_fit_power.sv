@@ -8,7 +8,7 @@ module lom_fit_power #(
   input  logic               clk,
   input  logic               scan_en,
   input  logic               advance,
-  input  logic [5:0]         step,
+  input  logic [3:0]         step,
   input  logic [5:0][12:0]   matrix_in,
   input  logic [2:0][12:0]   vector_in,
   output logic [5:0][12:0]   matrix_out,
@@ -16,18 +16,9 @@ module lom_fit_power #(
   output logic               zero
 );
 
-  // Steps: 0 takes N, 1 takes v, 2 to 4 form one row of N v each, 5
-  // registers the length, and vector_out is valid in the step after, as the
-  // next iteration's v. Matrix entries are in the order 00 11 22 01 02 12.
-  logic take_matrix;
-  logic take_vector;
-  logic last;
-  logic length_step;
-
-  assign take_matrix = step[0];
-  assign take_vector = step[1];
-  assign last        = step[4];
-  assign length_step = step[5];
+  // Steps: 0 takes N and v, 1 to 3 form one row of N v each, and vector_out
+  // is valid in the step after, as the next iteration's v. Matrix entries
+  // are in the order 00 11 22 01 02 12.
 
   // ==========================================================================
   // Operands
@@ -35,38 +26,27 @@ module lom_fit_power #(
 
   logic [5:0][12:0] matrix;
   logic [2:0][12:0] vector;
-  logic             gated_matrix;
-  logic             gated_vector;
+  logic             gated_take;
 
-  lom_clock_gate u_gate_matrix (
+  lom_clock_gate u_gate_take (
     .clk       (clk),
-    .enable    (advance & take_matrix),
+    .enable    (advance & step[0]),
     .scan_en   (scan_en),
-    .gated_clk (gated_matrix)
+    .gated_clk (gated_take)
   );
 
-  always_ff @(posedge gated_matrix) begin
+  always_ff @(posedge gated_take) begin
     matrix <= matrix_in;
-  end
-
-  lom_clock_gate u_gate_vector (
-    .clk       (clk),
-    .enable    (advance & take_vector),
-    .scan_en   (scan_en),
-    .gated_clk (gated_vector)
-  );
-
-  always_ff @(posedge gated_vector) begin
     vector <= vector_in;
   end
 
-  // Row a of N in step 2 + a
+  // Row a of N in step 1 + a
   logic [2:0][12:0] row;
 
   always_comb begin
     case (1'b1)
-      step[3]: row = {matrix[5], matrix[1], matrix[3]};
-      step[4]: row = {matrix[2], matrix[5], matrix[4]};
+      step[2]: row = {matrix[5], matrix[1], matrix[3]};
+      step[3]: row = {matrix[2], matrix[5], matrix[4]};
       default: row = {matrix[4], matrix[3], matrix[0]};
     endcase
   end
@@ -88,7 +68,7 @@ module lom_fit_power #(
 
     lom_clock_gate u_gate (
       .clk       (clk),
-      .enable    (advance & step[2+a]),
+      .enable    (advance & step[1+a]),
       .scan_en   (scan_en),
       .gated_clk (gated)
     );
@@ -101,46 +81,74 @@ module lom_fit_power #(
   end
 
   // ==========================================================================
+  // Length of the largest magnitude
+  // ==========================================================================
+
+  // The magnitudes of w_0 and w_1 are ORed into a register in steps 2 and
+  // 3, so that only w_2 is negated in the step that scales v.
+  logic [2:0][24:0] magnitude;
+  logic [24:0]      spread;
+  logic [24:0]      combined;
+  logic [4:0]       length;
+  logic             gated_spread;
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      magnitude[a] = sum[a][24] ? 25'(-sum[a]) : 25'(sum[a]);
+    end
+  end
+
+  lom_clock_gate u_gate_spread (
+    .clk       (clk),
+    .enable    (advance & (step[2] | step[3])),
+    .scan_en   (scan_en),
+    .gated_clk (gated_spread)
+  );
+
+  always_ff @(posedge gated_spread) begin
+    spread <= step[3] ? spread | magnitude[1] : magnitude[0];
+  end
+
+  assign combined = spread | magnitude[2];
+
+  always_comb begin
+    length = '0;
+    for (int k = 0; k < 25; k++) begin
+      if (combined[k]) begin
+        length = 5'(k + 1);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Scaling
   // ==========================================================================
 
   // The last iteration's v goes to unit(), whose own norm11 is folded in
   lom_fit_norm11 #(
-    .WIDTH (25),
-    .TWICE (!PASS_ON)
+    .WIDTH     (25),
+    .TWICE     (!PASS_ON),
+    .LENGTH_IN (1)
   ) u_norm11 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (advance & length_step),
-    .value   ({sum[2], sum[1], sum[0]}),
-    .result  (vector_out),
-    .zero    (zero)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .enable    (1'b0),
+    .value     ({sum[2], sum[1], sum[0]}),
+    .length_in (length),
+    .result    (vector_out),
+    .zero      (zero)
   );
 
   // ==========================================================================
   // N to the next iteration
   // ==========================================================================
 
-  // The next feature can take N in this iteration's last row step, so N
-  // leaves through a register of its own.
+  // The next iteration takes N in the step after the last row, the latest
+  // step in which the next feature has not yet replaced it.
   if (PASS_ON) begin : g_pass
-    logic gated_pass;
-
-    lom_clock_gate u_gate_pass (
-      .clk       (clk),
-      .enable    (advance & last),
-      .scan_en   (scan_en),
-      .gated_clk (gated_pass)
-    );
-
-    always_ff @(posedge gated_pass) begin
-      matrix_out <= matrix;
-    end
+    assign matrix_out = matrix;
   end else begin : g_last
-    logic unused_last;
-
-    assign unused_last = last;
-    assign matrix_out  = '0;
+    assign matrix_out = '0;
   end
 
 endmodule
