@@ -32,7 +32,7 @@ module lom_fit #(
 
   localparam int ISSUE      = 32 / LANES;
   localparam int ITERATIONS = lom_pkg::POWER_ITERATIONS;
-  localparam int MATRIX     = ISSUE + 4;
+  localparam int MATRIX     = 7;
   localparam int POWER      = MATRIX + 5;
   localparam int UNIT       = POWER + 4 * ITERATIONS;
   localparam int EDGE       = UNIT + 5;
@@ -165,13 +165,11 @@ module lom_fit #(
   logic [2:0][14:0] point_sum;
   logic [5:0][27:0] covariance;
 
-  lom_fit_covariance #(
-    .ISSUE (ISSUE)
-  ) u_covariance (
+  lom_fit_covariance u_covariance (
     .clk          (clk),
     .scan_en      (scan_en),
     .advance      (advance),
-    .step         (stage[1 +: ISSUE+3]),
+    .step         (stage[1 +: 6]),
     .local_points (local_points),
     .point_sum    (point_sum),
     .covariance   (covariance)
@@ -210,7 +208,12 @@ module lom_fit #(
   logic [2:0][12:0]      vector [ITERATIONS+1];
   logic [ITERATIONS-1:0] zero_power;
 
-  assign edge_at_matrix = flags_taps[tap_at(FLAGS_FIRST, FLAGS_LAST, MATRIX)][1];
+  // At ISSUE = 8 the matrix comes before the first hop
+  if (MATRIX <= FLAGS_FIRST) begin : g_edge_early
+    assign edge_at_matrix = flags[1];
+  end else begin : g_edge_tap
+    assign edge_at_matrix = flags_taps[tap_at(FLAGS_FIRST, FLAGS_LAST, MATRIX)][1];
+  end
 
   lom_fit_matrix u_matrix (
     .clk          (clk),

@@ -2,39 +2,25 @@
 // lom_fit_covariance.sv : scaled covariance of the five nearest points
 // ============================================================================
 
-module lom_fit_covariance #(
-  parameter int ISSUE = 4
-) (
+module lom_fit_covariance (
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  advance,
-  input  logic [ISSUE+2:0]      step,
+  input  logic [5:0]            step,
   input  logic [4:0][2:0][11:0] local_points,
   output logic [2:0][14:0]      point_sum,
   output logic [5:0][27:0]      covariance
 );
 
-  // Entries in the order 00 11 22 01 02 12. Point 4 is the origin of the
-  // differences d_i, so A_ab = sum over i < 4 of d_ia * (5 d_ib - S_b),
-  // which is exactly 5 sum u_ia u_ib - s_a s_b with four products.
-  localparam int MULTIPLIERS = 24 / ISSUE;
-  localparam int ROW [6]     = '{0, 1, 2, 0, 0, 1};
-  localparam int COLUMN [6]  = '{0, 1, 2, 1, 2, 2};
+  // Steps: 0 forms s, 1 the differences d_i = u_i - u_4 and the factors
+  // f_i = 5 u_i - s, and 2 to 5 add the products of point i = step - 2.
+  // covariance is valid in the step after. Entries are in the order 00 11
+  // 22 01 02 12, and A_ab = sum over i < 4 of d_ia f_ib, which is exactly
+  // 5 sum u_ia u_ib - s_a s_b with four products.
+  localparam int ROW [6]    = '{0, 1, 2, 0, 0, 1};
+  localparam int COLUMN [6] = '{0, 1, 2, 1, 2, 2};
 
   logic signed [11:0] u [5][3];
-  logic signed [12:0] difference_next [4][3];
-  logic signed [14:0] difference_sum_next [3];
-  logic signed [14:0] point_sum_next [3];
-
-  logic signed [12:0] difference [4][3];
-  logic signed [14:0] difference_sum [3];
-  logic signed [14:0] point_sum_q [3];
-
-  logic gated_first;
-
-  // ==========================================================================
-  // Differences and sums
-  // ==========================================================================
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
@@ -44,121 +30,82 @@ module lom_fit_covariance #(
     end
   end
 
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      for (int i = 0; i < 4; i++) begin
-        difference_next[i][a] = 13'(u[i][a]) - 13'(u[4][a]);
-      end
-      difference_sum_next[a] = 15'(u[0][a]) + 15'(u[1][a]) + 15'(u[2][a]) + 15'(u[3][a])
-                             - (15'(u[4][a]) <<< 2);
-      point_sum_next[a]      = 15'(u[0][a]) + 15'(u[1][a]) + 15'(u[2][a]) + 15'(u[3][a])
-                             + 15'(u[4][a]);
-    end
-  end
+  // ==========================================================================
+  // Point sum s
+  // ==========================================================================
 
-  lom_clock_gate u_gate_first (
+  logic signed [14:0] sum [3];
+  logic               gated_sum;
+
+  lom_clock_gate u_gate_sum (
     .clk       (clk),
     .enable    (advance & step[0]),
     .scan_en   (scan_en),
-    .gated_clk (gated_first)
+    .gated_clk (gated_sum)
   );
 
-  always_ff @(posedge gated_first) begin
-    difference     <= difference_next;
-    difference_sum <= difference_sum_next;
-    point_sum_q    <= point_sum_next;
+  always_ff @(posedge gated_sum) begin
+    for (int a = 0; a < 3; a++) begin
+      sum[a] <= 15'(u[0][a]) + 15'(u[1][a]) + 15'(u[2][a]) + 15'(u[3][a]) + 15'(u[4][a]);
+    end
   end
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      point_sum[a] = point_sum_q[a];
+      point_sum[a] = sum[a];
     end
   end
 
   // ==========================================================================
-  // Products, shared over the issue interval
+  // Differences and factors, turned one point per product step
   // ==========================================================================
 
-  logic signed [12:0] operand_x_next [MULTIPLIERS];
-  logic signed [16:0] operand_y_next [MULTIPLIERS];
-  logic signed [12:0] operand_x [MULTIPLIERS];
-  logic signed [16:0] operand_y [MULTIPLIERS];
-  logic               operand_enable;
+  // |f_ia| is at most 20,475, so 16 bits hold it
+  logic signed [12:0] difference [4][3];
+  logic signed [15:0] factor [4][3];
   logic               gated_operand;
-
-  // Operands for phase p: point p mod 4, entry k + MULTIPLIERS * (p / 4)
-  always_comb begin
-    for (int k = 0; k < MULTIPLIERS; k++) begin
-      logic signed [12:0] x;
-      logic signed [12:0] y;
-      logic signed [14:0] y_sum;
-      x     = '0;
-      y     = '0;
-      y_sum = '0;
-      for (int p = 0; p < ISSUE; p++) begin
-        x     = x | ({13{step[1+p]}} & difference[p % 4][ROW[k + MULTIPLIERS * (p / 4)]]);
-        y     = y | ({13{step[1+p]}} & difference[p % 4][COLUMN[k + MULTIPLIERS * (p / 4)]]);
-        y_sum = y_sum | ({15{step[1+p]}} & difference_sum[COLUMN[k + MULTIPLIERS * (p / 4)]]);
-      end
-      operand_x_next[k] = x;
-      operand_y_next[k] = 17'(y) * 17'sd5 - 17'(y_sum);
-    end
-  end
-
-  assign operand_enable = advance & |step[ISSUE:1];
 
   lom_clock_gate u_gate_operand (
     .clk       (clk),
-    .enable    (operand_enable),
+    .enable    (advance & |step[4:1]),
     .scan_en   (scan_en),
     .gated_clk (gated_operand)
   );
 
   always_ff @(posedge gated_operand) begin
-    operand_x <= operand_x_next;
-    operand_y <= operand_y_next;
-  end
-
-  // Products are registered before they are added, so that no stage holds
-  // both a multiplier and an accumulator.
-  logic signed [27:0] product [MULTIPLIERS];
-  logic               gated_product;
-
-  lom_clock_gate u_gate_product (
-    .clk       (clk),
-    .enable    (advance & |step[ISSUE+1:2]),
-    .scan_en   (scan_en),
-    .gated_clk (gated_product)
-  );
-
-  always_ff @(posedge gated_product) begin
-    for (int k = 0; k < MULTIPLIERS; k++) begin
-      product[k] <= 28'(operand_x[k] * operand_y[k]);
+    for (int i = 0; i < 4; i++) begin
+      for (int a = 0; a < 3; a++) begin
+        if (step[1]) begin
+          difference[i][a] <= 13'(u[i][a]) - 13'(u[4][a]);
+          factor[i][a]     <= (16'(u[i][a]) <<< 2) + 16'(u[i][a]) - 16'(sum[a]);
+        end else begin
+          difference[i][a] <= difference[(i + 1) % 4][a];
+          factor[i][a]     <= factor[(i + 1) % 4][a];
+        end
+      end
     end
   end
 
-  // Accumulate into the entry registers, modulo 2^28: every entry fits
-  for (genvar e = 0; e < 6; e++) begin : g_entry
-    localparam int K     = e % MULTIPLIERS;
-    localparam int GROUP = e / MULTIPLIERS;
+  // ==========================================================================
+  // Products, added into the entries modulo 2^28: every entry fits
+  // ==========================================================================
 
-    logic               enable;
-    logic               first;
+  for (genvar e = 0; e < 6; e++) begin : g_entry
     logic               gated;
+    logic signed [28:0] product;
     logic signed [27:0] held;
 
-    assign enable = advance & |step[3+4*GROUP +: 4];
-    assign first  = step[3+4*GROUP];
+    assign product = difference[0][ROW[e]] * factor[0][COLUMN[e]];
 
     lom_clock_gate u_gate (
       .clk       (clk),
-      .enable    (enable),
+      .enable    (advance & |step[5:2]),
       .scan_en   (scan_en),
       .gated_clk (gated)
     );
 
     always_ff @(posedge gated) begin
-      held <= first ? product[K] : held + product[K];
+      held <= step[2] ? product[27:0] : held + product[27:0];
     end
 
     assign covariance[e] = held;
