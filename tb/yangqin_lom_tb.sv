@@ -841,8 +841,6 @@ module yangqin_lom_tb;
   task automatic test_voxel();
     localparam logic [11:0] COUNTERS [5] = '{REG_MAP_COUNT, REG_MAP_DROPPED, REG_USED, REG_SKIPPED, REG_PASS_CYCLES};
     localparam int          NEIGHBOURS = 6;
-    localparam int          OFFSETS [NEIGHBOURS][3] = '{'{1, 0, 0}, '{0, 1, 0}, '{0, 0, 1}, '{-1, 0, 0},
-                                                        '{0, -1, 1}, '{1, 1, -1}};
     logic [64:0] base_points   [MAX_POINTS];
     logic [64:0] base_map      [MAX_MAP];
     logic [64:0] base_features [MAX_FEATURES];
@@ -859,7 +857,7 @@ module yangqin_lom_tb;
       for (int neighbour = 0; neighbour < NEIGHBOURS; neighbour++) begin
         word = {1'b0, base_features[index][63:0]};
         for (int axis = 0; axis < 3; axis++) begin
-          word[16 * axis +: 16] = base_features[index][16 * axis +: 16] + 16'(OFFSETS[neighbour][axis]);
+          word[16 * axis +: 16] = base_features[index][16 * axis +: 16] + 16'(neighbour_offset(neighbour, axis));
         end
         base_map[index * NEIGHBOURS + neighbour] = word;
       end
@@ -915,6 +913,18 @@ module yangqin_lom_tb;
       fail("no feature was fitted, so the shift series judged no usable point");
     end
   endtask
+
+  // Offsets (x, y, z) of the six map neighbours of a feature
+  function automatic int neighbour_offset(input int neighbour, input int axis);
+    case (neighbour)
+      0:       return axis == 0 ? 1 : 0;
+      1:       return axis == 1 ? 1 : 0;
+      2:       return axis == 2 ? 1 : 0;
+      3:       return axis == 0 ? -1 : 0;
+      4:       return axis == 0 ? 0 : (axis == 1 ? -1 : 1);
+      default: return axis == 2 ? -1 : 1;
+    endcase
+  endfunction
 
   function automatic logic [64:0] scaled_word(input logic [64:0] word, input int scale);
     logic [64:0] result;
