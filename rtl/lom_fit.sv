@@ -33,7 +33,7 @@ module lom_fit #(
   localparam int ISSUE      = 32 / LANES;
   localparam int ITERATIONS = lom_pkg::POWER_ITERATIONS;
   localparam int MATRIX     = 7;
-  localparam int POWER      = MATRIX + 5;
+  localparam int POWER      = MATRIX + 3;
   localparam int UNIT       = POWER + 4 * ITERATIONS;
   localparam int EDGE       = UNIT + 5;
   localparam int EDGE_UNIT  = EDGE + 7;
@@ -219,7 +219,7 @@ module lom_fit #(
     .clk          (clk),
     .scan_en      (scan_en),
     .advance      (advance),
-    .step         (stage[MATRIX +: 5]),
+    .step         (stage[MATRIX +: 3]),
     .edge_feature (edge_at_matrix),
     .covariance   (covariance),
     .matrix       (matrix[0]),

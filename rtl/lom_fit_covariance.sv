@@ -92,10 +92,10 @@ module lom_fit_covariance (
 
   for (genvar e = 0; e < 6; e++) begin : g_entry
     logic               gated;
-    logic signed [28:0] product;
+    logic signed [27:0] product;
     logic signed [27:0] held;
 
-    assign product = difference[0][ROW[e]] * factor[0][COLUMN[e]];
+    assign product = 28'(difference[0][ROW[e]] * factor[0][COLUMN[e]]);
 
     lom_clock_gate u_gate (
       .clk       (clk),
@@ -105,7 +105,7 @@ module lom_fit_covariance (
     );
 
     always_ff @(posedge gated) begin
-      held <= step[2] ? product[27:0] : held + product[27:0];
+      held <= step[2] ? product : held + product;
     end
 
     assign covariance[e] = held;

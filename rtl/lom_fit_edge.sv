@@ -78,14 +78,23 @@ module lom_fit_edge (
          + 32'(product_low[0]) + 32'(product_low[1]) + 32'(product_low[2]);
   end
 
-  lom_round #(
-    .IN_WIDTH  (32),
-    .OUT_WIDTH (16),
-    .SHIFT     (14)
-  ) u_round (
-    .value  (dot),
-    .result (line_position_next)
-  );
+  // rnd(x, s) with ties away from zero is (x + 2^(s-1) - [x < 0]) >>> s
+  // Saturate a rounded value to 16 bits
+  function automatic logic [15:0] saturate16(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -24'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  logic signed [32:0] dot_biased;
+  logic               unused_dot;
+
+  assign dot_biased         = 33'(dot) + 33'sd8191 + 33'(!dot[31]);
+  assign line_position_next = saturate16(24'(dot_biased >>> 14));
+  assign unused_dot         = ^dot_biased[13:0];
 
   // ==========================================================================
   // G and norm11(G)
@@ -111,13 +120,12 @@ module lom_fit_edge (
   lom_fit_norm11 #(
     .WIDTH (32)
   ) u_norm11 (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (advance & step[6]),
-    .value     (offset),
-    .length_in ('0),
-    .result    (scaled),
-    .zero      (zero)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (advance & step[6]),
+    .value   (offset),
+    .result  (scaled),
+    .zero    (zero)
   );
 
 endmodule

@@ -6,28 +6,29 @@ module lom_fit_matrix (
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  advance,
-  input  logic [4:0]            step,
+  input  logic [2:0]            step,
   input  logic                  edge_feature,
   input  logic [5:0][27:0]      covariance,
   output logic [5:0][12:0]      matrix,
   output logic [2:0][12:0]      start
 );
 
-  // Steps: 0 forms M and T, 1 the length of T, 2 N, 3 the start column and
-  // 4 its length; start is valid in the step after. Entries are in the
-  // order 00 11 22 01 02 12. M is positive semidefinite, so every |M_ab| is
-  // at most T and N fits 13 bits.
+  // Steps: 0 forms M and the length of its trace T, 1 N and 2 the start
+  // column, which norm11 scales in the step after, where start is valid.
+  // Entries are in the order 00 11 22 01 02 12. M is positive semidefinite,
+  // so every |M_ab| is at most T and N fits 13 bits.
   logic signed [27:0] a_entry [6];
   logic        [28:0] trace_next;
   logic        [29:0] total_next;
   logic        [5:0][27:0] magnitude_next;
   logic        [2:0] negative_next;
 
-  logic        [29:0] total;
   logic        [5:0][27:0] magnitude;
   logic        [2:0] negative;
 
-  logic gated_matrix;
+  logic [4:0] length_next;
+  logic [4:0] total_length;
+  logic       gated_matrix;
 
   // ==========================================================================
   // M and its trace T
@@ -61,40 +62,20 @@ module lom_fit_matrix (
     .gated_clk (gated_matrix)
   );
 
-  always_ff @(posedge gated_matrix) begin
-    total     <= total_next;
-    magnitude <= magnitude_next;
-    negative  <= negative_next;
-  end
-
-  // ==========================================================================
   // Length of T
-  // ==========================================================================
-
-  logic [4:0] length_next;
-  logic [4:0] total_length;
-  logic       gated_length;
-
   always_comb begin
     length_next = '0;
     for (int k = 0; k < 30; k++) begin
-      if (total[k]) begin
+      if (total_next[k]) begin
         length_next = 5'(k + 1);
       end
     end
   end
 
-  lom_clock_gate u_gate_length (
-    .clk       (clk),
-    .enable    (advance & step[1]),
-    .scan_en   (scan_en),
-    .gated_clk (gated_length)
-  );
-
-  // The entries wait in their registers for the length, since the next
-  // feature writes them no earlier than ISSUE steps later.
-  always_ff @(posedge gated_length) begin
+  always_ff @(posedge gated_matrix) begin
     total_length <= length_next;
+    magnitude    <= magnitude_next;
+    negative     <= negative_next;
   end
 
   // ==========================================================================
@@ -119,7 +100,7 @@ module lom_fit_matrix (
 
   lom_clock_gate u_gate_scaled (
     .clk       (clk),
-    .enable    (advance & step[2]),
+    .enable    (advance & step[1]),
     .scan_en   (scan_en),
     .gated_clk (gated_scaled)
   );
@@ -162,7 +143,7 @@ module lom_fit_matrix (
 
   lom_clock_gate u_gate_column (
     .clk       (clk),
-    .enable    (advance & step[3]),
+    .enable    (advance & step[2]),
     .scan_en   (scan_en),
     .gated_clk (gated_column)
   );
@@ -172,15 +153,15 @@ module lom_fit_matrix (
   end
 
   lom_fit_norm11 #(
-    .WIDTH (13)
+    .WIDTH  (13),
+    .STAGED (0)
   ) u_start (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (advance & step[4]),
-    .value     (column_vector),
-    .length_in ('0),
-    .result    (start),
-    .zero      (unused_zero)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (1'b0),
+    .value   (column_vector),
+    .result  (start),
+    .zero    (unused_zero)
   );
 
 endmodule

@@ -3,22 +3,21 @@
 // ============================================================================
 
 module lom_fit_norm11 #(
-  parameter int WIDTH     = 25,
-  parameter bit TWICE     = 0,
-  parameter bit LENGTH_IN = 0
+  parameter int WIDTH  = 25,
+  parameter bit TWICE  = 0,
+  parameter bit STAGED = 1
 ) (
-  input  logic                        clk,
-  input  logic                        scan_en,
-  input  logic                        enable,
-  input  logic [2:0][WIDTH-1:0]       value,
-  input  logic [$clog2(WIDTH+1)-1:0]  length_in,
-  output logic [2:0][12:0]            result,
-  output logic                        zero
+  input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic                  enable,
+  input  logic [2:0][WIDTH-1:0] value,
+  output logic [2:0][12:0]      result,
+  output logic                  zero
 );
 
   // The length is registered in the enable step and the value is scaled in
-  // the step after, so the caller must hold value through both steps. With
-  // LENGTH_IN the caller gives the length and the value is scaled at once.
+  // the step after, so the caller must hold value through both steps.
+  // Without STAGED the value is scaled in the same step.
   // TWICE gives norm11(norm11(value)), which differs only where a component
   // rounds up to 2^11: the second pass then rounds every component by one
   // more bit.
@@ -28,38 +27,30 @@ module lom_fit_norm11 #(
   // Length of the largest magnitude
   // ==========================================================================
 
+  logic [2:0][WIDTH-1:0]   magnitude;
+  logic [WIDTH-1:0]        combined;
+  logic [LENGTH_WIDTH-1:0] length_next;
   logic [LENGTH_WIDTH-1:0] length;
 
-  if (LENGTH_IN) begin : g_given
-    logic unused_length;
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      magnitude[a] = value[a][WIDTH-1] ? -value[a] : value[a];
+    end
+  end
 
-    assign unused_length = clk ^ scan_en ^ enable;
-    assign length        = length_in;
-  end else begin : g_own
-    logic [2:0][WIDTH-1:0]   magnitude;
-    logic [WIDTH-1:0]        combined;
-    logic [LENGTH_WIDTH-1:0] length_next;
-    logic                    gated;
-    logic                    unused_length;
+  assign combined = magnitude[0] | magnitude[1] | magnitude[2];
 
-    assign unused_length = ^length_in;
-
-    always_comb begin
-      for (int a = 0; a < 3; a++) begin
-        magnitude[a] = value[a][WIDTH-1] ? -value[a] : value[a];
+  always_comb begin
+    length_next = '0;
+    for (int k = 0; k < WIDTH; k++) begin
+      if (combined[k]) begin
+        length_next = LENGTH_WIDTH'(k + 1);
       end
     end
+  end
 
-    assign combined = magnitude[0] | magnitude[1] | magnitude[2];
-
-    always_comb begin
-      length_next = '0;
-      for (int k = 0; k < WIDTH; k++) begin
-        if (combined[k]) begin
-          length_next = LENGTH_WIDTH'(k + 1);
-        end
-      end
-    end
+  if (STAGED) begin : g_staged
+    logic gated;
 
     lom_clock_gate u_gate (
       .clk       (clk),
@@ -71,6 +62,11 @@ module lom_fit_norm11 #(
     always_ff @(posedge gated) begin
       length <= length_next;
     end
+  end else begin : g_direct
+    logic unused_enable;
+
+    assign unused_enable = &{1'b0, clk, scan_en, enable};
+    assign length        = length_next;
   end
 
   assign zero = length == '0;

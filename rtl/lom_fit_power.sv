@@ -81,62 +81,21 @@ module lom_fit_power #(
   end
 
   // ==========================================================================
-  // Length of the largest magnitude
-  // ==========================================================================
-
-  // The magnitudes of w_0 and w_1 are ORed into a register in steps 2 and
-  // 3, so that only w_2 is negated in the step that scales v.
-  logic [2:0][24:0] magnitude;
-  logic [24:0]      spread;
-  logic [24:0]      combined;
-  logic [4:0]       length;
-  logic             gated_spread;
-
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      magnitude[a] = sum[a][24] ? 25'(-sum[a]) : 25'(sum[a]);
-    end
-  end
-
-  lom_clock_gate u_gate_spread (
-    .clk       (clk),
-    .enable    (advance & (step[2] | step[3])),
-    .scan_en   (scan_en),
-    .gated_clk (gated_spread)
-  );
-
-  always_ff @(posedge gated_spread) begin
-    spread <= step[3] ? spread | magnitude[1] : magnitude[0];
-  end
-
-  assign combined = spread | magnitude[2];
-
-  always_comb begin
-    length = '0;
-    for (int k = 0; k < 25; k++) begin
-      if (combined[k]) begin
-        length = 5'(k + 1);
-      end
-    end
-  end
-
-  // ==========================================================================
   // Scaling
   // ==========================================================================
 
   // The last iteration's v goes to unit(), whose own norm11 is folded in
   lom_fit_norm11 #(
-    .WIDTH     (25),
-    .TWICE     (!PASS_ON),
-    .LENGTH_IN (1)
+    .WIDTH  (25),
+    .TWICE  (!PASS_ON),
+    .STAGED (0)
   ) u_norm11 (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .enable    (1'b0),
-    .value     ({sum[2], sum[1], sum[0]}),
-    .length_in (length),
-    .result    (vector_out),
-    .zero      (zero)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (1'b0),
+    .value   ({sum[2], sum[1], sum[0]}),
+    .result  (vector_out),
+    .zero    (zero)
   );
 
   // ==========================================================================

@@ -18,8 +18,8 @@ module lom_fit_residual (
 
   // Steps: 0 takes s_a and nu_a, 1 forms nu_a s_a and takes h_b and nu_c,
   // 2 forms h_b nu_c and takes h_c and nu_b, 3 forms h_c nu_b, 4 the cross
-  // product and the residual, 5 the row. (a, b, c) runs over the cyclic
-  // orders. The multipliers read operand registers only.
+  // product, and 5 rounds the row and the residual. (a, b, c) runs over the
+  // cyclic orders. The multipliers read operand registers only.
   localparam int NEXT [3]  = '{1, 2, 0};
   localparam int AFTER [3] = '{2, 0, 1};
 
@@ -76,9 +76,7 @@ module lom_fit_residual (
   logic signed [26:0] product_high [3];
   logic signed [27:0] product_low [3];
   logic signed [34:0] product [3];
-  logic signed [34:0] first_product [3];
   logic               gated_product;
-  logic               gated_first;
 
   lom_clock_gate u_gate_product (
     .clk       (clk),
@@ -98,17 +96,6 @@ module lom_fit_residual (
     for (int a = 0; a < 3; a++) begin
       product[a] = (35'(product_high[a]) <<< 8) + 35'(product_low[a]);
     end
-  end
-
-  lom_clock_gate u_gate_first (
-    .clk       (clk),
-    .enable    (advance & step[3]),
-    .scan_en   (scan_en),
-    .gated_clk (gated_first)
-  );
-
-  always_ff @(posedge gated_first) begin
-    first_product <= product;
   end
 
   // ==========================================================================
@@ -150,42 +137,48 @@ module lom_fit_residual (
 
   logic [15:0]      residual_next;
   logic [2:0][15:0] rotation_next;
-  logic [15:0]      residual_q;
   logic [2:0][34:0] cross_product;
   logic             gated_cross;
 
-  lom_round #(
-    .IN_WIDTH  (47),
-    .OUT_WIDTH (16),
-    .SHIFT     (26)
-  ) u_round_residual (
-    .value  (scaled),
-    .result (residual_next)
-  );
+  // rnd(x, s) with ties away from zero is (x + 2^(s-1) - [x < 0]) >>> s
+  // Saturate a rounded value to 16 bits
+  function automatic logic [15:0] saturate16(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -24'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  logic signed [47:0] scaled_biased;
+  logic               unused_scaled;
+
+  assign scaled_biased = 48'(scaled) + 48'sd33554431 + 48'(!scaled[46]);
+  assign residual_next = saturate16(24'(scaled_biased >>> 26));
+  assign unused_scaled = ^scaled_biased[25:0];
 
   lom_clock_gate u_gate_cross (
     .clk       (clk),
-    .enable    (advance & step[4]),
+    .enable    (advance & (step[3] | step[4])),
     .scan_en   (scan_en),
     .gated_clk (gated_cross)
   );
 
+  // h_b nu_c is taken in step 3 and h_c nu_b taken off in step 4
   always_ff @(posedge gated_cross) begin
     for (int a = 0; a < 3; a++) begin
-      cross_product[a] <= first_product[a] - (35'(product_high[a]) <<< 8) - 35'(product_low[a]);
+      cross_product[a] <= step[3] ? product[a] : cross_product[a] - product[a];
     end
-    residual_q <= residual_next;
   end
 
   for (genvar a = 0; a < 3; a++) begin : g_round
-    lom_round #(
-      .IN_WIDTH  (35),
-      .OUT_WIDTH (16),
-      .SHIFT     (14)
-    ) u_round (
-      .value  (cross_product[a]),
-      .result (rotation_next[a])
-    );
+    logic signed [35:0] biased;
+    logic               unused_bits;
+
+    assign biased           = 36'(signed'(cross_product[a])) + 36'sd8191 + 36'(!cross_product[a][34]);
+    assign rotation_next[a] = saturate16(24'(biased >>> 14));
+    assign unused_bits      = ^biased[13:0];
   end
 
   logic gated_row;
@@ -199,7 +192,7 @@ module lom_fit_residual (
 
   always_ff @(posedge gated_row) begin
     jacobian <= {normal_held, rotation_next};
-    residual <= residual_q;
+    residual <= residual_next;
     used     <= used_next;
   end
 

@@ -131,22 +131,29 @@ module lom_fit_unit #(
   // Round: rnd(p, 12) equals rnd(2p, 13)
   // ==========================================================================
 
+  // rnd(x, s) with ties away from zero is (x + 2^(s-1) - [x < 0]) >>> s
+  // Saturate a rounded value to 16 bits
+  function automatic logic [15:0] saturate16(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -24'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
   logic [2:0][15:0] unit_next;
   logic             gated_unit;
 
   for (genvar a = 0; a < 3; a++) begin : g_round
     logic signed [30:0] doubled;
+    logic signed [31:0] biased;
+    logic               unused_bits;
 
-    assign doubled = wide ? 31'(product[a]) : 31'(product[a]) <<< 1;
-
-    lom_round #(
-      .IN_WIDTH  (31),
-      .OUT_WIDTH (16),
-      .SHIFT     (13)
-    ) u_round (
-      .value  (doubled),
-      .result (unit_next[a])
-    );
+    assign doubled      = wide ? 31'(product[a]) : 31'(product[a]) <<< 1;
+    assign biased       = 32'(doubled) + 32'sd4095 + 32'(!doubled[30]);
+    assign unit_next[a] = saturate16(24'(biased >>> 13));
+    assign unused_bits  = ^biased[12:0];
   end
 
   lom_clock_gate u_gate_unit (
