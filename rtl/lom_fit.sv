@@ -36,9 +36,9 @@ module lom_fit #(
   localparam int POWER      = MATRIX + 3;
   localparam int UNIT       = POWER + 4 * ITERATIONS;
   localparam int EDGE       = UNIT + 5;
-  localparam int EDGE_UNIT  = EDGE + 7;
+  localparam int EDGE_UNIT  = EDGE + 6;
   localparam int RESIDUAL   = EDGE_UNIT + 6;
-  localparam int LAST       = RESIDUAL + 6;
+  localparam int LAST       = RESIDUAL + 5;
 
   // A hop line from FIRST to LAST steps: hops one issue interval apart
   function automatic int hop_count(input int first, input int last);
@@ -47,6 +47,17 @@ module lom_fit #(
 
   function automatic int hop_step(input int first, input int last, input int k);
     return k == hop_count(first, last) - 1 ? last : first + k * ISSUE;
+  endfunction
+
+  // The last hop of a line from FIRST that is read in the steps from
+  // READ_FIRST to READ_LAST: a hop of the plain chain where one fits
+  function automatic int read_hop(input int first, input int read_first, input int read_last);
+    for (int k = 0; first + k * ISSUE < read_first; k++) begin
+      if (first + k * ISSUE >= read_last - ISSUE) begin
+        return first + k * ISSUE;
+      end
+    end
+    return read_first - 1;
   endfunction
 
   function automatic int tap_at(input int first, input int last, input int at);
@@ -285,7 +296,7 @@ module lom_fit #(
   localparam int SUM_LAST       = EDGE - 1;
   localparam int SUM_HOPS       = hop_count(SUM_FIRST, SUM_LAST);
   localparam int SUM_LATE_FIRST = EDGE - 1 + ISSUE;
-  localparam int SUM_LATE_LAST  = RESIDUAL - 1;
+  localparam int SUM_LATE_LAST  = read_hop(SUM_LATE_FIRST, RESIDUAL, RESIDUAL);
   localparam int SUM_LATE_HOPS  = hop_count(SUM_LATE_FIRST, SUM_LATE_LAST);
 
   logic [SUM_HOPS-1:0]               sum_hop;
@@ -343,7 +354,7 @@ module lom_fit #(
     .clk       (clk),
     .scan_en   (scan_en),
     .advance   (advance),
-    .step      (stage[EDGE +: 7]),
+    .step      (stage[EDGE +: 6]),
     .point_sum (sum_at_edge),
     .direction (direction),
     .scaled    (offset_scaled),
@@ -352,10 +363,10 @@ module lom_fit #(
 
   // Type and skip flag, and n for planes, up to the unit of G
   localparam int LATE_FIRST = UNIT + ISSUE;
-  localparam int LATE_LAST  = EDGE_UNIT + 3;
+  localparam int LATE_LAST  = read_hop(LATE_FIRST, EDGE_UNIT + 4, EDGE_UNIT + 5);
   localparam int LATE_HOPS  = hop_count(LATE_FIRST, LATE_LAST);
   localparam int N_FIRST    = UNIT + 5 + ISSUE;
-  localparam int N_LAST     = EDGE_UNIT + 4;
+  localparam int N_LAST     = read_hop(N_FIRST, EDGE_UNIT + 5, EDGE_UNIT + 5);
   localparam int N_HOPS     = hop_count(N_FIRST, N_LAST);
 
   logic [LATE_HOPS-1:0]           late_hop;
@@ -425,7 +436,7 @@ module lom_fit #(
   // ==========================================================================
 
   localparam int SKIP_FIRST = EDGE_UNIT + 4;
-  localparam int SKIP_LAST  = RESIDUAL + 4;
+  localparam int SKIP_LAST  = RESIDUAL + 3;
   localparam int SKIP_HOPS  = hop_count(SKIP_FIRST, SKIP_LAST);
 
   logic                  skip_next;
@@ -488,7 +499,7 @@ module lom_fit #(
     .clk       (clk),
     .scan_en   (scan_en),
     .advance   (advance),
-    .step      (stage[RESIDUAL +: 6]),
+    .step      (stage[RESIDUAL +: 5]),
     .normal    (normal),
     .point_sum (sum_at_residual),
     .rotated   (rotated_late),

@@ -6,7 +6,7 @@ module lom_fit_edge (
   input  logic             clk,
   input  logic             scan_en,
   input  logic             advance,
-  input  logic [6:0]       step,
+  input  logic [5:0]       step,
   input  logic [2:0][14:0] point_sum,
   input  logic [2:0][15:0] direction,
   output logic [2:0][12:0] scaled,
@@ -14,8 +14,8 @@ module lom_fit_edge (
 );
 
   // W = -s, P = rnd(W . n, 14), G_a = W_a 2^14 - P n_a. Steps: 0 takes W,
-  // 1 forms W_a n_a, 2 their sum, 3 P and W_a 2^14, 4 P n_a, 5 G and 6 the
-  // length of G. norm11(G) is valid in the step after. The multipliers read
+  // 1 forms W_a n_a, 2 their sum, 3 P and W_a 2^14, 4 P n_a and 5 G.
+  // norm11(G) is valid in the step after. The multipliers read
   // a factor register, which holds W_a and then P, and the offset register
   // holds W_a 2^14 and then G, because the next feature's W arrives in step 4.
   logic signed [15:0] factor [3];
@@ -118,11 +118,12 @@ module lom_fit_edge (
   end
 
   lom_fit_norm11 #(
-    .WIDTH (32)
+    .WIDTH  (32),
+    .STAGED (0)
   ) u_norm11 (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance & step[6]),
+    .enable  (1'b0),
     .value   (offset),
     .result  (scaled),
     .zero    (zero)

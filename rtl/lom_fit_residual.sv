@@ -6,7 +6,7 @@ module lom_fit_residual (
   input  logic             clk,
   input  logic             scan_en,
   input  logic             advance,
-  input  logic [5:0]       step,
+  input  logic [4:0]       step,
   input  logic [2:0][15:0] normal,
   input  logic [2:0][14:0] point_sum,
   input  logic [2:0][18:0] rotated,
@@ -16,60 +16,49 @@ module lom_fit_residual (
   output logic             used
 );
 
-  // Steps: 0 takes s_a and nu_a, 1 forms nu_a s_a and takes h_b and nu_c,
-  // 2 forms h_b nu_c and takes h_c and nu_b, 3 forms h_c nu_b, 4 the cross
-  // product, and 5 rounds the row and the residual. (a, b, c) runs over the
-  // cyclic orders. The multipliers read operand registers only.
+  // Steps: 0 forms nu_a s_a, 1 h_b nu_c and the dot product, 2 h_c nu_b and
+  // the scaled residual, 3 the cross product, and 4 rounds the row. (a, b,
+  // c) runs over the cyclic orders. The multipliers read s, h and nu from
+  // the registers that deliver them, which hold them through step 3.
   localparam int NEXT [3]  = '{1, 2, 0};
   localparam int AFTER [3] = '{2, 0, 1};
 
-  // ==========================================================================
-  // Operands
-  // ==========================================================================
-
-  logic signed [18:0] left [3];
-  logic        [15:0] right [3];
-  logic [2:0][15:0]   normal_held;
-  logic               gated_operand;
-  logic               gated_normal;
-
-  lom_clock_gate u_gate_operand (
-    .clk       (clk),
-    .enable    (advance & |step[2:0]),
-    .scan_en   (scan_en),
-    .gated_clk (gated_operand)
-  );
-
-  always_ff @(posedge gated_operand) begin
-    for (int a = 0; a < 3; a++) begin
-      if (step[0]) begin
-        left[a]  <= 19'(signed'(point_sum[a]));
-        right[a] <= normal[a];
-      end else if (step[1]) begin
-        left[a]  <= rotated[NEXT[a]];
-        right[a] <= normal[AFTER[a]];
-      end else begin
-        left[a]  <= rotated[AFTER[a]];
-        right[a] <= normal[NEXT[a]];
-      end
+  // rnd(x, s) with ties away from zero is (x + 2^(s-1) - [x < 0]) >>> s
+  // Saturate a rounded value to 16 bits
+  function automatic logic [15:0] saturate16(input logic signed [23:0] value);
+    if (value > 24'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -24'sd32768) begin
+      return 16'h8000;
     end
-  end
-
-  // nu is held from step 3, because the next feature's nu arrives in step 4
-  lom_clock_gate u_gate_normal (
-    .clk       (clk),
-    .enable    (advance & step[3]),
-    .scan_en   (scan_en),
-    .gated_clk (gated_normal)
-  );
-
-  always_ff @(posedge gated_normal) begin
-    normal_held <= normal;
-  end
+    return value[15:0];
+  endfunction
 
   // ==========================================================================
   // Products
   // ==========================================================================
+
+  logic signed [18:0] left [3];
+  logic        [15:0] right [3];
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      case (1'b1)
+        step[1]: begin
+          left[a]  = rotated[NEXT[a]];
+          right[a] = normal[AFTER[a]];
+        end
+        step[2]: begin
+          left[a]  = rotated[AFTER[a]];
+          right[a] = normal[NEXT[a]];
+        end
+        default: begin
+          left[a]  = 19'(signed'(point_sum[a]));
+          right[a] = normal[a];
+        end
+      endcase
+    end
+  end
 
   // Each 19 x 16 product is kept as two partial products, of the high and
   // the low byte of nu, which the next step adds.
@@ -80,7 +69,7 @@ module lom_fit_residual (
 
   lom_clock_gate u_gate_product (
     .clk       (clk),
-    .enable    (advance & |step[3:1]),
+    .enable    (advance & |step[2:0]),
     .scan_en   (scan_en),
     .gated_clk (gated_product)
   );
@@ -102,15 +91,18 @@ module lom_fit_residual (
   // Residual: -(nu . s) 13107, rounded by 2^26
   // ==========================================================================
 
-  // 13107 is 3 * 17 * 257, so the scaling takes eight shifted terms.
+  // The product's sign is known from the dot product, so the rounding bias
+  // is added in the same step and only the rounded bits are kept.
   logic signed [30:0] dot;
-  logic signed [46:0] scaled;
+  logic signed [47:0] scaled_next;
+  logic signed [21:0] scaled;
+  logic               unused_scaled;
   logic               gated_dot;
   logic               gated_scaled;
 
   lom_clock_gate u_gate_dot (
     .clk       (clk),
-    .enable    (advance & step[2]),
+    .enable    (advance & step[1]),
     .scan_en   (scan_en),
     .gated_clk (gated_dot)
   );
@@ -120,57 +112,61 @@ module lom_fit_residual (
          + 31'(product_low[0]) + 31'(product_low[1]) + 31'(product_low[2]);
   end
 
+  assign scaled_next   = 48'(dot) * -48'sd13107 + 48'sd33554431 + 48'(dot <= 31'sd0);
+  assign unused_scaled = ^scaled_next[25:0];
+
   lom_clock_gate u_gate_scaled (
     .clk       (clk),
-    .enable    (advance & step[3]),
+    .enable    (advance & step[2]),
     .scan_en   (scan_en),
     .gated_clk (gated_scaled)
   );
 
   always_ff @(posedge gated_scaled) begin
-    scaled <= 47'(dot) * -47'sd13107;
+    scaled <= 22'(scaled_next >>> 26);
+  end
+
+  // ==========================================================================
+  // Cross product h x nu
+  // ==========================================================================
+
+  logic [2:0][34:0] cross_product;
+  logic [2:0][15:0] normal_held;
+  logic             gated_cross;
+  logic             gated_normal;
+
+  lom_clock_gate u_gate_cross (
+    .clk       (clk),
+    .enable    (advance & (step[2] | step[3])),
+    .scan_en   (scan_en),
+    .gated_clk (gated_cross)
+  );
+
+  // h_b nu_c is taken in step 2 and h_c nu_b taken off in step 3
+  always_ff @(posedge gated_cross) begin
+    for (int a = 0; a < 3; a++) begin
+      cross_product[a] <= step[2] ? product[a] : cross_product[a] - product[a];
+    end
+  end
+
+  // nu is held from step 3, because the next feature's nu arrives in step 4
+  lom_clock_gate u_gate_normal (
+    .clk       (clk),
+    .enable    (advance & step[3]),
+    .scan_en   (scan_en),
+    .gated_clk (gated_normal)
+  );
+
+  always_ff @(posedge gated_normal) begin
+    normal_held <= normal;
   end
 
   // ==========================================================================
   // Row
   // ==========================================================================
 
-  logic [15:0]      residual_next;
   logic [2:0][15:0] rotation_next;
-  logic [2:0][34:0] cross_product;
-  logic             gated_cross;
-
-  // rnd(x, s) with ties away from zero is (x + 2^(s-1) - [x < 0]) >>> s
-  // Saturate a rounded value to 16 bits
-  function automatic logic [15:0] saturate16(input logic signed [23:0] value);
-    if (value > 24'sd32767) begin
-      return 16'h7FFF;
-    end else if (value < -24'sd32768) begin
-      return 16'h8000;
-    end
-    return value[15:0];
-  endfunction
-
-  logic signed [47:0] scaled_biased;
-  logic               unused_scaled;
-
-  assign scaled_biased = 48'(scaled) + 48'sd33554431 + 48'(!scaled[46]);
-  assign residual_next = saturate16(24'(scaled_biased >>> 26));
-  assign unused_scaled = ^scaled_biased[25:0];
-
-  lom_clock_gate u_gate_cross (
-    .clk       (clk),
-    .enable    (advance & (step[3] | step[4])),
-    .scan_en   (scan_en),
-    .gated_clk (gated_cross)
-  );
-
-  // h_b nu_c is taken in step 3 and h_c nu_b taken off in step 4
-  always_ff @(posedge gated_cross) begin
-    for (int a = 0; a < 3; a++) begin
-      cross_product[a] <= step[3] ? product[a] : cross_product[a] - product[a];
-    end
-  end
+  logic             gated_row;
 
   for (genvar a = 0; a < 3; a++) begin : g_round
     logic signed [35:0] biased;
@@ -181,18 +177,16 @@ module lom_fit_residual (
     assign unused_bits      = ^biased[13:0];
   end
 
-  logic gated_row;
-
   lom_clock_gate u_gate_row (
     .clk       (clk),
-    .enable    (advance & step[5]),
+    .enable    (advance & step[4]),
     .scan_en   (scan_en),
     .gated_clk (gated_row)
   );
 
   always_ff @(posedge gated_row) begin
     jacobian <= {normal_held, rotation_next};
-    residual <= residual_next;
+    residual <= saturate16(24'(scaled));
     used     <= used_next;
   end
 

@@ -18,18 +18,17 @@ module lom_fit_unit #(
 );
 
   // Steps: 0 takes a = norm11(x), 1 squares it, 2 adds the squares, 3 reads
-  // the table, 4 scales a and 5 rounds. The multipliers read a factor
-  // register, which holds a for the squares and the table entry after.
+  // the table, 4 scales a and 5 rounds.
 
   // ==========================================================================
-  // a and the factor
+  // a and the table entry
   // ==========================================================================
 
   logic signed [12:0] scaled [3];
-  logic signed [16:0] factor [3];
   logic [15:0]        table_next;
+  logic [15:0]        entry;
   logic               gated_scaled;
-  logic               gated_factor;
+  logic               gated_entry;
 
   lom_clock_gate u_gate_scaled (
     .clk       (clk),
@@ -45,17 +44,15 @@ module lom_fit_unit #(
     zero <= zero_in;
   end
 
-  lom_clock_gate u_gate_factor (
+  lom_clock_gate u_gate_entry (
     .clk       (clk),
-    .enable    (advance & (step[0] | step[3])),
+    .enable    (advance & step[3]),
     .scan_en   (scan_en),
-    .gated_clk (gated_factor)
+    .gated_clk (gated_entry)
   );
 
-  always_ff @(posedge gated_factor) begin
-    for (int a = 0; a < 3; a++) begin
-      factor[a] <= step[3] ? signed'({1'b0, table_next}) : 17'(signed'(scaled_in[a]));
-    end
+  always_ff @(posedge gated_entry) begin
+    entry <= table_next;
   end
 
   // ==========================================================================
@@ -68,7 +65,9 @@ module lom_fit_unit #(
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      product_next[a] = scaled[a] * factor[a];
+      logic signed [16:0] factor;
+      factor          = step[4] ? signed'({1'b0, entry}) : 17'(scaled[a]);
+      product_next[a] = scaled[a] * factor;
     end
   end
 
