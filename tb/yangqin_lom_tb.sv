@@ -987,6 +987,35 @@ module yangqin_lom_tb;
     case_name = {case_name, " mirrored"};
   endtask
 
+  // JTJ(a,b) mirrors negated where exactly one of a and b is below 3, and
+  // JTR(a) where a is 3 or more. Sums 0 to 20 are JTJ in row order.
+  function automatic bit mirror_negates(input int term);
+    int first;
+    int second;
+    if (term >= 21) begin
+      return term - 21 >= 3;
+    end
+    first  = 0;
+    second = 0;
+    for (int index = 0; index < term; index++) begin
+      second++;
+      if (second == 6) begin
+        first++;
+        second = first;
+      end
+    end
+    return (first < 3) != (second < 3);
+  endfunction
+
+  // Offsets of the translation (cm) for the pose sweep. At other offsets
+  // near dense's own, ties in distance between banks pick other points once
+  // mirrored, which the reference model shows, so those are left out.
+  function automatic int pose_offset(input int pose, input int axis);
+    int offsets [16][2] = '{'{0, -3}, '{2, -3}, '{3, -3}, '{-1, -2}, '{1, -2}, '{-2, -1}, '{1, -1}, '{-2, 0},
+                            '{0, 0}, '{2, 0}, '{-2, 1}, '{1, 1}, '{-3, 2}, '{2, 2}, '{-1, 3}, '{3, 3}};
+    return axis < 2 ? offsets[pose][axis] : 0;
+  endfunction
+
   task automatic test_mirror();
     string names [3] = '{"workload", "sel_lines5", "random_small"};
     foreach (names[index]) begin
@@ -994,6 +1023,78 @@ module yangqin_lom_tb;
       mirror_case();
       play_loaded();
     end
+    test_mirror_poses();
+  endtask
+
+  // dense matched at 16 translations near its own, then mirrored at the
+  // mirrored translations. The block is compared with itself under the sign
+  // rule, which covers far more fits than the cases do.
+  task automatic test_mirror_poses();
+    localparam int POSES = 16;
+    localparam int WORDS = RESULT_READS + 1;
+    logic [31:0] record [POSES][WORDS];
+    logic [31:0] data;
+    logic [15:0] base_t [3];
+    logic [15:0] moved;
+    logic signed [47:0] sum;
+    logic signed [47:0] wanted;
+    logic [31:0] low;
+
+    load_case("dense");
+    for (int index = 0; index < REG_WRITES; index++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        if (reg_writes[index][43:32] == REG_POSE_T0 + 12'(4 * axis)) begin
+          base_t[axis] = reg_writes[index][15:0];
+        end
+      end
+    end
+
+    for (int mirrored = 0; mirrored < 2; mirrored++) begin
+      if (mirrored == 1) begin
+        mirror_case();
+      end
+      write_case_registers();
+      axi_write(REG_IRQ_STATUS, 32'hF);
+      axi_write(REG_IRQ_ENABLE, 32'hF);
+      start_monitor();
+      start_selection();
+      wait_events(4'b0001, 4'b0000, 8 * point_count + 4000);
+      check_selection();
+      stop_monitor();
+      start_map();
+      wait_events(4'b0010, 4'b0000, 8 * map_count + 4000);
+
+      for (int pose = 0; pose < POSES; pose++) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          moved = base_t[axis] + 16'(pose_offset(pose, axis));
+          axi_write(REG_POSE_T0 + 12'(4 * axis), {16'd0, mirrored == 1 ? ~moved : moved});
+        end
+        axi_write(REG_CTRL, MATCH_START);
+        wait_events(4'b0100, 4'b0000, 4 * slot_sum + 4000);
+        for (int index = 0; index < WORDS; index++) begin
+          axi_read(index < RESULT_READS ? result_reads[index][43:32] : REG_PASS_CYCLES, data);
+          if (mirrored == 0) begin
+            record[pose][index] = data;
+          end else if (index < 5 || index == RESULT_READS) begin
+            expect_word($sformatf("%s at mirrored pose %0d", index < 5 ? register_name(result_reads[index][43:32]) : "PASS_CYCLES",
+                                  pose), data, record[pose][index]);
+          end else if (index % 2 == 0) begin
+            wanted = {record[pose][index][15:0], record[pose][index - 1]};
+            if (mirror_negates((index - 5) / 2)) begin
+              wanted = -wanted;
+            end
+            sum = {data[15:0], low};
+            if (sum !== wanted) begin
+              fail($sformatf("%s at mirrored pose %0d is %h, expected %h", register_name(result_reads[index - 1][43:32]),
+                             pose, sum, wanted));
+            end
+          end else begin
+            low = data;
+          end
+        end
+      end
+    end
+    $display("INFO %s: dense matched at %0d translations and at their mirrors", test_name, POSES);
   endtask
 
   // Register file against the interface specification
