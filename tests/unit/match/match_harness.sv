@@ -253,6 +253,19 @@ module match_harness #(
     end
   end
 
+  // Slot length and bucket counts of each issued feature, as the control
+  // takes them at a slot end
+  always @(posedge clk) begin
+    if (in_pass && u_match.u_control.active_next && u_match.u_control.slot_end
+        && u_match.issue_valid) begin
+      $fwrite(log_file, "slot %0d", u_match.u_control.issue_length);
+      for (int bank = 0; bank < lom_pkg::BANKS; bank++) begin
+        $fwrite(log_file, " %0d", u_match.issue_count[bank]);
+      end
+      $fwrite(log_file, "\n");
+    end
+  end
+
   // Watchdog
   int cycle_count = 0;
 

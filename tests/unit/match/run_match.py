@@ -7,6 +7,7 @@ import argparse
 import hashlib
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -30,7 +31,8 @@ RTL = ["lom_pkg.sv", "lom_round.sv", "lom_clock_gate.sv", "lom_sram_256x64.sv",
        "lom_fit_scale.sv", "lom_fit.sv", "lom_accumulator.sv"]
 
 DEFAULT_CASES = ["workload", "dense", "collide", "map_full", "random_small",
-                 "sel_edges", "sel_none", "stall_lane0"]
+                 "sel_edges", "sel_none", "stall_lane0", "round_ties", "random_s2",
+                 "random_s5", "random_s10"]
 
 LATENCY_LIMIT = 96
 THREADS = 4
@@ -129,9 +131,69 @@ def stall_case():
     return Case("stall_lane0", config, features, stream)
 
 
+def random_case(name, shift, seed):
+    """Random pose and features at one voxel shift, with map points placed
+    around each transformed feature, some at the ends of the 16-bit range."""
+    rng = random.Random(seed)
+    config = model.Config()
+    config.voxel_shift = shift
+    config.max_dist2 = rng.choice([1 << 23, 1 << 16, 1 << (2 * shift + 1)])
+    config.pose_r = tuple(rng.randrange(-32768, 32768) if rng.random() < 0.3
+                          else rng.randrange(-20000, 20000) for _ in range(9))
+    config.pose_t = tuple(rng.randrange(-32768, 32768) for _ in range(3))
+    size = 1 << shift
+    features = []
+    map_words = []
+    for _ in range(160):
+        edge = rng.randrange(2)
+        point = [rng.randrange(-32768, 32768) if rng.random() < 0.2
+                 else rng.randrange(-4000, 4000) for _ in range(3)]
+        features.append(model.feature_word(*point, edge, rng.randrange(32768)))
+        _, q = model.transform(config.pose_r, config.pose_t, point)
+        for _ in range(rng.randrange(14)):
+            reach = size // 2 if rng.random() < 0.75 else 2 * size
+            spot = [min(32767, max(-32768, q[axis] + rng.randrange(-reach, reach)))
+                    for axis in range(3)]
+            map_words.append(model.feature_word(*spot, rng.randrange(2) if rng.random() < 0.3
+                                                else edge, rng.randrange(32768)))
+    rng.shuffle(map_words)
+    stream = [(1 if k == len(map_words) - 1 else 0, word)
+              for k, word in enumerate(map_words[:4000])]
+    return Case(name, config, features, stream)
+
+
+def tie_case():
+    """Half-scale rotation, so that every odd coordinate rounds a tie, of
+    both signs, in h = rnd(R p, 14)."""
+    rng = random.Random(5151)
+    config = model.Config()
+    config.voxel_shift = 5
+    config.max_dist2 = 1 << 23
+    config.pose_r = (8192, 0, 0, 0, -8192, 0, 0, 0, 8192)
+    config.pose_t = (3, -5, 0)
+    features = []
+    map_words = []
+    for _ in range(96):
+        point = [2 * rng.randrange(-1000, 1000) + 1 for _ in range(3)]
+        features.append(model.feature_word(*point, 0, 1))
+        _, q = model.transform(config.pose_r, config.pose_t, point)
+        for _ in range(6):
+            spot = [q[axis] + rng.randrange(-16, 16) for axis in range(3)]
+            map_words.append(model.feature_word(*spot, 0, 1))
+    stream = [(1 if k == len(map_words) - 1 else 0, word)
+              for k, word in enumerate(map_words)]
+    return Case("round_ties", config, features, stream)
+
+
 def load_case(name):
     if name == "stall_lane0":
         return stall_case()
+    if name == "round_ties":
+        return tie_case()
+    match = re.fullmatch(r"random_s(\d+)", name)
+    if match:
+        shift = int(match.group(1))
+        return random_case(name, shift, 7000 + shift)
     return model_case(name)
 
 
@@ -230,6 +292,7 @@ def compare(case, lanes, folder, corrupt):
     if not os.path.exists(path):
         return [("log", False, "no rtl.txt")]
     fits = []
+    slots = []
     values = {}
     sums = {}
     ended = False
@@ -240,6 +303,9 @@ def compare(case, lanes, folder, corrupt):
                 continue
             if fields[0] == "abort":
                 fits = []
+                slots = []
+            elif fields[0] == "slot":
+                slots.append([int(field) for field in fields[1:]])
             elif fields[0] == "fit":
                 fits.append([int(field) for field in fields[2:]])
             elif fields[0] in ("jtj", "jtr"):
@@ -270,6 +336,15 @@ def compare(case, lanes, folder, corrupt):
     if len(faults) > 3:
         text += f"; {len(faults) - 3} more"
     results.append(("fit_inputs", not faults, text))
+
+    # Slot length and the eight bucket counts of every feature
+    want_slots = [[trace.slots[lanes], *trace.counts] for trace in case.traces]
+    faults = [f"feature {k}: rtl {got} model {want}"
+              for k, (got, want) in enumerate(zip(slots, want_slots)) if got != want]
+    if len(slots) != len(want_slots):
+        faults.insert(0, f"{len(slots)} slots for {len(want_slots)} features")
+    results.append(("slots", not faults,
+                    f"{len(slots)} slots" if not faults else "; ".join(faults[:3])))
 
     count, dropped = values["map"]
     want = (case.map_store.count, case.map_store.dropped)
