@@ -30,6 +30,7 @@ module match_harness #(
   int          map_total;
   int          map_gap;
   int          abort_at;
+  int          reset_at;
 
   // ==========================================================================
   // Units
@@ -205,7 +206,9 @@ module match_harness #(
 
   // PASS_CYCLES runs from the cycle after match_start to that of match_done
   always @(posedge clk) begin
-    if (match_start) begin
+    if (!rst_n) begin
+      in_pass      <= 1'b0;
+    end else if (match_start) begin
       in_pass      <= 1'b1;
       pass_cycles  <= 0;
       stall_cycles <= 0;
@@ -299,6 +302,43 @@ module match_harness #(
     repeat (count) @(negedge clk);
   endtask
 
+  task automatic map_fill();
+    int cycles;
+
+    map_start = 1'b1;
+    wait_cycles(1);
+    map_start = 1'b0;
+    for (int k = 0; k < map_total; k++) begin
+      s_map_tvalid = 1'b1;
+      s_map_tdata  = map_words[k][63:0];
+      s_map_tlast  = map_words[k][64];
+      cycles = 0;
+      do begin
+        wait_cycles(1);
+        cycles++;
+        if (cycles > 100) begin
+          $fatal(1, "map word %0d not taken", k);
+        end
+      end while (!map_taken);
+      s_map_tvalid = 1'b0;
+      if (map_gap > 0 && (k % 7) == 3) begin
+        wait_cycles(map_gap);
+      end
+    end
+    s_map_tvalid = 1'b0;
+    s_map_tlast  = 1'b0;
+    cycles = 0;
+    while (!map_done) begin
+      wait_cycles(1);
+      cycles++;
+      if (cycles > 100) begin
+        $fatal(1, "no map_done");
+      end
+    end
+    wait_cycles(3);
+    $fwrite(log_file, "map %0d %0d\n", map_count, map_dropped);
+  endtask
+
   initial begin
     int cycles;
 
@@ -310,6 +350,9 @@ module match_harness #(
     end
     if (!$value$plusargs("abort_at=%d", abort_at)) begin
       abort_at = 0;
+    end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
     end
     $readmemh({folder, "/setup.hex"}, setup);
     feature_total = int'(setup[15]);
@@ -349,38 +392,22 @@ module match_harness #(
     wait_cycles(2);
 
     // Map fill
-    map_start = 1'b1;
-    wait_cycles(1);
-    map_start = 1'b0;
-    for (int k = 0; k < map_total; k++) begin
-      s_map_tvalid = 1'b1;
-      s_map_tdata  = map_words[k][63:0];
-      s_map_tlast  = map_words[k][64];
-      cycles = 0;
-      do begin
-        wait_cycles(1);
-        cycles++;
-        if (cycles > 100) begin
-          $fatal(1, "map word %0d not taken", k);
-        end
-      end while (!map_taken);
-      s_map_tvalid = 1'b0;
-      if (map_gap > 0 && (k % 7) == 3) begin
-        wait_cycles(map_gap);
-      end
-    end
-    s_map_tvalid = 1'b0;
-    s_map_tlast  = 1'b0;
-    cycles = 0;
-    while (!map_done) begin
+    map_fill();
+
+    // A core reset part way through a first pass, after which the map is
+    // filled again, since the reset clears the bucket counts
+    if (reset_at > 0) begin
+      match_start = 1'b1;
       wait_cycles(1);
-      cycles++;
-      if (cycles > 100) begin
-        $fatal(1, "no map_done");
-      end
+      match_start = 1'b0;
+      wait_cycles(reset_at);
+      rst_n = 1'b0;
+      wait_cycles(3);
+      rst_n = 1'b1;
+      wait_cycles(2);
+      $fwrite(log_file, "abort\n");
+      map_fill();
     end
-    wait_cycles(3);
-    $fwrite(log_file, "map %0d %0d\n", map_count, map_dropped);
 
     // A pass cancelled part way, as by a lite reset, before the compared one
     if (abort_at > 0) begin

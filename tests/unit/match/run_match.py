@@ -253,11 +253,11 @@ def build(lanes, build_root):
     return binary
 
 
-def run(binary, folder, map_gap, abort_at):
+def run(binary, folder, map_gap, abort_at, reset_at):
     log = os.path.join(folder, "sim.log")
     with open(log, "w") as handle:
         done = subprocess.run([binary, f"+dir={folder}", f"+map_gap={map_gap}",
-                               f"+abort_at={abort_at}"],
+                               f"+abort_at={abort_at}", f"+reset_at={reset_at}"],
                               stdout=handle, stderr=subprocess.STDOUT, timeout=600)
     if done.returncode != 0:
         raise RuntimeError(f"simulation exited with {done.returncode}, see {log}")
@@ -387,6 +387,8 @@ def main():
                         help="idle cycles inserted into the map stream")
     parser.add_argument("--abort-at", type=int, default=0,
                         help="cancel a first pass this many cycles after its start")
+    parser.add_argument("--reset-at", type=int, default=0,
+                        help="core reset this many cycles into a first pass")
     parser.add_argument("--corrupt", action="store_true",
                         help="move one expected point to show that the comparison fails")
     arguments = parser.parse_args()
@@ -404,7 +406,7 @@ def main():
             folder = os.path.join(arguments.build, "run", f"{name}_lanes{lanes}")
             write_inputs(case, folder)
             try:
-                run(binary, folder, arguments.map_gap, arguments.abort_at)
+                run(binary, folder, arguments.map_gap, arguments.abort_at, arguments.reset_at)
                 results = compare(case, lanes, folder, arguments.corrupt)
             except (RuntimeError, subprocess.TimeoutExpired) as error:
                 results = [("simulation", False, str(error))]
