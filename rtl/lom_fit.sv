@@ -245,7 +245,8 @@ module lom_fit #(
   // to the next iteration four steps later.
   for (genvar k = 0; k < ITERATIONS; k++) begin : g_power
     lom_fit_power #(
-      .PASS_ON (k < ITERATIONS - 1)
+      .PASS_ON    (k < ITERATIONS - 1),
+      .COMPLEMENT (k % 2 == 1)
     ) u_power (
       .clk        (clk),
       .scan_en    (scan_en),

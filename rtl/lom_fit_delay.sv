@@ -17,8 +17,14 @@ module lom_fit_delay #(
 
   // Hops are at most one issue interval apart, so a feature's value is
   // always moved on before the next feature reaches the same hop.
+  //
+  // Even hops hold the complement of the value and odd hops the value.
+  // The library's flip-flops have an inverted output only, so a plain copy
+  // from one register to the next takes an inverter per bit, and an
+  // inverting copy takes none.
   for (genvar k = 0; k < HOPS; k++) begin : g_hop
-    logic gated;
+    logic             gated;
+    logic [WIDTH-1:0] held;
 
     lom_clock_gate u_gate (
       .clk       (clk),
@@ -27,19 +33,17 @@ module lom_fit_delay #(
       .gated_clk (gated)
     );
 
-    logic [WIDTH-1:0] held;
-
     if (k == 0) begin : g_first
       always_ff @(posedge gated) begin
-        held <= data_in;
+        held <= ~data_in;
       end
     end else begin : g_next
       always_ff @(posedge gated) begin
-        held <= taps[k-1];
+        held <= ~g_hop[k-1].held;
       end
     end
 
-    assign taps[k] = held;
+    assign taps[k] = k % 2 == 0 ? ~held : held;
   end
 
   assign data_out = taps[HOPS-1];

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lom_fit_power #(
-  parameter bit PASS_ON = 1
+  parameter bit PASS_ON    = 1,
+  parameter bit COMPLEMENT = 0
 ) (
   input  logic               clk,
   input  logic               scan_en,
@@ -19,11 +20,17 @@ module lom_fit_power #(
   // Steps: 0 takes N and v, 1 to 3 form one row of N v each, and vector_out
   // is valid in the step after, as the next iteration's v. Matrix entries
   // are in the order 00 11 22 01 02 12.
+  //
+  // N is stored as the complement of matrix_in and passed on as stored, so
+  // that the copy from one iteration to the next takes no inverter with the
+  // library's inverted-output flip-flops. COMPLEMENT tells that matrix_in
+  // itself is the complement of N.
 
   // ==========================================================================
   // Operands
   // ==========================================================================
 
+  logic [5:0][12:0] stored;
   logic [5:0][12:0] matrix;
   logic [2:0][12:0] vector;
   logic             gated_take;
@@ -36,9 +43,11 @@ module lom_fit_power #(
   );
 
   always_ff @(posedge gated_take) begin
-    matrix <= matrix_in;
+    stored <= ~matrix_in;
     vector <= vector_in;
   end
+
+  assign matrix = COMPLEMENT ? stored : ~stored;
 
   // Row a of N in step 1 + a
   logic [2:0][12:0] row;
@@ -105,7 +114,7 @@ module lom_fit_power #(
   // The next iteration takes N in the step after the last row, the latest
   // step in which the next feature has not yet replaced it.
   if (PASS_ON) begin : g_pass
-    assign matrix_out = matrix;
+    assign matrix_out = stored;
   end else begin : g_last
     assign matrix_out = '0;
   end

@@ -149,7 +149,9 @@ module lom_fit_residual (
     end
   end
 
-  // nu is held from step 3, because the next feature's nu arrives in step 4
+  // nu is held from step 3, because the next feature's nu arrives in step 4.
+  // It is held as its complement, which the row takes back, so that neither
+  // copy needs an inverter.
   lom_clock_gate u_gate_normal (
     .clk       (clk),
     .enable    (advance & step[3]),
@@ -158,7 +160,7 @@ module lom_fit_residual (
   );
 
   always_ff @(posedge gated_normal) begin
-    normal_held <= normal;
+    normal_held <= ~normal;
   end
 
   // ==========================================================================
@@ -185,7 +187,7 @@ module lom_fit_residual (
   );
 
   always_ff @(posedge gated_row) begin
-    jacobian <= {normal_held, rotation_next};
+    jacobian <= {~normal_held, rotation_next};
     residual <= saturate16(24'(scaled));
     used     <= used_next;
   end
