@@ -305,9 +305,13 @@ module match_harness #(
   task automatic map_fill();
     int cycles;
 
+    // The first word is offered before map_start, and is taken in the
+    // cycle of map_start
+    s_map_tvalid = map_total > 0;
+    s_map_tdata  = map_words[0][63:0];
+    s_map_tlast  = map_words[0][64];
+    wait_cycles(2);
     map_start = 1'b1;
-    wait_cycles(1);
-    map_start = 1'b0;
     for (int k = 0; k < map_total; k++) begin
       s_map_tvalid = 1'b1;
       s_map_tdata  = map_words[k][63:0];
@@ -315,6 +319,7 @@ module match_harness #(
       cycles = 0;
       do begin
         wait_cycles(1);
+        map_start = 1'b0;
         cycles++;
         if (cycles > 100) begin
           $fatal(1, "map word %0d not taken", k);

@@ -54,6 +54,10 @@ MUTANTS = {
         "rtl/lom_match_control.sv",
         "slot_last  <= issue_length - 5'd1;",
         "slot_last  <= issue_length - 5'd2;"),
+    "start_clears_word": (
+        "rtl/lom_map_store.sv",
+        "    if (!rst_n) begin\n      input_valid <= 1'b0;",
+        "    if (!rst_n || map_start) begin\n      input_valid <= 1'b0;"),
     "bucket_full": (
         "rtl/lom_map_store.sv",
         "assign bucket_full  = bucket_fill[3];",
