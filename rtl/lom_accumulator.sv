@@ -170,7 +170,10 @@ module lom_accumulator #(
       product <= left * right;
     end
 
-    // Ring: the head leaves with its product added, the others move up
+    // Ring: the head leaves with its product added, the others move up.
+    // The ring holds the complement of each sum, which the head forms as
+    // ~(s + p) = ~s - p. The library's flip-flops have an inverted output
+    // only, so the sums then leave without an inverter per bit.
     logic [COUNT-1:0][WIDTH-1:0] ring;
     logic                        gated_ring;
 
@@ -183,9 +186,9 @@ module lom_accumulator #(
 
     always_ff @(posedge gated_ring) begin
       if (restart) begin
-        ring <= '0;
+        ring <= '1;
       end else begin
-        ring[COUNT-1] <= ring[0] + WIDTH'(product);
+        ring[COUNT-1] <= ring[0] - WIDTH'(product);
         for (int k = 0; k < COUNT - 1; k++) begin
           ring[k] <= ring[k+1];
         end
@@ -193,7 +196,7 @@ module lom_accumulator #(
     end
 
     for (genvar k = 0; k < COUNT; k++) begin : g_total
-      assign total[m + k * MULTIPLIERS] = ring[k];
+      assign total[m + k * MULTIPLIERS] = ~ring[k];
     end
   end
 
