@@ -76,9 +76,10 @@ module lom_fit_norm11 #(
   // ==========================================================================
 
   // rnd(w, s) with ties away from zero is ((w - [w < 0]) >>> (s - 1) + 1)
-  // >>> 1, so the signed value is shifted as it is and no magnitude is
-  // formed. With s = length - 11, the window below is (w - [w < 0]) 2^12
-  // shifted right by length. It fits 13 bits, and so does the result.
+  // >>> 1, so the signed value is shifted as it is. For w < 0, w - 1 is the
+  // complement of the magnitude that the length is found from. With
+  // s = length - 11, the window below is (w - [w < 0]) 2^12 shifted right
+  // by length. It fits 13 bits, and so does the result.
   logic                    shift_right;
   logic signed [12:0]      window [3];
   logic signed [12:0]      rounded [3];
@@ -96,7 +97,7 @@ module lom_fit_norm11 #(
     logic signed [13:0]         halved_sum;
     logic                       unused_bits;
 
-    assign biased      = signed'(value[a]) - WIDTH'(value[a][WIDTH-1] & shift_right);
+    assign biased      = value[a][WIDTH-1] & shift_right ? ~magnitude[a] : value[a];
     assign extended    = {biased, 12'd0};
     assign shifted     = extended >>> length;
     assign window[a]   = shifted[12:0];
