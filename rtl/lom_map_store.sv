@@ -40,8 +40,10 @@ module lom_map_store (
   logic        shift_clk;
   logic [3:0]  shift;
 
-  // tready rises in the cycle of map_start and falls after the TLAST word
-  assign s_map_tready = (accepting | map_start) & rst_n;
+  // tready is the accepting register alone, so the port has no path from
+  // rst_n or map_start. It rises in the cycle after map_start and falls
+  // after the TLAST word.
+  assign s_map_tready = accepting;
   assign take         = s_map_tvalid & s_map_tready;
 
   always_ff @(posedge clk) begin
