@@ -372,13 +372,18 @@ module yangqin_lom_tb;
       w_hit  = s_axil_wvalid && s_axil_wready === 1'b1;
       b_hit  = s_axil_bready && s_axil_bvalid === 1'b1;
       lite_drive();
+      // Once taken, the address and data lines are changed, as a host may,
+      // so that a write that reads them late goes to the wrong place
       if (aw_hit) begin
         aw_done        = 1'b1;
         s_axil_awvalid = 1'b0;
+        s_axil_awaddr  = ~address;
       end
       if (w_hit) begin
         w_done        = 1'b1;
         s_axil_wvalid = 1'b0;
+        s_axil_wdata  = ~data;
+        s_axil_wstrb  = ~strobe;
       end
       if ((aw_hit || w_hit) && aw_done && w_done) begin
         write_done_edge = edge_count;
@@ -410,6 +415,9 @@ module yangqin_lom_tb;
     lite_drive();
     s_axil_araddr = address;
     while (!r_done) begin
+      if (ar_done) begin
+        s_axil_araddr = ~address;
+      end
       if (!ar_done && !s_axil_arvalid) begin
         s_axil_arvalid = !random_percent(axi_gap_percent);
       end
