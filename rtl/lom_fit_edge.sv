@@ -118,15 +118,11 @@ module lom_fit_edge (
   end
 
   lom_fit_norm11 #(
-    .WIDTH  (32),
-    .STAGED (0)
+    .WIDTH (32)
   ) u_norm11 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (1'b0),
-    .value   (offset),
-    .result  (scaled),
-    .zero    (zero)
+    .value  (offset),
+    .result (scaled),
+    .zero   (zero)
   );
 
 endmodule

@@ -153,15 +153,11 @@ module lom_fit_matrix (
   end
 
   lom_fit_norm11 #(
-    .WIDTH  (13),
-    .STAGED (0)
+    .WIDTH (13)
   ) u_start (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (1'b0),
-    .value   (column_vector),
-    .result  (start),
-    .zero    (unused_zero)
+    .value  (column_vector),
+    .result (start),
+    .zero   (unused_zero)
   );
 
 endmodule

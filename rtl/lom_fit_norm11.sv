@@ -3,21 +3,14 @@
 // ============================================================================
 
 module lom_fit_norm11 #(
-  parameter int WIDTH  = 25,
-  parameter bit TWICE  = 0,
-  parameter bit STAGED = 1
+  parameter int WIDTH = 25,
+  parameter bit TWICE = 0
 ) (
-  input  logic                  clk,
-  input  logic                  scan_en,
-  input  logic                  enable,
   input  logic [2:0][WIDTH-1:0] value,
   output logic [2:0][12:0]      result,
   output logic                  zero
 );
 
-  // The length is registered in the enable step and the value is scaled in
-  // the step after, so the caller must hold value through both steps.
-  // Without STAGED the value is scaled in the same step.
   // TWICE gives norm11(norm11(value)), which differs only where a component
   // rounds up to 2^11: the second pass then rounds every component by one
   // more bit.
@@ -29,7 +22,6 @@ module lom_fit_norm11 #(
 
   logic [2:0][WIDTH-1:0]   magnitude;
   logic [WIDTH-1:0]        combined;
-  logic [LENGTH_WIDTH-1:0] length_next;
   logic [LENGTH_WIDTH-1:0] length;
 
   always_comb begin
@@ -41,32 +33,12 @@ module lom_fit_norm11 #(
   assign combined = magnitude[0] | magnitude[1] | magnitude[2];
 
   always_comb begin
-    length_next = '0;
+    length = '0;
     for (int k = 0; k < WIDTH; k++) begin
       if (combined[k]) begin
-        length_next = LENGTH_WIDTH'(k + 1);
+        length = LENGTH_WIDTH'(k + 1);
       end
     end
-  end
-
-  if (STAGED) begin : g_staged
-    logic gated;
-
-    lom_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (enable),
-      .scan_en   (scan_en),
-      .gated_clk (gated)
-    );
-
-    always_ff @(posedge gated) begin
-      length <= length_next;
-    end
-  end else begin : g_direct
-    logic unused_enable;
-
-    assign unused_enable = &{1'b0, clk, scan_en, enable};
-    assign length        = length_next;
   end
 
   assign zero = length == '0;

@@ -95,16 +95,12 @@ module lom_fit_power #(
 
   // The last iteration's v goes to unit(), whose own norm11 is folded in
   lom_fit_norm11 #(
-    .WIDTH  (25),
-    .TWICE  (!PASS_ON),
-    .STAGED (0)
+    .WIDTH (25),
+    .TWICE (!PASS_ON)
   ) u_norm11 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (1'b0),
-    .value   ({sum[2], sum[1], sum[0]}),
-    .result  (vector_out),
-    .zero    (zero)
+    .value  ({sum[2], sum[1], sum[0]}),
+    .result (vector_out),
+    .zero   (zero)
   );
 
   // ==========================================================================
