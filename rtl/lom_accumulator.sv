@@ -26,7 +26,7 @@ module lom_accumulator #(
   // Multiplier m serves sums m, m + MULTIPLIERS, ... in that order, one per
   // cycle, reading the row that the fit holds for an issue interval. In row
   // phase p it takes the operands of its p-th sum, in phase p + 1 it forms
-  // two partial products and in phase p + 2 it adds them to the sum. Its sums
+  // their product and in phase p + 2 it adds the product to the sum. Its sums
   // form a ring that turns once per used row, so that the head always meets
   // its own product and the ring is back in place when the row is done.
   localparam int ISSUE       = 32 / LANES;
