@@ -142,8 +142,10 @@ $(EQUIV_SYNTH): | $(SYNTH_STAMP)
 
 # Each run has a folder of its own, because a run empties it first.
 .PHONY: bench signoff
+BENCH_CHECKS ?= lock,design,bench,mutants
+
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CFG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # The project's own checks of what the sign-off command does not measure.
 # Every target named here must exist, so a check that is missing fails.
