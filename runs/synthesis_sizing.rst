@@ -125,10 +125,10 @@ Slack      Start                                            End
 =========  ===============================================  ==============================================
 
 Each of the three fit paths adds up partial products in one cycle. The
-first is a chain of 39 cells, 20 of them full adders and majority cells. The worst register path
-before layout buffering runs from u_match.u_control.phase[0] to
-u_match.u_merge.running[290] at -394 ps, through the unbuffered fanout of the
-phase register. At LANES = 4 the fit paths read about -33 ps, and the worst
+first is a chain of 39 cells, 20 of them full adders and majority cells.
+The worst register path before layout buffering runs from
+u_match.u_control.phase[0] to u_match.u_merge.running[290] at -394 ps,
+through the unbuffered fanout of the phase register. At LANES = 4 the fit paths read about -33 ps, and the worst
 is rst_n to s_map_tready at -74 ps.
 
 The path from rst_n to s_map_tready runs from an input port to an output
@@ -154,8 +154,7 @@ The following items failed or were not checked in these runs.
 - The clock is missed by an estimated 199 ps at LANES = 8. The fit's
   product sums, the reset input and the two ready outputs are the worst.
 - Equivalence with the RTL was proved for all four netlists, with an x of
-  the RTL taken as don't-care,
-  because the RTL has reads that can pass the end of an array (lom_regs,
-  lom_feature_outbuf, lom_lane).
+  the RTL taken as don't-care, because the RTL has reads that can pass the
+  end of an array (lom_regs, lom_feature_outbuf, lom_lane).
 - No placement was run on these netlists as part of this record, and no
   timing with parasitics.
