@@ -14,8 +14,8 @@ module lom_fit_covariance (
 
   // Steps: 0 forms s, 1 the differences d_i = u_i - u_4 and the factors
   // f_i = 5 u_i - s, and 2 to 5 add the products of point i = step - 2.
-  // covariance is valid in the step after. Entries are in the order 00 11
-  // 22 01 02 12, and A_ab = sum over i < 4 of d_ia f_ib, which is exactly
+  // The entries are valid in the step after, in the order 00 11 22 01 02
+  // 12, and A_ab = sum over i < 4 of d_ia f_ib, which is exactly
   // 5 sum u_ia u_ib - s_a s_b with four products.
   localparam int ROW [6]    = '{0, 1, 2, 0, 0, 1};
   localparam int COLUMN [6] = '{0, 1, 2, 1, 2, 2};

@@ -15,9 +15,9 @@ module lom_fit_edge (
 
   // W = -s, P = rnd(W . n, 14), G_a = W_a 2^14 - P n_a. Steps: 0 takes W,
   // 1 forms W_a n_a, 2 their sum, 3 P and W_a 2^14, 4 P n_a and 5 G.
-  // norm11(G) is valid in the step after. The multipliers read
-  // a factor register, which holds W_a and then P, and the offset register
-  // holds W_a 2^14 and then G, because the next feature's W arrives in step 4.
+  // norm11(G) is valid in the step after. The multipliers read a factor
+  // register, which holds W_a and then P, and the offset register holds
+  // W_a 2^14 and then G, because the next feature's W arrives in step 4.
   logic signed [15:0] factor [3];
   logic signed [15:0] line_position_next;
   logic               gated_factor;
