@@ -34,6 +34,14 @@ module lom_accumulator #(
   localparam int MULTIPLIERS = (SUMS + ISSUE - 1) / ISSUE;
   localparam int DEPTH       = (SUMS + MULTIPLIERS - 1) / MULTIPLIERS;
 
+  // Slot m + p * MULTIPLIERS of the schedule serves sum SLOT_SUM(slot).
+  // Sums 11 and 13 trade slots, so that at LANES = 8 multiplier 6 forms the
+  // squares (1,1), (2,2) and (5,5) only and is built as a squarer, about
+  // half the size of a multiplier.
+  function automatic int slot_sum(input int slot);
+    return slot == 11 ? 13 : slot == 13 ? 11 : slot;
+  endfunction
+
   // At most 1,024 products below 2^30 in magnitude: 42 bits hold every sum
   localparam int WIDTH = 42;
 
@@ -117,8 +125,18 @@ module lom_accumulator #(
 
   logic [SUMS-1:0][WIDTH-1:0] total;
 
+  function automatic bit squares_only(input int m, input int count);
+    for (int p = 0; p < count; p++) begin
+      if (LEFT[slot_sum(m + p * MULTIPLIERS)] != RIGHT[slot_sum(m + p * MULTIPLIERS)]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
-    localparam int COUNT = (SUMS - m + MULTIPLIERS - 1) / MULTIPLIERS;
+    localparam int COUNT  = (SUMS - m + MULTIPLIERS - 1) / MULTIPLIERS;
+    localparam bit SQUARE = squares_only(m, COUNT);
 
     // Operands, selected one phase ahead of the multiplier
     logic signed [15:0] left_next;
@@ -134,12 +152,12 @@ module lom_accumulator #(
       right_next = '0;
       for (int p = 1; p < COUNT; p++) begin
         later      = later | phase[p];
-        left_next  = left_next  | ({16{phase[p]}} & element[LEFT[m + p * MULTIPLIERS]]);
-        right_next = right_next | ({16{phase[p]}} & element[RIGHT[m + p * MULTIPLIERS]]);
+        left_next  = left_next  | ({16{phase[p]}} & element[LEFT[slot_sum(m + p * MULTIPLIERS)]]);
+        right_next = right_next | ({16{phase[p]}} & element[RIGHT[slot_sum(m + p * MULTIPLIERS)]]);
       end
       if (!later) begin
-        left_next  = element[LEFT[m]];
-        right_next = element[RIGHT[m]];
+        left_next  = element[LEFT[slot_sum(m)]];
+        right_next = element[RIGHT[slot_sum(m)]];
       end
     end
 
@@ -151,8 +169,18 @@ module lom_accumulator #(
     );
 
     always_ff @(posedge gated_operand) begin
-      left  <= left_next;
-      right <= right_next;
+      left <= left_next;
+    end
+
+    if (SQUARE) begin : g_square
+      logic unused_right;
+
+      assign unused_right = ^right_next;
+      assign right        = left;
+    end else begin : g_right
+      always_ff @(posedge gated_operand) begin
+        right <= right_next;
+      end
     end
 
     // Product, registered before it is added
@@ -196,7 +224,7 @@ module lom_accumulator #(
     end
 
     for (genvar k = 0; k < COUNT; k++) begin : g_total
-      assign total[m + k * MULTIPLIERS] = ~ring[k];
+      assign total[slot_sum(m + k * MULTIPLIERS)] = ~ring[k];
     end
   end
 
