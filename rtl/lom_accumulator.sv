@@ -23,21 +23,22 @@ module lom_accumulator #(
 );
 
   // Sums 0 to 20 are JTJ in the order (0,0), (0,1) .. (5,5), 21 to 26 JTR.
-  // Multiplier m serves sums m, m + MULTIPLIERS, ... in that order, one per
-  // cycle, reading the row that the fit holds for an issue interval. In row
-  // phase p it takes the operands of its p-th sum, in phase p + 1 it forms
-  // their product and in phase p + 2 it adds the product to the sum. Its sums
-  // form a ring that turns once per used row, so that the head always meets
-  // its own product and the ring is back in place when the row is done.
+  // Multiplier m serves the sums of slots m, m + MULTIPLIERS, ... in that
+  // order, one per cycle, reading the row that the fit holds for an issue
+  // interval. In row phase p it takes the operands of its p-th sum, in phase
+  // p + 1 it forms their product and in phase p + 2 it adds the product to
+  // the sum. Its sums form a ring that turns once per used row, so that the
+  // head always meets its own product and the ring is back in place when
+  // the row is done.
   localparam int ISSUE       = 32 / LANES;
   localparam int SUMS        = 27;
   localparam int MULTIPLIERS = (SUMS + ISSUE - 1) / ISSUE;
   localparam int DEPTH       = (SUMS + MULTIPLIERS - 1) / MULTIPLIERS;
 
-  // Slot m + p * MULTIPLIERS of the schedule serves sum SLOT_SUM(slot).
-  // Sums 11 and 13 trade slots, so that at LANES = 8 multiplier 6 forms the
-  // squares (1,1), (2,2) and (5,5) only and is built as a squarer, about
-  // half the size of a multiplier.
+  // Each slot serves the sum of the same number, but sums 11 and 13 trade
+  // slots, so that at LANES = 8 multiplier 6 forms the squares (1,1), (2,2)
+  // and (5,5) only and is built as a squarer, about half the size of a
+  // multiplier.
   function automatic int slot_sum(input int slot);
     return slot == 11 ? 13 : slot == 13 ? 11 : slot;
   endfunction
