@@ -92,8 +92,11 @@ are byte addresses, and bits 1:0 are ignored.
 - Reads of unmapped addresses return 0, and writes to them or to read-only
   registers are ignored. BRESP and RRESP are always OKAY.
 - While lite_rst_n is low, or while the core is in reset, awready, wready and
-  arready are low and no transfer is accepted. A transfer in flight when the
-  core reset begins completes normally.
+  arready are low and no transfer is accepted. The readies are registers, so
+  a transfer can still be accepted at the first lite_clk edge that samples
+  the reset low. A start taken at that edge is refused with ERROR and is
+  never lost. A transfer in flight when the core reset begins completes
+  normally.
 
 4. Registers
 ============
@@ -138,7 +141,11 @@ returns the latched bits. Any other read returns the live bits.
 
 The core registers behind STATUS, FEAT_COUNT, MAP_COUNT, MAP_DROPPED, USED,
 SKIPPED, PASS_CYCLES and the sums are cleared by rst_n, not by lite_rst_n.
-CORE_RESET reads 1 while the core is in reset.
+CORE_RESET is 1 while the core is in reset. Because arready is low for the
+whole core reset, no read returns it as 1, and the host sees a core reset as
+ERROR in IRQ_STATUS and as a stalled read channel. A core reset that ends
+while lite_rst_n is low leaves no ERROR, because lite_rst_n clears
+IRQ_STATUS.
 
 IRQ_STATUS bits are set by the core's events and cleared by writing 1. A
 completion sets the bit of its phase; a refused start or a core reset during a
