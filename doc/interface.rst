@@ -171,7 +171,8 @@ in the same lite cycle
 two-word read of a 48-bit sum                  consistent when the high word follows its low word
 map fill during selection                      allowed, they use different memories
 map fill or selection during a match pass      the start is refused
-read of a result during a pass                 returns the live value
+read of a result during a pass                 returns the accumulator's working value, which is
+                                               a sum only after MATCH_DONE
 AW and W in the same cycle, or in either       one write, performed once both are accepted
 order
 first cycle after rst_n or lite_rst_n ends     transfers are accepted normally
