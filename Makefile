@@ -172,7 +172,7 @@ ci:
 .PHONY: help keys clean
 help:
 	@echo "targets: synth units floorplan place cts route final eqcheck eqcheck-synth"
-	@echo "         bench early check-placed check-floorplan ci keys clean"
+	@echo "         bench early check-placed check-floorplan placed-image signoff ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"
 
 keys:
