@@ -54,7 +54,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # ----------------------------------------------------------------------------
 
 # Budgets count from the mean clock arrival at the registers. Before the
-# clock tree the helper gives the clock alone, after it a reference pin.
+# clock tree at_mean_arrival gives the clock alone, after it a reference pin.
 source /opt/signoff/sdc.tcl
 set clk_arrival      [at_mean_arrival clk]
 set lite_clk_arrival [at_mean_arrival lite_clk]
