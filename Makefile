@@ -137,6 +137,17 @@ $(EQUIV_SYNTH): | $(SYNTH_STAMP)
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Gate simulation
+# ----------------------------------------------------------------------------
+
+GATESIM_DIR ?= $(BUILD)/gatesim
+
+.PHONY: gatesim-dense
+gatesim-dense: | $(SYNTH_STAMP)
+	GATE_SIM_OUT=$(GATESIM_DIR) GATE_SIM_NETLIST=$(SYNTH_NETLIST) SIM_THREADS=$(THREADS) \
+	  $(TOOLS_DIR)/gate_sim.sh dense
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
