@@ -914,6 +914,71 @@ of planes and poles, meant for runs with backpressure on the streams.
     return write_case("random_small", config, points, map_words, note)
 
 
+def unit_tie(steps):
+    """True when the first component of unit() is negative and its product
+    a_0 * RSQ[i] lies at a half or three quarters of the rounding step, with
+    no lower bit set. Bit s - 2 of such a product decides the rounding."""
+    if steps is None or not any(steps.a):
+        return False
+    step = 1 << (12 + (steps.z - 20) // 2)
+    product = steps.a[0] * steps.rsq
+    return product < 0 and product % step in (step // 2, 3 * step // 4)
+
+
+def case_unit_ties():
+    rng = random.Random(7808)
+    shift = 6
+    config = lom.Config(voxel_shift=shift, lines_per_sweep=2, line_cap=40, min_gap=2,
+                        max_dist2=2500)
+    config.pose_r = q14(rotation(-2.0, 0.3, 0.6))
+    config.pose_t = (-200, 400, -50)
+    builder = MapBuilder(shift)
+    features = []
+
+    # Five points each whose fitted direction n has a negative first
+    # component that rounds from an exact tie in unit(). Four planes, whose
+    # n is the residual normal itself, and two edges.
+    neighbourhoods = [
+        (0, [(-2, 12, -3), (6, -1, -12), (10, -7, -11), (-19, -9, -8), (11, -8, 19)]),
+        (0, [(-14, 2, -1), (19, 2, 6), (4, 16, -16), (14, 18, -5), (-14, 19, -2)]),
+        (0, [(0, -11, 3), (2, 17, -4), (4, 10, -17), (-10, 14, -13), (-19, -13, -17)]),
+        (0, [(8, 1, 10), (15, 1, 3), (18, 12, -3), (0, 14, -18), (-12, -13, 18)]),
+        (1, [(8, -15, -5), (5, 17, -10), (-9, 19, -5), (-19, 13, -6), (-15, 8, -17)]),
+        (1, [(-6, -7, -13), (8, -7, -12), (-19, 1, -1), (-19, -4, 13), (-20, 5, 16)]),
+    ]
+    for index, (edge, offsets) in enumerate(neighbourhoods):
+        corner = block_corner(index)
+        point, q = feature_at(config, corner, (0, 0, 0), shift)
+        features.append((edge, point))
+        wanted = {lom.wanted_voxel(corner, bank) for bank in range(8)}
+        for offset in offsets:
+            near = [q[a] + offset[a] for a in range(3)]
+            assert lom.voxel(near, shift) in wanted
+            builder.add(near, edge, rng)
+
+    kinds = [edge for edge, _ in features]
+    lines = [block_ranges(kinds[:3], rng, 2200), block_ranges(kinds[3:], rng, 1900)]
+    points = build_sweep(lines, config, lambda k, edge: features[k][1], rng)
+
+    def expect(result):
+        assert result.map_store.dropped == 0
+        assert len(result.traces) == len(features)
+        for trace in result.traces:
+            assert trace.fit.used, (trace.k, trace.fit.reason)
+            assert unit_tie(trace.fit.n_steps), trace.k
+
+    note = """
+Six features, four planes and two edges, each with exactly five usable
+points, placed so that the first component of the fitted direction n is
+negative and its product with the table entry in unit() lies at a half or
+at three quarters of the rounding step, with no lower bit set. The bit a
+quarter step below the rounding point then decides the rounded value, so a
+rounder that gets that bit wrong changes n by one LSB, and for the planes
+the Jacobian row with it.
+"""
+    return write_case("unit_ties", config, points, builder.words(), note, expect)
+
+
 CASES = {
     "workload": case_workload,
     "sel_edges": case_sel_edges,
@@ -931,6 +996,7 @@ without a reset.
     "dense": case_dense,
     "collide": case_collide,
     "random_small": case_random_small,
+    "unit_ties": case_unit_ties,
 }
 
 
