@@ -17,7 +17,8 @@ synthesized netlist (``build/synth/lanes8/yangqin_lom.v``, synthesis key
 simulation. The build uses the platform's ASAP7 cell models and the kit's
 models fakeram_256x64 and fakeram_256x128, read in place from
 ``$FLOW_HOME/platforms/asap7/verilog``, with the testbench, its package and
-its protocol checker. The bench holds scan_en and scan_in at 0.
+its protocol checker, all as committed in b1e537b. The bench holds scan_en
+and scan_in at 0.
 
 The simulator builds the bench with Verilator's options ``--binary --timing
 --x-initial unique --x-assign unique`` and starts it with
