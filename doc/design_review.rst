@@ -163,20 +163,33 @@ datasheet and the reference model.
 3. State of the cover
 =====================
 
-The following table gives the last result of each cover.
+The following table gives the last result of each cover. The testbench runs
+are those of the sign-off bench check on commit b1e537b (12 of 12 runs
+passed), the floorplan check and the placement are those of run place_i on
+the same commit, and the model figures come from
+``python3 model/lom_model.py cycles tests/cases/workload``.
 
-=====  ===============================================  ==========
+=====  ===============================================  ===================================================
 Row    Cover run                                        Result
-=====  ===============================================  ==========
-R1     test=dense, test=map_full, test=backpressure     not run
-R2     test=dense, gatesim                              not run
-R3     model figures, test=workload                     not run
-R4     test=map_full                                    not run
-R5     test=collide                                     not run
-R6     test=select                                      not run
-R7     test=lite_reset, sign-off timing                 not run
-R8     floorplan check, placed picture                  not run
-S1     test=lite_reset, test=core_reset                 not run
-S2     test=select                                      not run
-S3     test=dense                                       not run
-=====  ===============================================  ==========
+=====  ===============================================  ===================================================
+R1     test=dense, test=map_full, test=backpressure     pass
+R2     test=dense on the RTL                            pass
+R2     test=dense in gate simulation                    pass on the synthesized netlist of b1e537b, two-state,
+                                                        macro 1's held read not reached (run gatesim_dense)
+R2     stall slack report                               not run, needs the clock tree
+R3     model figures, test=workload                     pass: model 12.90 at LANES 4 and 7.41 at LANES 8,
+                                                        testbench 7.486 at LANES 8 (goal 11)
+R4     test=map_full                                    pass
+R5     test=collide                                     pass
+R6     test=select                                      pass
+R7     test=lite_reset                                  pass
+R7     sign-off timing of lite_rst_n                    not run, needs the clock tree
+R8     floorplan check, placed picture                  pass, 22 of 22 items (place_i)
+R9     sign-off check sdc                               pass in the early sign-off of place_i
+R10    the sizing record                                recorded in runs/synthesis_sizing.rst
+R11    the clock tree script                            not built, needs the clock tree
+S1     test=lite_reset, test=core_reset                 pass
+S2     test=select                                      pass
+S3     test=dense                                       pass
+S3     stall_lane0 of the match unit harness, LANES 4   pass
+=====  ===============================================  ===================================================
