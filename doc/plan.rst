@@ -337,7 +337,12 @@ FEAT_COUNT.
 
 The choice of LANES and the cell counts of the first synthesis are recorded
 in the run records (runs/). LANES is the value nearest 48,000 cells among those
-whose model figure meets 11 cycles per feature.
+whose model figure meets 11 cycles per feature. The model gives 12.90 cycles
+per feature at LANES = 4 and 7.41 at LANES = 8 on the sustained workload, and
+LANES = 2 issues a feature only every 16 cycles. LANES = 8 is therefore the
+only value that meets the target, and it is chosen although its first
+synthesis (96,346 cells, against 82,355 at LANES = 4) is about twice the
+estimate of 48,000 cells.
 
 10. Clocks
 ==========
