@@ -824,6 +824,7 @@ module yangqin_lom_tb;
 
   task automatic test_collide();
     play_case("collide");
+    play_case("unit_ties");
   endtask
 
   task automatic test_backpressure(input int seed);
