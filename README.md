@@ -58,7 +58,7 @@ Open:
   cycles. The placed count (102,737 without taps) is above the ceiling of
   96,000 that the specification sets for placed cells. The sign-off size check
   compares the synthesized count with 1.5 times that setting, so it does not
-  flag this, and the miss stands in tb/pending as a row of the project.
+  flag this, and the miss stands in tb/pending under that check.
 - The worst placed paths start at the rst_n input, which arrives half a
   period late. A registered reset copy per region is the planned fix
   (runs/placement_ready_fix.rst).
