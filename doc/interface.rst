@@ -70,6 +70,9 @@ high.
   ended and the stall is low. It is low in every other cycle.
 - s_map_tready is high from the cycle after MAP_START is taken until the word
   with TLAST has been accepted.
+- s_pt_tready and s_map_tready come from registers, so a transfer can still
+  be taken at the first clk edge that samples rst_n low. Its word is
+  discarded by the reset.
 - m_feat_tvalid is high while the output buffer holds a feature that is not
   held back (section 4.4 of the datasheet). m_feat_tdata and m_feat_tlast are
   stable while TVALID is high and TREADY low.
