@@ -53,3 +53,44 @@ check-reset:
 	rm -rf $(RESET_OUT) && mkdir -p $(RESET_OUT)
 	printf '%s\n' '--timescale 1ns/1ps' -Irtl $(RESET_MODELS) $(RTL_FILES) checks/reset_tb.sv > $(RESET_OUT)/files.f
 	SIM_THREADS=$(THREADS) $(TOOLS_DIR)/check_sim.sh RESET $(RESET_OUT) reset_tb $(RESET_OUT)/files.f
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Timing checks of the project run once at each corner, in a session of its
+# own. The SRAMs have one typical view, which both corners read.
+CORNER_LIBS_SS := $(abspath $(SYNTH_LIBS))
+CORNER_LIBS_FF := $(subst _SS_,_FF_,$(CORNER_LIBS_SS))
+CHECK_SET_RC   := $(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl
+
+# Runs a Tcl check at SS and at FF. Arguments: script, database, output
+# folder, name. Both corners always run, and either one failing fails it.
+corner_checks = status=0; \
+  for corner in SS FF; do \
+    result=0; \
+    CHECK_CORNER=$$corner CHECK_DB=$(abspath $(2)) CHECK_SDC=$(abspath $(SDC_FUNC)) CHECK_SET_RC=$(CHECK_SET_RC) \
+    SET_RC=$(CHECK_SET_RC) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(abspath $(3))/$$corner.rpt \
+    CHECK_LIBS="$$( [ $$corner = SS ] && echo '$(CORNER_LIBS_SS)' || echo '$(CORNER_LIBS_FF)' )" \
+      $(PNR_BATCH) $(1) > $(3)/$$corner.log 2>&1 || result=$$?; \
+    grep -E '^(PASS|FAIL|limits:) ' $(3)/$$corner.log || true; \
+    if [ $$result -ne 0 ]; then \
+      grep -E '^(\[ERROR|Error)' $(3)/$$corner.log | head -n 5 || true; \
+      echo "$(4): $$corner failed, log $(3)/$$corner.log"; status=1; \
+    fi; \
+  done; \
+  exit $$status
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew
+# ----------------------------------------------------------------------------
+
+CLOCK_TREE_DB ?= $(FINAL_DB)
+CHECK_SPEF    ?= $(if $(filter $(FINAL_DB),$(CLOCK_TREE_DB)),$(FINAL_SPEF))
+CLOCK_OUT     := $(CHECKS_OUT)/clock_tree
+
+.PHONY: check-clock-tree
+check-clock-tree:
+	@$(call need_inputs,$(CLOCK_TREE_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) $(CHECK_SPEF),check-clock-tree)
+	rm -rf $(CLOCK_OUT) && mkdir -p $(CLOCK_OUT)
+	@$(call corner_checks,checks/clock_tree.tcl,$(CLOCK_TREE_DB),$(CLOCK_OUT),check-clock-tree)
