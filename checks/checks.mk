@@ -94,3 +94,14 @@ check-clock-tree:
 	@$(call need_inputs,$(CLOCK_TREE_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) $(CHECK_SPEF),check-clock-tree)
 	rm -rf $(CLOCK_OUT) && mkdir -p $(CLOCK_OUT)
 	@$(call corner_checks,checks/clock_tree.tcl,$(CLOCK_TREE_DB),$(CLOCK_OUT),check-clock-tree)
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+SLVT_DEF ?= $(FINAL_DEF)
+
+.PHONY: check-slvt
+check-slvt:
+	@$(call need_inputs,$(SLVT_DEF),check-slvt)
+	python3 checks/slvt_share.py --def $(SLVT_DEF)
