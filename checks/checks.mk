@@ -64,13 +64,18 @@ CORNER_LIBS_SS := $(abspath $(SYNTH_LIBS))
 CORNER_LIBS_FF := $(subst _SS_,_FF_,$(CORNER_LIBS_SS))
 CHECK_SET_RC   := $(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl
 
+# The final database is timed with its extracted parasitics, any other
+# with the placement estimate, unless CHECK_SPEF names a file.
+CHECK_SPEF ?=
+spef_of     = $(or $(CHECK_SPEF),$(if $(filter $(FINAL_DB),$(1)),$(FINAL_SPEF)))
+
 # Runs a Tcl check at SS and at FF. Arguments: script, database, output
 # folder, name. Both corners always run, and either one failing fails it.
 corner_checks = status=0; \
   for corner in SS FF; do \
     result=0; \
     CHECK_CORNER=$$corner CHECK_DB=$(abspath $(2)) CHECK_SDC=$(abspath $(SDC_FUNC)) CHECK_SET_RC=$(CHECK_SET_RC) \
-    SET_RC=$(CHECK_SET_RC) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(abspath $(3))/$$corner.rpt \
+    SET_RC=$(CHECK_SET_RC) CHECK_SPEF=$(call spef_of,$(2)) CHECK_REPORT=$(abspath $(3))/$$corner.rpt \
     CHECK_LIBS="$$( [ $$corner = SS ] && echo '$(CORNER_LIBS_SS)' || echo '$(CORNER_LIBS_FF)' )" \
       $(PNR_BATCH) $(1) > $(3)/$$corner.log 2>&1 || result=$$?; \
     grep -E '^(PASS|FAIL|limits:) ' $(3)/$$corner.log || true; \
@@ -86,12 +91,11 @@ corner_checks = status=0; \
 # ----------------------------------------------------------------------------
 
 CLOCK_TREE_DB ?= $(FINAL_DB)
-CHECK_SPEF    ?= $(if $(filter $(FINAL_DB),$(CLOCK_TREE_DB)),$(FINAL_SPEF))
 CLOCK_OUT     := $(CHECKS_OUT)/clock_tree
 
 .PHONY: check-clock-tree
 check-clock-tree:
-	@$(call need_inputs,$(CLOCK_TREE_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) $(CHECK_SPEF),check-clock-tree)
+	@$(call need_inputs,$(CLOCK_TREE_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) $(call spef_of,$(CLOCK_TREE_DB)),check-clock-tree)
 	rm -rf $(CLOCK_OUT) && mkdir -p $(CLOCK_OUT)
 	@$(call corner_checks,checks/clock_tree.tcl,$(CLOCK_TREE_DB),$(CLOCK_OUT),check-clock-tree)
 
@@ -105,3 +109,16 @@ SLVT_DEF ?= $(FINAL_DEF)
 check-slvt:
 	@$(call need_inputs,$(SLVT_DEF),check-slvt)
 	python3 checks/slvt_share.py --def $(SLVT_DEF)
+
+# ----------------------------------------------------------------------------
+# Stall slack
+# ----------------------------------------------------------------------------
+
+STALL_DB  ?= $(FINAL_DB)
+STALL_OUT := $(CHECKS_OUT)/stall
+
+.PHONY: check-stall
+check-stall:
+	@$(call need_inputs,$(STALL_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) $(call spef_of,$(STALL_DB)),check-stall)
+	rm -rf $(STALL_OUT) && mkdir -p $(STALL_OUT)
+	@$(call corner_checks,checks/stall_slack.tcl,$(STALL_DB),$(STALL_OUT),check-stall)
