@@ -153,7 +153,7 @@ gatesim-dense: | $(SYNTH_STAMP)
 
 # Each run has a folder of its own, because a run empties it first.
 .PHONY: bench signoff
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CFG) --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/bench
