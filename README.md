@@ -38,6 +38,7 @@ so every slack here is an estimate.
 | Macros | 10, placed as the datasheet's floorplan | 22 of 22 floorplan and scan checks pass | place_i, b1e537b |
 | Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,757 flops, every flop on a chain | place_i, b1e537b |
 | Testbench | every run passes, under 40 s | 12 of 12 runs pass; the stall run also passes on the synthesized netlist | bench at b1e537b; gatesim_dense |
+| Coverage | 90% of lines and of branches | lines 1277 of 1277, branches 577 of 578 | coverage at 3e97ec0 (RTL of b1e537b) |
 | Mutants | sign-off bars (85% of all, 70% of control) | 26 of 30 caught, 18 of 20 in control | bench at b1e537b |
 | Equivalence | placed netlist equal to the RTL | proved, with an X of the RTL taken as don't-care | eqcheck at b1e537b |
 | Early sign-off | pass on the placed design | pass, 5 of 5 checks (lock, placement, exceptions, constrained, sdc) | early at b1e537b |
