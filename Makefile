@@ -161,7 +161,7 @@ bench:
 # The project's own checks of what the sign-off command does not measure.
 # Every target named here must exist, so a check that is missing fails.
 include checks/checks.mk
-SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-clock-tree check-slvt check-stall
+SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-clock-tree check-slvt check-stall check-ir
 
 # The whole run from the final layout, then the project's checks. All of
 # them run, and the target fails if any of them failed.

@@ -122,3 +122,26 @@ check-stall:
 	@$(call need_inputs,$(STALL_DB) $(CORNER_LIBS_SS) $(CORNER_LIBS_FF) $(call spef_of,$(STALL_DB)),check-stall)
 	rm -rf $(STALL_OUT) && mkdir -p $(STALL_OUT)
 	@$(call corner_checks,checks/stall_slack.tcl,$(STALL_DB),$(STALL_OUT),check-stall)
+
+# ----------------------------------------------------------------------------
+# Static IR drop
+# ----------------------------------------------------------------------------
+
+# Power is taken at TT, the nominal supply of the drop limit.
+CORNER_LIBS_TT := $(subst _SS_,_TT_,$(CORNER_LIBS_SS))
+IR_DB          ?= $(FINAL_DB)
+IR_OUT         := $(CHECKS_OUT)/ir
+
+.PHONY: check-ir
+check-ir:
+	@$(call need_inputs,$(IR_DB) $(CORNER_LIBS_TT) $(call spef_of,$(IR_DB)),check-ir)
+	rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)
+	@status=0; \
+	 CHECK_DB=$(abspath $(IR_DB)) CHECK_SDC=$(abspath $(SDC_FUNC)) SET_RC=$(CHECK_SET_RC) \
+	 CHECK_SPEF=$(call spef_of,$(IR_DB)) CHECK_LIBS="$(CORNER_LIBS_TT)" CHECK_OUT=$(abspath $(IR_OUT)) \
+	   $(PNR_BATCH) checks/ir_drop.tcl > $(IR_OUT)/ir.log 2>&1 || status=$$?; \
+	 grep -E '^(PASS|FAIL|sources:) ' $(IR_OUT)/ir.log || true; \
+	 if [ $$status -ne 0 ]; then \
+	   grep -E '^(\[ERROR|Error)' $(IR_OUT)/ir.log | head -n 5 || true; \
+	   echo "check-ir: failed, log $(IR_OUT)/ir.log"; exit 1; \
+	 fi

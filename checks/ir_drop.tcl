@@ -1,0 +1,162 @@
+# ============================================================================
+# ir_drop.tcl : static drop per rail, fed at assumed SoC M8 straps
+# ============================================================================
+
+# The SoC grid above the block is not known yet. Its M8 straps are assumed
+# at a pitch of 43.2 um for each rail, four of the block's M7 pitches, with
+# VDD at half a pitch above the core's lower edge and VSS half way between.
+# Each crossing of such a strap with a block M7 strap of the same net is an
+# ideal source, so the drop in M8 and M9 is the SoC's share of the budget
+# and is not counted here.
+set m8_pitch    43.2
+set supply      0.7
+set drop_limit  2.0
+set macro_power [dict create fakeram_256x64 0.004 fakeram_256x128 0.006]
+
+# Standard cells: no workload activity has been written for the netlist,
+# so every input toggles at 0.1 per clock cycle and the power engine
+# carries that through the logic. That is an estimate.
+set input_activity 0.1
+
+foreach name {CHECK_DB CHECK_SDC SET_RC} {
+  if { ![file readable $::env($name)] } {
+    puts "FAIL  input $::env($name) cannot be read"
+    exit 1
+  }
+}
+set out $::env(CHECK_OUT)
+
+# ----------------------------------------------------------------------------
+# Design and power
+# ----------------------------------------------------------------------------
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $::env(SET_RC)
+  estimate_parasitics -placement
+}
+
+set_power_activity -input -activity $input_activity
+report_power > $out/power.rpt
+
+set block [ord::get_db_block]
+set macros 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict exists $macro_power $master] } {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+    incr macros
+  }
+}
+if { $macros != 10 } {
+  puts "FAIL  $macros SRAM macros found, 10 expected"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+set units [$block getDefUnits]
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $units}]
+set core_top    [expr {double([$core yMax]) / $units}]
+
+# Writes the crossings of a net's M7 straps with its assumed M8 straps.
+proc write_sources { net_name first_y path volts } {
+  upvar units units m8_pitch m8_pitch core_top core_top
+  set net [[ord::get_db_block] findNet $net_name]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  set stream [open $path w]
+  set count 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M7" } {
+        continue
+      }
+      set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set width [expr {double([$box xMax] - [$box xMin]) / $units}]
+      set low   [expr {double([$box yMin]) / $units}]
+      set high  [expr {double([$box yMax]) / $units}]
+      for {set y $first_y} {$y <= $core_top} {set y [expr {$y + $m8_pitch}]} {
+        if { $y >= $low && $y <= $high } {
+          puts $stream [format "%.3f, %.3f, %.3f, %.3f" $x $y $width $volts]
+          incr count
+        }
+      }
+    }
+  }
+  close $stream
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Drop per rail
+# ----------------------------------------------------------------------------
+
+set faults 0
+foreach {net first_y volts} [list \
+    VDD [expr {$core_bottom + $m8_pitch / 2}] $supply \
+    VSS [expr {$core_bottom + $m8_pitch}]     0.0] {
+  set sources [write_sources $net $first_y $out/$net.vsrc $volts]
+  if { $sources == 0 } {
+    puts "FAIL  $net  no M7 strap under an assumed M8 strap"
+    incr faults
+    continue
+  }
+
+  set voltages $out/$net.voltage.csv
+  file delete $voltages
+  analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $voltages
+  if { ![file exists $voltages] } {
+    puts "FAIL  $net  the analysis wrote no voltages"
+    incr faults
+    continue
+  }
+
+  # Worst pin voltage: the lowest on VDD, the highest on VSS
+  set stream [open $voltages]
+  set worst ""
+  set pins 0
+  foreach line [split [read $stream] "\n"] {
+    set fields [split $line ","]
+    if { [llength $fields] < 4 } {
+      continue
+    }
+    set voltage [string trim [lindex $fields end]]
+    if { ![string is double -strict $voltage] } {
+      continue
+    }
+    incr pins
+    set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
+    if { $worst eq "" || $drop > [lindex $worst 0] } {
+      set worst [list $drop [join [lrange $fields 0 end-1] ","]]
+    }
+  }
+  close $stream
+  if { $pins == 0 } {
+    puts "FAIL  $net  no pin voltage could be read from $voltages"
+    incr faults
+    continue
+  }
+
+  set percent [expr {100.0 * [lindex $worst 0] / $supply}]
+  set verdict [expr {$percent > $drop_limit ? "FAIL" : "PASS"}]
+  if { $percent > $drop_limit } {
+    incr faults
+  }
+  puts [format "%s  %-3s worst drop %5.2f mV (%4.2f%%) over %d pins, %d sources, at %s" \
+          $verdict $net [expr {1000 * [lindex $worst 0]}] $percent $pins $sources [lindex $worst 1]]
+}
+
+puts [format "sources: assumed SoC M8 pitch %.1f um per rail, %.2f V, limit %.1f%%" $m8_pitch $supply $drop_limit]
+exit [expr {$faults > 0}]
