@@ -15,8 +15,9 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
 # Clock-to-output delay given to every flop of the simulation copy. The
-# kit's models are zero-delay, so a flop behind a clock gate would otherwise
-# sample its neighbour's new value in the same time step.
+# kit's models are zero-delay, so a flop behind a clock gate could
+# otherwise take its neighbour's new value, depending on the order in
+# which the simulator evaluates the two.
 FLOP_DELAY = "#0.01"
 
 
