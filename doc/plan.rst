@@ -390,3 +390,9 @@ The grid has M1 and M2 rails and straps on M5, M6 and M7, with M5 straps over
 the macros to reach their M4 pins. The block's supply pins are its M7 straps.
 Static drop is at most 2% per rail, with 4 mW per 256x64 macro and 6 mW per
 256x128 macro.
+
+The SoC grid above the block is not yet known. The IR analysis assumes SoC M8
+straps of each rail at a pitch of 43.2 um (four M7 pitches), with VDD half a
+pitch above the core's lower edge and VSS half way between. It feeds the block
+where these straps cross its M7 straps of the same net. The drop in M8 and M9
+is the SoC's share of the budget and is not counted in the block's 2%.
