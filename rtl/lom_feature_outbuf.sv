@@ -129,7 +129,15 @@ module lom_feature_outbuf (
 
   always_ff @(posedge out_clk) begin
     m_feat_tdata <= slot_data[read_slot];
-    m_feat_tlast <= slot_last[read_slot];
+  end
+
+  // TLAST is a control output, so it is cleared by rst_n and never unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_feat_tlast <= 1'b0;
+    end else if (load) begin
+      m_feat_tlast <= slot_last[read_slot];
+    end
   end
 
   always_ff @(posedge clk) begin
