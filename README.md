@@ -68,6 +68,12 @@ Open:
   RTL as don't-care until they are removed.
 - Six mutants of the last draw survive (four in the fit). They are listed in
   the test plan (tb/README.rst).
+- The project's own checks (checks/, run by `make signoff`) were run on the
+  placed design and on a first clock tree (runs/own_checks.rst). Scan shift
+  through all 12 chains, the SLVT share, the stall slack and the four-state
+  reset check pass. Static IR drop reads 10.7% on VDD and 8.4% on VSS against
+  2%, with the standard cells' power estimated, and the first clock tree's
+  skew misses 80 ps. Both are open.
 - The clock tree, routing, GDS and the whole sign-off run have not been made.
   Shift-mode timing has not been read.
 - Gate simulation of the stall case (review finding R2) passes on the
@@ -117,5 +123,6 @@ The following table lists the folders.
 | flow/ | flow settings, floorplan, pins, power grid, scan and the checks |
 | signoff/ | sign-off configuration and locked limits |
 | tools/ | the programs of each step, their versions and scripts |
+| checks/ | the project's own sign-off checks and their make include |
 | runs/ | table of runs and the records of runs that decided something |
 | doc/ | datasheet, interface specification and review table |
