@@ -88,8 +88,32 @@ export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/tools/place_repair.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The trunk and the SRAM clock pins are set up before the tree, and the
+# port budgets are read again after it.
+export PRE_CTS_TCL             = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
+
+# Trunk from the clk port to the centre of the core, in um
+export CTS_TRUNK_CELL          = BUFx24_ASAP7_75t_SL
+export CTS_TRUNK_POINTS        = 8 2  64 48  122 94
+export CTS_TRUNK_TCL           = $(PROJECT_ROOT)/tools/cts_trunk.tcl
+
+# SLVT clock buffers keep the insertion delay at SS under 350 ps, where LVT
+# ones came to about 350 ps before routing. They add about 1.5% of cells to
+# the SLVT share.
+export CTS_BUF_LIST            = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                                 BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+
+# Buffer between the register tree and each SRAM clock pin, and the delay
+# at SS in ps that it adds with its wire
+export CTS_SRAM_BUFFER         = BUFx4f_ASAP7_75t_SL
+export CTS_SRAM_BUFFER_DELAY   = 50
+
+# lite_clk delay buffers at its port, each about 25 ps at SS
+export CTS_LITE_CELL           = BUFx4_ASAP7_75t_L
+export CTS_LITE_STEP           = 25
+export CTS_LITE_POINT          = 7.5 3
 
 # ----------------------------------------------------------------------------
 # Timing repair

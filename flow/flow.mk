@@ -42,7 +42,7 @@ FLOW_KEY_floorplan := $(call content_key,flow/outline.tcl flow/macros.tcl flow/p
                         flow/scan_swap.tcl flow/route_layers.tcl $(SDC_FUNC) $(SDC_SHIFT),\
                         $(FLOW_KEY_netlist) $(call config_section,Floorplan))
 FLOW_KEY_place     := $(call content_key,flow/scan_stitch.tcl tools/place_repair.tcl,$(FLOW_KEY_floorplan) $(call config_section,Placement))
-FLOW_KEY_cts       := $(call content_key,flow/cts_post.tcl,$(FLOW_KEY_place) $(call config_section,Clock tree) \
+FLOW_KEY_cts       := $(call content_key,flow/cts_pre.tcl flow/cts_post.tcl tools/cts_trunk.tcl,$(FLOW_KEY_place) $(call config_section,Clock tree) \
                         $(call config_section,Timing repair))
 FLOW_KEY_route     := $(call content_key,,$(FLOW_KEY_cts) $(call config_section,Routing))
 FLOW_KEY_final     := $(call content_key,,$(FLOW_KEY_route) final)
