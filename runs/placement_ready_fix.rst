@@ -63,3 +63,16 @@ give those paths a full cycle, at the price of one cycle of reset latency,
 which the interface specification would have to state. Hold was read before
 the clock tree only. Routing, the clock tree and equivalence of this netlist
 were not run as part of this record.
+
+4. Later run
+============
+
+Run place_j is the placement of the continuous integration run on a clean
+clone of commit f6db541, whose only RTL change after b1e537b clears
+m_feat_tlast with rst_n. Synthesis gave 95,792 cells, and the placed design
+meets setup at SS with 12.2 ps to spare (TNS 0) and hold with 7.6 ps before
+the clock tree. The rst_n paths that failed in place_i now pass, because the
+repair starts from a slightly different netlist, not because of a fix aimed
+at them, so they remain the paths to watch after the clock tree. Placed
+utilization is 54.9%, SLVT 15.4%, and 101,572 cells without taps.
+

@@ -9,3 +9,4 @@ place_g,bdfffa4,lanes8 ba3d79003205cb7a,place,-210.2,-685.1,-7.5,not routed,not 
 place_h,af2d662 with uncommitted RTL edits,lanes8 8b99c2b2f49cffce,place,-237.8,-237.8,-6.0,not routed,not routed,16946.3,57.3,later RTL (97158 cells) in the frozen outline; only rst_n to s_map_tready fails; SLVT 13.1%
 cts_g,af2d662,lanes8 ba3d79003205cb7a,cts,-256.0,-23879.2,not read,not routed,not routed,not read,not read,clock tree on place_g with 4458 hold buffers; figures from the stage report; not analysed
 place_i,b1e537b,lanes8 858848f473326713,place,-16.7,-73.6,-7.7,not routed,not routed,15948,55.0,registered s_map_tready and the folded fit (95711 cells); worst path rst_n to u_transform.issue_count; SLVT 14.4%
+place_j,f6db541,lanes8 ca633e28100e8f0d,place,12.2,0.0,7.6,not routed,not routed,not read,54.9,CI run on a clean clone (8 threads) after m_feat_tlast gained its reset (95792 cells); every endpoint met; SLVT 15.4%

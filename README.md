@@ -11,7 +11,7 @@ at 1.125 GHz at SS with 5% OCV.
 
 <img src="doc/images/placed.png" alt="placed layout" width="420">
 
-The placed layout of run place_i (commit b1e537b): the feature store pair at
+The placed layout of run place_j (commit f6db541): the feature store pair at
 the west, the map banks in facing pairs along the north and south edges.
 
 The specification is the datasheet in doc/plan.rst (Yangqin-LOM lidar
@@ -28,20 +28,20 @@ so every slack here is an estimate.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock | 1.125 GHz at SS, 5% OCV | WNS -16.7 ps, TNS -73.6 ps (placed, ideal clocks) | place_i, b1e537b |
-| Placed timing for this stage | WNS no worse than about -45 ps | met | place_i, b1e537b |
-| Hold at placement | none before the clock tree | WNS -7.7 ps (SS, ideal clocks) | place_i, b1e537b |
-| Cycles per feature | at most 11 | 7.486 (testbench), 7.41 (model) | bench at b1e537b; model |
-| Standard cells | about 48,000 placed, ceiling 96,000 | 95,711 after synthesis, 102,737 placed without taps | synth key 858848f473326713, place_i |
-| SLVT share | at most 25% | 14.4% | place_i, b1e537b |
-| Outline | 54% starting utilization, about 1.3:1 | 244.296 x 189.000 um (46,172 um²), 54.5% at start, 1.299:1 core | place_i, b1e537b |
-| Macros | 10, placed as the datasheet's floorplan | 22 of 22 floorplan and scan checks pass | place_i, b1e537b |
-| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,757 flops, every flop on a chain | place_i, b1e537b |
-| Testbench | every run passes, under 40 s | 12 of 12 runs pass; the stall run also passes on the synthesized netlist | bench at b1e537b; gatesim_dense |
-| Coverage | 90% of lines and of branches | lines 1277 of 1277, branches 577 of 578 | coverage at 3e97ec0 (RTL of b1e537b) |
-| Mutants | sign-off bars (85% of all, 70% of control) | 26 of 30 caught, 18 of 20 in control | bench at b1e537b |
-| Equivalence | placed netlist equal to the RTL | proved, with an X of the RTL taken as don't-care | eqcheck at b1e537b |
-| Early sign-off | pass on the placed design | pass, 5 of 5 checks (lock, placement, exceptions, constrained, sdc) | early at b1e537b |
+| Clock | 1.125 GHz at SS, 5% OCV | WNS +12.2 ps, TNS 0 (placed, ideal clocks); place_i at b1e537b read -16.7 ps | place_j, f6db541 |
+| Placed timing for this stage | WNS no worse than about -45 ps | met | place_j, f6db541 |
+| Hold at placement | none before the clock tree | WNS +7.6 ps (ideal clocks) | place_j, f6db541 |
+| Cycles per feature | at most 11 | 7.486 (testbench), 7.41 (model) | CI bench at f6db541; model |
+| Standard cells | about 48,000 placed, ceiling 96,000 | 95,792 after synthesis, 101,572 placed without taps | synth key ca633e28100e8f0d, place_j |
+| SLVT share | at most 25% | 15.4% | place_j, f6db541 |
+| Outline | 54% starting utilization, about 1.3:1 | 244.296 x 189.000 um (46,172 um²), 54.6% at start, 1.299:1 core | place_j, f6db541 |
+| Macros | 10, placed as the datasheet's floorplan | 22 of 22 floorplan and scan checks pass | place_j, f6db541 |
+| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,757 flops, every flop on a chain | place_j, f6db541 |
+| Testbench | every run passes, under 40 s | 12 of 12 runs pass; the stall run also passes on the synthesized netlist of b1e537b | CI bench at f6db541; gatesim_dense |
+| Coverage | 90% of lines and of branches | lines 1281 of 1281, branches 580 of 581 | CI bench at f6db541 |
+| Mutants | sign-off bars (85% of all, 70% of control) | 27 of 30 caught, 18 of 20 in control | CI bench at f6db541 |
+| Equivalence | placed netlist equal to the RTL | proved, with an X of the RTL taken as don't-care | CI eqcheck at f6db541 |
+| Early sign-off | pass on the placed design | pass (placement, exceptions, constrained, sdc) | CI early at f6db541 |
 
 ## 2. State
 
@@ -56,18 +56,18 @@ Open:
 - The block is about twice the specification's estimate of 48,000 cells. The
   fit alone takes about 38,000 cells, because each of its six power
   iterations needs its own multipliers and norm11 at one record per ISSUE
-  cycles. The placed count (102,737 without taps) is above the ceiling of
+  cycles. The placed count (101,572 without taps) is above the ceiling of
   96,000 that the specification sets for placed cells. The sign-off size check
   compares the synthesized count with 1.5 times that setting, so it does not
   flag this, and the miss stands in tb/pending under that check.
-- The worst placed paths start at the rst_n input, which arrives half a
-  period late. A registered reset copy per region is the planned fix
-  (runs/placement_ready_fix.rst).
+- The tightest placed paths start at the rst_n input, which arrives half a
+  period late. A registered reset copy per region is the planned fix if they
+  fail after the clock tree (runs/placement_ready_fix.rst).
 - The RTL reads past the end of an array in eight places (lom_regs,
   lom_feature_outbuf, lom_lane), so the equivalence check takes an X of the
   RTL as don't-care until they are removed.
-- Six mutants of the last draw survive (four in the fit). They are listed in
-  the test plan (tb/README.rst).
+- Three mutants of the last draw survive. The test plan (tb/README.rst)
+  argues for the survivors why no input at the ports reaches them.
 - The project's own checks (checks/, run by `make signoff`) were run on the
   placed design and on a first clock tree (runs/own_checks.rst). Scan shift
   through all 12 chains, the SLVT share, the stall slack and the four-state
