@@ -123,3 +123,13 @@ export CTS_LITE_POINT          = 7.5 3
 # corner, and flat timing at the SoC reads a few ps worse than the block.
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Setup and hold are repaired again on the global routes. Antennas are
+# repaired on the global routes and after detailed routing, five rounds each.
+export SKIP_INCREMENTAL_REPAIR      = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

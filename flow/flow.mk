@@ -162,3 +162,32 @@ placed-image: | $(call flow_stamp,place)
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/placed_image.tcl > $(FLOW_LOGS)/3_place_image.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/3_place_image.log; exit 1; }
 	@echo "placed-image: $(FLOW_REPORTS)/placed.png"
+
+# ----------------------------------------------------------------------------
+# Routed design
+# ----------------------------------------------------------------------------
+
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+
+# The GDS is merged from the final DEF and the cells' layouts with the
+# platform's technology file and layer map. Its stamp follows the final
+# stage, so the rules of the stages above stay as they are.
+GDS_STAMP := $(FLOW_STAMPS)/gds.$(call content_key,,$(FLOW_KEY_final) gds)
+
+gds: $(GDS_STAMP)
+
+$(GDS_STAMP): | $(call flow_stamp,final)
+	rm -f $(FLOW_STAMPS)/gds.* $(FINAL_GDS)
+	$(ORFS) do-gds
+	@test -s $(FINAL_GDS) || { echo "gds: $(FINAL_GDS) was not written"; exit 1; }
+	touch $@
+
+# Picture of the routed design, with the supply grid left out
+.PHONY: routed-image
+routed-image: | $(call flow_stamp,final)
+	mkdir -p $(FLOW_REPORTS)
+	ROUTED_DEF=$(abspath $(FINAL_DEF)) IMAGE=$(abspath $(FLOW_REPORTS))/routed.png LEF_FILES="$(FLOW_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/routed_image.tcl > $(FLOW_LOGS)/6_routed_image.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/6_routed_image.log; exit 1; }
+	@echo "routed-image: $(FLOW_REPORTS)/routed.png"
