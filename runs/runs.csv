@@ -10,3 +10,6 @@ place_h,af2d662 with uncommitted RTL edits,lanes8 8b99c2b2f49cffce,place,-237.8,
 cts_g,af2d662,lanes8 ba3d79003205cb7a,cts,-256.0,-23879.2,not read,not routed,not routed,not read,not read,clock tree on place_g with 4458 hold buffers; figures from the stage report; not analysed
 place_i,b1e537b,lanes8 858848f473326713,place,-16.7,-73.6,-7.7,not routed,not routed,15948,55.0,registered s_map_tready and the folded fit (95711 cells); worst path rst_n to u_transform.issue_count; SLVT 14.4%
 place_j,f6db541,lanes8 ca633e28100e8f0d,place,12.2,0.0,7.6,not routed,not routed,not read,54.9,CI run on a clean clone (8 threads) after m_feat_tlast gained its reset (95792 cells); every endpoint met; SLVT 15.4%
+cts_a,8a00b92,lanes8 858848f473326713,cts,-75.8,-20210.5,0.9,not routed,not routed,24818,56.0,stock tree from the port with RVT buffers; insertion 400-443 ps at SS; 8445 hold buffers; rst_n to clock gate enables fail
+cts_e,f380e9c,lanes8 after f5d9751,cts,4.1,0.0,10.0,not routed,not routed,24744,56.7,SLVT tree behind a three-buffer trunk; SRAM clocks on own buffers from the register tree; lite_clk 4 delay buffers; 4251 hold buffers
+route_a,9cd3bfd,lanes8 after f5d9751,final,18.4,0.0,-35.8,0,0,25327,57.2,sign-off slack electrical routing clocks (build/signoff/route_a); scan_en hold -35.8 ps in shift mode and unbuffered port; 49 slew pins over 320 ps; trunk rule written as taper
