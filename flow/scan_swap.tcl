@@ -79,7 +79,8 @@ foreach flop $flops {
 }
 
 # Clock gate test enables
-# The RTL's own gates take SE from scan_en, maybe through synthesis buffers.
+# The RTL's own gates take SE from scan_en, maybe through buffers that
+# synthesis or the first setup repair put in.
 # Gates that synthesis inferred have SE tied low, and are moved onto scan_en
 # here so that their registers shift.
 proc scan_enable_source { net } {
@@ -97,8 +98,8 @@ proc scan_enable_source { net } {
     if { [string match TIELO* [$master getName]] } {
       return tie_low
     }
-    if { ![string match BUF* [$master getName]] } {
-      return ""
+    if { ![string match BUF* [$master getName]] && ![string match HB* [$master getName]] } {
+      return "[$master getName] [[$driver getInst] getName]"
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
@@ -120,7 +121,7 @@ foreach inst [$block getInsts] {
       incr inferred
     }
     default {
-      error "scan_swap: clock gate [$inst getName] has SE neither on scan_en nor tied low"
+      error "scan_swap: clock gate [$inst getName] has SE neither on scan_en nor tied low ([scan_enable_source [$enable getNet]])"
     }
   }
   incr gates
