@@ -29,7 +29,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Scan shift is off in functional mode. The scan multiplexers and the test
 # enables of the clock gates are timed in the shift mode's own file.
-set_case_analysis 0 [get_ports scan_en]
+# Layout leaves scan_en free (SCAN_EN_FREE), so that its port gets a buffer
+# and the shift paths get hold repair along with the functional ones.
+if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drive, load and derates

@@ -19,6 +19,9 @@ export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/func.sdc
 # SDC_FILE is gone from the environment by the clock tree step.
 export BLOCK_SDC_FILE      = $(SDC_FILE)
 
+# scan_en stays free in layout, see the functional constraints.
+export SCAN_EN_FREE        = 1
+
 export NUM_CORES           ?= 8
 
 # ----------------------------------------------------------------------------
@@ -75,6 +78,11 @@ export FASTROUTE_TCL           = $(FLOW_DIR)/route_layers.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY           = 0.62
+
+# Repair keeps slew and load 20% under Liberty's limits, since routed wires
+# came out up to 14% over them where repair had left no margin.
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 
@@ -110,9 +118,9 @@ export CTS_BUF_LIST            = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12
 export CTS_SRAM_BUFFER         = BUFx4f_ASAP7_75t_SL
 export CTS_SRAM_BUFFER_DELAY   = 50
 
-# lite_clk delay buffers at its port, each about 25 ps at SS
-export CTS_LITE_CELL           = BUFx4_ASAP7_75t_L
-export CTS_LITE_STEP           = 25
+# lite_clk delay buffers at its port, each about 20 ps between SS and FF
+export CTS_LITE_CELL           = BUFx4_ASAP7_75t_SL
+export CTS_LITE_STEP           = 20
 export CTS_LITE_POINT          = 7.5 3
 
 # ----------------------------------------------------------------------------
