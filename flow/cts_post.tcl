@@ -81,15 +81,23 @@ foreach item $::sram_clock_pins {
 
 # lite_clk balance
 # lite_clk reaches its few registers far sooner than clk reaches its own.
-# Buffers at its root bring its mean arrival at SS to that of clk, so the
-# crossings between the two need no hold padding.
-set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival lite_clk slow]}]
+# Buffers of the clock tree's own Vt at its root bring its mean arrival to
+# that of clk, taken over SS and FF together, so the crossings between the
+# two need no hold padding at either corner.
+proc lite_clk_gap {} {
+  set gap 0.0
+  foreach corner {slow fast} {
+    set gap [expr {$gap + ([mean_clock_arrival clk $corner] - [mean_clock_arrival lite_clk $corner]) / 2.0}]
+  }
+  return $gap
+}
+set gap [lite_clk_gap]
 set count 0
-while {$gap > $::env(CTS_LITE_STEP) / 2.0 && $count < 20} {
+while {$gap > $::env(CTS_LITE_STEP) / 2.0 && $count < 24} {
   insert_buffer -buffer_cell $::env(CTS_LITE_CELL) -net lite_clk -location $::env(CTS_LITE_POINT) \
     -buffer_name lite_clk_delay -net_name lite_clk_delay
   estimate_parasitics -placement
-  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival lite_clk slow]}]
+  set gap [lite_clk_gap]
   incr count
 }
 foreach corner {slow fast} {

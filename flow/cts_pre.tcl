@@ -40,7 +40,9 @@ foreach inst $trunk_insts {
 set ::clock_trunk_end $trunk_net
 
 # Trunk rule
-create_ndr -name clk_trunk -width *2 -spacing *2
+# Double spacing at the default width, since the router draws no wire wider
+# than the layers' width tables allow.
+create_ndr -name clk_trunk -spacing *2
 foreach net $::clock_trunk_nets { assign_ndr -ndr clk_trunk -net $net }
 
 if {[info exists ::env(CTS_TRUNK_TCL)]} { source $::env(CTS_TRUNK_TCL) }
