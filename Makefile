@@ -165,7 +165,7 @@ SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-cloc
 
 # The whole run from the final layout, then the project's checks. All of
 # them run, and the target fails if any of them failed.
-signoff: | $(call flow_stamp,final)
+signoff: | $(GDS_STAMP)
 	status=0; \
 	 signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	 for check in $(SIGNOFF_CHECKS); do \

@@ -6,10 +6,10 @@
 # its own under CHECKS_OUT and fails when an input is missing.
 
 CHECKS_OUT    ?= $(BUILD)/checks
-FINAL_DB      ?= $(FLOW_RESULTS)/6_final.odb
-FINAL_DEF     ?= $(FLOW_RESULTS)/6_final.def
-FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-FINAL_SPEF    ?= $(FLOW_RESULTS)/6_final.spef
+FINAL_DB      ?= $(ECO_RESULTS)/6_final.odb
+FINAL_DEF     ?= $(ECO_RESULTS)/6_final.def
+FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
+FINAL_SPEF    ?= $(ECO_RESULTS)/6_final.spef
 
 # Fails the recipe when a named input is missing.
 need_inputs = for file in $(1); do [ -f "$$file" ] || { echo "$(2): $$file is missing"; exit 1; }; done

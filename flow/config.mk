@@ -141,3 +141,12 @@ export SETUP_SLACK_MARGIN      = 0
 export SKIP_INCREMENTAL_REPAIR      = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The ECO stage repairs with the margins of the stages above. Its repair
+# commands use options of the router's own, so its hook stands with the
+# other tool files.
+export ECO_REPAIR_TCL          = $(PROJECT_ROOT)/tools/eco_repair.tcl

@@ -46,6 +46,7 @@ FLOW_KEY_cts       := $(call content_key,flow/cts_pre.tcl flow/cts_post.tcl tool
                         $(call config_section,Timing repair))
 FLOW_KEY_route     := $(call content_key,,$(FLOW_KEY_cts) $(call config_section,Routing))
 FLOW_KEY_final     := $(call content_key,,$(FLOW_KEY_route) final)
+FLOW_KEY_eco       := $(call content_key,flow/eco.tcl tools/eco_repair.tcl,$(FLOW_KEY_final) $(call config_section,ECO))
 
 flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
 
@@ -59,12 +60,13 @@ PLACED_DEF     := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 FLOORPLAN_DEF  := $(FLOW_RESULTS)/2_floorplan.def
 
-.PHONY: floorplan place cts route final gds
+.PHONY: floorplan place cts route final eco gds
 floorplan: $(call flow_stamp,floorplan)
 place:     $(call flow_stamp,place)
 cts:       $(call flow_stamp,cts)
 route:     $(call flow_stamp,route)
-final gds: $(call flow_stamp,final)
+final:     $(call flow_stamp,final)
+eco:       $(call flow_stamp,eco)
 
 # Every stage first takes back the stamps of its own and later stages.
 flow_begin = mkdir -p $(FLOW_STAMPS) && rm -f $(foreach stage,$(1),$(FLOW_STAMPS)/$(stage).*)
@@ -75,7 +77,7 @@ flow_export = { echo 'read_db $(abspath $(1)).odb'; echo 'write_def $(abspath $(
               $(PNR_BATCH) $(1).export.tcl > $(FLOW_LOGS)/$(notdir $(1))_export.log 2>&1
 
 $(call flow_stamp,netlist): | $(SYNTH_STAMP)
-	$(call flow_begin,netlist floorplan place cts route final)
+	$(call flow_begin,netlist floorplan place cts route final eco)
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -84,7 +86,7 @@ $(call flow_stamp,netlist): | $(SYNTH_STAMP)
 	touch $@
 
 $(call flow_stamp,floorplan): | $(call flow_stamp,netlist)
-	$(call flow_begin,floorplan place cts route final)
+	$(call flow_begin,floorplan place cts route final eco)
 	$(ORFS) do-floorplan
 	$(call flow_export,$(FLOW_RESULTS)/2_floorplan)
 	touch $@
@@ -92,25 +94,46 @@ $(call flow_stamp,floorplan): | $(call flow_stamp,netlist)
 # Placement runs through detailed placement, so that the placed design handed
 # to sign-off and to the equivalence check is legal and carries its chains.
 $(call flow_stamp,place): | $(call flow_stamp,floorplan)
-	$(call flow_begin,place cts route final)
+	$(call flow_begin,place cts route final eco)
 	$(ORFS) do-place
 	$(call flow_export,$(FLOW_RESULTS)/3_place,netlist)
 	$(MAKE) --no-print-directory check-placed
 	touch $@
 
 $(call flow_stamp,cts): | $(call flow_stamp,place)
-	$(call flow_begin,cts route final)
+	$(call flow_begin,cts route final eco)
 	$(ORFS) do-cts
 	touch $@
 
 $(call flow_stamp,route): | $(call flow_stamp,cts)
-	$(call flow_begin,route final)
+	$(call flow_begin,route final eco)
 	$(ORFS) do-route
 	touch $@
 
 $(call flow_stamp,final): | $(call flow_stamp,route)
-	$(call flow_begin,final)
+	$(call flow_begin,final eco)
 	$(ORFS) do-finish
+	touch $@
+
+# The ECO stage repairs what routing left on the final database, in a flow
+# variant of its own, and that variant's final database, DEF, netlist and
+# GDS are the block's results.
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(TOP)/$(ECO_VARIANT)
+ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+
+$(call flow_stamp,eco): | $(call flow_stamp,final)
+	$(call flow_begin,eco)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	@grep -E '^eco: ' $(ECO_LOGS)/6_0_eco.log
+	@grep -q '^SCRIPT DONE' $(ECO_LOGS)/6_0_eco.log || { echo "eco: the script did not finish"; exit 1; }
+	cp $(ECO_RESULTS)/6_0_eco.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_0_eco.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -167,27 +190,27 @@ placed-image: | $(call flow_stamp,place)
 # Routed design
 # ----------------------------------------------------------------------------
 
-FINAL_DEF := $(FLOW_RESULTS)/6_final.def
-FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+FINAL_DEF := $(ECO_RESULTS)/6_final.def
+FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 
 # The GDS is merged from the final DEF and the cells' layouts with the
 # platform's technology file and layer map. Its stamp follows the final
 # stage, so the rules of the stages above stay as they are.
-GDS_STAMP := $(FLOW_STAMPS)/gds.$(call content_key,,$(FLOW_KEY_final) gds)
+GDS_STAMP := $(FLOW_STAMPS)/gds.$(call content_key,,$(FLOW_KEY_eco) gds)
 
 gds: $(GDS_STAMP)
 
-$(GDS_STAMP): | $(call flow_stamp,final)
+$(GDS_STAMP): | $(call flow_stamp,eco)
 	rm -f $(FLOW_STAMPS)/gds.* $(FINAL_GDS)
-	$(ORFS) do-gds
+	$(ORFS_ECO) do-gds
 	@test -s $(FINAL_GDS) || { echo "gds: $(FINAL_GDS) was not written"; exit 1; }
 	touch $@
 
 # Picture of the routed design, with the supply grid left out
 .PHONY: routed-image
-routed-image: | $(call flow_stamp,final)
+routed-image: | $(call flow_stamp,eco)
 	mkdir -p $(FLOW_REPORTS)
 	ROUTED_DEF=$(abspath $(FINAL_DEF)) IMAGE=$(abspath $(FLOW_REPORTS))/routed.png LEF_FILES="$(FLOW_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/routed_image.tcl > $(FLOW_LOGS)/6_routed_image.log 2>&1 \
-	  || { tail -n 20 $(FLOW_LOGS)/6_routed_image.log; exit 1; }
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/routed_image.tcl > $(ECO_LOGS)/6_routed_image.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/6_routed_image.log; exit 1; }
 	@echo "routed-image: $(FLOW_REPORTS)/routed.png"
