@@ -5,10 +5,13 @@
 include = "signoff/yangqin_lom.limits.toml"
 design  = "design.json"
 
+# lite_clk is clk divided by two upstream with rising edges aligned.
+related_clocks = [["clk", "lite_clk"]]
+
 [files]
 synth = "build/synth/lanes8/yangqin_lom.v"
-def   = "build/flow/results/asap7/yangqin_lom/base/6_final.def"
-gds   = "build/flow/results/asap7/yangqin_lom/base/6_final.gds"
+def   = "build/flow/results/asap7/yangqin_lom/eco/6_final.def"
+gds   = "build/flow/results/asap7/yangqin_lom/eco/6_final.gds"
 
 # Modes
 [[mode]]
@@ -32,3 +35,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after the floorplan, so the RTL has the ports but no chains"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "BRESP and RRESP are always OKAY, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of an address is ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no writable register field reaches bit 24, so byte lane 3 of a write is ignored"
