@@ -68,7 +68,10 @@ export MACRO_ROWS_HALO_Y       = 1.08
 
 export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 
-export MIN_ROUTING_LAYER       = M1
+# The router draws no M1 wire. Its M1 jumpers between two accesses of one
+# pin covered the cell's own V0 and broke V0.M1.AUX.3 at sign-off DRC, so M1
+# is reached only at the cells' pins.
+export MIN_ROUTING_LAYER       = M2
 export MIN_CLK_ROUTING_LAYER   = M4
 export MAX_ROUTING_LAYER       = M7
 export FASTROUTE_TCL           = $(FLOW_DIR)/route_layers.tcl
