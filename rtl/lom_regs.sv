@@ -314,8 +314,9 @@ module lom_regs (
 
   assign s_axil_rresp = 2'b00;
 
-  // Sums JTJ[0..20] and JTR[0..5] sit at 0x100 + 8k, low word first
-  logic [SUMS-1:0][47:0] sums;
+  // Sums JTJ[0..20] and JTR[0..5] sit at 0x100 + 8k, low word first. The
+  // index reaches 31, so the view is padded with zero words past JTR[5].
+  logic [31:0][47:0]     sums;
   logic [4:0]            sum_index;
   logic                  sum_hit;
   logic                  sum_high;
@@ -325,7 +326,7 @@ module lom_regs (
   logic [15:0]           latch_bits;
   logic [15:0]           high_bits;
 
-  assign sums      = {jtr, jtj};
+  assign sums      = {{(32 - SUMS){48'd0}}, jtr, jtj};
   assign sum_index = read_word[5:1];
   assign sum_hit   = (read_word[9:6] == ADDR_JTJ0[11:8]) & (sum_index < 5'(SUMS));
   assign sum_high  = read_word[0];
@@ -349,10 +350,13 @@ module lom_regs (
     end
   end
 
-  // Pose words sit at word addresses 16 to 27
-  logic       pose_hit;
-  logic [3:0] pose_index;
+  // Pose words sit at word addresses 16 to 27. The index reaches 15, so
+  // the view is padded with zero words past T2.
+  logic [15:0][15:0] pose_words;
+  logic              pose_hit;
+  logic [3:0]        pose_index;
 
+  assign pose_words = {{4{16'd0}}, pose};
   assign pose_index = 4'(read_word - POSE_WORD);
   assign pose_hit   = (read_word >= POSE_WORD) & (read_word < POSE_WORD + 10'd12);
 
@@ -366,7 +370,7 @@ module lom_regs (
         read_value = sum_selected[31:0];
       end
     end else if (pose_hit) begin
-      read_value = {{16{pose[pose_index][15]}}, pose[pose_index]};
+      read_value = {{16{pose_words[pose_index][15]}}, pose_words[pose_index]};
     end else begin
       case ({read_word, 2'b00})
         ADDR_ID:              read_value = BLOCK_ID;
