@@ -118,7 +118,14 @@ module lom_feature_outbuf (
   // Output register
   // ==========================================================================
 
-  logic out_clk;
+  // The read pointer is four bits wide, so the views of the ring are
+  // padded with a zero entry, which the pointer never selects.
+  logic [15:0][63:0] read_data;
+  logic [15:0]       read_last;
+  logic              out_clk;
+
+  assign read_data = {{(16 - SLOTS){64'd0}}, slot_data};
+  assign read_last = {{(16 - SLOTS){1'b0}}, slot_last};
 
   lom_clock_gate u_out_gate (
     .clk       (clk),
@@ -128,7 +135,7 @@ module lom_feature_outbuf (
   );
 
   always_ff @(posedge out_clk) begin
-    m_feat_tdata <= slot_data[read_slot];
+    m_feat_tdata <= read_data[read_slot];
   end
 
   // TLAST is a control output, so it is cleared by rst_n and never unknown
@@ -136,7 +143,7 @@ module lom_feature_outbuf (
     if (!rst_n) begin
       m_feat_tlast <= 1'b0;
     end else if (load) begin
-      m_feat_tlast <= slot_last[read_slot];
+      m_feat_tlast <= read_last[read_slot];
     end
   end
 
