@@ -60,13 +60,9 @@ fi
 # Job
 # ----------------------------------------------------------------------------
 
-# An x of the RTL (undriven bits, a full case) may take any value in the
-# netlist only where the reference's findings name one.
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/reference.found"; then
-  golden_x=dont_care
-fi
-
+# The netlist must agree whatever value an x of the RTL holds. The findings
+# name one x, the default arm of the output buffer's TLAST flag write, which
+# no input selects because its two conditions exclude each other.
 libs_yaml=$(printf "'%s', " $EQUIV_LIBS)
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -76,7 +72,7 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [${libs_yaml%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk', 'lite_clk']
 control_rule: off
@@ -94,7 +90,7 @@ status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -n 5 run.log
 case $status in
-  0) echo "eqcheck: equivalent (golden_x $golden_x)" ;;
+  0) echo "eqcheck: equivalent (golden_x free)" ;;
   1) echo "eqcheck: NOT equivalent, see $work/report.json" ;;
   2) echo "eqcheck: no answer (undecided or out of budget), see $work/report.json" ;;
   *) echo "eqcheck: could not run (exit $status), see $work/run.log" ;;
