@@ -16,9 +16,22 @@ define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M7}
 
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12}  -spacing {0.072} -pitch {5.4}  -offset {0.300}
-add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4}  -offset {0.513}
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.32}  -pitch {10.8} -offset {2.0}
+
+# Straps
+# Each via stack from the rails up to M5 has about 20 ohm and the rails are
+# thin, so each net has an M5 strap every 2.16 um. Closer or wider M5
+# straps take M3 and M4 tracks under their via stacks. The straps of the two
+# nets stand in pairs, which leaves wider gaps for signals.
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12}  -spacing {0.072} -pitch {2.16} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {2.16} -offset {0.513}
+
+# The SoC grid is assumed to feed the M7 straps only under its M8 straps,
+# 43.2 um apart for each rail, so M7 carries the current up to 43 um along
+# the core. VSS is first fed 43.2 um above the core's lower edge and VDD
+# 21.6 um, so VSS takes two of every three straps.
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -pitch {2.7} -offset {0.500} -nets {VSS}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -pitch {2.7} -offset {1.400} -nets {VDD}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -pitch {2.7} -offset {2.300} -nets {VSS}
 
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
@@ -32,8 +45,10 @@ add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The fakerams' supply pins are M4 stripes across the whole macro. M5 straps
 # over each macro reach them, and the core M6 and M7 straps pass above.
 # The halo stays inside the rows' own cut-back, since the macro tops are off
-# the row grid.
-set halo $::env(MACRO_HALO)
+# the row grid. It is half the placement halo: at the full halo the core M5
+# straps stop short of the rail along the top edge of the feature store, which
+# then has no via up.
+set halo 0.5
 define_pdn_grid -name {macro} -voltage_domains {CORE} -macro -default \
   -halo [list $halo $halo $halo $halo]
 
