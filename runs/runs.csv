@@ -13,3 +13,5 @@ place_j,f6db541,lanes8 ca633e28100e8f0d,place,12.2,0.0,7.6,not routed,not routed
 cts_a,8a00b92,lanes8 858848f473326713,cts,-75.8,-20210.5,0.9,not routed,not routed,24818,56.0,stock tree from the port with RVT buffers; insertion 400-443 ps at SS; 8445 hold buffers; rst_n to clock gate enables fail
 cts_e,f380e9c,lanes8 after f5d9751,cts,4.1,0.0,10.0,not routed,not routed,24744,56.7,SLVT tree behind a three-buffer trunk; SRAM clocks on own buffers from the register tree; lite_clk 4 delay buffers; 4251 hold buffers
 route_a,9cd3bfd,lanes8 after f5d9751,final,18.4,0.0,-35.8,0,0,25327,57.2,sign-off slack electrical routing clocks (build/signoff/route_a); scan_en hold -35.8 ps in shift mode and unbuffered port; 49 slew pins over 320 ps; trunk rule written as taper
+ir_b,246bb51,lanes8 ca633e28100e8f0d,route,11.3,0.0,10.1,0,0,25327,57,grid of 246bb51; check-ir VDD 57.83 mV and VSS 99.21 mV on 4_cts; slack is the estimate after repair at global routing; not finished
+ir_f,3545c10 (1dd5ad2 on main),lanes8 ca633e28100e8f0d,final,19.4,0.0,4.1,0,0,25374,57,new grid; check-ir VDD 19.58 mV and VSS 22.85 mV on 4_cts and 19.35 mV and 22.31 mV on 6_final (ir_g); sign-off grid and routing pass; sign-off drc fails on one V0.M1.AUX.3 marker between two cells
