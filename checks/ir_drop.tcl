@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The SoC grid above the block is not known yet. Its M8 straps are assumed
-# at a pitch of 43.2 um for each rail, four of the block's M7 pitches, with
-# VDD at half a pitch above the core's lower edge and VSS half way between.
+# at a pitch of 43.2 um for each rail, with VDD at half a pitch above the
+# core's lower edge and VSS half way between.
 # Each crossing of such a strap with a block M7 strap of the same net is an
 # ideal source, so the drop in M8 and M9 is the SoC's share of the budget
 # and is not counted here.

@@ -388,11 +388,43 @@ irq and scan on the south edge; clocks and resets at the southwest corner.
 
 The grid has M1 and M2 rails and straps on M5, M6 and M7, with M5 straps over
 the macros to reach their M4 pins. The block's supply pins are its M7 straps.
+The following table gives the straps.
+
+=====  ========  =========  ==========================================
+Layer  Width     Pitch      Arrangement
+=====  ========  =========  ==========================================
+M5     0.12 um   2.16 um    a VDD and a VSS strap side by side
+M6     0.288 um  2.16 um    a VDD and a VSS strap side by side
+M7     0.544 um  2.7 um     VSS, VDD and VSS, 60% of the layer
+=====  ========  =========  ==========================================
+
+VSS takes two of every three M7 straps, because the assumed SoC straps below
+leave its southern strip the longest one without a feed.
+
 Static drop is at most 2% per rail, with 4 mW per 256x64 macro and 6 mW per
 256x128 macro.
 
 The SoC grid above the block is not yet known. The IR analysis assumes SoC M8
-straps of each rail at a pitch of 43.2 um (four M7 pitches), with VDD half a
+straps of each rail at a pitch of 43.2 um, with VDD half a
 pitch above the core's lower edge and VSS half way between. It feeds the block
 where these straps cross its M7 straps of the same net. The drop in M8 and M9
 is the SoC's share of the budget and is not counted in the block's 2%.
+
+13. Outline and RTL freeze
+==========================
+
+The outline was sized from the first synthesis of the whole RTL at
+LANES = 8 (96,094 cells, 15,507 um² of standard cells with scan flops and
+8,427 um² of SRAM macros) at 54% starting utilization and about 1.3:1. It is
+frozen together with the RTL. The following table gives it.
+
+======  ===================  ===========
+Item    Size (um)            Area (um²)
+======  ===================  ===========
+Die     244.296 x 189.000    46,172
+Core    239.976 x 184.680    44,319
+======  ===================  ===========
+
+The core lies 2.16 um inside the die on every side. The RTL is frozen with
+the outline. A later change to the RTL must name, in its commit message, the
+report, review finding or failing test that calls for it.
