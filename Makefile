@@ -119,15 +119,25 @@ EQUIV_DIR    := $(BUILD)/equiv
 EQUIV_KEY    := $(call content_key,$(EQUIV),$(EQUIV_VERSION) $(SYNTH_VERSION) wall=$(EQUIV_WALL))
 EQUIV_PLACED := $(EQUIV_DIR)/placed/stamp.$(call content_key,,$(EQUIV_KEY) $(FLOW_KEY_place))
 EQUIV_SYNTH  := $(EQUIV_DIR)/synth/stamp.$(call content_key,,$(EQUIV_KEY) $(SYNTH_KEY))
+EQUIV_FINAL  := $(EQUIV_DIR)/final/stamp.$(call content_key,,$(EQUIV_KEY) $(FLOW_KEY_eco))
 
-.PHONY: eqcheck eqcheck-synth
+.PHONY: eqcheck eqcheck-synth eqcheck-final
 eqcheck: $(EQUIV_PLACED)
 eqcheck-synth: $(EQUIV_SYNTH)
+eqcheck-final: $(EQUIV_FINAL)
 
 $(EQUIV_PLACED): | $(call flow_stamp,place)
 	mkdir -p $(EQUIV_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/rtl.f
 	$(call equiv_run,$(EQUIV_DIR)/placed,$(abspath $(PLACED_NETLIST)),$(abspath $(SYNTH_DIR)/hints),$(abspath $(EQUIV_DIR)/rtl.f))
+	touch $@
+
+# The final netlist against the RTL stands in for the sign-off rtl check,
+# which fails on this design after it reads the RTL a second time (tb/pending).
+$(EQUIV_FINAL): | $(call flow_stamp,eco)
+	mkdir -p $(EQUIV_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/rtl.f
+	$(call equiv_run,$(EQUIV_DIR)/final,$(abspath $(ECO_RESULTS)/6_final.v),$(abspath $(SYNTH_DIR)/hints),$(abspath $(EQUIV_DIR)/rtl.f))
 	touch $@
 
 $(EQUIV_SYNTH): | $(SYNTH_STAMP)
@@ -161,7 +171,8 @@ bench:
 # The project's own checks of what the sign-off command does not measure.
 # Every target named here must exist, so a check that is missing fails.
 include checks/checks.mk
-SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-clock-tree check-slvt check-stall check-ir
+SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-clock-tree check-slvt check-stall check-ir \
+                  eqcheck-final
 
 # The whole run from the final layout, then the project's checks. All of
 # them run, and the target fails if any of them failed.
