@@ -15,3 +15,6 @@ cts_e,f380e9c,lanes8 after f5d9751,cts,4.1,0.0,10.0,not routed,not routed,24744,
 route_a,9cd3bfd,lanes8 after f5d9751,final,18.4,0.0,-35.8,0,0,25327,57.2,sign-off slack electrical routing clocks (build/signoff/route_a); scan_en hold -35.8 ps in shift mode and unbuffered port; 49 slew pins over 320 ps; trunk rule written as taper
 ir_b,246bb51,lanes8 ca633e28100e8f0d,route,11.3,0.0,10.1,0,0,25327,57,grid of 246bb51; check-ir VDD 57.83 mV and VSS 99.21 mV on 4_cts; slack is the estimate after repair at global routing; not finished
 ir_f,3545c10 (1dd5ad2 on main),lanes8 ca633e28100e8f0d,final,19.4,0.0,4.1,0,0,25374,57,new grid; check-ir VDD 19.58 mV and VSS 22.85 mV on 4_cts and 19.35 mV and 22.31 mV on 6_final (ir_g); sign-off grid and routing pass; sign-off drc fails on one V0.M1.AUX.3 marker between two cells
+full_a,246bb51,lanes8 ca633e28100e8f0d,final,18.4,0.0,-35.8,0,1,16714,57.1,whole sign-off on the rebuild of route_a; fails size structure crossings slack electrical drc record (runs/signoff_whole.rst)
+route_b,2acbcbc,lanes8 ca633e28100e8f0d,eco,18.5,0.0,9.5,0,1,17089,57.6,scan_en free in layout; 20% slew margin; ECO 1043 hold buffers; whole sign-off full_b fails rtl and drc (V0.M1.AUX.3 from M1 router jumpers)
+route_c,2e165e0,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,signals from M2; rebuilt grid; RTL without reads past array ends; whole sign-off full_c fails only rtl (tool); check-ir VDD 4.40% VSS 3.96%
