@@ -7,7 +7,7 @@ SHELL         := bash
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 
-THREADS ?= 4
+THREADS ?= 8
 
 include tools/tools.mk
 

@@ -119,18 +119,20 @@ reference model.
 
 The following table lists the main commands, run from the repository's root.
 Every stage saves its database under build/ and is redone only when the
-content of its inputs changes.
+content of its inputs changes. The layout runs on 8 threads (THREADS), the
+count of every recorded run, because another count gives another layout.
 
 | Command | Result |
 |---|---|
 | `make ci` | the test of continuous integration (.ci/run), about 15 minutes on 8 threads |
-| `make gds THREADS=8` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 9 minutes |
-| `make signoff THREADS=8` | the whole sign-off run and the project's own checks (checks/), about an hour |
+| `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 9 minutes |
+| `make signoff` | the whole sign-off run and the project's own checks (checks/), about an hour |
 | `make routed-image` | picture of the routed layout |
 | `make bench` | sign-off's lock, design, bench and mutants checks |
 | `make synth` | synthesized netlist in build/synth/ |
 | `make place` | floorplan, scan, placement and the placed check in build/flow/ |
 | `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make eqcheck-final` | equivalence of the final netlist with the RTL |
 | `make early` | early sign-off of the placed design |
 | `make check-floorplan` | floorplan and scan check of the placed design |
 | `python3 model/check_model.py` | self-check of the model and of the committed cases |
