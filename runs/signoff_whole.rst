@@ -198,6 +198,9 @@ registers of the final netlist are the RTL's, and the sign-off equiv check
 passed. The equivalence checker proved the final netlist equal to the RTL
 with every RTL x taken as free (``make eqcheck-final``, 45 s), and that
 proof stands in. The miss stands in tb/pending as a fault of the command.
+With that row, run rtl_retry (``--only lock,rtl``, 4 threads, on the same
+layout with nothing else running) failed in the same way on the same 338
+registers after 20 minutes, and the check read OPEN.
 
 The project's own checks on route_c passed except the static IR drop at the
 assumed SoC straps (VDD 4.40%, VSS 3.96%). Insertion delay of clk was

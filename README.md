@@ -21,8 +21,9 @@ odometry engine datasheet). Ports and registers are in doc/interface.rst
 that cover them are in doc/design_review.rst.
 
 The block is not signed off. The last whole sign-off run (full_c) ended in
-SIGNOFF FAIL on the rtl check alone, a fault of the sign-off command that
-tb/pending lists, and the project's own static IR drop check fails
+SIGNOFF FAIL on the rtl check alone, a fault of the sign-off command. Once
+tb/pending listed it, a repeat of that check (run rtl_retry) failed in the
+same way and read OPEN. The project's own static IR drop check fails
 (section 2).
 
 The RTL and the outline are frozen (datasheet, section 13). The last RTL
@@ -73,7 +74,7 @@ Open:
   of the RTL, reads the RTL again optimised, and there finds no partner for
   registers that the final netlist holds under their RTL names. The same
   check passed on the layout of run route_a and on that of commit 727f0d3.
-  This is listed in tb/pending as a fault of the command ('tool:'), and
+  This is listed in tb/pending as a fault of the command (OPEN in run rtl_retry) ('tool:'), and
   `make eqcheck-final` stands in: it proves the final netlist equal to the
   RTL with every RTL x free. Every other check of run full_c passed.
 - The project's own static IR check misses 2% on both rails (VDD 4.40%,
