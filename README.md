@@ -74,9 +74,10 @@ Open:
   of the RTL, reads the RTL again optimised, and there finds no partner for
   registers that the final netlist holds under their RTL names. The same
   check passed on the layout of run route_a and on that of commit 727f0d3.
-  This is listed in tb/pending as a fault of the command (OPEN in run rtl_retry) ('tool:'), and
-  `make eqcheck-final` stands in: it proves the final netlist equal to the
-  RTL with every RTL x free. Every other check of run full_c passed.
+  It is listed in tb/pending as a fault of the command ('tool:'), and reads
+  OPEN in run rtl_retry. `make eqcheck-final` stands in: it proves the final
+  netlist equal to the RTL with every RTL x free. Every other check of run
+  full_c passed.
 - The project's own static IR check misses 2% on both rails (VDD 4.40%,
   VSS 3.96% on route_c). The grid was rebuilt (runs/pdn_ir.rst), which took
   the drop on the clock-tree database from 8.3% and 14.2% to 2.8% and 3.3%.
