@@ -194,8 +194,8 @@ ci:
 
 .PHONY: help keys clean
 help:
-	@echo "targets: synth units floorplan place cts route final eqcheck eqcheck-synth"
-	@echo "         bench early check-placed check-floorplan placed-image signoff ci keys clean"
+	@echo "targets: synth units floorplan place cts route final eco gds eqcheck eqcheck-synth eqcheck-final"
+	@echo "         bench early check-placed check-floorplan placed-image routed-image signoff ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"
 
 keys:
