@@ -96,8 +96,9 @@ Open:
 - Setup slack in the flow's own extraction is +1.0 ps and +12.3 ps at
   sign-off. Hold is held 10 ps above zero in the block, for flat timing at
   the SoC.
-- Three mutants of the last draw survive in the sign-off run, and the test
-  plan (tb/README.rst) argues why no input reaches them.
+- Five mutants of the last draw survive in the sign-off run (three of 30
+  over all modules, two of 20 in control logic), and the test plan
+  (tb/README.rst) argues why no input reaches them.
 - The DRC deck runs on 95 of the die's 475 windows, so the rest of the die
   is not checked. The fakeram macros are empty in the GDS (the platform
   ships no layout for them).
