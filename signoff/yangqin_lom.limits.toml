@@ -78,3 +78,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_feature"   # FIGURE cycles_per_feature of the sustained workload
 max = 11.0
+
+[[goal]]
+figure = "die_area_um2"               # frozen outline at RTL freeze: 244.296 x 189.000 um
+max = 46172.0
