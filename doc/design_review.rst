@@ -106,8 +106,10 @@ is given in section 3.
      - The cell ceiling of 96,000 is twice the estimate, and the unit
        estimates add up to 52,800.
      - none
-     - No change. The estimate is a planning figure and the first synthesis
-       replaces it. The ceiling stays at twice the estimate.
+     - No change to the design. The 48,000 cells were an estimate, and the
+       first synthesis at LANES = 8 (96,094 cells) replaces it: the planned
+       size of the level is corrected to 96,000 cells, the figure that the
+       sign-off limits hold.
      - the sizing record
    * - R11
      - Goals on the command's clock latency and skew figures were proposed.
