@@ -132,16 +132,47 @@ CORNER_LIBS_TT := $(subst _SS_,_TT_,$(CORNER_LIBS_SS))
 IR_DB          ?= $(FINAL_DB)
 IR_OUT         := $(CHECKS_OUT)/ir
 
-.PHONY: check-ir
-check-ir:
+# Standard-cell activity comes from the workload run on the final netlist,
+# one SAIF for each phase, from the CTRL write that starts it to its irq.
+ACTIVITY_NETLIST ?= $(FINAL_NETLIST)
+ACTIVITY_OUT     := $(CHECKS_OUT)/activity
+ACTIVITY_PHASES  := select map match
+ACTIVITY_STAMP   := $(ACTIVITY_OUT)/stamp
+ACTIVITY_SAIF    := $(foreach phase,$(ACTIVITY_PHASES),$(phase)=$(abspath $(ACTIVITY_OUT))/$(phase).saif)
+ACTIVITY_INPUTS  := $(ACTIVITY_NETLIST) checks/activity_window.sv $(TOOLS_DIR)/gate_sim.sh $(CELL_MODELS) design.json \
+                    $(wildcard tb/*.sv) $(wildcard tests/cases/workload/*.hex)
+
+.PHONY: activity check-ir
+activity: $(ACTIVITY_STAMP)
+
+$(ACTIVITY_STAMP): $(ACTIVITY_INPUTS)
+	@$(call need_inputs,$^,activity)
+	rm -rf $(ACTIVITY_OUT) && mkdir -p $(ACTIVITY_OUT)
+	GATE_SIM_OUT=$(ACTIVITY_OUT) GATE_SIM_NETLIST=$(ACTIVITY_NETLIST) GATE_SIM_WINDOW=checks/activity_window.sv \
+	  GATE_SIM_ACTIVITY="$(ACTIVITY_PHASES)" SIM_THREADS=$(THREADS) $(TOOLS_DIR)/gate_sim.sh workload
+	touch $@
+
+check-ir: $(ACTIVITY_STAMP)
 	@$(call need_inputs,$(IR_DB) $(CORNER_LIBS_TT) $(call spef_of,$(IR_DB)),check-ir)
 	rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)
 	@status=0; \
 	 CHECK_DB=$(abspath $(IR_DB)) CHECK_SDC=$(abspath $(SDC_FUNC)) SET_RC=$(CHECK_SET_RC) \
 	 CHECK_SPEF=$(call spef_of,$(IR_DB)) CHECK_LIBS="$(CORNER_LIBS_TT)" CHECK_OUT=$(abspath $(IR_OUT)) \
+	 CHECK_SAIF="$(ACTIVITY_SAIF)" \
 	   $(PNR_BATCH) checks/ir_drop.tcl > $(IR_OUT)/ir.log 2>&1 || status=$$?; \
-	 grep -E '^(PASS|FAIL|sources:) ' $(IR_OUT)/ir.log || true; \
+	 grep -E '^(PASS|FAIL|SENS|sources:) ' $(IR_OUT)/ir.log || true; \
 	 if [ $$status -ne 0 ]; then \
 	   grep -E '^(\[ERROR|Error)' $(IR_OUT)/ir.log | head -n 5 || true; \
 	   echo "check-ir: failed, log $(IR_OUT)/ir.log"; exit 1; \
 	 fi
+
+# Drop maps of the last check-ir run, one picture for each activity case
+.PHONY: ir-maps
+ir-maps:
+	@$(call need_inputs,$(IR_OUT)/outlines.csv $(IR_OUT)/VDD.vsrc $(IR_OUT)/VSS.vsrc,ir-maps)
+	for case in uniform $(ACTIVITY_PHASES); do \
+	  python3 checks/ir_map.py --voltages $(IR_OUT)/$$case.VDD.voltage.csv $(IR_OUT)/$$case.VSS.voltage.csv \
+	    --sources $(IR_OUT)/VDD.vsrc $(IR_OUT)/VSS.vsrc --macros $(IR_OUT)/outlines.csv \
+	    --title "$$case" --out $(IR_OUT)/$$case.png || exit 1; \
+	  echo "ir-maps: $(IR_OUT)/$$case.png"; \
+	done

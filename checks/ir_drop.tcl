@@ -13,10 +13,22 @@ set supply      0.7
 set drop_limit  2.0
 set macro_power [dict create fakeram_256x64 0.004 fakeram_256x128 0.006]
 
-# Standard cells: no workload activity has been written for the netlist,
-# so every input toggles at 0.1 per clock cycle and the power engine
-# carries that through the logic. That is an estimate.
-set input_activity 0.1
+# Each phase of the workload comes as a SAIF of the final netlist and is
+# judged. The uniform input activity of 0.1, carried through the logic by
+# the power engine, stays as a sensitivity row and is not judged.
+set uniform_activity 0.1
+set cases [list [list uniform "" sensitivity]]
+if { ![info exists ::env(CHECK_SAIF)] } {
+  set ::env(CHECK_SAIF) ""
+}
+foreach entry $::env(CHECK_SAIF) {
+  lassign [split $entry "="] phase path
+  lappend cases [list $phase $path judged]
+}
+if { [llength $cases] < 2 } {
+  puts "FAIL  no workload activity given"
+  exit 1
+}
 
 foreach name {CHECK_DB CHECK_SDC SET_RC} {
   if { ![file readable $::env($name)] } {
@@ -24,10 +36,17 @@ foreach name {CHECK_DB CHECK_SDC SET_RC} {
     exit 1
   }
 }
+foreach case $cases {
+  set path [lindex $case 1]
+  if { $path ne "" && ![file readable $path] } {
+    puts "FAIL  activity $path cannot be read"
+    exit 1
+  }
+}
 set out $::env(CHECK_OUT)
 
 # ----------------------------------------------------------------------------
-# Design and power
+# Design
 # ----------------------------------------------------------------------------
 
 foreach lib $::env(CHECK_LIBS) {
@@ -42,9 +61,6 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
   source $::env(SET_RC)
   estimate_parasitics -placement
 }
-
-set_power_activity -input -activity $input_activity
-report_power > $out/power.rpt
 
 set block [ord::get_db_block]
 set macros 0
@@ -99,63 +115,114 @@ proc write_sources { net_name first_y path volts } {
   return $count
 }
 
-# ----------------------------------------------------------------------------
-# Drop per rail
-# ----------------------------------------------------------------------------
+# Outlines for the drop map
+set stream [open $out/outlines.csv w]
+puts $stream [format "core, %.3f, %.3f, %.3f, %.3f" [expr {double([$core xMin]) / $units}] $core_bottom \
+                [expr {double([$core xMax]) / $units}] $core_top]
+foreach inst [$block getInsts] {
+  if { [dict exists $macro_power [[$inst getMaster] getName]] } {
+    set box [$inst getBBox]
+    puts $stream [format "%s, %.3f, %.3f, %.3f, %.3f" [$inst getName] [expr {double([$box xMin]) / $units}] \
+                    [expr {double([$box yMin]) / $units}] [expr {double([$box xMax]) / $units}] \
+                    [expr {double([$box yMax]) / $units}]]
+  }
+}
+close $stream
 
 set faults 0
-foreach {net first_y volts} [list \
-    VDD [expr {$core_bottom + $m8_pitch / 2}] $supply \
-    VSS [expr {$core_bottom + $m8_pitch}]     0.0] {
-  set sources [write_sources $net $first_y $out/$net.vsrc $volts]
-  if { $sources == 0 } {
+set rails [list VDD [expr {$core_bottom + $m8_pitch / 2}] $supply \
+                VSS [expr {$core_bottom + $m8_pitch}]     0.0]
+foreach {net first_y volts} $rails {
+  set sources($net) [write_sources $net $first_y $out/$net.vsrc $volts]
+  if { $sources($net) == 0 } {
     puts "FAIL  $net  no M7 strap under an assumed M8 strap"
-    incr faults
-    continue
+    exit 1
   }
+}
 
-  set voltages $out/$net.voltage.csv
-  file delete $voltages
-  analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $voltages
-  if { ![file exists $voltages] } {
-    puts "FAIL  $net  the analysis wrote no voltages"
-    incr faults
-    continue
-  }
+# ----------------------------------------------------------------------------
+# Drop per case and rail
+# ----------------------------------------------------------------------------
 
-  # Worst pin voltage: the lowest on VDD, the highest on VSS
-  set stream [open $voltages]
-  set worst ""
-  set pins 0
-  foreach line [split [read $stream] "\n"] {
-    set fields [split $line ","]
-    if { [llength $fields] < 4 } {
+foreach case $cases {
+  lassign $case name path role
+
+  # Activity
+  if { $path eq "" } {
+    set_power_activity -input -activity $uniform_activity
+    set label "uniform $uniform_activity"
+  } else {
+    read_saif -scope yangqin_lom_tb/dut $path
+    report_activity_annotation > $out/$name.annotation.rpt
+    set stream [open $out/$name.annotation.rpt]
+    set annotation [read $stream]
+    close $stream
+    if { ![regexp -line {^saif\s+([0-9]+)} $annotation -> annotated]
+         || ![regexp -line {^unannotated\s+([0-9]+)} $annotation -> unannotated] } {
+      puts "FAIL  $name  the activity annotation report could not be read"
+      incr faults
       continue
     }
-    set voltage [string trim [lindex $fields end]]
-    if { ![string is double -strict $voltage] } {
+    if { $annotated == 0 || $unannotated > 0 } {
+      puts "FAIL  $name  $annotated pins annotated from $path, $unannotated left without activity"
+      incr faults
       continue
     }
-    incr pins
-    set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
-    if { $worst eq "" || $drop > [lindex $worst 0] } {
-      set worst [list $drop [join [lrange $fields 0 end-1] ","]]
-    }
+    set label "workload $name"
   }
-  close $stream
-  if { $pins == 0 } {
-    puts "FAIL  $net  no pin voltage could be read from $voltages"
-    incr faults
-    continue
-  }
+  report_power > $out/$name.power.rpt
 
-  set percent [expr {100.0 * [lindex $worst 0] / $supply}]
-  set verdict [expr {$percent > $drop_limit ? "FAIL" : "PASS"}]
-  if { $percent > $drop_limit } {
-    incr faults
+  foreach {net first_y volts} $rails {
+    set voltages $out/$name.$net.voltage.csv
+    file delete $voltages
+    analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $voltages
+    if { ![file exists $voltages] } {
+      puts "FAIL  $net  $label  the analysis wrote no voltages"
+      incr faults
+      continue
+    }
+
+    # Worst pin voltage: the lowest on VDD, the highest on VSS
+    set stream [open $voltages]
+    set worst ""
+    set pins 0
+    set total 0.0
+    foreach line [split [read $stream] "\n"] {
+      set fields [split $line ","]
+      if { [llength $fields] < 4 } {
+        continue
+      }
+      set voltage [string trim [lindex $fields end]]
+      if { ![string is double -strict $voltage] } {
+        continue
+      }
+      incr pins
+      set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
+      set total [expr {$total + $drop}]
+      if { $worst eq "" || $drop > [lindex $worst 0] } {
+        set worst [list $drop [join [lrange $fields 0 end-1] ","]]
+      }
+    }
+    close $stream
+    if { $pins == 0 } {
+      puts "FAIL  $net  $label  no pin voltage could be read from $voltages"
+      incr faults
+      continue
+    }
+
+    set percent [expr {100.0 * [lindex $worst 0] / $supply}]
+    if { $role eq "sensitivity" } {
+      set verdict "SENS"
+    } elseif { $percent > $drop_limit } {
+      set verdict "FAIL"
+      incr faults
+    } else {
+      set verdict "PASS"
+    }
+    puts [format "%s  %-3s %-16s worst drop %5.2f mV (%4.2f%%), mean %4.2f mV, over %d pins, %d sources, at %s" \
+            $verdict $net $label [expr {1000 * [lindex $worst 0]}] $percent [expr {1000 * $total / $pins}] \
+            $pins $sources($net) [lindex $worst 1]]
   }
-  puts [format "%s  %-3s worst drop %5.2f mV (%4.2f%%) over %d pins, %d sources, at %s" \
-          $verdict $net [expr {1000 * [lindex $worst 0]}] $percent $pins $sources [lindex $worst 1]]
 }
 
 puts [format "sources: assumed SoC M8 pitch %.1f um per rail, %.2f V, limit %.1f%%" $m8_pitch $supply $drop_limit]
