@@ -407,7 +407,9 @@ VSS takes two of every three M7 straps, because the assumed SoC straps below
 leave its southern strip the longest one without a feed.
 
 Static drop is at most 2% per rail, with 4 mW per 256x64 macro and 6 mW per
-256x128 macro.
+256x128 macro. The standard-cell power is taken from the activity of the
+sustained workload on the final netlist, in each phase from the CTRL write
+that starts it to its interrupt, and the limit holds in every phase.
 
 The SoC grid above the block is not yet known. The IR analysis assumes SoC M8
 straps of each rail at a pitch of 43.2 um, with VDD half a

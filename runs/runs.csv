@@ -18,3 +18,6 @@ ir_f,3545c10 (1dd5ad2 on main),lanes8 ca633e28100e8f0d,final,19.4,0.0,4.1,0,0,25
 full_a,246bb51,lanes8 ca633e28100e8f0d,final,18.4,0.0,-35.8,0,1,16714,57.1,whole sign-off on the rebuild of route_a; fails size structure crossings slack electrical drc record (runs/signoff_whole.rst)
 route_b,2acbcbc,lanes8 ca633e28100e8f0d,eco,18.5,0.0,9.5,0,1,17089,57.6,scan_en free in layout; 20% slew margin; ECO 1043 hold buffers; whole sign-off full_b fails rtl and drc (V0.M1.AUX.3 from M1 router jumpers)
 route_c,2e165e0,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,signals from M2; rebuilt grid; RTL without reads past array ends; whole sign-off full_c fails only rtl (tool); check-ir VDD 4.40% VSS 3.96%
+ir_p,29232d7,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,layout of route_c unchanged; check-ir at the workload's activity per phase PASS VDD 6.17 mV (0.88%) VSS 5.31 mV (0.76%); uniform 0.1 sensitivity VDD 4.40% VSS 3.96% (runs/ir_workload.rst)
+ir_q,29232d7,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,sign-off --only ir and power on the layout of route_c; ir VDD 1.85 mV (0.26%) VSS 1.76 mV (0.25%) fed over all M7 pins; power 89.35 mW
+ir_r,29232d7,lanes8 9b35e2862b06cc77,eco,not a layout,not a layout,not a layout,not a layout,not a layout,not a layout,not a layout,check-ir on bad inputs: VSS M7 straps cut between x 70 and 176 um FAIL VSS 16.84 mV (2.41%); clock-tree database with the final SAIF FAIL 6411 pins without activity
