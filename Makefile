@@ -174,9 +174,12 @@ include checks/checks.mk
 SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-clock-tree check-slvt check-stall check-ir \
                   eqcheck-final
 
+# Hand-off views, written from the final layout before the run
+include flow/views.mk
+
 # The whole run from the final layout, then the project's checks. All of
 # them run, and the target fails if any of them failed.
-signoff: | $(GDS_STAMP)
+signoff: | $(GDS_STAMP) $(VIEWS_STAMP)
 	status=0; \
 	 signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	 for check in $(SIGNOFF_CHECKS); do \
@@ -195,7 +198,8 @@ ci:
 .PHONY: help keys clean
 help:
 	@echo "targets: synth units floorplan place cts route final eco gds eqcheck eqcheck-synth eqcheck-final"
-	@echo "         bench early check-placed check-floorplan placed-image routed-image signoff ci keys clean"
+	@echo "         bench early check-placed check-floorplan placed-image routed-image views"
+	@echo "         signoff ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"
 
 keys:
@@ -203,4 +207,4 @@ keys:
 	  place $(FLOW_KEY_place) cts $(FLOW_KEY_cts) route $(FLOW_KEY_route) final $(FLOW_KEY_final)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views
