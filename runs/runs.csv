@@ -21,3 +21,4 @@ route_c,2e165e0,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,signals 
 ir_p,29232d7,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,layout of route_c unchanged; check-ir at the workload's activity per phase PASS VDD 6.17 mV (0.88%) VSS 5.31 mV (0.76%); uniform 0.1 sensitivity VDD 4.40% VSS 3.96% (runs/ir_workload.rst)
 ir_q,29232d7,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,sign-off --only ir and power on the layout of route_c; ir VDD 1.85 mV (0.26%) VSS 1.76 mV (0.25%) fed over all M7 pins; power 89.35 mW
 ir_r,29232d7,lanes8 9b35e2862b06cc77,eco,not a layout,not a layout,not a layout,not a layout,not a layout,not a layout,not a layout,check-ir on bad inputs: VSS M7 straps cut between x 70 and 176 um FAIL VSS 16.84 mV (2.41%); clock-tree database with the final SAIF FAIL 6411 pins without activity
+views_a,48bd3bf,lanes8 9b35e2862b06cc77,eco,2.4,not read,9.8,not read,not read,not read,not read,hand-off views and read-back on the database of route_c; flat slack of the views in sta (setup at SS, hold at FF); test top within 3.9 ps of flat; SPEF nominal at both corners
