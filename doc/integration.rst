@@ -1,0 +1,302 @@
+.. ===========================================================================
+.. integration.rst : hand-off views and SoC integration notes
+.. ===========================================================================
+
+================================
+Yangqin-LOM integration notes
+================================
+
+1. Block
+========
+
+``yangqin_lom`` is one flat ASAP7 hard macro with ten SRAM macros, timed at
+1.125 GHz at SS (0.63 V, 100 C) with 5% OCV and checked for hold at FF. Its
+function, ports and registers are specified in the Yangqin-LOM lidar
+odometry engine datasheet and the Yangqin-LOM interface specification. The
+block is not signed off (section 12).
+
+``make views`` writes the hand-off views from the final ECO database into
+build/views/, and ``make signoff`` builds them before its run. The following
+table lists them.
+
+==========================  ===================================================
+File                        Content
+==========================  ===================================================
+yangqin_lom.gds             final layout merged with the standard cells
+yangqin_lom.lef             abstract: size, pins, supply pins, obstructions
+yangqin_lom.v               final netlist, without taps, fillers and decaps
+yangqin_lom_func_ss.lib     timing model, functional mode, SS
+yangqin_lom_func_ff.lib     timing model, functional mode, FF
+yangqin_lom_shift_ss.lib    timing model, scan shift mode, SS
+yangqin_lom_shift_ff.lib    timing model, scan shift mode, FF
+yangqin_lom_ss.spef         parasitics for SS
+yangqin_lom_ff.spef         parasitics for FF
+yangqin_lom_func.sdc        constraints of the functional mode
+yangqin_lom_shift.sdc       constraints of the scan shift mode
+==========================  ===================================================
+
+Every figure of these notes stands in the table of section 11, with the run
+that measured it.
+
+2. Outline and pins
+===================
+
+The die is 244.296 x 189.000 um (46,172 um²). The core lies 2.16 um inside
+it on every side. The following table gives the signal pins by edge and
+layer. Positions are pin centres along the edge, from the die's lower left
+corner.
+
+==========================  ======  =====  ======  ======================
+Pins                        Edge    Layer  Count   Position (um)
+==========================  ======  =====  ======  ======================
+s_pt_*                      west    M4     67      y 125.916 to 132.252
+m_feat_*                    north   M5     67      x 42.204 to 48.540
+s_map_*                     north   M5     67      x 140.316 to 146.652
+clk                         south   M5     1       x 6.972
+lite_clk                    south   M5     1       x 7.068
+rst_n                       south   M5     1       x 7.164
+lite_rst_n                  south   M5     1       x 7.260
+scan_en, scan_in, scan_out  south   M5     25      x 66.492 to 68.796
+s_axil_*                    south   M5     106     x 156.444 to 166.524
+irq                         south   M5     1       x 166.620
+==========================  ======  =====  ======  ======================
+
+Each signal pin is 0.024 um wide and 0.084 um deep and touches the die
+edge. The LEF blocks M1 to M7 and the threshold implant layers over the
+whole die and leaves M8 and M9 free for the SoC grid.
+
+3. Clocks
+=========
+
+Both clocks enter at the southwest corner, where the SoC clock spine ends.
+lite_clk is clk divided by two upstream, with rising edges aligned, so every
+crossing between the two is synchronous and timed by STA. The block has no
+synchronizer. In scan shift both clocks run at 100 MHz with rising edges
+aligned.
+
+=========  =============  ===========  ==========
+Port       Functional     Scan shift   Tree
+=========  =============  ===========  ==========
+clk        888.888 ps     10 ns        trunk on M6 and M7 to the centre
+lite_clk   1777.777 ps    10 ns        delay buffers at the port
+=========  =============  ===========  ==========
+
+The lite_clk tree is balanced to the clk tree at the crossing registers. The
+insertion delay and skew of each clock at SS and FF are in section 11. The
+SoC tree must deliver both clocks to the pins with their rising edges
+aligned. The Liberty models carry each clock pin's insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+4. Resets and first transfers
+=============================
+
+Both resets are synchronous and active low. rst_n is timed against clk and
+lite_rst_n against lite_clk. The following table gives what each reset does
+when it is asserted alone (datasheet, section 8.2).
+
+==========  ===============================================  ========================================
+Reset       Effect                                           Ports
+==========  ===============================================  ========================================
+rst_n       pipelines, output buffer, bucket counts,         s_pt_*, s_map_* and m_feat_* idle;
+            accumulators, counters and the feature stream    awready, wready and arready low
+            cleared; configuration and pose kept; every
+            phase ends, ERROR for each busy phase
+lite_rst_n  registers to their reset values, IRQ_STATUS      s_axil_* accepts no transfer;
+            cleared, irq low; a match pass is cancelled,     irq low
+            selection and map fill run to their end
+==========  ===============================================  ========================================
+
+The ready outputs are registers, so a transfer can still be accepted at the
+first edge that samples a reset low. Its word is discarded, and a start
+taken at that edge is refused with ERROR. The first edge after a reset ends
+accepts transfers normally on s_axil_*. s_pt_tready rises only once SEL_START
+has been taken, and s_map_tready from the cycle after MAP_START
+(interface specification, sections 2 and 3).
+
+5. Port budgets
+===============
+
+The SoC must meet the following budgets. An input budget is the latest
+arrival at the pin, an output budget the time that the SoC needs after the
+pin. Both count from the mean clock arrival at the block's registers, and
+the minimum input and output delays are 0. Every input is driven by a
+BUFx4_ASAP7_75t_L and every output carries 10 fF.
+
+==========================  ==========  ====================  ====================
+Ports                       Clock       Functional            Scan shift
+==========================  ==========  ====================  ====================
+s_pt_*                      clk         360 ps                4,000 ps
+s_map_*                     clk         400 ps                4,000 ps
+m_feat_*                    clk         445 ps                4,000 ps
+rst_n                       clk         444.444 ps (50%)      4,000 ps
+scan_en, scan_in, scan_out  clk         444.444 ps (50%)      4,000 ps
+s_axil_*                    lite_clk    890 ps                4,000 ps
+lite_rst_n, irq             lite_clk    888.889 ps (50%)      4,000 ps
+==========================  ==========  ====================  ====================
+
+scan_en is held at 0 in the functional mode. The SDC views express each
+budget with ``-reference_pin`` at a register clock pin near the mean
+arrival, chosen with both corners loaded. A top that times the block by its
+Liberty model must place the SoC's launching and capturing registers at that
+pin's arrival, the late one for setup and the early one for hold. Those
+arrivals are in section 11.
+
+6. Supply
+=========
+
+The block's supply pins are its M7 straps, 0.544 um wide at a pitch of
+2.7 um, running the height of the core. VSS takes two of every three straps
+(89 VDD and 178 VSS straps). The SoC grid joins them from M8.
+
+The IR figures rest on an assumed SoC grid, since the real one is not yet
+known: horizontal M8 straps of each rail at a pitch of 43.2 um, VDD at
+y = 23.76 um and every 43.2 um above, VSS at y = 45.36 um and every 43.2 um
+above. The block is fed where these cross its M7 straps of the same net.
+The drop in M8 and M9 is the SoC's share. The block's share is 2% of the
+supply on each rail, with 4 mW for each 256x64 macro and 6 mW for each
+256x128 macro.
+
+The block has one rail pair. All its power, on the sustained workload, flows
+in VDD and returns in VSS. The power and the drop are in section 11.
+
+7. Scan
+=======
+
+The block has full scan with synchronous resets and clock gating
+throughout. Twelve chains hold one clock each: chains 0 to 10 on clk with
+1,756 or 1,757 flops, chain 11 on lite_clk with 390 flops (19,714 flops).
+Chain N runs from scan_in[N] to scan_out[N], through the SI and QN pins of
+its flops. scan_en is high for shift. It also enables the clock gates and
+turns the SRAM requests off. It is buffered at its port and timed as a live
+input in the shift mode. Shift runs both clocks at 100 MHz. The scan shift Liberty models and SDC cover the scan
+ports. The functional models carry scan_in and scan_out too, since the scan
+multiplexers are timed in both modes, but no arc of scan_en, which is held
+at 0.
+
+8. Hold margin at the ports
+===========================
+
+Repair keeps 10 ps of hold slack in the block, because flat timing at the
+SoC reads a few ps worse than the block alone. With the minimum delays of
+section 5, the worst hold slack at a port is that of the s_axil_* inputs at
+FF (section 11). A minimum input delay below 0 or an output whose SoC
+register is clocked before the block's mean arrival uses up that margin.
+
+9. Stall and throughput
+=======================
+
+The stall is a zero-cycle net from six duplicated registered sources. Its
+worst setup and hold slack at SS and FF, the held-request multiplexers of
+the feature store included, and the cycles per feature of the sustained
+workload are in section 11. The throughput limit is 11 cycles per feature.
+
+10. Views
+=========
+
+10.1 SRAM views
+---------------
+
+The ten SRAM macros (two fakeram_256x128, eight fakeram_256x64) have a
+typical Liberty view only. Sign-off derates their cells by 10% early and
+late at every corner. Every path that starts or ends at a macro pin, in the
+block's timing and in its Liberty models at SS and FF, rests on that view,
+and so do the macros' power and the stall's held-request paths. Those
+figures are estimates.
+
+The platform ships no layout for either macro. Both are empty cells in the
+GDS, and SoC integration must supply the layouts of fakeram_256x64 and
+fakeram_256x128 before the SoC's DRC and LVS.
+
+10.2 Timing models
+------------------
+
+Each model is written from the extracted layout in a session of its own
+corner and mode, from the mode's constraints without their driving cells,
+because the model would count the clock port's driver into every arc. The
+SoC sets its own drivers. The setup, hold, pulse-width and minimum-period
+arcs carry the block's 5% OCV and the SRAMs' 10% derate. The clock-to-output
+and clock tree arcs are not derated: the SoC must derate them as it derates
+its own cells (5% early and late at SS and FF). The block's own
+register-to-register paths appear only as the clock pins' minimum period.
+The model's area (25,416.9 um² at SS) is not the outline's.
+
+10.3 Parasitics
+---------------
+
+Both SPEF files come from the flow's extraction of the final layout with the
+platform's rules, in the session of each corner. The rules hold a single
+model, so there is no maximum or minimum RC: the SS and the FF file carry
+the same nominal wires, apart from the last digits of a few values. The
+sign-off command extracts with one rule set for this kit too.
+
+10.4 Constraints
+----------------
+
+The SDC views are the block's constraints of each mode (func and shift),
+resolved for the final layout: clocks propagated, port budgets against a
+reference pin, drivers without a library name, loads, derates and, in the
+functional mode, scan_en held at 0.
+
+10.5 Read-back
+--------------
+
+``make views-readback`` reads each view back in the program that consumes
+it, and fails if a view cannot be read or disagrees: the LEF pins against
+the final DEF, the GDS cells against the netlist and the DEF in KLayout, the
+netlist, SPEF and SDC flat in sta, and the LEF and Liberty as a black box
+placed in a small top in OpenROAD, timed with the port budgets of section 5.
+The results are in the run record Hand-off views read-back.
+
+11. Figures
+===========
+
+The following table gives the measured figures. Runs full_c, route_c and
+views_a are on the layout of commit 2e165e0.
+
+================================================  ======================================  =====================
+Figure                                            Value                                   Run
+================================================  ======================================  =====================
+clk insertion and skew, SS                        308.4 ps, 38.5 ps                       check-clock-tree,
+                                                                                          route_c
+clk insertion and skew, FF                        204.6 ps, 27.8 ps                       check-clock-tree,
+                                                                                          route_c
+lite_clk insertion and skew, SS                   292.9 ps, 7.4 ps                        check-clock-tree,
+                                                                                          route_c
+lite_clk insertion and skew, FF                   188.3 ps, 5.8 ps                        check-clock-tree,
+                                                                                          route_c
+reference pin arrival, clk, SS (early, late)      258.9 ps, 305.3 ps                      views_a
+reference pin arrival, lite_clk, SS               265.0 ps, 303.3 ps                      views_a
+reference pin arrival, clk, FF                    173.4 ps, 202.1 ps                      views_a
+reference pin arrival, lite_clk, FF               171.3 ps, 194.6 ps                      views_a
+setup slack, functional, SS                       +12.3 ps                                full_c
+hold slack, FF                                    +9.6 ps                                 full_c
+worst port hold slack, FF (s_axil_* inputs)        +11.2 ps                                views_a
+minimum period of the SS model                    887.9 ps (+1.0 ps)                      views_a
+stall slack, SS (setup, hold)                     +65.6 ps, +107.1 ps                     check-stall, route_c
+stall slack, FF (setup, hold)                     +209.4 ps, +40.5 ps                     check-stall, route_c
+cycles per feature, sustained workload            7.486                                   full_c (testbench)
+power on the workload, whole block                89.3 mW (estimate)                      full_c
+power on the workload, SRAM macros                75.7 mW (estimate)                      full_c
+static drop at the assumed SoC straps             VDD 30.8 mV (4.40%), VSS 27.8 mV        check-ir, route_c
+                                                  (3.96%)
+static drop fed over every M7 pin                 1.85 mV (0.26%)                         full_c
+scan chains                                       12, 390 to 1,757 flops                  check-scan, route_c
+================================================  ======================================  =====================
+
+12. Not signed off
+==================
+
+The following items are open, each with its figure.
+
+- The whole sign-off run full_c ended in SIGNOFF FAIL on its rtl check
+  alone, a fault of the command. The equivalence checker proves the final
+  netlist equal to the RTL in its place.
+- The static drop at the assumed SoC straps misses the block's 2% on both
+  rails (VDD 4.40%, VSS 3.96%).
+- The SPEF views carry nominal RC at both corners, not maximum RC at SS and
+  minimum RC at FF (section 10.3).
+- The flow's extraction in the views reads the worst setup slack at SS as
+  +2.4 ps in sta, where sign-off reads +12.3 ps on the same layout.
+- Timing and power that rest on the SRAMs' typical-only view are estimates,
+  and the GDS holds no SRAM layout (section 10.1).
+- Sign-off's DRC ran on 95 of the die's 475 windows.
