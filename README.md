@@ -64,8 +64,9 @@ reference model, the RTL at LANES = 8, the testbench with mutants and
 coverage in CI, both modes' constraints, the floorplan, power grid, pins and
 scan chains, the clock tree from a trunk at the southwest corner, routing on
 M2 to M7 with M7 supply pins, the ECO stage on the routed database, the GDS,
-the whole sign-off run in both modes and the project's own checks in
-`make signoff`.
+the hand-off views with their read-back and integration notes
+(doc/integration.rst), the whole sign-off run in both modes and the
+project's own checks in `make signoff`.
 
 Open:
 
@@ -100,6 +101,9 @@ Open:
 - The DRC deck runs on 95 of the die's 475 windows, so the rest of the die
   is not checked. The fakeram macros are empty in the GDS (the platform
   ships no layout for them).
+- The SPEF views carry the same nominal RC at SS and FF, not maximum and
+  minimum RC, because the platform's extraction rules hold one model
+  (runs/views_readback.rst).
 - One whole sign-off run (full_b) failed the rtl check once on a loaded
   machine after it went on to an optimised reading of the RTL. The same
   layout passed it when run alone (runs/signoff_whole.rst).
@@ -127,7 +131,9 @@ count of every recorded run, because another count gives another layout.
 |---|---|
 | `make ci` | the test of continuous integration (.ci/run), about 15 minutes on 8 threads |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 9 minutes |
-| `make signoff` | the whole sign-off run and the project's own checks (checks/), about an hour |
+| `make signoff` | the hand-off views, the whole sign-off run and the project's own checks (checks/), about an hour |
+| `make views` | hand-off views in build/views/: GDS, LEF, Liberty, netlist, SPEF and SDC, about 2 minutes |
+| `make views-readback` | reads every view back in the program that consumes it, about 9 minutes |
 | `make routed-image` | picture of the routed layout |
 | `make bench` | sign-off's lock, design, bench and mutants checks |
 | `make synth` | synthesized netlist in build/synth/ |
@@ -155,4 +161,4 @@ The following table lists the folders.
 | tools/ | the programs of each step, their versions and scripts |
 | checks/ | the project's own sign-off checks and their make include |
 | runs/ | table of runs and the records of runs that decided something |
-| doc/ | datasheet, interface specification and review table |
+| doc/ | datasheet, interface specification, review table and integration notes |
