@@ -74,12 +74,12 @@ crossing between the two is synchronous and timed by STA. The block has no
 synchronizer. In scan shift both clocks run at 100 MHz with rising edges
 aligned.
 
-=========  =============  ===========  ==========
+=========  =============  ===========  ==================================
 Port       Functional     Scan shift   Tree
-=========  =============  ===========  ==========
+=========  =============  ===========  ==================================
 clk        888.888 ps     10 ns        trunk on M6 and M7 to the centre
 lite_clk   1777.777 ps    10 ns        delay buffers at the port
-=========  =============  ===========  ==========
+=========  =============  ===========  ==================================
 
 The lite_clk tree is balanced to the clk tree at the crossing registers. The
 insertion delay and skew of each clock at SS and FF are in section 11. The
@@ -168,10 +168,10 @@ throughout. Twelve chains hold one clock each: chains 0 to 10 on clk with
 Chain N runs from scan_in[N] to scan_out[N], through the SI and QN pins of
 its flops. scan_en is high for shift. It also enables the clock gates and
 turns the SRAM requests off. It is buffered at its port and timed as a live
-input in the shift mode. Shift runs both clocks at 100 MHz. The scan shift Liberty models and SDC cover the scan
-ports. The functional models carry scan_in and scan_out too, since the scan
-multiplexers are timed in both modes, but no arc of scan_en, which is held
-at 0.
+input in the shift mode, which runs both clocks at 100 MHz. The scan shift
+Liberty models and SDC cover the scan ports. The functional models carry
+scan_in and scan_out too, because both modes constrain them, but no arc of
+scan_en, which is held at 0.
 
 8. Hold margin at the ports
 ===========================
@@ -210,15 +210,17 @@ fakeram_256x128 before the SoC's DRC and LVS.
 10.2 Timing models
 ------------------
 
-Each model is written from the extracted layout in a session of its own
-corner and mode, from the mode's constraints without their driving cells,
-because the model would count the clock port's driver into every arc. The
-SoC sets its own drivers. The setup, hold, pulse-width and minimum-period
-arcs carry the block's 5% OCV and the SRAMs' 10% derate. The clock-to-output
-and clock tree arcs are not derated: the SoC must derate them as it derates
-its own cells (5% early and late at SS and FF). The block's own
-register-to-register paths appear only as the clock pins' minimum period.
-The model's area (25,416.9 um² at SS) is not the outline's.
+The SS models are for 0.63 V and 100 C and the FF models for 0.77 V and 0 C,
+the conditions of the kit's libraries. Each model is written from the
+extracted layout in a session of its own corner and mode, from the mode's
+constraints without their driving cells, because the model would count the
+clock port's driver into every arc. The SoC sets its own drivers. The setup,
+hold, pulse-width and minimum-period arcs carry the block's 5% OCV and the
+SRAMs' 10% derate. The clock-to-output and clock tree arcs are not derated:
+the SoC must derate them as it derates its own cells (5% early and late at
+SS and FF). The block's own register-to-register paths appear only as the
+clock pins' minimum period. The model's area (25,416.9 um² at SS) is not the
+outline's.
 
 10.3 Parasitics
 ---------------
@@ -270,7 +272,7 @@ reference pin arrival, clk, FF                    173.4 ps, 202.1 ps            
 reference pin arrival, lite_clk, FF               171.3 ps, 194.6 ps                      views_a
 setup slack, functional, SS                       +12.3 ps                                full_c
 hold slack, FF                                    +9.6 ps                                 full_c
-worst port hold slack, FF (s_axil_* inputs)        +11.2 ps                                views_a
+worst port hold slack, FF (s_axil_* inputs)       +11.2 ps                                views_a
 minimum period of the SS model                    887.9 ps (+1.0 ps)                      views_a
 stall slack, SS (setup, hold)                     +65.6 ps, +107.1 ps                     check-stall, route_c
 stall slack, FF (setup, hold)                     +209.4 ps, +40.5 ps                     check-stall, route_c
@@ -289,14 +291,16 @@ scan chains                                       12, 390 to 1,757 flops        
 The following items are open, each with its figure.
 
 - The whole sign-off run full_c ended in SIGNOFF FAIL on its rtl check
-  alone, a fault of the command. The equivalence checker proves the final
-  netlist equal to the RTL in its place.
+  alone (338 registers of the fit's covariance unit unpaired), a fault of
+  the command. The equivalence checker proves the final netlist equal to the
+  RTL in its place.
 - The static drop at the assumed SoC straps misses the block's 2% on both
   rails (VDD 4.40%, VSS 3.96%).
 - The SPEF views carry nominal RC at both corners, not maximum RC at SS and
   minimum RC at FF (section 10.3).
 - The flow's extraction in the views reads the worst setup slack at SS as
   +2.4 ps in sta, where sign-off reads +12.3 ps on the same layout.
-- Timing and power that rest on the SRAMs' typical-only view are estimates,
-  and the GDS holds no SRAM layout (section 10.1).
+- Timing and power that rest on the SRAMs' typical-only view are estimates
+  (75.7 mW of the 89.3 mW), and the GDS holds no SRAM layout
+  (section 10.1).
 - Sign-off's DRC ran on 95 of the die's 475 windows.
