@@ -162,8 +162,10 @@ def write_top(path, top, pins):
     ports = sorted(buses)
     lines = [f"module {top}_top ({', '.join(ports)});"]
     for port in ports:
-        direction = {"INPUT": "input", "OUTPUT": "output"}[pins[port if not buses[port] else f"{port}[{buses[port][0]}]"]["direction"]]
-        width = f"[{max(buses[port])}:{min(buses[port])}] " if buses[port] else ""
+        bits = buses[port]
+        first = f"{port}[{bits[0]}]" if bits else port
+        direction = pins[first]["direction"].lower()
+        width = f"[{max(bits)}:{min(bits)}] " if bits else ""
         lines.append(f"  {direction} {width}{port};")
     connections = ",\n".join(f"    .{port}({port})" for port in ports)
     lines.append(f"  {top} u_block (\n{connections});")

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Sourced by the read-back sessions once the design and its constraints are
-# loaded. Prints one line per group and direction, and the worst slack.
+# loaded.
 
 set port_groups {
   s_pt_       {s_pt_*}

@@ -1,5 +1,5 @@
 # ============================================================================
-# readback_top.tcl : the block's LEF and Liberty as a black box in a top
+# readback_top.tcl : block's LEF and Liberty in a test top
 # ============================================================================
 
 set top    $::env(VIEWS_TOP)
