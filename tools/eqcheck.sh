@@ -64,6 +64,16 @@ fi
 # name one x, the default arm of the output buffer's TLAST flag write, which
 # no input selects because its two conditions exclude each other.
 libs_yaml=$(printf "'%s', " $EQUIV_LIBS)
+
+# Mode reset compares both designs from a reset of both domains, so that a
+# difference in states that no run reaches does not count.
+mode=${EQUIV_MODE:-replace}
+case $mode in
+  replace) mode_yaml="mode: replace" ;;
+  reset)   mode_yaml=$(printf 'mode: reset\nreset: {rst_n: 0, lite_rst_n: 0}\nreset_cycles: %s' "${EQUIV_RESET_CYCLES:-4}") ;;
+  *)       echo "eqcheck: mode $mode is not run here"; exit 4 ;;
+esac
+
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -71,7 +81,7 @@ input_paths:
 verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [${libs_yaml%, }]
-mode: replace
+$mode_yaml
 golden_x: free
 coarse_cells: true
 clock: ['clk', 'lite_clk']
@@ -90,7 +100,7 @@ status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -n 5 run.log
 case $status in
-  0) echo "eqcheck: equivalent (golden_x free)" ;;
+  0) echo "eqcheck: equivalent${EQUIV_MODE:+ in mode $mode} (golden_x free)" ;;
   1) echo "eqcheck: NOT equivalent, see $work/report.json" ;;
   2) echo "eqcheck: no answer (undecided or out of budget), see $work/report.json" ;;
   *) echo "eqcheck: could not run (exit $status), see $work/run.log" ;;
