@@ -147,6 +147,33 @@ $(EQUIV_SYNTH): | $(SYNTH_STAMP)
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# A survivor of the sign-off mutant check is written into a copy of the RTL,
+# which is proved equal to the synthesized netlist from a reset. With the
+# netlist proved equal to the RTL (eqcheck-synth), a pass shows that the
+# mutant is equivalent. Mutant 107 is caught by the bench, and its proof
+# must fail.
+include tools/mutants.mk
+
+MUTANTS_DIR    := $(BUILD)/mutants
+MUTANT_NUMBERS ?= 9 18 22 91 108
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	status=0; \
+	 for number in $(MUTANT_NUMBERS); do \
+	   $(MAKE) --no-print-directory mutant-proof-$$number || { echo "mutant-proofs: mutant $$number not proved"; status=1; }; \
+	 done; \
+	 exit $$status
+
+mutant-proof-%: | $(EQUIV_SYNTH)
+	mkdir -p $(MUTANTS_DIR)
+	python3 tests/mutants/survivors.py $* $(MUTANTS_DIR)/rtl$*
+	$(call mutant_equiv_run,$(MUTANTS_DIR)/proof$*,$(abspath $(SYNTH_NETLIST)),$(abspath $(SYNTH_DIR)/hints),$(abspath $(MUTANTS_DIR)/rtl$*/rtl.f))
+
+# ----------------------------------------------------------------------------
 # Gate simulation
 # ----------------------------------------------------------------------------
 
@@ -197,7 +224,7 @@ ci:
 
 .PHONY: help keys clean
 help:
-	@echo "targets: synth units floorplan place cts route final eco gds eqcheck eqcheck-synth eqcheck-final"
+	@echo "targets: synth units floorplan place cts route final eco gds eqcheck eqcheck-synth eqcheck-final mutant-proofs"
 	@echo "         bench early check-placed check-floorplan placed-image routed-image views views-readback"
 	@echo "         signoff ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"
