@@ -95,9 +95,14 @@ Open:
 - Setup slack in the flow's own extraction is +1.0 ps and +12.3 ps at
   sign-off. Hold is held 10 ps above zero in the block, for flat timing at
   the SoC.
-- Five mutants of the last draw survive in the sign-off run (three of 30
-  over all modules, two of 20 in control logic), and the test plan
-  (tb/README.rst) argues why no input reaches them.
+- Five mutants of the last draw survive in the sign-off run full_c (three
+  of 30 over all modules, two of 20 in control logic). Mutant 91, a lane
+  that reads on through a reset, is now killed by the bench's check of the
+  SRAM macro enables in reset. For the other four no test was found, and
+  `make mutant-proofs`, which proves each mutated RTL copy against the
+  synthesized netlist from reset, gives no answer on them in run
+  mut_proof_a. They are listed in tb/pending, and the test plan
+  (tb/README.rst, section 9.1) gives the reasons and the runs.
 - The DRC deck runs on 95 of the die's 475 windows, so the rest of the die
   is not checked. The fakeram macros are empty in the GDS (the platform
   ships no layout for them).
@@ -140,6 +145,7 @@ count of every recorded run, because another count gives another layout.
 | `make place` | floorplan, scan, placement and the placed check in build/flow/ |
 | `make eqcheck` | equivalence of the placed netlist with the RTL |
 | `make eqcheck-final` | equivalence of the final netlist with the RTL |
+| `make mutant-proofs` | proofs from reset of the four open surviving mutants against the synthesized netlist, about 12 minutes each |
 | `make early` | early sign-off of the placed design |
 | `make check-floorplan` | floorplan and scan check of the placed design |
 | `python3 model/check_model.py` | self-check of the model and of the committed cases |
@@ -154,6 +160,7 @@ The following table lists the folders.
 | model/ | bit-exact reference model, case generator and model self-check |
 | tests/cases/ | generated testbench cases (tests/cases/README.rst) |
 | tests/unit/ | unit harnesses of the front end, the match unit and the fit |
+| tests/mutants/ | mutated RTL copies of the mutant check's survivors, for their proofs |
 | tb/ | top-level testbench, its test plan and the pending list of misses (tb/pending) |
 | constraints/ | SDC of the functional and scan shift modes |
 | flow/ | flow settings, floorplan, pins, power grid, scan and the checks |
