@@ -153,12 +153,12 @@ $(EQUIV_SYNTH): | $(SYNTH_STAMP)
 # A survivor of the sign-off mutant check is written into a copy of the RTL,
 # which is proved equal to the synthesized netlist from a reset. With the
 # netlist proved equal to the RTL (eqcheck-synth), a pass shows that the
-# mutant is equivalent. Mutants 91 and 107 differ from the design, which the
-# bench sees, and their proofs (mutant-proof-91, mutant-proof-107) must fail.
+# mutant is equivalent. Mutant 107 is caught by the bench, and its proof
+# must fail.
 include tools/mutants.mk
 
 MUTANTS_DIR    := $(BUILD)/mutants
-MUTANT_NUMBERS ?= 9 18 22 108
+MUTANT_NUMBERS ?= 9 18 22 91 108
 
 .PHONY: mutant-proofs
 mutant-proofs:

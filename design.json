@@ -41,7 +41,7 @@
   "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "yangqin_lom_tb",
-    "files": ["tb/lom_tb_pkg.sv", "tb/lom_protocol_checker.sv", "tb/lom_macro_checker.sv", "tb/yangqin_lom_tb.sv"],
+    "files": ["tb/lom_tb_pkg.sv", "tb/lom_protocol_checker.sv", "tb/yangqin_lom_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

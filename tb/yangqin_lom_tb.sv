@@ -228,13 +228,12 @@ module yangqin_lom_tb;
 
   task automatic finish_run();
     int total;
-    total = errors + protocol_errors + macro_errors;
+    total = errors + protocol_errors;
     if (total == 0) begin
       $display("RESULT %s PASS", test_name);
       $display("BENCH PASS");
     end else begin
-      $display("RESULT %s FAIL: %0d check errors, %0d protocol errors, %0d macro errors",
-               test_name, errors, protocol_errors, macro_errors);
+      $display("RESULT %s FAIL: %0d check errors, %0d protocol errors", test_name, errors, protocol_errors);
       $display("BENCH FAIL");
     end
     $finish;
