@@ -96,13 +96,14 @@ Open:
   sign-off. Hold is held 10 ps above zero in the block, for flat timing at
   the SoC.
 - Five mutants of the last draw survive in the sign-off run full_c (three
-  of 30 over all modules, two of 20 in control logic). Mutant 91, a lane
-  that reads on through a reset, is now killed by the bench's check of the
-  SRAM macro enables in reset. For the other four no test was found, and
-  `make mutant-proofs`, which proves each mutated RTL copy against the
-  synthesized netlist from reset, gives no answer on them in run
-  mut_proof_a. They are listed in tb/pending, and the test plan
-  (tb/README.rst, section 9.1) gives the reasons and the runs.
+  of 30 over all modules, two of 20 in control logic), and no test at the
+  ports was found that kills them. `make mutant-proofs`, which proves each
+  mutated RTL copy against the synthesized netlist from reset, gives no
+  answer on four of them in run mut_proof_a, and finds mutant 91 not
+  equivalent at the enable pin of an SRAM macro, which no port shows. A
+  bench check of that pin was refused by the sign-off design check. They
+  are listed in tb/pending, and the test plan (tb/README.rst, section 9.1)
+  gives the reasons and the runs.
 - The DRC deck runs on 95 of the die's 475 windows, so the rest of the die
   is not checked. The fakeram macros are empty in the GDS (the platform
   ships no layout for them).
@@ -145,7 +146,7 @@ count of every recorded run, because another count gives another layout.
 | `make place` | floorplan, scan, placement and the placed check in build/flow/ |
 | `make eqcheck` | equivalence of the placed netlist with the RTL |
 | `make eqcheck-final` | equivalence of the final netlist with the RTL |
-| `make mutant-proofs` | proofs from reset of the four open surviving mutants against the synthesized netlist, about 12 minutes each |
+| `make mutant-proofs` | proofs from reset of the five surviving mutants against the synthesized netlist, about 12 minutes each |
 | `make early` | early sign-off of the placed design |
 | `make check-floorplan` | floorplan and scan check of the placed design |
 | `python3 model/check_model.py` | self-check of the model and of the committed cases |
