@@ -9,7 +9,6 @@ CHECKS_OUT    ?= $(BUILD)/checks
 FINAL_DB      ?= $(ECO_RESULTS)/6_final.odb
 FINAL_DEF     ?= $(ECO_RESULTS)/6_final.def
 FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
-FINAL_SPEF    ?= $(ECO_RESULTS)/6_final.spef
 
 # Fails the recipe when a named input is missing.
 need_inputs = for file in $(1); do [ -f "$$file" ] || { echo "$(2): $$file is missing"; exit 1; }; done

@@ -142,6 +142,7 @@ export SETUP_SLACK_MARGIN      = 0
 # Setup and hold are repaired again on the global routes. Antennas are
 # repaired on the global routes and after detailed routing, five rounds each.
 export SKIP_INCREMENTAL_REPAIR      = 0
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
@@ -149,7 +150,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO
 # ----------------------------------------------------------------------------
 
-# The ECO stage repairs with the margins of the stages above. Its repair
-# commands use options of the router's own, so its hook stands with the
-# other tool files.
+# The ECO stage times on the sign-off extraction of the routed DEF and
+# repairs on it, with these margins in ps. Its repair commands use options of
+# the router's own, so its hook stands with the other tool files.
+export ECO_SETUP_MARGIN        = 3
 export ECO_REPAIR_TCL          = $(PROJECT_ROOT)/tools/eco_repair.tcl
+
+# Before repair, SLVT cells whose paths keep this much setup slack, in ps,
+# go back to LVT, which has the same footprint and pins, so no wire changes
+# and SLVT stays on the paths that fail without it.
+export ECO_RECOVER_MARGIN      = 10

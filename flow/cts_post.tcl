@@ -110,6 +110,9 @@ foreach corner {slow fast} {
 # budgets count from the mean clock arrival at the registers.
 read_sdc $::env(BLOCK_SDC_FILE)
 
+# From here on no repair rebuilds a cone of logic: the sign-off register
+# pairing with the RTL leaves points open where later repairs rebuilt cones.
+set ::env(SKIP_PIN_SWAP) 1
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

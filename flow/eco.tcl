@@ -8,13 +8,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # Parasitics of the routed wires
-# Extracted with the platform's rules at both corners, as sign-off does.
-proc extract_routed { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+# The extraction that sign-off reads, written by the make rule of the stage
+# from the routed DEF (flow/rcx.tcl), serves both corners.
+proc read_routed { spef } {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -25,13 +23,15 @@ proc report_violations { label } {
   set ::eco_load  [sta::max_capacitance_violation_count]
   puts [format "eco: %-6s setup %8.2f ps  hold %8.2f ps  slew misses %d  load misses %d" \
           $label $::eco_setup $::eco_hold $::eco_slew $::eco_load]
-  return [expr {$::eco_setup < $::env(SETUP_SLACK_MARGIN) || $::eco_hold < $::env(HOLD_SLACK_MARGIN)
+  return [expr {$::eco_setup < $::env(ECO_SETUP_MARGIN) || $::eco_hold < $::env(HOLD_SLACK_MARGIN)
                 || $::eco_slew > 0 || $::eco_load > 0}]
 }
 
-# Repair follows when a slack is under the margin that the stages above
-# keep, or a slew or load limit is missed.
-extract_routed 6_0_eco
+# SLVT cells off the critical paths go back to LVT first. Repair follows when
+# a slack is under its margin, or a slew or load limit is missed.
+read_routed $::env(ECO_SPEF)
+report_violations start
+source $::env(ECO_RECOVER_TCL)
 set needed [report_violations before]
 
 if { !$needed } {
@@ -44,9 +44,9 @@ if { !$needed } {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  # Repair times on the extracted parasitics that were read above.
   remove_fillers
   global_route -start_incremental
-  estimate_parasitics -global_routing
   source $::env(ECO_REPAIR_TCL)
   # Cells that repair left alone are locked, so that legalization moves only
   # new and resized cells and the rest keep their wires.
@@ -94,8 +94,7 @@ if { !$needed } {
   global_connect
   check_placement -verbose
 
-  extract_routed 6_0_eco_after
-  report_violations after
+  puts "eco: the repaired database is extracted and timed again after this step"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

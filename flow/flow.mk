@@ -6,6 +6,10 @@
 # PLATFORM, SYNTH_NETLIST, SYNTH_STAMP, SYNTH_KEY, SYNTH_LIBS, SDC_FUNC,
 # SDC_SHIFT, SIGNOFF_CFG, content_key and the PNR_ settings of tools.mk.
 
+# ----------------------------------------------------------------------------
+# Flow command
+# ----------------------------------------------------------------------------
+
 FLOW_CONFIG  ?= flow/config.mk
 FLOW_VARIANT := base
 FLOW_WORK    := $(BUILD)/flow
@@ -14,39 +18,63 @@ FLOW_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(TOP)/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/$(PLATFORM)/$(TOP)/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
 
+# The flow takes any of its settings from the environment as well, so it
+# runs in an environment of its own, which holds nothing but the path, the
+# home and temporary folders and the locale. Its settings come from
+# config.mk and from this file alone.
+FLOW_ENV := env -i PATH="$(PATH)" HOME="$(HOME)" TMPDIR=/tmp LANG=C.UTF-8 LC_ALL=C.UTF-8
+
 # Without -o on the synthesis results, the flow's make would redo every
 # stage from synthesis on each call.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(FLOW_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
          DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) $(PNR_FLOW_VARS) \
          -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# Parasitics of a routed DEF, by OpenROAD's extractor, which sign-off also
+# runs: the router's own extraction read about 11% more capacitance from the
+# same rules, so slack on it missed sign-off's by about 11 ps at SS.
+RCX_BATCH   := openroad -exit -no_init -no_splash -threads $(THREADS)
+RCX_VERSION := $(shell openroad -version 2>&1)
+flow_rcx     = RCX_LEFS="$(FLOW_LEFS)" RCX_DEF=$(abspath $(1)) RCX_SPEF=$(abspath $(2)) \
+               RCX_RULES=$(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules \
+               RCX_SET_RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl \
+               $(RCX_BATCH) flow/rcx.tcl > $(3) 2>&1 || { tail -n 20 $(3); echo "rcx: $(1) was not extracted"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Stage keys
 # ----------------------------------------------------------------------------
 
-# A stage's key covers its own scripts, its own section of config.mk and the
-# key of the stage before it, so an edit restarts the flow at the first stage
-# that reads it. A setting must therefore stand in the section of the first
-# stage that uses it. Of this file, only the stage rules count, so an edit of
-# the checks below them reruns no stage.
+# A stage's key covers its own scripts and the key of the stage before it,
+# so an edit restarts the flow at the first stage that reads it. The flow
+# reads every setting of config.mk at every stage (the floorplan's timing
+# repair reads the repair settings, say), so the whole of config.mk keys the
+# first stage. Of this file, the flow command and the stage rules count, so
+# an edit of the checks below them reruns no stage.
 section_key    = $(shell awk -v title='$(2)' \
                    '/^# -+$$/ && previous ~ /^# / && before ~ /^# -+$$/ { section = substr(previous, 3) } \
                     section == title { print } { before = previous; previous = $$0 }' $(1) \
                  | sha256sum | cut -c 1-16)
 config_section = $(call section_key,$(FLOW_CONFIG),$(1))
 
-FLOW_KEY_netlist   := $(call content_key,,$(SYNTH_KEY) $(PNR_VERSION) threads=$(THREADS) $(call section_key,flow/flow.mk,Stages) \
-                        $(call config_section,Design) $(call config_section,Libraries and corners))
+# The flow's own scripts and the platform's settings count too, so that a
+# changed installation restarts the layout.
+FLOW_INSTALL_KEY   := $(call content_key,$(sort $(wildcard $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk \
+                        $(FLOW_HOME)/platforms/$(PLATFORM)/*.mk $(FLOW_HOME)/platforms/$(PLATFORM)/*.tcl \
+                        $(FLOW_HOME)/platforms/$(PLATFORM)/*.rules)),$(FLOW_HOME))
+
+FLOW_KEY_netlist   := $(call content_key,$(FLOW_CONFIG),$(SYNTH_KEY) $(PNR_VERSION) $(FLOW_INSTALL_KEY) threads=$(THREADS) \
+                        $(call section_key,flow/flow.mk,Flow command) $(call section_key,flow/flow.mk,Stages))
 FLOW_KEY_floorplan := $(call content_key,flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                         flow/scan_swap.tcl flow/route_layers.tcl $(SDC_FUNC) $(SDC_SHIFT),\
                         $(FLOW_KEY_netlist) $(call config_section,Floorplan))
 FLOW_KEY_place     := $(call content_key,flow/scan_stitch.tcl tools/place_repair.tcl,$(FLOW_KEY_floorplan) $(call config_section,Placement))
 FLOW_KEY_cts       := $(call content_key,flow/cts_pre.tcl flow/cts_post.tcl tools/cts_trunk.tcl,$(FLOW_KEY_place) $(call config_section,Clock tree) \
                         $(call config_section,Timing repair))
-FLOW_KEY_route     := $(call content_key,,$(FLOW_KEY_cts) $(call config_section,Routing))
+FLOW_KEY_route     := $(call content_key,flow/grt_pre.tcl,$(FLOW_KEY_cts) $(call config_section,Routing))
 FLOW_KEY_final     := $(call content_key,,$(FLOW_KEY_route) final)
-FLOW_KEY_eco       := $(call content_key,flow/eco.tcl tools/eco_repair.tcl,$(FLOW_KEY_final) $(call config_section,ECO))
+FLOW_KEY_eco       := $(call content_key,flow/eco.tcl flow/eco_report.tcl flow/rcx.tcl flow/vt_recover.tcl tools/eco_repair.tcl,\
+                        $(FLOW_KEY_final) $(RCX_VERSION) $(call config_section,ECO))
 
 flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
 
@@ -123,17 +151,28 @@ ECO_RESULTS := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/$(ECO_VARIANT)
 ECO_LOGS    := $(FLOW_WORK)/logs/$(PLATFORM)/$(TOP)/$(ECO_VARIANT)
 ORFS_ECO     = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
+# Parasitics of the final layout as sign-off extracts them, which the
+# project's own checks read. The flow's 6_final.spef is its router's own.
+FINAL_SPEF  := $(ECO_RESULTS)/6_final.rcx.spef
+
 $(call flow_stamp,eco): | $(call flow_stamp,final)
 	$(call flow_begin,eco)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	$(call flow_rcx,$(FLOW_RESULTS)/6_final.def,$(ECO_RESULTS)/6_0_eco.spef,$(ECO_LOGS)/6_0_eco_rcx.log)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPEF=$(abspath $(ECO_RESULTS))/6_0_eco.spef ECO_RECOVER_TCL=$(abspath flow/vt_recover.tcl)
 	@grep -E '^eco: ' $(ECO_LOGS)/6_0_eco.log
 	@grep -q '^SCRIPT DONE' $(ECO_LOGS)/6_0_eco.log || { echo "eco: the script did not finish"; exit 1; }
 	cp $(ECO_RESULTS)/6_0_eco.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_0_eco.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report
+	$(call flow_rcx,$(ECO_RESULTS)/6_final.def,$(FINAL_SPEF),$(ECO_LOGS)/6_final_rcx.log)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_report.tcl) RUN_LOG_NAME_STEM=6_eco_report \
+	  ECO_SPEF=$(abspath $(FINAL_SPEF))
+	@grep -E '^eco: ' $(ECO_LOGS)/6_eco_report.log
+	@grep -q '^SCRIPT DONE' $(ECO_LOGS)/6_eco_report.log || { echo "eco: the final report did not finish"; exit 1; }
 	touch $@
 
 # ----------------------------------------------------------------------------
