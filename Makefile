@@ -132,8 +132,8 @@ $(EQUIV_PLACED): | $(call flow_stamp,place)
 	$(call equiv_run,$(EQUIV_DIR)/placed,$(abspath $(PLACED_NETLIST)),$(abspath $(SYNTH_DIR)/hints),$(abspath $(EQUIV_DIR)/rtl.f))
 	touch $@
 
-# The final netlist against the RTL stands in for the sign-off rtl check,
-# which fails on this design after it reads the RTL a second time (tb/pending).
+# The final netlist against the RTL, with every x of the RTL free, beside
+# the sign-off rtl check.
 $(EQUIV_FINAL): | $(call flow_stamp,eco)
 	mkdir -p $(EQUIV_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(EQUIV_DIR)/rtl.f
@@ -205,10 +205,12 @@ SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-cloc
 include flow/views.mk
 
 # The whole run from the final layout, then the project's checks. All of
-# them run, and the target fails if any of them failed.
+# them run, and the target fails if any of them failed. SIGNOFF_FLAGS goes
+# to the sign-off command (--record writes runs/signoff.csv).
+SIGNOFF_FLAGS ?=
 signoff: | $(GDS_STAMP) $(VIEWS_STAMP)
 	status=0; \
-	 signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	 signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	 for check in $(SIGNOFF_CHECKS); do \
 	   $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \

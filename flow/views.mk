@@ -6,19 +6,18 @@
 # CORNER_LIBS_FF. Every view is written from the final ECO database.
 
 VIEWS_DIR     := $(BUILD)/views
-VIEWS_RULES   := $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
 VIEWS_SCRIPTS := flow/views/timing.tcl flow/views/abstract.tcl flow/views/constraints.tcl
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-VIEWS_KEY   := $(call content_key,$(VIEWS_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) $(SIGNOFF_DIR)/sdc.tcl $(VIEWS_RULES),\
+VIEWS_KEY   := $(call content_key,$(VIEWS_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) $(SIGNOFF_DIR)/sdc.tcl,\
                  $(FLOW_KEY_eco) $(PNR_VERSION) $(call section_key,flow/views.mk,Views))
 VIEWS_STAMP := $(VIEWS_DIR)/stamp.$(VIEWS_KEY)
 
 views_env = VIEWS_TOP=$(TOP) VIEWS_DB=$(abspath $(ECO_RESULTS)/6_final.odb) VIEWS_OUT=$(abspath $(VIEWS_DIR)) \
-            VIEWS_RULES=$(VIEWS_RULES)
+            VIEWS_SPEF=$(abspath $(FINAL_SPEF))
 
 # Runs one session and keeps its log. Arguments: script, log name, settings.
 views_run = $(views_env) $(3) $(PNR_BATCH) $(1) > $(VIEWS_DIR)/logs/$(2).log 2>&1 \

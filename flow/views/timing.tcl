@@ -16,14 +16,12 @@ read_db $::env(VIEWS_DB)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The platform's rules hold one model (index 0), so the SS and the FF file
-# carry the same nominal wires. The functional session of each corner
-# extracts, the shift session reads its file.
+# The final layout's sign-off extraction (flow/rcx.tcl), which the ECO stage
+# and the project's checks read too. The platform's rules hold one model, so
+# the SS and the FF file carry the same nominal wires.
 set spef $out/${top}_$corner.spef
 if { $mode eq "func" } {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-  write_spef $spef
+  file copy -force $::env(VIEWS_SPEF) $spef
 }
 read_spef $spef
 
