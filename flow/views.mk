@@ -68,9 +68,11 @@ READBACK_LIBS_ff   := $(CORNER_LIBS_FF)
 # The platform ships the SRAM macros without layout.
 READBACK_NO_LAYOUT := fakeram_256x64 fakeram_256x128
 
-# Top against flat block, and flat block against the last sign-off run, ps
+# Top against flat block, and flat block against the last sign-off run, ps.
+# The views carry sign-off's extraction, so the flat block reads within a
+# few ps of sign-off (0.2 ps at SS and 0.1 ps at FF in run views_b).
 READBACK_TOLERANCE         := 5
-READBACK_SIGNOFF_TOLERANCE := 15
+READBACK_SIGNOFF_TOLERANCE := 3
 
 readback_env = VIEWS_TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS_DIR)) READBACK_DIR=$(abspath $(READBACK_DIR)) \
                READBACK_LEFS="$(READBACK_LEFS)" READBACK_SITE=asap7sc7p5t
