@@ -21,4 +21,26 @@ route_c,2e165e0,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,signals 
 ir_p,29232d7,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,layout of route_c unchanged; check-ir at the workload's activity per phase PASS VDD 6.17 mV (0.88%) VSS 5.31 mV (0.76%); uniform 0.1 sensitivity VDD 4.40% VSS 3.96% (runs/ir_workload.rst)
 ir_q,29232d7,lanes8 9b35e2862b06cc77,eco,12.3,0.0,9.6,0,0,17161,58.2,sign-off --only ir and power on the layout of route_c; ir VDD 1.85 mV (0.26%) VSS 1.76 mV (0.25%) fed over all M7 pins; power 89.35 mW
 ir_r,29232d7,lanes8 9b35e2862b06cc77,eco,not a layout,not a layout,not a layout,not a layout,not a layout,not a layout,not a layout,check-ir on bad inputs: VSS M7 straps cut between x 70 and 176 um FAIL VSS 16.84 mV (2.41%); clock-tree database with the final SAIF FAIL 6411 pins without activity
-views_a,48bd3bf,lanes8 9b35e2862b06cc77,eco,2.4,not read,9.8,not read,not read,not read,not read,hand-off views and read-back on the database of route_c; flat slack of the views in sta (setup at SS, hold at FF); test top within 3.9 ps of flat; SPEF nominal at both corners
+views_a,48bd3bf,lanes8 9b35e2862b06cc77,eco,2.4,not read,9.8,not read,not read,not read,not read,hand-off views and read-back on the database of route_c; flat slack of the views in sta (setup at SS and hold at FF); test top within 3.9 ps of flat; SPEF nominal at both corners
+corr_a,aae16f6,lanes8 9b35e2862b06cc77,eco,11.91,0.0,26.64,0,0,17161,58.2,route_c's final DEF timed at SS in one session: +0.95 ps on the flow's own extraction and +11.91 ps on sign-off's; the flow's extraction reads 11.4% more capacitance (runs/correlation.rst)
+rtl_diag,aae16f6,lanes8 9b35e2862b06cc77,eco,not timed,not timed,not timed,0,0,17161,58.2,sign-off rtl check alone on route_c: fails as in full_c on 338 registers after its optimised reading (runs/rtl_check.rst)
+rtl_2_floorplan,aae16f6,lanes8 9b35e2862b06cc77,floorplan,not timed,not timed,not timed,not routed,not routed,not read,not read,sign-off rtl check on route_c's floorplan DEF: passes
+rtl_3_place,aae16f6,lanes8 9b35e2862b06cc77,place,not timed,not timed,not timed,not routed,not routed,not read,not read,sign-off rtl check on route_c's placed DEF: passes
+rtl_4_cts,aae16f6,lanes8 9b35e2862b06cc77,cts,not timed,not timed,not timed,not routed,not routed,not read,not read,sign-off rtl check on route_c's clock tree database: fails as the final layout; its repair rebuilt 471 cones of logic
+rtl_5_1_grt,aae16f6,lanes8 9b35e2862b06cc77,route,not timed,not timed,not timed,not read,not routed,not read,not read,sign-off rtl check on route_c's global route database: fails as the final layout
+rtl_patience3,aae16f6,lanes8 9b35e2862b06cc77,eco,not timed,not timed,not timed,0,0,17161,58.2,sign-off rtl check on route_c with patience = 3: fails as without
+rep_f5_t4,f5d9751,lanes8 ca633e28100e8f0d,place,12.2,0.0,not read,not routed,not routed,not read,not read,clean clone at 4 threads; 3_place.def equal byte for byte to rep_f5_t8 (runs/repeatability.rst)
+rep_f5_t8,f5d9751,lanes8 ca633e28100e8f0d,place,12.2,0.0,not read,not routed,not routed,not read,not read,clean clone at 8 threads; same figures as CI's place_j
+rep_head,aae16f6,lanes8 9b35e2862b06cc77,eco,0.95,0.0,9.82,0,0,17161,58.2,second folder; final DEF equal byte for byte to route_c's; slack on the flow's own extraction
+flow_a,uncommitted after b4ea052,lanes8 9b35e2862b06cc77,eco,-61.52,not read,2.35,0,0,not read,not read,no cone rebuilt in any repair and no SLVT in the first clock tree pass or on the global routes; slack on the sign-off extraction; dropped
+flow_b,uncommitted after b4ea052,lanes8 9b35e2862b06cc77,eco,-21.27,not read,4.59,0,0,not read,not read,no SLVT in the first clock tree pass or on the global routes; SLVT 10.3% before the ECO; ECO repaired on wire estimates; dropped
+flow_c,uncommitted after b4ea052,lanes8 9b35e2862b06cc77,eco,-25.73,not read,1.84,0,0,not read,not read,flow_b and no cone rebuilt after placement; its layout passes the sign-off rtl check (run rtl_c); dropped for timing
+flow_c2,uncommitted after b4ea052,lanes8 9b35e2862b06cc77,eco,-14.09,not read,6.31,0,0,not read,not read,no cone rebuilt after placement; -14.12 ps before the ECO stage; ECO repaired on wire estimates and saw nothing
+flow_d,uncommitted after b4ea052,lanes8 9b35e2862b06cc77,eco,11.87,0.0,8.15,0,0,not read,not read,route_c's flow with the ECO on the sign-off extraction; the router's power recovery changed no cell (run vt_a)
+flow_e,uncommitted after fb18061,lanes8 9b35e2862b06cc77,eco,2.29,0.0,10.32,0,0,not read,not read,no cone rebuilt after placement; Vt recovery (11267 cells to LVT) and ECO repair on the sign-off extraction; SLVT 8.1%; kept
+flow_f,uncommitted after fb18061,lanes8 9b35e2862b06cc77,eco,1.97,0.0,10.32,0,0,not read,not read,flow_e with an ECO setup margin of 8 ps; worst end rst_n to issue_count; dropped
+vt_b,uncommitted after b4ea052,lanes8 9b35e2862b06cc77,eco,10.01,0.0,not read,0,0,not read,not read,flow/vt_recover.tcl alone on the routed database of flow_d: 14647 of 20849 SLVT cells to LVT in 163 s
+full_d,7304fca,lanes8 9b35e2862b06cc77,eco,1.6,0.0,10.7,0,0,16979.6,57.7,release 1.0: make signoff in a clean clone at 8 threads; SIGNOFF PASS with 28 checks passed; SLVT 8.1%; check-ir VDD 0.87% and VSS 0.76% (runs/signoff_release.rst)
+rep2,7304fca,lanes8 9b35e2862b06cc77,eco,2.29,0.0,10.32,0,0,16979.6,57.7,second clean clone in another folder; final DEF equal byte for byte to full_d's; slack from the ECO report on the sign-off extraction; the project's checks pass
+views_b,7304fca,lanes8 9b35e2862b06cc77,eco,1.4,not read,10.6,not read,not read,not read,not read,views read back on the layout of full_d: LEF and GDS pass; fails on the SS functional model's minimum period (912.7 ps) and on the scan inputs' setup (9 and 6 ps under flat) (runs/views_readback.rst)
+views_c,uncommitted after 7304fca,lanes8 9b35e2862b06cc77,eco,3.0,not read,not read,not read,not read,not read,not read,timing models written by OpenROAD's timer from the final DEF: no minimum period arc; port groups of the test top off the flat block by up to 95 ps; dropped
