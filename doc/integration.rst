@@ -12,8 +12,9 @@ Yangqin-LOM integration notes
 ``yangqin_lom`` is one flat ASAP7 hard macro with ten SRAM macros, timed at
 1.125 GHz at SS (0.63 V, 100 C) with 5% OCV and checked for hold at FF. Its
 function, ports and registers are specified in the Yangqin-LOM lidar
-odometry engine datasheet and the Yangqin-LOM interface specification. The
-block is not signed off (section 12).
+odometry engine datasheet and the Yangqin-LOM interface specification.
+Release 1.0 (commit 7304fca) passed the whole sign-off run full_d (SIGNOFF
+PASS); section 12 lists what is open.
 
 ``make views`` writes the hand-off views from the final ECO database into
 build/views/, and ``make signoff`` builds them before its run. The following
@@ -225,11 +226,12 @@ outline's.
 10.3 Parasitics
 ---------------
 
-Both SPEF files come from the flow's extraction of the final layout with the
-platform's rules, in the session of each corner. The rules hold a single
-model, so there is no maximum or minimum RC: the SS and the FF file carry
-the same nominal wires, apart from the last digits of a few values. The
-sign-off command extracts with one rule set for this kit too.
+Both SPEF files are the final layout's extraction as sign-off makes it:
+OpenROAD's extractor with the platform's rules and its via resistances
+(flow/rcx.tcl), which the ECO stage and the project's checks read too. The
+rules hold a single model, so there is no maximum or minimum RC: the SS and
+the FF file carry the same nominal wires. The sign-off command extracts with
+one rule set for this kit too.
 
 10.4 Constraints
 ----------------
@@ -252,37 +254,41 @@ The results are in the run record Hand-off views read-back.
 11. Figures
 ===========
 
-The following table gives the measured figures. Runs full_c, route_c and
-views_a are on the layout of commit 2e165e0.
+The following table gives the measured figures. Runs full_d and views_b are
+on the layout of release 1.0 (commit 7304fca); the project's checks ran on
+the same layout.
 
 ================================================  ======================================  =====================
 Figure                                            Value                                   Run
 ================================================  ======================================  =====================
-clk insertion and skew, SS                        308.4 ps, 38.5 ps                       check-clock-tree,
-                                                                                          route_c
-clk insertion and skew, FF                        204.6 ps, 27.8 ps                       check-clock-tree,
-                                                                                          route_c
-lite_clk insertion and skew, SS                   292.9 ps, 7.4 ps                        check-clock-tree,
-                                                                                          route_c
-lite_clk insertion and skew, FF                   188.3 ps, 5.8 ps                        check-clock-tree,
-                                                                                          route_c
-reference pin arrival, clk, SS (early, late)      258.9 ps, 305.3 ps                      views_a
-reference pin arrival, lite_clk, SS               265.0 ps, 303.3 ps                      views_a
-reference pin arrival, clk, FF                    173.4 ps, 202.1 ps                      views_a
-reference pin arrival, lite_clk, FF               171.3 ps, 194.6 ps                      views_a
-setup slack, functional, SS                       +12.3 ps                                full_c
-hold slack, FF                                    +9.6 ps                                 full_c
-worst port hold slack, FF (s_axil_* inputs)       +11.2 ps                                views_a
-minimum period of the SS model                    887.9 ps (+1.0 ps)                      views_a
-stall slack, SS (setup, hold)                     +65.6 ps, +107.1 ps                     check-stall, route_c
-stall slack, FF (setup, hold)                     +209.4 ps, +40.5 ps                     check-stall, route_c
-cycles per feature, sustained workload            7.486                                   full_c (testbench)
-power on the workload, whole block                89.3 mW (estimate)                      full_c
-power on the workload, SRAM macros                75.7 mW (estimate)                      full_c
-static drop at the assumed SoC straps             VDD 30.8 mV (4.40%), VSS 27.8 mV        check-ir, route_c
-                                                  (3.96%)
-static drop fed over every M7 pin                 1.85 mV (0.26%)                         full_c
-scan chains                                       12, 390 to 1,757 flops                  check-scan, route_c
+clk insertion and skew, SS                        306.8 ps, 37.5 ps                       check-clock-tree,
+                                                                                          full_d
+clk insertion and skew, FF                        204.5 ps, 28.2 ps                       check-clock-tree,
+                                                                                          full_d
+lite_clk insertion and skew, SS                   291.6 ps, 6.6 ps                        check-clock-tree,
+                                                                                          full_d
+lite_clk insertion and skew, FF                   188.0 ps, 6.0 ps                        check-clock-tree,
+                                                                                          full_d
+mean clock arrival at the registers, SS           clk 279.9 ps, lite_clk 283.2 ps         full_d
+mean clock arrival at the registers, FF           clk 186.8 ps, lite_clk 182.5 ps         full_d
+setup slack, functional, SS                       +1.6 ps (rst_n to the issue counter)    full_d
+setup slack, functional, TT and FF                +97.1 ps, +147.6 ps                     full_d
+hold slack, FF                                    +10.7 ps (s_axil_wdata input)           full_d
+hold slack, SS                                    +28.4 ps                                full_d
+setup slack, scan shift, SS                       +5,123.6 ps                             full_d
+stall slack, SS (setup, hold)                     +13.0 ps, +106.2 ps                     check-stall, full_d
+stall slack, FF (setup, hold)                     +179.7 ps, +38.7 ps                     check-stall, full_d
+cycles per feature, sustained workload            7.486                                   full_d (testbench)
+power on the workload, whole block (TT)           89.0 mW (estimate)                      full_d
+power on the workload, SRAM macros                75.7 mW (estimate)                      full_d
+static drop at the assumed SoC straps, workload   VDD 6.09 mV (0.87%), VSS 5.30 mV        check-ir, full_d
+                                                  (0.76%)
+static drop at the assumed SoC straps, uniform    VDD 4.38%, VSS 3.33% (not judged)       check-ir, full_d
+activity 0.1
+static drop fed over every M7 pin                 VDD 1.87 mV (0.27%), VSS 1.77 mV        full_d
+                                                  (0.25%)
+SLVT share                                        8.1%                                    check-slvt, full_d
+scan chains                                       12, 390 to 1,757 flops                  check-scan, full_d
 ================================================  ======================================  =====================
 
 12. Not signed off
@@ -290,17 +296,20 @@ scan chains                                       12, 390 to 1,757 flops        
 
 The following items are open, each with its figure.
 
-- The whole sign-off run full_c ended in SIGNOFF FAIL on its rtl check
-  alone (338 registers of the fit's covariance unit unpaired), a fault of
-  the command. The equivalence checker proves the final netlist equal to the
-  RTL in its place.
-- The static drop at the assumed SoC straps misses the block's 2% on both
-  rails (VDD 4.40%, VSS 3.96%).
+- The views' read-back (run views_b) fails on the SS functional Liberty
+  model, which states a minimum period of 912.7 ps for clk: the router's
+  timer, which writes the models, times a path of the accumulator's ring
+  37 ps slower with scan_en held at 0 than sign-off's timer does, which
+  reads +1.6 ps at 888.9 ps. The SoC should take the block's internal timing
+  from its sign-off, not from that arc. The scan inputs' setup in the SS and
+  FF functional models reads 9 and 6 ps under the flat block's (tolerance
+  5 ps).
 - The SPEF views carry nominal RC at both corners, not maximum RC at SS and
   minimum RC at FF (section 10.3).
-- The flow's extraction in the views reads the worst setup slack at SS as
-  +2.4 ps in sta, where sign-off reads +12.3 ps on the same layout.
 - Timing and power that rest on the SRAMs' typical-only view are estimates
-  (75.7 mW of the 89.3 mW), and the GDS holds no SRAM layout
-  (section 10.1).
+  (75.7 mW of the 89.0 mW), and the GDS holds no SRAM layout (section 10.1).
+- The static drop rests on the assumed SoC straps (section 6) and on a
+  zero-delay activity, which leaves glitch power out.
 - Sign-off's DRC ran on 95 of the die's 475 windows.
+- Five mutants of the testbench's draw survive, with neither a killing test
+  nor a proof (the test plan, section 9.1).

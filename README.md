@@ -11,20 +11,43 @@ at 1.125 GHz at SS with 5% OCV.
 
 <img src="doc/images/routed.png" alt="routed layout" width="420">
 
-The routed layout of run route_c (commit 2e165e0) with the supply grid left
-out: the feature store pair at the west, the map banks in facing pairs along
-the north and south edges.
+The routed layout of release 1.0 (run full_d, commit 7304fca), drawn by
+`make routed-image` with the supply grid left out: the feature store pair at
+the west, the map banks in facing pairs along the north and south edges.
 
 The specification is the datasheet in doc/plan.rst (Yangqin-LOM lidar
 odometry engine datasheet). Ports and registers are in doc/interface.rst
-(Yangqin-LOM interface specification), and the review findings with the runs
-that cover them are in doc/design_review.rst.
+(Yangqin-LOM interface specification), the review findings with the runs
+that cover them are in doc/design_review.rst, and the notes for SoC
+integration are in doc/integration.rst.
 
-The block is not signed off. The last whole sign-off run (full_c) ended in
-SIGNOFF FAIL on the rtl check alone, a fault of the sign-off command. Once
-tb/pending listed it, a repeat of that check (run rtl_retry) failed in the
-same way and read OPEN. The project's own static IR drop check passes at
-the workload's activity (section 2).
+## Release 1.0
+
+Release 1.0 is commit 7304fca. Its whole sign-off run (full_d), `make
+signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build/ at
+8 threads, ended in **SIGNOFF PASS** for yangqin_lom: 28 checks passed, and
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge
+(record wrote runs/signoff.csv, which later runs are held to). The
+project's own checks of `make signoff` passed on the same layout, and a
+second clean clone in another folder gave the same final DEF byte for byte
+(runs/repeatability.rst). The record of the run is runs/signoff_release.rst.
+
+Signed off: function (bench, coverage, mutants, gate simulation, equivalence
+with the synthesized netlist and the RTL), timing in both modes at SS, TT
+and FF, electrical limits, clocks, constraints, the layout (placement,
+macros, grid, routing, DRC, LVS as traced), power and the sign-off IR drop,
+size and the goals (cycles per feature, die area).
+
+Not signed off, and open: the hand-off views' read-back fails on the SS
+functional model's minimum period and on the scan inputs (section 2), the
+five mutant survivors have neither a killing test nor a proof, and the
+items that rest on estimates (SRAM views, activity without glitches, the
+assumed SoC straps) are listed in section 2.
+
+To rebuild and judge the release again from a clean checkout: `make
+signoff` (about two hours on 8 threads; it builds the layout, the views,
+runs the whole sign-off and the project's checks), then `make
+views-readback` for the views' read-back (about 10 minutes).
 
 The RTL and the outline are frozen (datasheet, section 13). The last RTL
 change is commit 5ea6535. A later RTL change must name, in its commit
@@ -33,29 +56,31 @@ message, the report, review finding or failing test that calls for it.
 ## 1. Targets and results
 
 The following table compares the targets of the specification with the
-results. Timing figures are from the whole sign-off run full_c on the
-routed and ECO-repaired layout of run route_c (commit 2e165e0, 8 threads),
-with extracted parasitics. SRAM timing and power rest on the kit's
-typical-only views, so those figures are estimates.
+results of release 1.0. Timing, power and layout figures are from the whole
+sign-off run full_d (commit 7304fca, clean clone, 8 threads) on the routed
+and ECO-repaired layout, with parasitics extracted as sign-off extracts
+them. The project's own checks ran on the same layout (`make signoff` of
+full_d, and run rep2 on the second clone). SRAM timing and power rest on the
+kit's typical-only views, so those figures are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +12.3 ps, TNS 0 at SS; shift mode +5,580 ps | full_c, 2e165e0 |
-| Hold | no miss at any corner | WNS +9.6 ps at FF (func and shift), +26.5 ps at SS | full_c, 2e165e0 |
-| Insertion delay and skew | at most 350 ps and 80 ps | clk 308.4 ps and 38.5 ps at SS, 204.6 ps and 27.8 ps at FF; lite_clk 292.9 ps and 7.4 ps at SS | check-clock-tree on route_c |
-| Stall net slack | not negative at SS and FF | setup +65.6 ps, hold +107.1 ps at SS; setup +209.4 ps, hold +40.5 ps at FF | check-stall on route_c |
-| Cycles per feature | at most 11 | 7.486 (testbench), 7.41 (model) | full_c; model |
-| Standard cells | about 48,000 placed, ceiling 96,000 | 95,643 after synthesis, 113,448 in the final layout without taps and fill | synth key of 2e165e0, route_c |
-| SLVT share | at most 25% | 22.4% | check-slvt on route_c |
-| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 6.17 mV (0.88%), VSS 5.31 mV (0.76%) at the workload's activity (estimate) | check-ir on route_c (run ir_p) |
-| Static IR drop fed over all M7 pins | within the sign-off limit | 1.85 mV (0.26%) | full_c |
-| Power | on the sustained workload | 89.3 mW, 75.7 mW of it in the SRAM macros (estimate) | full_c |
-| Outline | 54% starting utilization, about 1.3:1 | 244.296 x 189.000 um (46,172 um²), final utilization 58.2% | route_c |
-| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,757 flops, every chain returns its pattern | check-scan on route_c |
-| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset |
-| Routing and DRC | no router violation, no DRC class beyond a stock block's | no router violation; DRC pass (95 of 475 windows); LVS pass | route_c, full_c |
-| Testbench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 1281 of 1281, branches 580 of 581; 27 of 30 and 18 of 20 mutants caught | full_c |
-| Equivalence | final netlist equal to the RTL | sign-off equiv pass (final against synthesized); eqcheck-final proves the final netlist equal to the RTL; sign-off rtl fails (tool, see section 2) | full_c; CI eqcheck |
+| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +1.6 ps, TNS 0 at SS (rst_n to the transform's issue counter); +97.1 ps at TT, +147.6 ps at FF; shift mode +5,123.6 ps | full_d, 7304fca |
+| Hold | no miss at any corner | WNS +10.7 ps at FF (func and shift), +28.4 ps at SS | full_d, 7304fca |
+| Insertion delay and skew | at most 350 ps and 80 ps | clk 306.8 ps and 37.5 ps at SS, 204.5 ps and 28.2 ps at FF; lite_clk 291.6 ps and 6.6 ps at SS, 188.0 ps and 6.0 ps at FF | check-clock-tree, full_d layout |
+| Stall net slack | not negative at SS and FF | setup +13.0 ps, hold +106.2 ps at SS; setup +179.7 ps, hold +38.7 ps at FF (held-request multiplexers included) | check-stall, full_d layout |
+| Cycles per feature | at most 11 | 7.486 (testbench), 7.41 (model) | full_d; model |
+| Standard cells | planned size of the level 96,000 (the first synthesis at LANES = 8; 48,000 was the estimate) | 95,633 after synthesis (95,417 without buffers and ties), 112,078 placed without taps and fill | full_d |
+| SLVT share | at most 25% | 8.1% (9,068 of 112,078) | check-slvt, full_d layout |
+| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 6.09 mV (0.87%), VSS 5.30 mV (0.76%) at the sustained workload's activity (estimate); 4.38% and 3.33% at a uniform activity of 0.1 (sensitivity, not judged) | check-ir, full_d layout |
+| Static IR drop fed over all M7 pins | within the sign-off limit | VDD 1.87 mV (0.27%), VSS 1.77 mV (0.25%) | full_d |
+| Power | on the sustained workload | 89.0 mW, 75.7 mW of it in the SRAM macros (estimate) | full_d |
+| Outline | frozen, at most 46,172 um² | 244.296 x 189.000 um (46,171.9 um²), final utilization 57.7% | full_d |
+| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,757 flops, every chain returns its pattern | check-scan, full_d layout |
+| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_d layout |
+| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations, 0 opens, 0 shorts; DRC pass (95 of 475 windows); LVS pass (traced, no device extraction in the kit) | full_d |
+| Testbench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 1,281 of 1,281, branches 580 of 581; 27 of 30 and 18 of 20 mutants caught | full_d |
+| Equivalence | final netlist equal to the RTL | sign-off rtl pass (1,685 points on random runs) and equiv pass; eqcheck-final EQUIVALENT | full_d; rep2 |
 
 ## 2. State
 
@@ -63,60 +88,64 @@ Closed: the datasheet, the interface specification, the review table, the
 reference model, the RTL at LANES = 8, the testbench with mutants and
 coverage in CI, both modes' constraints, the floorplan, power grid, pins and
 scan chains, the clock tree from a trunk at the southwest corner, routing on
-M2 to M7 with M7 supply pins, the ECO stage on the routed database, the GDS,
-the hand-off views with their read-back and integration notes
-(doc/integration.rst), the whole sign-off run in both modes and the
+M2 to M7 with M7 supply pins, the ECO stage on the sign-off extraction of
+the routed database, the GDS, the hand-off views with their read-back and
+integration notes, and the whole sign-off run in both modes with the
 project's own checks in `make signoff`.
+
+Fixed on the way to this release (records in runs/):
+
+- The sign-off rtl check failed on route_c because timing repair after
+  placement rebuilt cones of logic; no repair after placement does that
+  now, and the check passes (runs/rtl_check.rst).
+- The ECO stage timed on the router's own extraction, which read 11% more
+  capacitance than sign-off's; it now times and repairs on sign-off's
+  extraction (runs/correlation.rst).
+- SLVT fell from 22.4% to 8.1% by a Vt recovery on the routed database
+  (runs/slvt_margin.rst).
+- The static IR check takes the workload's activity (runs/ir_workload.rst).
+- The layout's stage keys missed settings that the flow reads at every stage;
+  two clean clones now give the same layout (runs/repeatability.rst).
 
 Open:
 
-- The sign-off rtl check fails in run full_c (and full_b) on 338 registers
-  of the fit's covariance unit. It leaves points open at its first reading
-  of the RTL, reads the RTL again optimised, and there finds no partner for
-  registers that the final netlist holds under their RTL names. The same
-  check passed on the layout of run route_a and on that of commit 727f0d3.
-  It is listed in tb/pending as a fault of the command ('tool:'), and reads
-  OPEN in run rtl_retry. `make eqcheck-final` stands in: it proves the final
-  netlist equal to the RTL with every RTL x free. Every other check of run
-  full_c passed.
-- The project's own static IR check takes the standard-cell power from the
-  sustained workload's activity, phase by phase, and passes with VDD 0.88%
-  and VSS 0.76% on route_c (runs/ir_workload.rst). At a uniform input
-  activity of 0.1, kept as a sensitivity row, it reads 4.40% and 3.96%,
-  from dense clusters behind the thin M1 and M2 rails and their via stacks.
-- The block is about twice the specification's estimate of 48,000 cells,
-  because the fit alone takes about 38,000. The locked cells setting of
-  96,000 is the ceiling of twice the estimate, but the sign-off size check
-  allows 1.5 times it (144,000 synthesized cells), so it passes this block.
-  The final layout holds 113,448 cells without taps and fill.
-- The SLVT share rose from 15.8% at placement to 22.4% in the final layout,
-  because repair after the clock tree and on the global routes swaps Vt
-  freely. It is under the 25% limit with little room.
-- Setup slack in the flow's own extraction is +1.0 ps and +12.3 ps at
-  sign-off. Hold is held 10 ps above zero in the block, for flat timing at
-  the SoC.
-- Five mutants of the last draw survive in the sign-off run full_c (three
-  of 30 over all modules, two of 20 in control logic), and no test at the
-  ports was found that kills them. `make mutant-proofs`, which proves each
-  mutated RTL copy against the synthesized netlist from reset, gives no
-  answer on four of them in run mut_proof_a, and finds mutant 91 not
-  equivalent at the enable pin of an SRAM macro, which no port shows. A
-  bench check of that pin was refused by the sign-off design check. They
-  are listed in tb/pending, and the test plan (tb/README.rst, section 9.1)
-  gives the reasons and the runs.
+- The hand-off views' read-back (`make views-readback`, run views_b on the
+  release layout) fails. The SS functional Liberty model states a minimum
+  period of 912.7 ps for clk, because the router's timer, which writes the
+  models, times a path of the accumulator's ring 37 ps slower with scan_en
+  held at 0 than sign-off's timer does (sign-off reads +1.6 ps at
+  888.9 ps). Models written by OpenROAD's timer had no such error but
+  missed the flat block by up to 95 ps on port groups, so the router's
+  models stand. The scan inputs' setup in the SS and FF functional models
+  is 9 and 6 ps under the flat block's (tolerance 5 ps). Every other group
+  agrees within 5 ps, and the LEF, GDS, netlist, SPEF and SDC read back
+  clean (runs/views_readback.rst). Listed in tb/pending.
+- Five mutants of the draw survive (three of 30 over all modules, two of 20
+  in control logic), and no test at the ports was found that kills them.
+  `make mutant-proofs`, which proves each mutated RTL copy against the
+  synthesized netlist from reset, gives no answer on four of them in run
+  mut_proof_a, and finds mutant 91 not equivalent at the enable pin of an
+  SRAM macro, which no port shows. A bench check of that pin was refused by
+  the sign-off design check. They are listed in tb/pending, and the test
+  plan (tb/README.rst, section 9.1) gives the reasons and the runs.
+- The SPEF views carry the same nominal RC at SS and FF, not maximum and
+  minimum RC, because the platform's extraction rules hold one model.
+- Estimates: SRAM timing and power rest on typical-only views (75.7 mW of
+  the 89.0 mW); the IR check's activity comes from a zero-delay gate-level
+  run, so glitch power is left out; its SoC straps are assumed (datasheet,
+  section 12). The kit's SRAM simulation views OR a write into the old word,
+  so the gate-level workload runs on the bench's SRAM models.
 - The DRC deck runs on 95 of the die's 475 windows, so the rest of the die
   is not checked. The fakeram macros are empty in the GDS (the platform
   ships no layout for them).
-- The SPEF views carry the same nominal RC at SS and FF, not maximum and
-  minimum RC, because the platform's extraction rules hold one model
-  (runs/views_readback.rst).
-- One whole sign-off run (full_b) failed the rtl check once on a loaded
-  machine after it went on to an optimised reading of the RTL. The same
-  layout passed it when run alone (runs/signoff_whole.rst).
+- Setup at SS has 1.6 ps to spare, on the port path rst_n to the
+  transform's issue counter, which the port budget of rst_n (half a period)
+  sets. Hold is held 10 ps above zero in the block for flat timing at the
+  SoC.
 
 The run records are in runs/, runs/runs.csv holds the table of runs, and
-runs/signoff.csv holds the figures of the last whole sign-off run, written
-by the sign-off command with --record.
+runs/signoff.csv holds the figures of run full_d, written by the sign-off
+command with --record.
 
 ## 3. Use
 
@@ -130,14 +159,18 @@ reference model.
 
 The following table lists the main commands, run from the repository's root.
 Every stage saves its database under build/ and is redone only when the
-content of its inputs changes. The layout runs on 8 threads (THREADS), the
-count of every recorded run, because another count gives another layout.
+content of its inputs changes: the whole of flow/config.mk, the flow's
+scripts and installation, and the thread count key the layout, and the flow
+runs in an environment of its own (runs/repeatability.rst). The layout runs
+on 8 threads (THREADS), the count of every recorded run. Another count
+rebuilds it; the placement of f5d9751 came out the same at 4 and 8 threads,
+and later stages were not compared.
 
 | Command | Result |
 |---|---|
 | `make ci` | the test of continuous integration (.ci/run), about 15 minutes on 8 threads |
-| `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 9 minutes |
-| `make signoff` | the hand-off views, the whole sign-off run and the project's own checks (checks/), about an hour |
+| `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 15 minutes |
+| `make signoff` | the hand-off views, the whole sign-off run and the project's own checks (checks/), about two hours; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make views` | hand-off views in build/views/: GDS, LEF, Liberty, netlist, SPEF and SDC, about 2 minutes |
 | `make views-readback` | reads every view back in the program that consumes it, about 9 minutes |
 | `make routed-image` | picture of the routed layout |
