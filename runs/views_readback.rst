@@ -190,3 +190,109 @@ sign-off needs.
 - The SDC views were read by sta alone.
 - The Liberty area of the block (25,416.9 um²) is not the outline's
   (46,172 um²).
+
+7. Release 1.0 (run views_b)
+============================
+
+Run views_b is ``make views`` and ``make views-readback`` at commit 7304fca
+(with the read-back's tolerance to sign-off set to 3 ps and runs/signoff.csv
+of run full_d), 8 threads, in the second clean clone of the release (run
+rep2), whose final DEF equals that of full_d byte for byte. The SPEF views
+are now the final layout's sign-off extraction (flow/rcx.tcl), not the
+router's own, so the flat block reads within 0.2 ps of sign-off's setup at
+SS (+1.4 against +1.6 ps) and 0.1 ps of its hold at FF (+10.6 against
++10.7 ps), and the tolerance to sign-off is 3 ps.
+
+The LEF (339 pins, 604 shapes) and the GDS (only the two fakeram cells
+without layout) read back clean. The black-box top fails:
+
+.. code-block:: text
+
+   FAIL  func_ss: scan_ in setup flat 170.1, top 161.2
+   FAIL  func_ss: worst setup flat 1.4, top -23.8
+   FAIL  func_ff: scan_ in setup flat 290.4, top 284.6
+
+The port groups, flat block against the top (ps):
+
+.. code-block:: text
+
+   func_ss
+     group       dir  ports  setup flat      top   hold flat      top
+     irq         out      1       675.1    674.8       144.6    144.4
+     lite_rst_n  in       1       279.0    276.5       154.4    156.7
+     m_feat_     in       1        18.9     16.1        90.7     90.5
+     m_feat_     out     66       152.7    152.6       147.0    146.8
+     rst_n       in       1         1.4      0.6        82.8     83.0
+     s_axil_     in      65        11.8     11.4        44.4     44.7
+     s_axil_     out     41       608.9    608.4       141.1    140.7
+     s_map_      in      66       222.2    222.3        65.2     65.3
+     s_map_      out      1       230.8    230.5       176.1    175.8
+     s_pt_       in      66       117.0    116.2        43.4     44.3
+     s_pt_       out      1       174.3    174.0       192.9    192.7
+     scan_       in      13       170.1    161.2        55.0     59.2 *
+     scan_       out     12       105.6    105.0       123.6    123.6
+     worst setup: flat 1.4, top -23.8 (minimum period slack -23.8)
+   func_ff
+     group       dir  ports  setup flat      top   hold flat      top
+     irq         out      1       771.3    771.1        70.5     70.3
+     lite_rst_n  in       1       576.6    574.3        65.0     66.9
+     m_feat_     in       1       194.1    192.2        45.4     45.3
+     m_feat_     out     66       291.7    291.9        70.5     70.2
+     rst_n       in       1       146.6    146.1        54.2     54.4
+     s_axil_     in      65       398.0    397.7        10.6     10.8
+     s_axil_     out     41       741.5    741.2        73.0     72.8
+     s_map_      in      66       332.4    332.4        20.0     20.0
+     s_map_      out      1       361.4    361.2        79.3     79.2
+     s_pt_       in      66       291.1    290.1        18.5     19.2
+     s_pt_       out      1       340.3    340.1        97.1     97.0
+     scan_       in      13       290.4    284.6        19.0     20.8 *
+     scan_       out     12       263.0    262.6        63.2     63.2
+     worst setup: flat 146.6, top 146.1 (minimum period slack 364.4)
+   shift_ss
+     group       dir  ports  setup flat      top   hold flat      top
+     irq         out      1      5786.2   5785.9       144.6    144.4
+     lite_rst_n  in       1      5390.1   5387.7       154.4    156.7
+     m_feat_     in       1      5575.0   5572.2        90.7     90.5
+     m_feat_     out     66      5708.8   5708.7       147.0    146.8
+     rst_n       in       1      5556.9   5556.6        82.8     83.0
+     s_axil_     in      65      5124.1   5123.6        44.4     44.7
+     s_axil_     out     41      5721.2   5720.6       141.1    140.7
+     s_map_      in      66      5733.3   5733.4        65.2     65.3
+     s_map_      out      1      5741.9   5741.6       176.1    175.8
+     s_pt_       in      66      5588.1   5587.3        43.4     44.3
+     s_pt_       out      1      5645.5   5645.1       192.9    192.7
+     scan_       in      13      5564.6   5564.1        55.0     59.2
+     scan_       out     12      5661.2   5660.6       123.6    123.6
+     worst setup: flat 5124.1, top 5123.6 (minimum period slack 9114.1)
+   shift_ff
+     group       dir  ports  setup flat      top   hold flat      top
+     irq         out      1      5882.4   5882.2        70.5     70.3
+     lite_rst_n  in       1      5687.8   5685.4        65.0     66.9
+     m_feat_     in       1      5750.2   5748.3        45.4     45.3
+     m_feat_     out     66      5847.8   5848.0        70.5     70.2
+     rst_n       in       1      5702.2   5701.9        54.2     54.4
+     s_axil_     in      65      5510.3   5509.9        10.6     10.8
+     s_axil_     out     41      5853.7   5853.5        73.0     72.8
+     s_map_      in      66      5843.5   5843.5        20.0     20.0
+     s_map_      out      1      5872.6   5872.3        79.3     79.2
+     s_pt_       in      66      5762.2   5761.2        18.5     19.2
+     s_pt_       out      1      5811.5   5811.2        97.1     97.0
+     scan_       in      13      5721.9   5720.5        19.0     20.8
+     scan_       out     12      5818.5   5818.2        63.2     63.2
+     worst setup: flat 5510.3, top 5509.9 (minimum period slack 9475.5)
+
+- The SS functional model states a minimum period of 912.7 ps for clk, so
+  the top's worst setup reads -23.8 ps. The router's timer, which writes the
+  models, times a path of the accumulator's ring (ring[0] to ring[125] of
+  multiplier 6) at 1,143.6 ps of arrival with scan_en held at 0 by case
+  analysis, and at 1,106.8 ps with scan_en free: three MAJx2 cells on it take
+  about 12 ps more each. Sign-off's timer reads the functional mode at SS,
+  with scan_en held at 0, at +1.6 ps (run full_d), so the model's arc is
+  not the block's. The SoC should take the block's internal timing from its
+  sign-off.
+- The scan inputs' setup in the functional models at SS and FF reads 8.9 and
+  5.8 ps under the flat block's, over the 5 ps tolerance.
+- Models written by OpenROAD's timer from the final DEF (run views_c, not
+  kept) have no minimum period arc, but their port groups missed the flat
+  block by up to 95 ps (hold of the ``s_pt_*`` outputs at SS), so the router's models
+  stand, and the miss is listed in tb/pending.

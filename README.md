@@ -45,7 +45,7 @@ items that rest on estimates (SRAM views, activity without glitches, the
 assumed SoC straps) are listed in section 2.
 
 To rebuild and judge the release again from a clean checkout: `make
-signoff` (about two hours on 8 threads; it builds the layout, the views,
+signoff` (about 90 minutes on 8 threads; it builds the layout, the views,
 runs the whole sign-off and the project's checks), then `make
 views-readback` for the views' read-back (about 10 minutes).
 
@@ -170,7 +170,7 @@ and later stages were not compared.
 |---|---|
 | `make ci` | the test of continuous integration (.ci/run), about 15 minutes on 8 threads |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 15 minutes |
-| `make signoff` | the hand-off views, the whole sign-off run and the project's own checks (checks/), about two hours; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | the hand-off views, the whole sign-off run and the project's own checks (checks/), about 90 minutes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make views` | hand-off views in build/views/: GDS, LEF, Liberty, netlist, SPEF and SDC, about 2 minutes |
 | `make views-readback` | reads every view back in the program that consumes it, about 9 minutes |
 | `make routed-image` | picture of the routed layout |
