@@ -23,7 +23,7 @@ integration are in doc/integration.rst.
 
 ## Release 1.0
 
-Release 1.0 is commit 7304fca. Its whole sign-off run (full_d), `make
+Release 1.0 is commit 7304fca (tag v1.0). Its whole sign-off run (full_d), `make
 signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build/ at
 8 threads, ended in **SIGNOFF PASS** for yangqin_lom: 28 checks passed, and
 frozen, antenna, rebuilt, levels, faults and record had nothing to judge
