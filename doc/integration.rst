@@ -220,7 +220,7 @@ hold, pulse-width and minimum-period arcs carry the block's 5% OCV and the
 SRAMs' 10% derate. The clock-to-output and clock tree arcs are not derated:
 the SoC must derate them as it derates its own cells (5% early and late at
 SS and FF). The block's own register-to-register paths appear only as the
-clock pins' minimum period. The model's area (25,416.9 um² at SS) is not the
+clock pins' minimum period. The model's area (25,235.3 um² at SS, views_b) is not the
 outline's.
 
 10.3 Parasitics
@@ -271,6 +271,11 @@ lite_clk insertion and skew, FF                   188.0 ps, 6.0 ps              
                                                                                           full_d
 mean clock arrival at the registers, SS           clk 279.9 ps, lite_clk 283.2 ps         full_d
 mean clock arrival at the registers, FF           clk 186.8 ps, lite_clk 182.5 ps         full_d
+reference pin arrival, clk, SS (early, late)      256.7 ps, 303.0 ps                      views_b
+reference pin arrival, lite_clk, SS               264.1 ps, 302.2 ps                      views_b
+reference pin arrival, clk, FF                    172.6 ps, 201.1 ps                      views_b
+reference pin arrival, lite_clk, FF               170.9 ps, 194.1 ps                      views_b
+worst port hold slack, FF (s_axil_* inputs)       +10.6 ps                                views_b
 setup slack, functional, SS                       +1.6 ps (rst_n to the issue counter)    full_d
 setup slack, functional, TT and FF                +97.1 ps, +147.6 ps                     full_d
 hold slack, FF                                    +10.7 ps (s_axil_wdata input)           full_d
