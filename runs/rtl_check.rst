@@ -63,17 +63,17 @@ release 1.0      pass, 7 of 7 items                              full_d
 
 The synthesized logic and the placed logic pass; the logic after the clock
 tree step's timing repair fails. That repair rebuilt 471 cones of logic in
-the route_c build (its log: 'Rebuilt 471 cones of logic; equivalence checks
-take longer for it'), and the repair on the global routes rebuilt more. The
-final netlist of route_c holds 5,368 cells of such rebuilt cones against
-3,842 in the placed netlist; in the cones of the 48 registers of
-u_fit.u_unit.unit_vector there are 801, against 27 after placement. A run
-with three times the time-outs (patience = 3, whose stated condition, a
-large design, holds) failed the same way, so the points are not left open
-by time. Synthesis removed the same 232 unused register bits in a passing
-and a failing build (its register record), and neither synthesis nor the
-ECO stage merged, moved or renamed a register of the fit: the final netlist
-holds every register of the synthesized one under the same name.
+the route_c build (by its log, whose message tools/README.rst quotes), and
+the repair on the global routes rebuilt more. The final netlist of route_c
+holds 5,368 cells of such rebuilt cones against 3,842 in the placed netlist;
+in the cones of the 48 registers of u_fit.u_unit.unit_vector there are 801,
+against 27 after placement. A run with three times the time-outs (patience =
+3, whose stated condition, a large design, holds) failed the same way, so
+the points are not left open by time. Synthesis removed the same 232 unused
+register bits in a passing and a failing build (its register record), and
+neither synthesis nor the ECO stage merged, moved or renamed a register of
+the fit: the final netlist holds every register of the synthesized one under
+the same name.
 
 4. Fix
 ======
