@@ -6,7 +6,10 @@
 # CORNER_LIBS_FF. Every view is written from the final ECO database.
 
 VIEWS_DIR     := $(BUILD)/views
-VIEWS_SCRIPTS := flow/views/timing.tcl flow/views/abstract.tcl flow/views/constraints.tcl
+# The router's own timer settings for the models stand with the tool files.
+VIEWS_TIMER   := tools/views_timer.tcl
+VIEWS_SCRIPTS := flow/views/timing.tcl flow/views/abstract.tcl flow/views/constraints.tcl \
+                 flow/views/model_area.py $(VIEWS_TIMER)
 
 # ----------------------------------------------------------------------------
 # Views
@@ -17,7 +20,7 @@ VIEWS_KEY   := $(call content_key,$(VIEWS_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT) $(SI
 VIEWS_STAMP := $(VIEWS_DIR)/stamp.$(VIEWS_KEY)
 
 views_env = VIEWS_TOP=$(TOP) VIEWS_DB=$(abspath $(ECO_RESULTS)/6_final.odb) VIEWS_OUT=$(abspath $(VIEWS_DIR)) \
-            VIEWS_SPEF=$(abspath $(FINAL_SPEF))
+            VIEWS_SPEF=$(abspath $(FINAL_SPEF)) VIEWS_TIMER=$(abspath $(VIEWS_TIMER))
 
 # Runs one session and keeps its log. Arguments: script, log name, settings.
 views_run = $(views_env) $(3) $(PNR_BATCH) $(1) > $(VIEWS_DIR)/logs/$(2).log 2>&1 \
@@ -44,6 +47,8 @@ $(VIEWS_STAMP): | $(GDS_STAMP)
 	@$(call views_run,flow/views/constraints.tcl,sdc_shift,VIEWS_MODE=shift VIEWS_SDC=$(abspath $(SDC_SHIFT)) \
 	   VIEWS_LIBS_SS="$(CORNER_LIBS_SS)" VIEWS_LIBS_FF="$(CORNER_LIBS_FF)")
 	@$(call views_run,flow/views/abstract.tcl,lef,)
+	python3 flow/views/model_area.py --lef $(VIEWS_DIR)/$(TOP).lef --cell $(TOP) \
+	  $(foreach run,func_ss func_ff shift_ss shift_ff,$(VIEWS_DIR)/$(TOP)_$(run).lib)
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
 	@ls -l $(VIEWS_DIR) | grep -E '\.(gds|lef|lib|v|spef|sdc)$$'

@@ -55,6 +55,9 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 source $copy
 
+# Timer settings of the models
+source $::env(VIEWS_TIMER)
+
 puts [format "views: %s %s flat setup %.1f ps, hold %.1f ps" $mode $corner \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
