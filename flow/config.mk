@@ -110,6 +110,9 @@ export CTS_TRUNK_CELL          = BUFx24_ASAP7_75t_SL
 export CTS_TRUNK_POINTS        = 8 2  64 48  122 94
 export CTS_TRUNK_TCL           = $(PROJECT_ROOT)/tools/cts_trunk.tcl
 
+# Buffer put at an input pin that has none, as the specification's driver
+export PORT_BUFFER_CELL        = BUFx4_ASAP7_75t_L
+
 # SLVT clock buffers keep the insertion delay at SS under 350 ps, where LVT
 # ones came to about 350 ps before routing. They add about 1.5% of cells to
 # the SLVT share.
