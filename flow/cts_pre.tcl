@@ -20,10 +20,12 @@ foreach inst [$block getInsts] {
 # Each input's first cell stands at its pin. Placement pulls a port buffer
 # towards its loads, up to 100 um inside, and the timing model lumps such a
 # wire into the pin's capacitance and times it from an ideal edge, which read
-# the scan inputs up to 9 ps off the flat block.
+# the scan inputs up to 9 ps off the flat block. The port nets are then kept
+# from repair, which otherwise put a new first cell 75 to 89 um inside three
+# scan inputs.
 set core [$block getCoreArea]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set port_buffers {}
+set port_nets {}
 set ports_moved 0
 set ports_buffered 0
 foreach bterm [$block getBTerms] {
@@ -37,24 +39,26 @@ foreach bterm [$block getBTerms] {
   set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
   set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
 
+  lappend port_nets $net
   set first [[lindex $iterms 0] getInst]
   if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[$first getMaster] getName]]} {
     set master [$first getMaster]
     $first setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}] \
                        [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
     $first setPlacementStatus PLACED
-    lappend port_buffers [$first getName]
     incr ports_moved
   } else {
-    set inst [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
                 -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-                -buffer_name port_buffer_$ports_buffered -net_name port_net_$ports_buffered]
-    lappend port_buffers [get_full_name $inst]
+                -buffer_name port_buffer_$ports_buffered -net_name port_net_$ports_buffered
     incr ports_buffered
   }
 }
 detailed_placement
-puts "input ports: $ports_moved buffers moved to their pins, $ports_buffered buffers inserted"
+foreach net $port_nets {
+  $net setDoNotTouch 1
+}
+puts "input ports: $ports_moved buffers moved to their pins, $ports_buffered buffers inserted, [llength $port_nets] port nets kept"
 
 # Trunk buffers
 # clk enters at the southwest corner. Three buffers take it past the feature
