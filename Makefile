@@ -173,6 +173,12 @@ mutant-proof-%: | $(EQUIV_SYNTH)
 	python3 tests/mutants/survivors.py $* $(MUTANTS_DIR)/rtl$*
 	$(call mutant_equiv_run,$(MUTANTS_DIR)/proof$*,$(abspath $(SYNTH_NETLIST)),$(abspath $(SYNTH_DIR)/hints),$(abspath $(MUTANTS_DIR)/rtl$*/rtl.f))
 
+# A third attempt at the survivors proves the test plan's invariants by
+# induction on the smallest units that hold them, and the units' outputs
+# equal under them.
+include tests/mutants/fit.mk
+include tests/mutants/match.mk
+
 # ----------------------------------------------------------------------------
 # Gate simulation
 # ----------------------------------------------------------------------------
