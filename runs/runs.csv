@@ -44,3 +44,14 @@ full_d,7304fca,lanes8 9b35e2862b06cc77,eco,1.6,0.0,10.7,0,0,16979.6,57.7,release
 rep2,7304fca,lanes8 9b35e2862b06cc77,eco,2.29,0.0,10.32,0,0,16979.6,57.7,second clean clone in another folder; final DEF equal byte for byte to full_d's; slack from the ECO report on the sign-off extraction; the project's checks pass
 views_b,7304fca,lanes8 9b35e2862b06cc77,eco,1.4,not read,10.6,not read,not read,not read,not read,views read back on the layout of full_d: LEF and GDS pass; fails on the SS functional model's minimum period (912.7 ps) and on the scan inputs' setup (9 and 6 ps under flat) (runs/views_readback.rst)
 views_c,uncommitted after 7304fca,lanes8 9b35e2862b06cc77,eco,3.0,not read,not read,not read,not read,not read,not read,timing models written by OpenROAD's timer from the final DEF: no minimum period arc; port groups of the test top off the flat block by up to 95 ps; dropped
+views_diag,uncommitted after ee9fd8b,lanes8 9b35e2862b06cc77,eco,3.0,not read,not read,not read,not read,not read,not read,both timers on the layout of full_d with the SS functional model's constraints: the router's timer adds a joint-input term of 10.8 to 12.8 ps on three MAJx2 arcs under the case analysis; per-port model against flat up to 8.9 ps on inputs with long wires inside the pin (runs/views_models.rst)
+views_j0,uncommitted after ee9fd8b,lanes8 9b35e2862b06cc77,eco,1.4,not read,10.6,not read,not read,not read,not read,func models written with the joint-input term off on the layout of full_d: minimum period slack +3.0 ps at SS; scan inputs' setup still 8.9 and 5.8 ps under flat
+flow_g,uncommitted before e90a661,lanes8 9b35e2862b06cc77,eco,6.37,0.0,11.58,0,0,not read,not read,input ports' first cells at their pins before the tree; setup repair then put new first cells 75 to 89 um inside scan_in[8] to scan_in[10]; slack from the ECO report; superseded by 9fafbad
+views_d,uncommitted before e90a661,lanes8 9b35e2862b06cc77,eco,6.2,not read,11.6,not read,not read,not read,not read,views read back on flow_g: every port group within 3.1 ps and minimum period slack +9.4 ps at SS; fails only against full_d's sign-off figure (6.2 against 1.6 ps); scan_in[9] alone 6.0 ps off per port
+mut_attempt_9,uncommitted after ee9fd8b,RTL,proof,not read,not read,not read,not read,not read,not read,not read,mutant 9: induction proof that no record stands at stage 12 in the match pass's own stall (m9_core, 55 s); the same with the output buffer stall timed out at 1200 s; still stands (runs/mutant_attempts_fit.rst)
+mut_attempt_18,uncommitted after ee9fd8b,RTL,proof,not read,not read,not read,not read,not read,not read,not read,mutant 18: norm11 proved equal unless 0 < max abs(N v) < 2^15; the bounded check that this never holds timed out at step 39 of 46; still stands
+mut_attempt_22,uncommitted after ee9fd8b,RTL,proof,not read,not read,not read,not read,not read,not read,not read,mutant 22: fit matrix proved equal under the covariance bound (225 s); the bounded check of the bound timed out at step 17 of 24; still stands
+mut_attempt_91,84975b4,RTL,proof,not read,not read,not read,not read,not read,not read,not read,mutant 91: three induction jobs and their false claims (6 of 6 as expected in 764 s); equivalent at the match subsystem's outputs under stated assumptions (runs/mutant_attempts_match.rst)
+mut_attempt_108,84975b4,RTL,proof,not read,not read,not read,not read,not read,not read,not read,mutant 108: two induction jobs and their false claims (4 of 4 as expected in 48 s); equivalent at the match subsystem's outputs under stated assumptions
+full_e,9fafbad,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,0,0,17089.9,58.0,release 1.1: make signoff in a clean clone at 8 threads in 114 minutes; SIGNOFF PASS with 28 checks passed; input ports' first cells at their pins; SLVT 7.4%; check-ir VDD 0.87% and VSS 0.76% (runs/signoff_release.rst section 5)
+views_e,9fafbad,lanes8 9b35e2862b06cc77,eco,10.0,not read,11.7,not read,not read,not read,not read,views read back on the layout of full_e: pass; every port group within 0.6 ps of the flat block; SS functional minimum period slack +10.0 ps; model area 46171.944 um2 (runs/views_models.rst)

@@ -1,14 +1,14 @@
 name,figure,value
 yangqin_lom,bench_cycles_per_feature,7.486
-yangqin_lom,cell_area_um2,16979.6
+yangqin_lom,cell_area_um2,17089.9
 yangqin_lom,core_area_um2,44318.8
 yangqin_lom,die_area_um2,46171.9
 yangqin_lom,excepted_endpoints,0
 yangqin_lom,exceptions,1
-yangqin_lom,hold_slack_ns,0.010684
+yangqin_lom,hold_slack_ns,0.01166
 yangqin_lom,period_ns,0.888888
-yangqin_lom,power_mw,89.0053
-yangqin_lom,setup_slack_ns,0.001604
+yangqin_lom,power_mw,89.0616
+yangqin_lom,setup_slack_ns,0.008589
 yangqin_lom,synth_cells,95633
 yangqin_lom,timed_endpoints,103405
-yangqin_lom,wire_length_um,672118
+yangqin_lom,wire_length_um,689679

@@ -2,9 +2,9 @@
 .. signoff_release.rst : whole sign-off of release 1.0
 .. ===========================================================================
 
-=============================
-Whole sign-off of release 1.0
-=============================
+=====================================
+Whole sign-off of releases 1.0 and 1.1
+=====================================
 
 1. Run
 ======
@@ -230,5 +230,74 @@ check-stall         worst setup +13.0 ps and hold +106.2 ps at SS, setup
                     +179.7 ps and hold +38.7 ps at FF
 check-ir            workload: VDD 6.09 mV (0.87%, map phase), VSS 5.30 mV
                     (0.76%, match phase); uniform 0.1, not judged: 4.38%, 3.33%
+eqcheck-final       EQUIVALENT (every RTL x free)
+==================  ===========================================================
+
+5. Release 1.1 (run full_e)
+===========================
+
+Run full_e is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean
+clone of commit 9fafbad with an empty build/, started at 03:47 and ended at
+05:41 (114 minutes). Synthesis is that of release 1.0 (95,633 cells, the
+same key). The layout differs from release 1.0 in the input ports, whose
+first cells now stand at their pins (runs/views_models.rst). The ECO
+stage's report read setup +9.64 ps at SS and hold +11.67 ps at FF on
+sign-off's extraction. The sign-off command took 3,882 s and ended in
+``SIGNOFF PASS yangqin_lom: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with every check as in section 1
+(drc 3,670 s, mutants 3,802 s, rtl 3,882 s).
+
+The following table gives the figures of full_e against those of full_d.
+
+===================================  ==========================================  ==========================
+Figure                               full_e (release 1.1)                        full_d (release 1.0)
+===================================  ==========================================  ==========================
+setup, func, SS                      +8.6 ps, rst_n to issue_count[15]           +1.6 ps, the same port
+setup, func, TT and FF               +107.5 ps and +155.5 ps                     +97.1 ps and +147.6 ps
+setup, shift, SS                     +5,135.7 ps                                 +5,123.6 ps
+hold, func and shift, FF             +11.7 ps, fit_points[80] to                 +10.7 ps, s_axil_wdata[14]
+                                     fit_points[83] (scan input)
+hold, func, SS                       +29.1 ps                                    +28.4 ps
+worst slew, SS                       224.2 ps (limit 320)                        231.8 ps
+power on the workload (TT)           89.06 mW, 75.66 mW of it in the SRAMs       89.01 mW, 75.66 mW
+static drop fed over M7 pins         VDD 1.84 mV (0.26%), VSS 1.77 mV (0.25%)    1.87 mV, 1.77 mV
+cells placed without taps and fill   113,460                                     112,078
+cell area and utilization            17,089.9 um², 58.0%                         16,979.6 um², 57.7%
+wire length                          689,679 um, 0 router violations             672,118 um
+DRC                                  0 judged markers, 95 of 475 windows         the same
+rtl                                  7 of 7 items                                7 of 7 items
+mutants, coverage                    27 of 30, 18 of 20; 1,281 of 1,281 lines,   the same
+                                     580 of 581 branches
+cycles per feature                   7.486                                       7.486
+===================================  ==========================================  ==========================
+
+The worst setup path at SS is still the port path from rst_n, now entering
+through its buffer at the pin:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_match.u_transform.issue_count[15]$_SDFF_PP0_
+        1    2.5420    0.0163    0.0043    0.7530 v rst_n (in)
+        1   10.3939    0.0151    0.0194    0.7724 v input936/Y (BUFx12f_ASAP7_75t_SL)
+                                           1.1027   data arrival time
+                                           0.0086   slack (MET)
+
+The project's checks of ``make signoff`` passed on the same layout:
+
+==================  ===========================================================
+Check               Result
+==================  ===========================================================
+check-placed        pass, no fault in the placed design or the flow logs
+check-floorplan     22 of 22 items pass (utilization 54.5% after the scan swap)
+check-scan          12 of 12 chains return their pattern (390 to 1,757 flops)
+check-reset         14 of 14 control outputs known from cycle 5
+check-clock-tree    clk 313.3 ps / 43.0 ps at SS, 205.5 ps / 28.4 ps at FF;
+                    lite_clk 293.4 ps / 6.7 ps at SS, 189.4 ps / 6.2 ps at FF
+check-slvt          8,410 of 113,460 cells (7.4%)
+check-stall         worst setup +14.8 ps and hold +123.8 ps at SS, setup
+                    +180.9 ps and hold +34.9 ps at FF
+check-ir            workload: VDD 6.09 mV (0.87%, map phase), VSS 5.31 mV
+                    (0.76%, match phase); uniform 0.1, not judged: 4.51%, 3.24%
 eqcheck-final       EQUIVALENT (every RTL x free)
 ==================  ===========================================================
