@@ -296,3 +296,6 @@ The port groups, flat block against the top (ps):
   kept) have no minimum period arc, but their port groups missed the flat
   block by up to 95 ps (hold of the ``s_pt_*`` outputs at SS), so the router's models
   stand, and the miss is listed in tb/pending.
+
+Release 1.1 removes both misses and states the outline's area in the
+models (run views_e, record Timing models of release 1.1).
