@@ -233,6 +233,7 @@ ci:
 .PHONY: help keys clean
 help:
 	@echo "targets: synth units floorplan place cts route final eco gds eqcheck eqcheck-synth eqcheck-final mutant-proofs"
+	@echo "         mutant-attempts-match mutant-attempts-fit"
 	@echo "         bench early check-placed check-floorplan placed-image routed-image views views-readback"
 	@echo "         signoff ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"

@@ -165,39 +165,39 @@ datasheet and the reference model.
 3. State of the cover
 =====================
 
-The following table gives the last result of each cover, from release 1.0
-(commit 7304fca). The testbench runs are those of the sign-off bench check of
-the whole run full_d (12 of 12 runs passed); the layout checks ran on the
-layout of full_d; the model figures come from
+The following table gives the last result of each cover, from release 1.1
+(commit 9fafbad). The testbench runs are those of the sign-off bench check of
+the whole run full_e (12 of 12 runs passed); the layout checks ran on the
+layout of full_e; the model figures come from
 ``python3 model/lom_model.py cycles tests/cases/workload``.
 
 =====  ===============================================  ===================================================
 Row    Cover run                                        Result
 =====  ===============================================  ===================================================
-R1     test=dense, test=map_full, test=backpressure     pass (full_d)
-R2     test=dense on the RTL                            pass (full_d)
+R1     test=dense, test=map_full, test=backpressure     pass (full_e)
+R2     test=dense on the RTL                            pass (full_e)
 R2     test=dense in gate simulation                    pass on the synthesized netlist of b1e537b, two-state,
                                                         macro 1's held read not reached (run gatesim_dense);
-                                                        sign-off gatesim, 24 of 24 items (full_d)
-R2     stall slack report (check-stall)                 pass: held requests setup +83.6 ps, hold +139.0 ps
-                                                        at SS; +454.6 ps, +38.7 ps at FF (full_d)
+                                                        sign-off gatesim, 24 of 24 items (full_e)
+R2     stall slack report (check-stall)                 pass: held requests setup +127.9 ps, hold +128.8 ps
+                                                        at SS; +462.7 ps, +34.9 ps at FF (full_e)
 R3     model figures, test=workload                     pass: model 12.90 at LANES 4 and 7.41 at LANES 8,
-                                                        testbench 7.486 at LANES 8 (goal 11, full_d)
-R4     test=map_full                                    pass (full_d)
-R5     test=collide                                     pass (full_d)
-R6     test=select                                      pass (full_d)
-R7     test=lite_reset                                  pass (full_d)
-R7     sign-off timing of lite_rst_n                    pass: input group lite_rst_n setup +279.0 ps at SS
-                                                        in the flat views (views_b); sign-off slack passes
-R8     floorplan check, routed picture                  pass, 22 of 22 items (full_d); doc/images/routed.png
-R9     sign-off check sdc                               pass, 21 of 21 items (full_d)
+                                                        testbench 7.486 at LANES 8 (goal 11, full_e)
+R4     test=map_full                                    pass (full_e)
+R5     test=collide                                     pass (full_e)
+R6     test=select                                      pass (full_e)
+R7     test=lite_reset                                  pass (full_e)
+R7     sign-off timing of lite_rst_n                    pass: input group lite_rst_n setup +254.0 ps at SS
+                                                        in the flat views (views_e); sign-off slack passes
+R8     floorplan check, routed picture                  pass, 22 of 22 items (full_e); doc/images/routed.png
+R9     sign-off check sdc                               pass, 21 of 21 items (full_e)
 R10    the sizing record                                recorded in runs/synthesis_sizing.rst; the planned
                                                         size is 96,000 cells (datasheet, section 9); size
-                                                        check pass, 95,417 cells (full_d)
-R11    the clock tree script (check-clock-tree)         pass: clk 306.8 ps / 37.5 ps at SS, lite_clk
-                                                        291.6 ps / 6.6 ps (full_d)
-S1     test=lite_reset, test=core_reset                 pass (full_d)
-S2     test=select                                      pass (full_d)
-S3     test=dense                                       pass (full_d)
+                                                        check pass, 95,417 cells (full_e)
+R11    the clock tree script (check-clock-tree)         pass: clk 313.3 ps / 43.0 ps at SS, lite_clk
+                                                        293.4 ps / 6.7 ps (full_e)
+S1     test=lite_reset, test=core_reset                 pass (full_e)
+S2     test=select                                      pass (full_e)
+S3     test=dense                                       pass (full_e)
 S3     stall_lane0 of the match unit harness, LANES 4   pass
 =====  ===============================================  ===================================================

@@ -13,8 +13,9 @@ Yangqin-LOM integration notes
 1.125 GHz at SS (0.63 V, 100 C) with 5% OCV and checked for hold at FF. Its
 function, ports and registers are specified in the Yangqin-LOM lidar
 odometry engine datasheet and the Yangqin-LOM interface specification.
-Release 1.0 (commit 7304fca) passed the whole sign-off run full_d (SIGNOFF
-PASS); section 12 lists what is open.
+Release 1.1 (commit 9fafbad) passed the whole sign-off run full_e (SIGNOFF
+PASS), and its views read back within 0.6 ps of the flat block (run
+views_e); section 12 lists what is open.
 
 ``make views`` writes the hand-off views from the final ECO database into
 build/views/, and ``make signoff`` builds them before its run. The following
@@ -65,6 +66,11 @@ irq                         south   M5     1       x 166.620
 Each signal pin is 0.024 um wide and 0.084 um deep and touches the die
 edge. The LEF blocks M1 to M7 and the threshold implant layers over the
 whole die and leaves M8 and M9 free for the SoC grid.
+
+Each connected input drives one buffer that stands within 13 um of its pin,
+so the inputs' pin capacitance in the models is at most 3.1 fF (scan_en).
+Thirteen inputs are unconnected (s_axil_araddr[1:0], s_axil_awaddr[1:0],
+s_axil_wdata[31:24] and s_axil_wstrb[3]) and load their pins with nothing.
 
 3. Clocks
 =========
@@ -220,8 +226,10 @@ hold, pulse-width and minimum-period arcs carry the block's 5% OCV and the
 SRAMs' 10% derate. The clock-to-output and clock tree arcs are not derated:
 the SoC must derate them as it derates its own cells (5% early and late at
 SS and FF). The block's own register-to-register paths appear only as the
-clock pins' minimum period. The model's area (25,235.3 um² at SS, views_b) is not the
-outline's.
+clock pins' minimum period. The models are written with the router timer's
+joint-input term off, so they time by the Liberty tables alone, as sign-off
+does. Each model's cell area is set to the outline (46,171.9 um²) by a
+script that changes no other line, because the writer states less.
 
 10.3 Parasitics
 ---------------
@@ -254,46 +262,48 @@ The results are in the run record Hand-off views read-back.
 11. Figures
 ===========
 
-The following table gives the measured figures. Runs full_d and views_b are
-on the layout of release 1.0 (commit 7304fca); the project's checks ran on
+The following table gives the measured figures. Runs full_e and views_e are
+on the layout of release 1.1 (commit 9fafbad); the project's checks ran on
 the same layout.
 
 ================================================  ======================================  =====================
 Figure                                            Value                                   Run
 ================================================  ======================================  =====================
-clk insertion and skew, SS                        306.8 ps, 37.5 ps                       check-clock-tree,
-                                                                                          full_d
-clk insertion and skew, FF                        204.5 ps, 28.2 ps                       check-clock-tree,
-                                                                                          full_d
-lite_clk insertion and skew, SS                   291.6 ps, 6.6 ps                        check-clock-tree,
-                                                                                          full_d
-lite_clk insertion and skew, FF                   188.0 ps, 6.0 ps                        check-clock-tree,
-                                                                                          full_d
-mean clock arrival at the registers, SS           clk 279.9 ps, lite_clk 283.2 ps         full_d
-mean clock arrival at the registers, FF           clk 186.8 ps, lite_clk 182.5 ps         full_d
-reference pin arrival, clk, SS (early, late)      256.7 ps, 303.0 ps                      views_b
-reference pin arrival, lite_clk, SS               264.1 ps, 302.2 ps                      views_b
-reference pin arrival, clk, FF                    172.6 ps, 201.1 ps                      views_b
-reference pin arrival, lite_clk, FF               170.9 ps, 194.1 ps                      views_b
-worst port hold slack, FF (s_axil_* inputs)       +10.6 ps                                views_b
-setup slack, functional, SS                       +1.6 ps (rst_n to the issue counter)    full_d
-setup slack, functional, TT and FF                +97.1 ps, +147.6 ps                     full_d
-hold slack, FF                                    +10.7 ps (s_axil_wdata input)           full_d
-hold slack, SS                                    +28.4 ps                                full_d
-setup slack, scan shift, SS                       +5,123.6 ps                             full_d
-stall slack, SS (setup, hold)                     +13.0 ps, +106.2 ps                     check-stall, full_d
-stall slack, FF (setup, hold)                     +179.7 ps, +38.7 ps                     check-stall, full_d
-cycles per feature, sustained workload            7.486                                   full_d (testbench)
-power on the workload, whole block (TT)           89.0 mW (estimate)                      full_d
-power on the workload, SRAM macros                75.7 mW (estimate)                      full_d
-static drop at the assumed SoC straps, workload   VDD 6.09 mV (0.87%), VSS 5.30 mV        check-ir, full_d
+clk insertion and skew, SS                        313.3 ps, 43.0 ps                       check-clock-tree,
+                                                                                          full_e
+clk insertion and skew, FF                        205.5 ps, 28.4 ps                       check-clock-tree,
+                                                                                          full_e
+lite_clk insertion and skew, SS                   293.4 ps, 6.7 ps                        check-clock-tree,
+                                                                                          full_e
+lite_clk insertion and skew, FF                   189.4 ps, 6.2 ps                        check-clock-tree,
+                                                                                          full_e
+mean clock arrival at the registers, SS           clk 280.8 ps, lite_clk 284.6 ps         full_e
+mean clock arrival at the registers, FF           clk 187.5 ps, lite_clk 183.8 ps         full_e
+reference pin arrival, clk, SS (early, late)      260.3 ps, 301.5 ps                      views_e
+reference pin arrival, lite_clk, SS               264.8 ps, 304.4 ps                      views_e
+reference pin arrival, clk, FF                    174.3 ps, 200.7 ps                      views_e
+reference pin arrival, lite_clk, FF               171.8 ps, 195.8 ps                      views_e
+worst port hold slack, FF (s_axil_* inputs)       +12.3 ps                                views_e
+setup slack, functional, SS                       +8.6 ps (rst_n to the issue counter)    full_e
+setup slack, functional, TT and FF                +107.5 ps, +155.5 ps                    full_e
+hold slack, FF                                    +11.7 ps (fit_points[80] to [83])       full_e
+hold slack, SS                                    +29.1 ps                                full_e
+setup slack, scan shift, SS                       +5,135.7 ps                             full_e
+minimum period slack of clk, SS model             +10.0 ps                                views_e
+stall slack, SS (setup, hold)                     +14.8 ps, +123.8 ps                     check-stall, full_e
+stall slack, FF (setup, hold)                     +180.9 ps, +34.9 ps                     check-stall, full_e
+cycles per feature, sustained workload            7.486                                   full_e (testbench)
+power on the workload, whole block (TT)           89.1 mW (estimate)                      full_e
+power on the workload, SRAM macros                75.7 mW (estimate)                      full_e
+static drop at the assumed SoC straps, workload   VDD 6.09 mV (0.87%), VSS 5.31 mV        check-ir, full_e
                                                   (0.76%)
-static drop at the assumed SoC straps, uniform    VDD 4.38%, VSS 3.33% (not judged)       check-ir, full_d
+static drop at the assumed SoC straps, uniform    VDD 4.51%, VSS 3.24% (not judged)       check-ir, full_e
 activity 0.1
-static drop fed over every M7 pin                 VDD 1.87 mV (0.27%), VSS 1.77 mV        full_d
+static drop fed over every M7 pin                 VDD 1.84 mV (0.26%), VSS 1.77 mV        full_e
                                                   (0.25%)
-SLVT share                                        8.1%                                    check-slvt, full_d
-scan chains                                       12, 390 to 1,757 flops                  check-scan, full_d
+SLVT share                                        7.4%                                    check-slvt, full_e
+scan chains                                       12, 390 to 1,757 flops                  check-scan, full_e
+model area                                        46,171.9 um² (the outline)              views_e
 ================================================  ======================================  =====================
 
 12. Not signed off
@@ -301,14 +311,8 @@ scan chains                                       12, 390 to 1,757 flops        
 
 The following items are open, each with its figure.
 
-- The views' read-back (run views_b) fails on the SS functional Liberty
-  model, which states a minimum period of 912.7 ps for clk: the router's
-  timer, which writes the models, times a path of the accumulator's ring
-  37 ps slower with scan_en held at 0 than sign-off's timer does, which
-  reads +1.6 ps at 888.9 ps. The SoC should take the block's internal timing
-  from its sign-off, not from that arc. The scan inputs' setup in the SS and
-  FF functional models reads 9 and 6 ps under the flat block's (tolerance
-  5 ps).
+- The Liberty models hold no internal hold paths, and the read-back's top
+  has no wires between its ports and the block's pins (section 10.5).
 - The SPEF views carry nominal RC at both corners, not maximum RC at SS and
   minimum RC at FF (section 10.3).
 - Timing and power that rest on the SRAMs' typical-only view are estimates
@@ -316,5 +320,7 @@ The following items are open, each with its figure.
 - The static drop rests on the assumed SoC straps (section 6) and on a
   zero-delay activity, which leaves glitch power out.
 - Sign-off's DRC ran on 95 of the die's 475 windows.
-- Five mutants of the testbench's draw survive, with neither a killing test
-  nor a proof (the test plan, section 9.1).
+- Five mutants of the testbench's draw survive the sign-off mutant check.
+  Mutants 91 and 108 are proved equivalent at the match subsystem's outputs
+  under assumptions that are not proved, and 9, 18 and 22 have neither a
+  killing test nor a whole proof (the test plan, sections 9.1 and 9.2).

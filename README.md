@@ -11,7 +11,7 @@ at 1.125 GHz at SS with 5% OCV.
 
 <img src="doc/images/routed.png" alt="routed layout" width="420">
 
-The routed layout of release 1.0 (run full_d, commit 7304fca), drawn by
+The routed layout of release 1.1 (run full_e, commit 9fafbad), drawn by
 `make routed-image` with the supply grid left out: the feature store pair at
 the west, the map banks in facing pairs along the north and south edges.
 
@@ -21,16 +21,25 @@ odometry engine datasheet). Ports and registers are in doc/interface.rst
 that cover them are in doc/design_review.rst, and the notes for SoC
 integration are in doc/integration.rst.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7304fca (tag v1.0). Its whole sign-off run (full_d), `make
-signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build/ at
-8 threads, ended in **SIGNOFF PASS** for yangqin_lom: 28 checks passed, and
-frozen, antenna, rebuilt, levels, faults and record had nothing to judge
-(record wrote runs/signoff.csv, which later runs are held to). The
-project's own checks of `make signoff` passed on the same layout, and a
-second clean clone in another folder gave the same final DEF byte for byte
-(runs/repeatability.rst). The record of the run is runs/signoff_release.rst.
+Release 1.1 is commit 9fafbad (tag v1.1). Its whole sign-off run (full_e),
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty
+build/ at 8 threads, ended in **SIGNOFF PASS** for yangqin_lom: 28 checks
+passed, and frozen, antenna, rebuilt, levels, faults and record had nothing
+to judge (record wrote runs/signoff.csv, which later runs are held to). The
+project's own checks of `make signoff` passed on the same layout. The record
+of the run is runs/signoff_release.rst (section 5).
+
+Release 1.1 changes the hand-off timing models and the layout of the input
+ports, and nothing else: RTL, constraints and synthesis are those of release
+1.0 (commit 7304fca, run full_d). The models are now written with the
+router timer's joint-input term off, so they time by the Liberty tables as
+sign-off does, and their area is the outline's. Every input's first cell
+now stands at its pin, because long wires inside the pins put the models'
+input arcs up to 9 ps off the flat block. The views' read-back (`make
+views-readback`, run views_e) passes on the release layout. The record is
+runs/views_models.rst.
 
 Signed off: function (bench, coverage, mutants, gate simulation, equivalence
 with the synthesized netlist and the RTL), timing in both modes at SS, TT
@@ -38,16 +47,15 @@ and FF, electrical limits, clocks, constraints, the layout (placement,
 macros, grid, routing, DRC, LVS as traced), power and the sign-off IR drop,
 size and the goals (cycles per feature, die area).
 
-Not signed off, and open: the hand-off views' read-back fails on the SS
-functional model's minimum period and on the scan inputs (section 2), the
-five mutant survivors have neither a killing test nor a proof, and the
-items that rest on estimates (SRAM views, activity without glitches, the
-assumed SoC straps) are listed in section 2.
+Not signed off, and open: the five mutant survivors (two proved equivalent
+under assumptions that are not proved, three with neither a killing test
+nor a whole proof), and the items that rest on estimates (SRAM views,
+activity without glitches, the assumed SoC straps), listed in section 2.
 
 To rebuild and judge the release again from a clean checkout: `make
-signoff` (about 90 minutes on 8 threads; it builds the layout, the views,
+signoff` (about 115 minutes on 8 threads; it builds the layout, the views,
 runs the whole sign-off and the project's checks), then `make
-views-readback` for the views' read-back (about 10 minutes).
+views-readback` for the views' read-back (about 11 minutes).
 
 The RTL and the outline are frozen (datasheet, section 13). The last RTL
 change is commit 5ea6535. A later RTL change must name, in its commit
@@ -56,31 +64,32 @@ message, the report, review finding or failing test that calls for it.
 ## 1. Targets and results
 
 The following table compares the targets of the specification with the
-results of release 1.0. Timing, power and layout figures are from the whole
-sign-off run full_d (commit 7304fca, clean clone, 8 threads) on the routed
+results of release 1.1. Timing, power and layout figures are from the whole
+sign-off run full_e (commit 9fafbad, clean clone, 8 threads) on the routed
 and ECO-repaired layout, with parasitics extracted as sign-off extracts
 them. The project's own checks ran on the same layout (`make signoff` of
-full_d, and run rep2 on the second clone). SRAM timing and power rest on the
-kit's typical-only views, so those figures are estimates.
+full_e). SRAM timing and power rest on the kit's typical-only views, so
+those figures are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +1.6 ps, TNS 0 at SS (rst_n to the transform's issue counter); +97.1 ps at TT, +147.6 ps at FF; shift mode +5,123.6 ps | full_d, 7304fca |
-| Hold | no miss at any corner | WNS +10.7 ps at FF (func and shift), +28.4 ps at SS | full_d, 7304fca |
-| Insertion delay and skew | at most 350 ps and 80 ps | clk 306.8 ps and 37.5 ps at SS, 204.5 ps and 28.2 ps at FF; lite_clk 291.6 ps and 6.6 ps at SS, 188.0 ps and 6.0 ps at FF | check-clock-tree, full_d layout |
-| Stall net slack | not negative at SS and FF | setup +13.0 ps, hold +106.2 ps at SS; setup +179.7 ps, hold +38.7 ps at FF (held-request multiplexers included) | check-stall, full_d layout |
-| Cycles per feature | at most 11 | 7.486 (testbench), 7.41 (model) | full_d; model |
-| Standard cells | planned size of the level 96,000 (the first synthesis at LANES = 8; 48,000 was the estimate) | 95,633 after synthesis (95,417 without buffers and ties), 112,078 placed without taps and fill | full_d |
-| SLVT share | at most 25% | 8.1% (9,068 of 112,078) | check-slvt, full_d layout |
-| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 6.09 mV (0.87%), VSS 5.30 mV (0.76%) at the sustained workload's activity (estimate); 4.38% and 3.33% at a uniform activity of 0.1 (sensitivity, not judged) | check-ir, full_d layout |
-| Static IR drop fed over all M7 pins | within the sign-off limit | VDD 1.87 mV (0.27%), VSS 1.77 mV (0.25%) | full_d |
-| Power | on the sustained workload | 89.0 mW, 75.7 mW of it in the SRAM macros (estimate) | full_d |
-| Outline | frozen, at most 46,172 um² | 244.296 x 189.000 um (46,171.9 um²), final utilization 57.7% | full_d |
-| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,757 flops, every chain returns its pattern | check-scan, full_d layout |
-| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_d layout |
-| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations, 0 opens, 0 shorts; DRC pass (95 of 475 windows); LVS pass (traced, no device extraction in the kit) | full_d |
-| Testbench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 1,281 of 1,281, branches 580 of 581; 27 of 30 and 18 of 20 mutants caught | full_d |
-| Equivalence | final netlist equal to the RTL | sign-off rtl pass (1,685 points on random runs) and equiv pass; eqcheck-final EQUIVALENT | full_d; rep2 |
+| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +8.6 ps, TNS 0 at SS (rst_n to the transform's issue counter); +107.5 ps at TT, +155.5 ps at FF; shift mode +5,135.7 ps | full_e, 9fafbad |
+| Hold | no miss at any corner | WNS +11.7 ps at FF (func and shift), +29.1 ps at SS | full_e, 9fafbad |
+| Insertion delay and skew | at most 350 ps and 80 ps | clk 313.3 ps and 43.0 ps at SS, 205.5 ps and 28.4 ps at FF; lite_clk 293.4 ps and 6.7 ps at SS, 189.4 ps and 6.2 ps at FF | check-clock-tree, full_e layout |
+| Stall net slack | not negative at SS and FF | setup +14.8 ps, hold +123.8 ps at SS; setup +180.9 ps, hold +34.9 ps at FF (held-request multiplexers included) | check-stall, full_e layout |
+| Cycles per feature | at most 11 | 7.486 (testbench), 7.41 (model) | full_e; model |
+| Standard cells | planned size of the level 96,000 (the first synthesis at LANES = 8; 48,000 was the estimate) | 95,633 after synthesis, 113,460 placed without taps and fill | full_e |
+| SLVT share | at most 25% | 7.4% (8,410 of 113,460) | check-slvt, full_e layout |
+| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 6.09 mV (0.87%), VSS 5.31 mV (0.76%) at the sustained workload's activity (estimate); 4.51% and 3.24% at a uniform activity of 0.1 (sensitivity, not judged) | check-ir, full_e layout |
+| Static IR drop fed over all M7 pins | within the sign-off limit | VDD 1.84 mV (0.26%), VSS 1.77 mV (0.25%) | full_e |
+| Power | on the sustained workload | 89.1 mW, 75.7 mW of it in the SRAM macros (estimate) | full_e |
+| Outline | frozen, at most 46,172 um² | 244.296 x 189.000 um (46,171.9 um²), final utilization 58.0% | full_e |
+| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,757 flops, every chain returns its pattern | check-scan, full_e layout |
+| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_e layout |
+| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations, 0 opens, 0 shorts; DRC pass (95 of 475 windows); LVS pass (traced, no device extraction in the kit) | full_e |
+| Testbench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 1,281 of 1,281, branches 580 of 581; 27 of 30 and 18 of 20 mutants caught | full_e |
+| Equivalence | final netlist equal to the RTL | sign-off rtl pass and equiv pass; eqcheck-final EQUIVALENT | full_e |
+| Hand-off views | read back within 5 ps of the flat block | every port group within 0.6 ps of the flat block at SS and FF in both modes; SS functional minimum period slack +10.0 ps; model area 46,171.9 um²; LEF and GDS clean | views_e, 9fafbad |
 
 ## 2. State
 
@@ -95,56 +104,54 @@ project's own checks in `make signoff`.
 
 Fixed on the way to this release (records in runs/):
 
-- The sign-off rtl check failed on route_c because timing repair after
-  placement rebuilt cones of logic; no repair after placement does that
-  now, and the check passes (runs/rtl_check.rst).
-- The ECO stage timed on the router's own extraction, which read 11% more
-  capacitance than sign-off's; it now times and repairs on sign-off's
-  extraction (runs/correlation.rst).
-- SLVT fell from 22.4% to 8.1% by a Vt recovery on the routed database
-  (runs/slvt_margin.rst).
-- The static IR check takes the workload's activity (runs/ir_workload.rst).
-- The layout's stage keys missed settings that the flow reads at every stage;
-  two clean clones now give the same layout (runs/repeatability.rst).
+- The SS functional timing model stated a minimum period of 912.7 ps for
+  clk, because the router's timer, which writes the models, added a delay
+  for two gate inputs that carry one signal (10.8 to 12.8 ps on three MAJx2
+  arcs) under the functional mode's case analysis. The Liberty tables hold
+  no such term, and sign-off times by them. The models are now written with
+  it off (runs/views_models.rst).
+- The functional models read the scan inputs 9 ps (SS) and 6 ps (FF) under
+  the flat block, because port buffers had been placed up to 101 um inside
+  their pins and the model lumps such a wire into the pin. Every input's
+  first cell now stands at its pin and its port net is kept from repair.
+- The models state the outline's area (46,171.9 um²).
+- Release 1.0 fixed the rtl check (runs/rtl_check.rst), the ECO stage's
+  extraction (runs/correlation.rst), the SLVT share (runs/slvt_margin.rst),
+  the IR check's activity (runs/ir_workload.rst) and the layout's
+  repeatability (runs/repeatability.rst).
 
 Open:
 
-- The hand-off views' read-back (`make views-readback`, run views_b on the
-  release layout) fails. The SS functional Liberty model states a minimum
-  period of 912.7 ps for clk, because the router's timer, which writes the
-  models, times a path of the accumulator's ring 37 ps slower with scan_en
-  held at 0 than sign-off's timer does (sign-off reads +1.6 ps at
-  888.9 ps). Models written by OpenROAD's timer had no such error but
-  missed the flat block by up to 95 ps on port groups, so the router's
-  models stand. The scan inputs' setup in the SS and FF functional models
-  is 9 and 6 ps under the flat block's (tolerance 5 ps). Every other group
-  agrees within 5 ps, and the LEF, GDS, netlist, SPEF and SDC read back
-  clean (runs/views_readback.rst). Listed in tb/pending.
 - Five mutants of the draw survive (three of 30 over all modules, two of 20
   in control logic), and no test at the ports was found that kills them.
   `make mutant-proofs`, which proves each mutated RTL copy against the
-  synthesized netlist from reset, gives no answer on four of them in run
-  mut_proof_a, and finds mutant 91 not equivalent at the enable pin of an
-  SRAM macro, which no port shows. A bench check of that pin was refused by
-  the sign-off design check. They are listed in tb/pending, and the test
-  plan (tb/README.rst, section 9.1) gives the reasons and the runs.
+  synthesized netlist from reset, gives no answer on four of them (run
+  mut_proof_a) and finds mutant 91 not equivalent at the enable pin of an
+  SRAM macro, which no port shows. Proofs by induction of the test plan's
+  invariants (`make mutant-attempts-match`, `make mutant-attempts-fit`)
+  show 91 and 108 equivalent at the match subsystem's outputs, under
+  assumptions that are not proved (the output buffer stall never meets a
+  match pass, bucket counts at most 8, FEAT_COUNT at most 1,024), and prove
+  part of the reasons for 9, 18 and 22, whose remaining parts timed out.
+  Listed in tb/pending with their three attempts (tb/README.rst, sections
+  9.1 and 9.2).
 - The SPEF views carry the same nominal RC at SS and FF, not maximum and
   minimum RC, because the platform's extraction rules hold one model.
 - Estimates: SRAM timing and power rest on typical-only views (75.7 mW of
-  the 89.0 mW); the IR check's activity comes from a zero-delay gate-level
+  the 89.1 mW); the IR check's activity comes from a zero-delay gate-level
   run, so glitch power is left out; its SoC straps are assumed (datasheet,
   section 12). The kit's SRAM simulation views OR a write into the old word,
   so the gate-level workload runs on the bench's SRAM models.
 - The DRC deck runs on 95 of the die's 475 windows, so the rest of the die
   is not checked. The fakeram macros are empty in the GDS (the platform
   ships no layout for them).
-- Setup at SS has 1.6 ps to spare, on the port path rst_n to the
+- Setup at SS has 8.6 ps to spare, on the port path rst_n to the
   transform's issue counter, which the port budget of rst_n (half a period)
   sets. Hold is held 10 ps above zero in the block for flat timing at the
   SoC.
 
 The run records are in runs/, runs/runs.csv holds the table of runs, and
-runs/signoff.csv holds the figures of run full_d, written by the sign-off
+runs/signoff.csv holds the figures of run full_e, written by the sign-off
 command with --record.
 
 ## 3. Use
