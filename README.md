@@ -55,7 +55,7 @@ activity without glitches, the assumed SoC straps), listed in section 2.
 To rebuild and judge the release again from a clean checkout: `make
 signoff` (about 115 minutes on 8 threads; it builds the layout, the views,
 runs the whole sign-off and the project's checks), then `make
-views-readback` for the views' read-back (about 11 minutes).
+views-readback` for the views' read-back (about 14 minutes).
 
 The RTL and the outline are frozen (datasheet, section 13). The last RTL
 change is commit 5ea6535. A later RTL change must name, in its commit
