@@ -133,6 +133,8 @@ Offset   Name              Type  Reset       Bits
 0x08C    USED              RO    .           10:0, features fitted in the last pass
 0x090    SKIPPED           RO    .           10:0, features skipped in the last pass
 0x094    PASS_CYCLES       RO    .           31:0, clk cycles of the last pass
+0x098    STALL_CYCLES      RO    .           31:0, clk cycles of the last pass in
+                                             which a lane stalled (release 1.2)
 0x100    JTJ[0..20]        RO    .           low word at 0x100 + 8k, high at +4
 0x1A8    JTR[0..5]         RO    .           low word at 0x1A8 + 8k, high at +4
 =======  ================  ====  ==========  ===========================================
@@ -143,12 +145,24 @@ Signed register fields read sign-extended to 32 bits. The high word of a
 returns the latched bits. Any other read returns the live bits.
 
 The core registers behind STATUS, FEAT_COUNT, MAP_COUNT, MAP_DROPPED, USED,
-SKIPPED, PASS_CYCLES and the sums are cleared by rst_n, not by lite_rst_n.
+SKIPPED, PASS_CYCLES, STALL_CYCLES and the sums are cleared by rst_n, not by
+lite_rst_n.
 CORE_RESET is 1 while the core is in reset. Because arready is low for the
 whole core reset, no read returns it as 1, and the host sees a core reset as
 ERROR in IRQ_STATUS and as a stalled read channel. A core reset that ends
 while lite_rst_n is low leaves no ERROR, because lite_rst_n clears
 IRQ_STATUS.
+
+STALL_CYCLES counts the clk cycles of a match pass in which the stall source
+of a lane is high. It is cleared when MATCH_START is taken and counts only in
+cycles that PASS_CYCLES counts, so it never exceeds PASS_CYCLES. It holds its
+value after the pass ends until the next MATCH_START is taken, and a read
+during a pass returns the live count. A refused MATCH_START leaves it
+unchanged. Stalls of the feature output buffer, which come only from
+selection, are never counted. A pass cancelled by lite_rst_n keeps the count
+it had reached, and rst_n clears it. Its exact value for a pass is given in
+the datasheet (Yangqin-LOM lidar odometry engine datasheet, section 6.5).
+Release 1.1 has no STALL_CYCLES and reads 0x098 as an unmapped address (0).
 
 IRQ_STATUS bits are set by the core's events and cleared by writing 1. A
 completion sets the bit of its phase; a refused start or a core reset during a
@@ -176,6 +190,12 @@ map fill during selection                      allowed, they use different memor
 map fill or selection during a match pass      the start is refused
 read of a result during a pass                 returns the accumulator's working value, which is
                                                a sum only after MATCH_DONE
+read of STALL_CYCLES during a pass             returns the live count, which never exceeds the
+                                               pass's final count
+MATCH_START refused                            PASS_CYCLES and STALL_CYCLES keep the last pass's
+                                               values
+selection with the output buffer stalled       STALL_CYCLES keeps the last pass's value
+after a pass
 AW and W in the same cycle, or in either       one write, performed once both are accepted
 order
 first cycle after rst_n or lite_rst_n ends     transfers are accepted normally

@@ -256,8 +256,25 @@ A feature is issued every ISSUE cycles. Lane ``k`` needs ``c_k`` cycles, the
 sum of the counts of its buckets. A feature therefore takes
 ``max(ISSUE, max_k c_k)`` cycles. PASS_CYCLES counts from the clk cycle after
 MATCH_START is taken to the cycle in which the pass ends, and equals the sum
-of those slot lengths plus a fixed pipeline latency ``LATENCY`` of the RTL. The
-testbench accepts PASS_CYCLES in ``[sum, sum + 96]``.
+of those slot lengths plus the pipeline latency of the RTL. The testbench
+accepts PASS_CYCLES in ``[sum, sum + 96]``.
+
+The match stall source is high in the cycles of a slot after its first ISSUE
+cycles, so a feature stalls for ``max(ISSUE, max_k c_k) - ISSUE`` cycles and a
+feature whose lanes all fit in ISSUE cycles never stalls. STALL_CYCLES
+(release 1.2) is exactly the sum of these stall lengths over the features of
+the pass, which is the slot sum less ``ISSUE * FEAT_COUNT``. The pipeline
+latency, which PASS_CYCLES adds to the slot sum, never enters it. That
+latency is not one fixed number: PASS_CYCLES exceeds the slot sum by 23
+cycles in a pass with no feature and by 75 to 80 cycles in the testbench's
+other cases.
+
+Only the features' own slots can stall. Counting from the first cycle that
+PASS_CYCLES counts as cycle 0, the first feature's slot begins in cycle 8, so
+the earliest stall cycle is cycle 12, and the last stall cycle is the last
+cycle of the last feature's slot, cycle ``slot sum + 7``. The pass then ends
+with no further stall cycle. The output buffer stall of section 7 is never
+counted.
 
 7. Stall
 ========
