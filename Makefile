@@ -62,8 +62,9 @@ content_key = $(shell { printf '%s\n' $(2); \
 SYNTH_TAG     := lanes$(LANES)$(if $(strip $(BLACKBOX)),_boxed)
 SYNTH_DIR     := $(BUILD)/synth/$(SYNTH_TAG)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_KEY     := $(call content_key,tools/tools.mk $(SYNTH_SCRIPT) $(RTL_FILES) $(SDC_FUNC) $(SIGNOFF_DIR)/sdc.tcl,\
-                   $(SYNTH_VERSION) lanes=$(LANES) blackbox=$(BLACKBOX) rtl=$(RTL_FILES) libs=$(SYNTH_LIBS))
+synth_key      = $(call content_key,tools/tools.mk $(SYNTH_SCRIPT) $(1) $(SDC_FUNC) $(SIGNOFF_DIR)/sdc.tcl,\
+                   $(SYNTH_VERSION) lanes=$(LANES) blackbox=$(BLACKBOX) rtl=$(1) libs=$(SYNTH_LIBS))
+SYNTH_KEY     := $(call synth_key,$(RTL_FILES))
 SYNTH_STAMP   := $(SYNTH_DIR)/stamp.$(SYNTH_KEY)
 
 UNITS_DIR     := $(BUILD)/synth/$(SYNTH_TAG)_units
@@ -210,16 +211,36 @@ SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-cloc
 # Hand-off views, written from the final layout before the run
 include flow/views.mk
 
-# The whole run from the final layout, then the project's checks. All of
-# them run, and the target fails if any of them failed. SIGNOFF_FLAGS goes
-# to the sign-off command (--record writes runs/signoff.csv).
+# ECO 1 on the routed release database
+include flow/eco1.mk
+
+# The whole run of each level: the release from its final layout, then the
+# ECO on top of it, each with the sign-off command and the project's checks.
+# All of them run, and the target fails if any of them failed. SIGNOFF_FLAGS
+# goes to the sign-off command (--record writes runs/signoff.csv). A passed
+# release run leaves a stamp keyed on its inputs, so a later call runs it
+# again only when one of them has changed.
 SIGNOFF_FLAGS ?=
-signoff: | $(GDS_STAMP) $(VIEWS_STAMP)
+RELEASE_SIGNOFF_KEY   := $(call content_key,$(SIGNOFF_CFG) $(SIGNOFF_LIMITS) design.json $(RTL_FILES) \
+                           $(sort $(wildcard tb/*.sv tb/models/* tests/cases/*/* constraints/* checks/*)),\
+                           $(FLOW_KEY_eco) $(VIEWS_KEY) $(shell signoff --version 2>&1) $(SIGNOFF_FLAGS) $(SIGNOFF_CHECKS))
+RELEASE_SIGNOFF_STAMP := $(BUILD)/signoff/stamps/release.$(RELEASE_SIGNOFF_KEY)
+
+.PHONY: signoff signoff-release
+signoff:
 	status=0; \
+	 $(MAKE) --no-print-directory signoff-release || status=1; \
+	 $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	 exit $$status
+
+signoff-release: | $(GDS_STAMP) $(VIEWS_STAMP)
+	@if [ -f $(RELEASE_SIGNOFF_STAMP) ]; then echo "signoff-release: passed with these inputs, $$(cat $(RELEASE_SIGNOFF_STAMP))"; exit 0; fi; \
+	 status=0; \
 	 signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	 for check in $(SIGNOFF_CHECKS); do \
 	   $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \
+	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(RELEASE_SIGNOFF_STAMP)); date -u > $(RELEASE_SIGNOFF_STAMP); fi; \
 	 exit $$status
 
 .PHONY: ci
@@ -235,7 +256,8 @@ help:
 	@echo "targets: synth units floorplan place cts route final eco gds eqcheck eqcheck-synth eqcheck-final mutant-proofs"
 	@echo "         mutant-attempts-match mutant-attempts-fit"
 	@echo "         bench early check-placed check-floorplan placed-image routed-image views views-readback"
-	@echo "         signoff ci keys clean"
+	@echo "         eco1-sources eco1-synth eco1 eco1-gds eco1-checks eco1-views eco1-views-readback eco1-bench eco1-signoff"
+	@echo "         signoff signoff-release ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"
 
 keys:
@@ -243,4 +265,4 @@ keys:
 	  place $(FLOW_KEY_place) cts $(FLOW_KEY_cts) route $(FLOW_KEY_route) final $(FLOW_KEY_final)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco1
