@@ -86,7 +86,7 @@ ECO1_REPAIR_TCL    := tools/eco1_repair.tcl
 ECO1_HOLD_MARGIN   := 5
 
 # Setup is repaired to 10 ps on the extracted layout, because routing the
-# repaired nets again took up to 6 ps of it (runs eco1_f and eco1_g).
+# repaired nets again took 6.3 ps of it (run eco1_f).
 ECO1_SETUP_MARGIN  := 10
 
 ECO1_SETTINGS = ECO_ANCHOR='$(ECO1_ANCHOR)' ECO_CLOCK=$(ECO1_CLOCK) ECO_RELEASE_GATES='$(ECO1_RELEASE_GATES)' \
@@ -156,22 +156,35 @@ $(ECO1_GDS_STAMP):
 # ----------------------------------------------------------------------------
 
 # The project's checks and views, with the ECO's layout, netlist, record
-# and sources in place of the release's
+# and sources in place of the release's. The copy's RTL is handed only to
+# checks that build nothing, since the release's stage keys follow the RTL.
 ECO1_LAYOUT_VARS = ECO_RESULTS=$(ECO1_RESULTS) ECO_LOGS=$(ECO1_LOGS) FINAL_SPEF=$(ECO1_SPEF) \
-                   CHECKS_OUT=$(ECO1_DIR)/checks EQUIV_DIR=$(ECO1_DIR)/equiv \
-                   SCAN_RECORD=$(ECO1_LOGS)/6_0_eco1.log PLACED_DEF=$(ECO1_RESULTS)/6_final.def \
+                   CHECKS_OUT=$(ECO1_DIR)/checks SCAN_RECORD=$(ECO1_LOGS)/6_0_eco1.log \
+                   PLACED_DEF=$(ECO1_RESULTS)/6_final.def \
                    VIEWS_DIR=$(ECO1_DIR)/views VIEWS_STAMP=$(ECO1_DIR)/views/stamp.$(ECO1_KEY) \
-                   GDS_STAMP=$(ECO1_GDS_STAMP) SIGNOFF_CFG=$(ECO1_CFG) $(ECO1_SYNTH_VARS)
+                   GDS_STAMP=$(ECO1_GDS_STAMP) SIGNOFF_CFG=$(ECO1_CFG)
 
-ECO1_CHECKS := check-floorplan check-scan check-reset check-clock-tree check-slvt check-stall check-ir eqcheck-final
+ECO1_CHECKS := eco1-except check-floorplan check-scan check-clock-tree check-slvt check-stall check-ir
 
-.PHONY: eco1-checks eco1-views eco1-views-readback
+.PHONY: eco1-checks eco1-eqcheck eco1-views eco1-views-readback
 eco1-checks: eco1
 	status=0; \
 	 for check in $(ECO1_CHECKS); do \
 	   $(MAKE) --no-print-directory $$check $(ECO1_LAYOUT_VARS) || { echo "eco1-checks: $$check failed"; status=1; }; \
 	 done; \
+	 $(MAKE) --no-print-directory check-reset $(ECO1_LAYOUT_VARS) RTL_FILES="$(ECO1_RTL_FILES)" \
+	   || { echo "eco1-checks: check-reset failed"; status=1; }; \
+	 $(MAKE) --no-print-directory eco1-eqcheck || { echo "eco1-checks: eco1-eqcheck failed"; status=1; }; \
 	 exit $$status
+
+# The ECO's final netlist against the patched RTL, with the hints of the
+# copy's synthesis
+ECO1_EQUIV_DIR := $(ECO1_DIR)/equiv
+
+eco1-eqcheck:
+	rm -rf $(ECO1_EQUIV_DIR) && mkdir -p $(ECO1_EQUIV_DIR)
+	printf '%s\n' $(abspath $(ECO1_RTL_FILES)) > $(ECO1_EQUIV_DIR)/rtl.f
+	$(call equiv_run,$(ECO1_EQUIV_DIR)/final,$(abspath $(ECO1_RESULTS)/6_final.v),$(abspath $(ECO1_SYNTH_DIR)/hints),$(abspath $(ECO1_EQUIV_DIR)/rtl.f))
 
 eco1-views: eco1-gds
 	$(MAKE) --no-print-directory views $(ECO1_LAYOUT_VARS)
@@ -179,9 +192,26 @@ eco1-views: eco1-gds
 eco1-views-readback: eco1-views
 	$(MAKE) --no-print-directory views-readback $(ECO1_LAYOUT_VARS)
 
+# The frozen check's except list, written again from both layouts and held
+# against the committed one
+ECO1_EXCEPT    := signoff/$(TOP)_$(ECO1_NAME).except.toml
+ECO1_START_DEF := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/eco/6_final.def
+
+.PHONY: eco1-except
+eco1-except:
+	python3 flow/eco1/frozen_except.py --start $(ECO1_START_DEF) --final $(ECO1_RESULTS)/6_final.def \
+	  --clock-leaf eco1_cell_clock_leaf --out $(ECO1_DIR)/frozen_except.toml
+	@cmp -s $(ECO1_DIR)/frozen_except.toml $(ECO1_EXCEPT) \
+	  || { diff $(ECO1_EXCEPT) $(ECO1_DIR)/frozen_except.toml | head -n 20; \
+	       echo "eco1-except: $(ECO1_EXCEPT) differs from the layouts; copy $(ECO1_DIR)/frozen_except.toml over it"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO
 # ----------------------------------------------------------------------------
+
+# ECO1_SIGNOFF_FLAGS goes to the ECO's run alone, so that --record for it
+# leaves the key of a passed release run as it was.
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: eco1-bench eco1-signoff
 eco1-bench: eco1-sources
@@ -189,6 +219,6 @@ eco1-bench: eco1-sources
 
 eco1-signoff: eco1-gds eco1-views
 	status=0; \
-	 signoff run $(ECO1_CFG) -j $(THREADS) --out $(ECO1_DIR)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	 signoff run $(ECO1_CFG) -j $(THREADS) --out $(ECO1_DIR)/signoff/full $(ECO1_SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory eco1-checks || status=1; \
 	 exit $$status

@@ -2,7 +2,7 @@
 # yangqin_lom_eco1.toml : sign-off configuration of ECO 1
 # ============================================================================
 
-include = "signoff/yangqin_lom.limits.toml"
+include = ["signoff/yangqin_lom.limits.toml", "signoff/yangqin_lom_eco1.except.toml"]
 design  = "build/eco1/src/design.json"
 
 # lite_clk is clk divided by two upstream with rising edges aligned.
@@ -54,7 +54,11 @@ names  = ["s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wd
 reason = "no writable register field reaches bit 24, so byte lane 3 of a write is ignored"
 
 # Release 1.1 as the start of the ECO
+# The ECO's removed and added cells stand in the included except list. No
+# layer is held: the ECO's nets and the neighbours that the router moved
+# take wires on every signal layer from M1 (pin access) to M7, and the
+# supply grid is not touched.
 [frozen]
 start  = "build/flow/results/asap7/yangqin_lom/eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the STALL_CYCLES counter on the routed release database"
+reason = "ECO 1 replaces the read multiplexer cone and adds the STALL_CYCLES counter, its clock gate, leaf buffer and stall count copy; nothing else of the release may change place or clock"

@@ -55,13 +55,15 @@ proc is_buffer { inst } {
 }
 
 # The nets of a source's buffer tree: its own net and every net that
-# buffers alone drive from it.
+# release buffers alone drive from it. The ECO's own buffers are left out,
+# since a load moved behind its own buffer would close a loop.
 proc buffer_tree { net } {
+  global release
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [is_buffer $inst] } {
+      if { [$iterm isInputSignal] && [is_buffer $inst] && [dict exists $release [$inst getName]] } {
         set output [[$inst findITerm Y] getNet]
         if { $output != "NULL" } {
           lappend nets $output
