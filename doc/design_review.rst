@@ -13,7 +13,7 @@ The plan was reviewed against the requirements before design work started.
 Each row below gives a failing case, its severity, the fix taken into the
 datasheet (or the reason for none) and the testbench run or flow run that
 covers it. Testbench runs are named by their plusargs. The state of each cover
-is given in section 3.
+is given in section 4.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,82 @@ datasheet and the reference model.
        copies it.
      - ``test=dense`` (every feature stalls at LANES 8)
 
-3. State of the cover
+3. Findings on ECO 1
+====================
+
+The plan of ECO 1 (the STALL_CYCLES register of release 1.2, made on the
+routed release database) was reviewed in the same way before the patch was
+written. Each row gives the failing case, the fix taken into the plan and the
+cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R12
+     - A pass ends with about 3,500 stall cycles and rst_n is then held low.
+       The gate's enable (stall copy or clear) stays 0 in reset, so the
+       gated flops get no edge and the first read of 0x098 after the reset
+       returns about 3,500. Gate simulation from all ones reads 0xFFFFFFFF
+       until the first MATCH_START.
+     - high
+     - The counter's clock gate is enabled by the stall copy, the clear, or
+       rst_n low. The rst_n term is timed with the release's worst setup
+       path.
+     - ``test=core_reset`` (a core reset after a stalled pass and one in
+       mid-pass, each read in the first cycle that the port accepts) and the
+       sign-off gatesim check from all ones
+   * - R13
+     - A leaf net of the tree arrives at 270 to 313 ps at SS. A gate there
+       driving 32 scan flops adds about 92 ps before wire, so the counter
+       flops arrive at 362 ps or later against the 350 ps limit, and skew
+       passes 80 ps.
+     - high
+     - The gate takes an ungated clk net at the depth of the release's own
+       gates and drives the flops through a leaf buffer sized so that they
+       arrive inside the release's spread.
+     - the clock tree check (check-clock-tree) on the ECO layout at SS and
+       FF, over every register and macro clock pin
+   * - R14
+     - The register block's neighbours are lite_clk flops on the one lite_clk
+       chain. A lite_clk leaf samples the stall at half rate, a gated clk
+       leaf counts only while another unit's gate is open, and stitching
+       there mixes clk and lite_clk in one chain.
+     - medium
+     - The clock net is found by tracing its drivers back to the clk port
+       through buffers alone, and the flops join the nearest chain whose
+       flops are all clocked by clk.
+     - equivalence of the ECO netlist with the patched RTL (eqcheck-final),
+       the scan check (one clock per chain, every chain shifts its pattern)
+       and the exact count against the model in every testbench pass
+   * - R15
+     - After a pass with 3,500 stall cycles, a selection with m_feat_tready
+       low holds the output buffer stall for 500 cycles, and a registered
+       copy of the stall OR reads 4,000 although no pass ran. That register
+       also hangs a pin on the stall path, which has 14.8 ps of setup slack
+       at SS.
+     - medium
+     - The counter uses its own kept copy of the match stall source
+       register, high only in a pass, with no pin on the stall net, and
+       named apart from the copies that the stall check counts.
+     - ``test=map_full`` (a selection with feature back-pressure after a
+       stalled pass, then a read) and the stall slack check (check-stall) on
+       the ECO layout
+   * - R16
+     - The register table's reset values apply at lite_rst_n, and "0 at
+       rst_n" there makes a testbench written from the interface expect 0
+       after lite_rst_n, while the design keeps the count.
+     - low
+     - The Reset column reads "." and STALL_CYCLES joins the list of core
+       registers cleared by rst_n alone.
+     - ``test=lite_reset`` (STALL_CYCLES read before and after lite_rst_n)
+
+4. State of the cover
 =====================
 
 The following table gives the last result of each cover, from release 1.1
