@@ -162,7 +162,8 @@ ECO1_LAYOUT_VARS = ECO_RESULTS=$(ECO1_RESULTS) ECO_LOGS=$(ECO1_LOGS) FINAL_SPEF=
                    CHECKS_OUT=$(ECO1_DIR)/checks SCAN_RECORD=$(ECO1_LOGS)/6_0_eco1.log \
                    PLACED_DEF=$(ECO1_RESULTS)/6_final.def \
                    VIEWS_DIR=$(ECO1_DIR)/views VIEWS_STAMP=$(ECO1_DIR)/views/stamp.$(ECO1_KEY) \
-                   GDS_STAMP=$(ECO1_GDS_STAMP) SIGNOFF_CFG=$(ECO1_CFG)
+                   GDS_STAMP=$(ECO1_GDS_STAMP) SIGNOFF_CFG=$(ECO1_CFG) \
+                   SIGNOFF_LIMITS=signoff/$(TOP).limits.toml
 
 ECO1_CHECKS := eco1-except check-floorplan check-scan check-clock-tree check-slvt check-stall check-ir
 

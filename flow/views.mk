@@ -108,7 +108,7 @@ views-readback: | $(VIEWS_STAMP)
 	 cat $(READBACK_DIR)/gds.log; \
 	 $(foreach run,$(READBACK_RUNS),$(call readback_timing,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run)))); ) \
 	 python3 flow/views/compare_slack.py --dir $(READBACK_DIR) --runs $(READBACK_RUNS) \
-	   --tolerance $(READBACK_TOLERANCE) --signoff-csv runs/signoff.csv \
+	   --tolerance $(READBACK_TOLERANCE) --signoff-csv runs/signoff.csv --name $(basename $(notdir $(SIGNOFF_CFG))) \
 	   --signoff-tolerance $(READBACK_SIGNOFF_TOLERANCE) > $(READBACK_DIR)/slack.log 2>&1 || status=1; \
 	 cat $(READBACK_DIR)/slack.log; \
 	 exit $$status

@@ -62,3 +62,19 @@ reason = "no writable register field reaches bit 24, so byte lane 3 of a write i
 start  = "build/flow/results/asap7/yangqin_lom/eco/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "ECO 1 replaces the read multiplexer cone and adds the STALL_CYCLES counter, its clock gate, leaf buffer and stall count copy; nothing else of the release may change place or clock"
+
+# Targets of the ECO, from its patch netlist (datasheet, section 14): 1,159
+# cells and 2,783 nets. Buffers of isolation and repair may add a fifth to
+# the cells, and repair on the extracted layout routes again the nets of up
+# to 800 resized cells, four pins each.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000

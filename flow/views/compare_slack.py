@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--runs", nargs="+", required=True, help="MODE_CORNER names")
     parser.add_argument("--tolerance", type=float, required=True, help="ps, top against flat")
     parser.add_argument("--signoff-csv", required=True, help="figures of the last whole sign-off run")
+    parser.add_argument("--name", required=True, help="configuration whose rows of the figures are read")
     parser.add_argument("--signoff-tolerance", type=float, required=True, help="ps, flat against sign-off")
     args = parser.parse_args()
 
@@ -79,7 +80,9 @@ def main():
             faults.append(f"{run}: worst setup flat {worst[0]:.1f}, top {top_worst:.1f}")
 
     # The flat figures of the functional mode against the last sign-off
-    figures = {row["figure"]: float(row["value"]) for row in csv.DictReader(open(args.signoff_csv))}
+    # The file holds the rows of every configuration; only this one's count.
+    figures = {row["figure"]: float(row["value"]) for row in csv.DictReader(open(args.signoff_csv))
+               if row["name"] == args.name}
     for label, run, index, figure in (("setup at SS", "func_ss", 0, "setup_slack_ns"),
                                       ("hold at FF", "func_ff", 1, "hold_slack_ns")):
         if run not in flat_worst or figure not in figures:
