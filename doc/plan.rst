@@ -452,3 +452,57 @@ Core    239.976 x 184.680    44,319
 The core lies 2.16 um inside the die on every side. The RTL is frozen with
 the outline. A later change to the RTL must name, in its commit message, the
 report, review finding or failing test that calls for it.
+
+14. Revisions
+=============
+
+Release 1.1 (commit 9fafbad) is the frozen base of every later revision. Its
+RTL, constraints and layout scripts are kept as they are, so that make
+rebuilds its database byte for byte. A later functional change is made as an
+ECO on that routed database, and its RTL, testbench and model changes are
+patches that make applies to a copy of the release sources. The following
+table gives the revisions.
+
+============  ==============================  ==========================================
+Release       Change                          Registers
+============  ==============================  ==========================================
+1.1           frozen base                     as the interface specification, without
+                                              STALL_CYCLES (0x098 reads 0)
+1.2           ECO 1, the stall cycle count    STALL_CYCLES at 0x098
+============  ==============================  ==========================================
+
+14.1 ECO 1
+----------
+
+The counter sits beside PASS_CYCLES in the control unit and reads through the
+existing read multiplexer. It counts from its own kept copy of the match
+stall source register, with the same next-state term as the lane sources,
+so it puts no pin on the stall net. Its 32 flops are clocked by one clock
+gate, enabled by the copy while the match pass is busy, by the clear
+(MATCH_START taken) or by rst_n low, so that the synchronous reset reaches
+the flops while no stall is seen. The busy term leaves out the cycle after
+lite_rst_n cancels a pass, in which the copy still holds the last stall
+decision. The gate is tapped from an ungated clk net at the depth of the
+release's own gates and drives the flops through one leaf buffer.
+
+The patch netlist is what the resynthesized copy adds or changes against the
+release's synthesis. The following table gives it, from the ECO stage's
+patch summary.
+
+=====================================  ======
+Item                                   Count
+=====================================  ======
+added flops (STALL_CYCLES, the copy)   33
+added clock gate                       1
+changed flops (read data register)     32
+cells of the copied cones              1,125
+cells of the patch                     1,159
+nets of the patch                      2,783
+release cells left dead and removed    827
+=====================================  ======
+
+The ECO's own targets bound the frozen figures of its sign-off: no release
+cell moved, at most 1,400 cells added (the patch and a fifth more for the
+buffers of isolation and repair), and at most 6,000 nets routed again (the
+patch's nets, and the nets of up to 800 cells that the repair on the
+extracted layout resizes).
