@@ -168,9 +168,15 @@ set scan_enable [odb::dbNet_create $block eco1_net_scan_enable]
 lappend added $scan_buffer
 lappend new_nets $scan_enable
 
-# Every register is the scan twin of the flop that synthesis chose.
+# Every register is the scan twin of the flop that synthesis chose. Its name
+# carries the bus brackets escaped, as the release's register names do, so
+# that DEF, netlist and SPEF name it alike.
+proc database_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 foreach entry $patch_added_registers {
-  set name [lindex $entry 0]
+  set name [database_name [lindex $entry 0]]
   set master [lindex $entry 1]
   if { ![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_} $master -> edge drive] } {
     error "eco1: $name is a $master, which has no scan twin"
@@ -182,7 +188,7 @@ foreach entry $patch_added_registers {
 }
 
 foreach entry $patch_added_gates {
-  set name [lindex $entry 0]
+  set name [database_name [lindex $entry 0]]
   set inst [odb::dbInst_create $block [$db findMaster [lindex $entry 1]] $name]
   $inst setLocation {*}$anchor
   $inst setPlacementStatus PLACED
@@ -279,7 +285,7 @@ proc connect_cell { inst pins } {
 }
 
 foreach entry [concat $patch_added_registers $patch_added_gates] {
-  connect_cell [inst_of [lindex $entry 0]] [lrange $entry 2 end]
+  connect_cell [inst_of [database_name [lindex $entry 0]]] [lrange $entry 2 end]
 }
 foreach entry $patch_cells {
   connect_cell [inst_of [eco_name [lindex $entry 0] cell]] [lrange $entry 2 end]
