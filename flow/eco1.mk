@@ -76,6 +76,11 @@ ECO1_CLOCK         := clk
 ECO1_RELEASE_GATES := *u_icg
 ECO1_LEAF_SIZES    := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 ECO1_SCAN_BUFFER   := BUFx4_ASAP7_75t_L
+
+# Slew at the gated flops' clock pins at SS, in ps: sign-off holds clock
+# slew to 60 ps at TT, where the tree's slews are about three quarters of
+# those at SS.
+ECO1_CLOCK_SLEW    := 75
 ECO1_ISOLATE_SLACK := 60
 ECO1_ISOLATE_BUFFER := BUFx2_ASAP7_75t_L
 ECO1_REPAIR_TCL    := tools/eco1_repair.tcl
@@ -90,7 +95,7 @@ ECO1_HOLD_MARGIN   := 5
 ECO1_SETUP_MARGIN  := 10
 
 ECO1_SETTINGS = ECO_ANCHOR='$(ECO1_ANCHOR)' ECO_CLOCK=$(ECO1_CLOCK) ECO_RELEASE_GATES='$(ECO1_RELEASE_GATES)' \
-                ECO_LEAF_BUFFER=$(firstword $(ECO1_LEAF_SIZES)) ECO_LEAF_SIZES='$(ECO1_LEAF_SIZES)' \
+                ECO_LEAF_BUFFER=$(firstword $(ECO1_LEAF_SIZES)) ECO_LEAF_SIZES='$(ECO1_LEAF_SIZES)' ECO_CLOCK_SLEW=$(ECO1_CLOCK_SLEW) \
                 ECO_SCAN_BUFFER=$(ECO1_SCAN_BUFFER) ECO_ISOLATE_SLACK=$(ECO1_ISOLATE_SLACK) \
                 ECO_ISOLATE_BUFFER=$(ECO1_ISOLATE_BUFFER) ECO_REPAIR_TCL=$(abspath $(ECO1_REPAIR_TCL)) \
                 ECO_FILL_TCL=$(abspath flow/eco1/fill.tcl) HOLD_SLACK_MARGIN=$(ECO1_HOLD_MARGIN) \
