@@ -241,7 +241,8 @@ cover.
 =====================
 
 The following table gives the last result of each cover, from release 1.1
-(commit 9fafbad). The testbench runs are those of the sign-off bench check of
+(commit 9fafbad) for R1 to S3 and from release 1.2 (runs full_g and eco1_i)
+for R12 to R16. The testbench runs are those of the sign-off bench check of
 the whole run full_e (12 of 12 runs passed); the layout checks ran on the
 layout of full_e; the model figures come from
 ``python3 model/lom_model.py cycles tests/cases/workload``.
@@ -275,4 +276,14 @@ S1     test=lite_reset, test=core_reset                 pass (full_e)
 S2     test=select                                      pass (full_e)
 S3     test=dense                                       pass (full_e)
 S3     stall_lane0 of the match unit harness, LANES 4   pass
+R12    test=core_reset, sign-off gatesim                pass: 16 of 16 bench items, gatesim 24 of 24
+                                                        from random starts and all ones (full_g)
+R13    check-clock-tree, sign-off clocks                pass: clk 314.9 ps / 45.2 ps at SS (full_g);
+                                                        314.8 ps / 54.8 ps with the BUFx4f leaf (eco1_i);
+                                                        clock slew failed with full_g's BUFx2 leaf and
+                                                        passed on eco1_i (partial run dev_c)
+R14    eqcheck, check-scan, every bench pass            pass: EQUIVALENT, 12 chains of one clock each,
+                                                        exact count in every pass (full_g)
+R15    test=map_full, check-stall                       pass: stall setup +17.7 ps at SS (full_g)
+R16    test=lite_reset                                  pass (full_g)
 =====  ===============================================  ===================================================

@@ -15,7 +15,14 @@ function, ports and registers are specified in the Yangqin-LOM lidar
 odometry engine datasheet and the Yangqin-LOM interface specification.
 Release 1.1 (commit 9fafbad) passed the whole sign-off run full_e (SIGNOFF
 PASS), and its views read back within 0.6 ps of the flat block (run
-views_e); section 12 lists what is open.
+views_e); section 12 lists what is open. Release 1.2 is release 1.1 with ECO 1
+(the STALL_CYCLES register, section 9); it is not signed off (its whole run
+full_g failed the clocks and rtl checks, see the run record ECO 1), its
+views are written by ``make eco1-views`` into build/eco1/views/ and read back
+within 5 ps of the flat block (run views_g). Its pins, outline and port
+budgets are those of release 1.1, and its figures are in the README's table
+of targets and in the run record ECO 1; the figures of section 11 are
+release 1.1's.
 
 ``make views`` writes the hand-off views from the final ECO database into
 build/views/, and ``make signoff`` builds them before its run. The following
@@ -196,6 +203,17 @@ The stall is a zero-cycle net from six duplicated registered sources. Its
 worst setup and hold slack at SS and FF, the held-request multiplexers of
 the feature store included, and the cycles per feature of the sustained
 workload are in section 11. The throughput limit is 11 cycles per feature.
+
+Release 1.2 adds STALL_CYCLES at 0x098, the clk cycles of the last match
+pass in which the stall was raised by a lane (interface specification,
+section 4). The host can read it after MATCH_DONE together with PASS_CYCLES
+to tell the stall from the pipeline latency and the skipped features when it
+chooses the map density of the next sweep. Its value for a pass is the slot
+sum less ISSUE times FEAT_COUNT (datasheet, section 6.5). The register is
+cleared by rst_n alone, so software that resets the register block with
+lite_rst_n still reads the last pass's count. Release 1.1 reads 0x098 as an
+unmapped address (0), so software that must run on both can tell them apart
+by a pass with stalls.
 
 10. Views
 =========

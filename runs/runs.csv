@@ -55,3 +55,16 @@ mut_attempt_91,84975b4,RTL,proof,not read,not read,not read,not read,not read,no
 mut_attempt_108,84975b4,RTL,proof,not read,not read,not read,not read,not read,not read,not read,mutant 108: two induction jobs and their false claims (4 of 4 as expected in 48 s); equivalent at the match subsystem's outputs under stated assumptions
 full_e,9fafbad,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,0,0,17089.9,58.0,release 1.1: make signoff in a clean clone at 8 threads in 114 minutes; SIGNOFF PASS with 28 checks passed; input ports' first cells at their pins; SLVT 7.4%; check-ir VDD 0.87% and VSS 0.76% (runs/signoff_release.rst section 5)
 views_e,9fafbad,lanes8 9b35e2862b06cc77,eco,10.0,not read,11.7,not read,not read,not read,not read,views read back on the layout of full_e: pass; every port group within 0.6 ps of the flat block; SS functional minimum period slack +10.0 ps; model area 46171.944 um2 (runs/views_models.rst)
+eco1_a,uncommitted after 08f9b88,lanes8 2f22326e240cf218,eco1,not read,not read,not read,0,872,not read,not read,ECO 1 first run: new cells at the mean place of their connections; 872 router violations at x 80 to 100 and y 30 to 50 um where the read multiplexer's cone heaped (runs/eco1.rst)
+eco1_b,uncommitted after 08f9b88,lanes8 2f22326e240cf218,eco1,-4.8,not read,8.1,0,0,not read,not read,ECO 1: new cells spread by the placer among locked release cells; routed clean; selector path slowed by new loads on a release net
+eco1_c,uncommitted after 08f9b88,lanes8 2f22326e240cf218,eco1,-26.5,not read,12.6,0,0,not read,not read,ECO 1: repair before routing with the release's extraction kept; scan_en paths short; 2120 hold buffers
+eco1_d,uncommitted after 08f9b88,lanes8 2f22326e240cf218,eco1,not reached,not reached,not reached,not reached,not reached,not read,not read,ECO 1: repair stage on the extracted layout added; stopped at check_placement (fill put back over a resized cell)
+eco1_e,uncommitted after 08f9b88,lanes8 2f22326e240cf218,eco1,-8.6,not read,12.6,0,0,not read,not read,ECO 1: hold repair at 10 ps put 2121 hold buffers into release logic for one endpoint at 9.36 ps; accumulator ring paths short
+eco1_f,uncommitted after 08f9b88,lanes8 2f22326e240cf218,eco1,-3.3,not read,8.8,0,0,not read,not read,ECO 1: hold repaired below 5 ps; 80 same-footprint SLVT swaps on release paths; 6.3 ps lost in routing after repair
+eco1_g,0c0e9a3,lanes8 2f22326e240cf218,eco1,8.9,0.0,7.0,0,0,not read,not read,ECO 1: setup repaired and swapped to a 10 ps margin; sign-off structure found 13 combinational loops through ECO buffers
+eco1_h,c7013f9,lanes8 2f22326e240cf218,eco1,9.1,0.0,7.6,0,0,not read,not read,ECO 1: moved loads kept off the ECO's own buffers; sign-off frozen and structure pass; sign-off slack +9.4 ps SS and +5.9 ps FF (partial run dev_b)
+full_f,0c0e9a3,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,0,0,17089.9,58.0,release 1.1 rebuilt in a clean clone by make signoff-release at 8 threads in 110 minutes: final DEF byte-identical to full_e's (sha256 eb7b6769db06bacc); SIGNOFF PASS with 29 checks; every project check passed
+ci12,4ff92a1,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME: 8 passed and 0 failed in 15 minutes; the ECO copy's lock design and bench checks passed (bench 16 of 16)
+full_g,a127a20,lanes8 2f22326e240cf218,eco1,9.4,0.0,7.8,0,0,17145.5,not read,release 1.2 ECO 1 in the clone of full_f by make signoff ECO1_SIGNOFF_FLAGS=--record (release run skipped by its stamp); SIGNOFF FAIL for yangqin_lom_eco1: 27 passed; clocks failed (91.9 ps clock slew at TT on the 32 counter flops behind a BUFx2 leaf) and rtl failed (338 registers differ in random runs through unpaired fit and transform registers); every project check passed; eqcheck EQUIVALENT (runs/eco1.rst)
+views_g,a127a20,lanes8 2f22326e240cf218,eco1,9.7,not read,7.8,not read,not read,not read,not read,ECO 1 views read back on the layout of full_g: pass; every port group within 5 ps of the flat block; flat block within 3 ps of sign-off
+eco1_i,9347554,lanes8 2f22326e240cf218,eco1,6.7,0.0,7.6,0,0,not read,not read,ECO 1 with the leaf buffer sized for slew (BUFx4f) in the working build; partial sign-off dev_c passed frozen structure parasitics electrical slack and clocks (clock slew 52.8 ps); every project check passed; no whole sign-off run

@@ -11,8 +11,8 @@ at 1.125 GHz at SS with 5% OCV.
 
 <img src="doc/images/routed.png" alt="routed layout" width="420">
 
-The routed layout of release 1.1 (run full_e, commit 9fafbad), drawn by
-`make routed-image` with the supply grid left out: the feature store pair at
+The routed layout of release 1.2 (run full_g, commit a127a20: release 1.1
+with ECO 1), drawn by `make routed-image` with the supply grid left out: the feature store pair at
 the west, the map banks in facing pairs along the north and south edges.
 
 The specification is the datasheet in doc/plan.rst (Yangqin-LOM lidar
@@ -21,75 +21,92 @@ odometry engine datasheet). Ports and registers are in doc/interface.rst
 that cover them are in doc/design_review.rst, and the notes for SoC
 integration are in doc/integration.rst.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 9fafbad (tag v1.1). Its whole sign-off run (full_e),
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty
-build/ at 8 threads, ended in **SIGNOFF PASS** for yangqin_lom: 28 checks
-passed, and frozen, antenna, rebuilt, levels, faults and record had nothing
-to judge (record wrote runs/signoff.csv, which later runs are held to). The
-project's own checks of `make signoff` passed on the same layout. The record
-of the run is runs/signoff_release.rst (section 5).
+Release 1.2 is release 1.1 with ECO 1: the STALL_CYCLES register at 0x098,
+the clk cycles of the last match pass in which a lane stalled (interface
+specification, section 4; datasheet, sections 6.5 and 14). It is made on
+release 1.1's routed database, not by a new layout. The RTL, testbench and
+model changes are the patches in eco/stall_cycles/, which make applies to a
+copy of the release sources under build/eco1/src; the ECO stage
+(flow/eco1.mk and flow/eco1/) synthesizes that copy with the release's own
+script, copies the cones of the 33 added and 32 changed registers into the
+release's final database, removes the 827 release cells that the change
+leaves dead, places the new cells with every release cell locked, taps the
+counter's clock gate at the depth of the release's own gates, stitches the
+new flops into a clk chain, routes, and repairs on the extracted layout. Its
+sign-off configuration is signoff/yangqin_lom_eco1.toml, with a [frozen]
+table against release 1.1 and the ECO's own targets. The record is
+runs/eco1.rst.
 
-Release 1.1 changes the hand-off timing models and the layout of the input
-ports, and nothing else: RTL, constraints and synthesis are those of release
-1.0 (commit 7304fca, run full_d). The models are now written with the
-router timer's joint-input term off, so they time by the Liberty tables as
-sign-off does, and their area is the outline's. Every input's first cell
-now stands at its pin, because long wires inside the pins put the models'
-input arcs up to 9 ps off the flat block. The views' read-back (`make
-views-readback`, run views_e) passes on the release layout. The record is
-runs/views_models.rst.
+**Release 1.2 is not signed off.** The whole run of `make signoff
+ECO1_SIGNOFF_FLAGS=--record` in a clean clone ended as follows:
 
-Signed off: function (bench, coverage, mutants, gate simulation, equivalence
-with the synthesized netlist and the RTL), timing in both modes at SS, TT
-and FF, electrical limits, clocks, constraints, the layout (placement,
-macros, grid, routing, DRC, LVS as traced), power and the sign-off IR drop,
-size and the goals (cycles per feature, die area).
+- Release 1.1 from its frozen sources (run full_f, commit 0c0e9a3, 110
+  minutes): final DEF byte-identical to run full_e's (sha256 eb7b6769...),
+  **SIGNOFF PASS** for yangqin_lom with 29 checks, and every project check
+  passed.
+- ECO 1 on top of it in the same clone (run full_g, commit a127a20):
+  SIGNOFF FAIL for yangqin_lom_eco1, 27 checks passed, rtl and clocks
+  failed. clocks: the 32 counter flops had 91.9 ps of clock slew at TT
+  against sign-off's 60 ps, behind a BUFx2 leaf buffer that the stage had
+  sized for arrival alone. rtl: 338 of 19,123 registers differ in the random
+  runs, through 640 RTL and 624 netlist registers without a partner in the
+  fit and the transform, which the ECO does not touch; the cause was not
+  found, and the project's equivalence run (eqcheck of the ECO's final
+  netlist against the patched RTL, a whole proof) found the two equivalent.
+- The leaf buffer is now sized for slew as well (commit 9347554, BUFx4f).
+  On that layout (run eco1_i, working build) a partial sign-off run (dev_c)
+  passed frozen, structure, parasitics, electrical, slack and clocks
+  (worst clock slew 52.8 ps), and the project's checks passed. The whole run
+  of 9347554 was not made in this release, so it is not signed off.
 
-Not signed off, and open: the five mutant survivors (two proved equivalent
-under assumptions that are not proved, three with neither a killing test
-nor a whole proof), and the items that rest on estimates (SRAM views,
-activity without glitches, the assumed SoC straps), listed in section 2.
+Both open items stand in tb/pending, the project's one list of open items
+(the sign-off command takes one list only). CI runs the ECO copy's lock,
+design and bench checks beside the release's; the ECO's coverage and
+mutants run only in `make signoff` (full_g: coverage 100% of lines and
+99.8% of branches, 27 of 30 and 18 of 20 mutants caught; the survivors are
+9, 18, 22, 91 and 109, the last in the transform's late stage, where the
+release's 108 was; the two were not compared further).
 
-To rebuild and judge the release again from a clean checkout: `make
-signoff` (about 115 minutes on 8 threads; it builds the layout, the views,
-runs the whole sign-off and the project's checks), then `make
-views-readback` for the views' read-back (about 14 minutes).
-
-The RTL and the outline are frozen (datasheet, section 13). The last RTL
-change is commit 5ea6535. A later RTL change must name, in its commit
-message, the report, review finding or failing test that calls for it.
+Release 1.1 (commit 9fafbad, tag v1.1) is the frozen base. Its RTL,
+constraints and layout scripts are unchanged, and `make signoff` rebuilds
+it first, byte for byte (run full_f).
 
 ## 1. Targets and results
 
 The following table compares the targets of the specification with the
-results of release 1.1. Timing, power and layout figures are from the whole
-sign-off run full_e (commit 9fafbad, clean clone, 8 threads) on the routed
-and ECO-repaired layout, with parasitics extracted as sign-off extracts
-them. The project's own checks ran on the same layout (`make signoff` of
-full_e). SRAM timing and power rest on the kit's typical-only views, so
-those figures are estimates.
+results of release 1.2. Sign-off figures are from run full_g (commit
+a127a20, clean clone, 8 threads, the ECO layout with the BUFx2 leaf buffer)
+unless a row names run eco1_i (commit 9347554, the layout with the BUFx4f
+leaf buffer, partial sign-off dev_c and the project's checks in the working
+build). Both layouts differ only in that buffer and in what the repair on
+the extracted layout then did. Release 1.1's figures (runs full_e and
+full_f) are in runs/signoff_release.rst, and the before-and-after table is
+in runs/eco1.rst. SRAM timing and power rest on the kit's typical-only
+views, so those figures are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +8.6 ps, TNS 0 at SS (rst_n to the transform's issue counter); +107.5 ps at TT, +155.5 ps at FF; shift mode +5,135.7 ps | full_e, 9fafbad |
-| Hold | no miss at any corner | WNS +11.7 ps at FF (func and shift), +29.1 ps at SS | full_e, 9fafbad |
-| Insertion delay and skew | at most 350 ps and 80 ps | clk 313.3 ps and 43.0 ps at SS, 205.5 ps and 28.4 ps at FF; lite_clk 293.4 ps and 6.7 ps at SS, 189.4 ps and 6.2 ps at FF | check-clock-tree, full_e layout |
-| Stall net slack | not negative at SS and FF | setup +14.8 ps, hold +123.8 ps at SS; setup +180.9 ps, hold +34.9 ps at FF (held-request multiplexers included) | check-stall, full_e layout |
-| Cycles per feature | at most 11 | 7.486 (testbench), 7.41 (model) | full_e; model |
-| Standard cells | planned size of the level 96,000 (the first synthesis at LANES = 8; 48,000 was the estimate) | 95,633 after synthesis, 113,460 placed without taps and fill | full_e |
-| SLVT share | at most 25% | 7.4% (8,410 of 113,460) | check-slvt, full_e layout |
-| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 6.09 mV (0.87%), VSS 5.31 mV (0.76%) at the sustained workload's activity (estimate); 4.51% and 3.24% at a uniform activity of 0.1 (sensitivity, not judged) | check-ir, full_e layout |
-| Static IR drop fed over all M7 pins | within the sign-off limit | VDD 1.84 mV (0.26%), VSS 1.77 mV (0.25%) | full_e |
-| Power | on the sustained workload | 89.1 mW, 75.7 mW of it in the SRAM macros (estimate) | full_e |
-| Outline | frozen, at most 46,172 um² | 244.296 x 189.000 um (46,171.9 um²), final utilization 58.0% | full_e |
-| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,757 flops, every chain returns its pattern | check-scan, full_e layout |
-| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_e layout |
-| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations, 0 opens, 0 shorts; DRC pass (95 of 475 windows); LVS pass (traced, no device extraction in the kit) | full_e |
-| Testbench, coverage, mutants | sign-off bars | 12 of 12 runs; lines 1,281 of 1,281, branches 580 of 581; 27 of 30 and 18 of 20 mutants caught | full_e |
-| Equivalence | final netlist equal to the RTL | sign-off rtl pass and equiv pass; eqcheck-final EQUIVALENT | full_e |
-| Hand-off views | read back within 5 ps of the flat block | every port group within 0.6 ps of the flat block at SS and FF in both modes; SS functional minimum period slack +10.0 ps; model area 46,171.9 um²; LEF and GDS clean | views_e, 9fafbad |
+| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +9.4 ps at SS, +107.2 ps at TT, +155.5 ps at FF; shift mode +5,121.6 ps; eco1_i: +6.7 ps at SS, +106.7 ps at TT, +156.2 ps at FF, shift +5,118.9 ps | full_g, a127a20; eco1_i, 9347554 |
+| Hold | no miss at any corner | WNS +7.8 ps at FF, +21.6 ps at SS; eco1_i: +7.6 ps at FF, +20.8 ps at SS | full_g; eco1_i |
+| Clock edges | sign-off's clock slew bar, 60 ps at TT | **fail** in full_g: 91.9 ps at the 32 counter flops (BUFx2 leaf buffer); eco1_i: pass, 16 of 16, worst clock slew 52.8 ps (BUFx4f leaf buffer) | full_g; eco1_i |
+| Insertion delay and skew | at most 350 ps and 80 ps | clk 314.9 ps and 45.2 ps at SS, 206.4 ps and 29.7 ps at FF; eco1_i 314.8 ps and 54.8 ps at SS, 206.4 ps and 34.9 ps at FF; lite_clk 293.2 ps and 6.6 ps at SS | check-clock-tree, full_g and eco1_i layouts |
+| Stall net slack | not negative at SS and FF | setup +17.7 ps, hold +120.7 ps at SS; setup +182.2 ps, hold +34.8 ps at FF (eco1_i: +18.0, +120.2, +182.5, +34.8 ps) | check-stall, full_g and eco1_i layouts |
+| Cycles per feature | at most 11 | 7.486 (testbench) | full_g |
+| Standard cells | planned size 96,000 | 96,632 after the copy's synthesis, 113,892 placed without taps and fill | full_g |
+| SLVT share | at most 25% | 8.1% (9,266 of 113,892); eco1_i 8.2% (9,284) | check-slvt |
+| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 6.09 mV (0.87%), VSS 5.31 mV (0.76%) at the sustained workload's activity; the same on eco1_i (estimate) | check-ir, full_g layout |
+| Static IR drop fed over all M7 pins | within the sign-off limit | 1.82 mV (0.26%) | full_g |
+| Power | on the sustained workload | 89.1 mW, 75.7 mW of it in the SRAM macros (estimate) | full_g |
+| Outline | frozen, at most 46,172 um² | 244.296 x 189.000 um, unchanged (frozen check: ports, pins, pin order, outline) | full_g |
+| ECO targets | no release cell moved; at most 1,400 cells added and 6,000 nets routed again | 0 moved, 1,259 added, 827 removed, 776 resized (same-footprint SLVT swaps), 5,626 nets routed again; goals pass | full_g |
+| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,790 flops, the 33 new flops in clk chain 4; every chain returns its pattern | check-scan, full_g |
+| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_g |
+| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations; routing, parasitics, DRC (95 of 475 windows) and LVS (traced) pass | full_g |
+| Testbench, coverage, mutants | sign-off bars | 12 of 12 runs with STALL_CYCLES checked after every pass; lines 100%, branches 99.8%; 27 of 30 and 18 of 20 mutants caught | full_g |
+| Equivalence | final netlist equal to the RTL | equiv (with the copy's synthesis) pass; **rtl fail** (338 registers differ in random runs, cause not found); eqcheck of the final netlist against the patched RTL: EQUIVALENT (full_g and eco1_i) | full_g |
+| Hand-off views | read back within 5 ps of the flat block | the views of the ECO layout read back: LEF and GDS clean, every port group of the top within 5 ps of the flat block in all four runs, the flat block within 3 ps of sign-off (setup 9.7 against 9.4 ps, hold 7.8 against 7.8 ps) | make eco1-views-readback on full_g's layout (run views_g), a127a20 |
 
 ## 2. State
 
@@ -122,6 +139,15 @@ Fixed on the way to this release (records in runs/):
 
 Open:
 
+- ECO 1's whole sign-off: run full_g failed clocks (clock slew of the 32
+  counter flops, fixed in 9347554 and checked only by the partial run on
+  eco1_i) and rtl (338 registers differ in sign-off's random runs through
+  unpaired fit and transform registers, cause not found; the project's
+  whole proof found the ECO netlist equivalent to the patched RTL). Listed
+  in tb/pending. A whole `make signoff` of 9347554 was not run.
+- ECO 1's testbench does not catch a gate enable without its busy term,
+  which counts one cycle more when lite_rst_n cancels a pass during a stall
+  (tb/pending).
 - Five mutants of the draw survive (three of 30 over all modules, two of 20
   in control logic), and no test at the ports was found that kills them.
   `make mutant-proofs`, which proves each mutated RTL copy against the
@@ -151,8 +177,8 @@ Open:
   SoC.
 
 The run records are in runs/, runs/runs.csv holds the table of runs, and
-runs/signoff.csv holds the figures of run full_e, written by the sign-off
-command with --record.
+runs/signoff.csv holds the figures of run full_e for yangqin_lom and of run
+full_g for yangqin_lom_eco1, written by the sign-off command with --record.
 
 ## 3. Use
 
@@ -177,7 +203,11 @@ and later stages were not compared.
 |---|---|
 | `make ci` | the test of continuous integration (.ci/run), about 15 minutes on 8 threads |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 15 minutes |
-| `make signoff` | the hand-off views, the whole sign-off run and the project's own checks (checks/), about 90 minutes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | release 1.1 and then ECO 1: for each, the hand-off views, the whole sign-off run and the project's own checks (checks/); about 110 minutes for the release and 90 for the ECO on 8 threads; a passed release run is not repeated while its inputs stay the same; `SIGNOFF_FLAGS=--record` (both) or `ECO1_SIGNOFF_FLAGS=--record` (the ECO alone) writes runs/signoff.csv |
+| `make eco1` | ECO 1 on the release's final database: patched copy, its synthesis, the ECO stage and its repair, about 7 minutes |
+| `make eco1-bench` | sign-off's lock, design and bench checks of the patched copy |
+| `make eco1-checks` | the project's checks on the ECO layout, eqcheck of its netlist against the patched RTL, and the frozen check's except list against both layouts |
+| `make eco1-views`, `make eco1-views-readback` | the ECO revision's views in build/eco1/views/ and their read-back |
 | `make views` | hand-off views in build/views/: GDS, LEF, Liberty, netlist, SPEF and SDC, about 2 minutes |
 | `make views-readback` | reads every view back in the program that consumes it, about 9 minutes |
 | `make routed-image` | picture of the routed layout |
