@@ -60,7 +60,7 @@ eco1_b      the placer spreads the new cells among the locked    0 violations; s
 eco1_c      repair with the release's extraction kept for        setup -26.49 ps (scan_en paths), 2,120 hold
             release nets                                         buffers
 eco1_d      the new scan enables behind one buffer; setup and    stopped: fill put back over a resized cell
-            hold repaired after routing, on the extracted        (DPL-0033)
+            hold repaired after routing, on the extracted               
             layout, in a stage of its own
 eco1_e      fill put back only where no new, resized or moved    setup -8.60 ps (accumulator ring paths of the
             cell stands                                          release), 2,121 hold buffers for one endpoint
