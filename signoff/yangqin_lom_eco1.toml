@@ -5,13 +5,6 @@
 include = ["signoff/yangqin_lom.limits.toml", "signoff/yangqin_lom_eco1.except.toml"]
 design  = "build/eco1/src/design.json"
 
-# The RTL comparison of the whole block took 63 minutes in release 1.1's
-# run full_f. In run full_g, the ECO's, it changed its RTL reading after 42
-# minutes of the first reading's proof, and the second reading named the
-# fit unit's array registers apart from the netlist's. Every time-out is
-# doubled.
-patience = 2
-
 # lite_clk is clk divided by two upstream with rising edges aligned.
 related_clocks = [["clk", "lite_clk"]]
 
