@@ -75,6 +75,9 @@ ECO1_ANCHOR        := u_control.pass_cycles*
 ECO1_CLOCK         := clk
 ECO1_RELEASE_GATES := *u_icg
 ECO1_LEAF_SIZES    := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# A driver ahead of a sharp leaf buffer delays it by about 18 ps at SS, in
+# LVT, to bring the gated flops inside the release's clk spread.
+ECO1_LEAF_DRIVER   := BUFx2_ASAP7_75t_L
 ECO1_SCAN_BUFFER   := BUFx4_ASAP7_75t_L
 
 # Slew at the gated flops' clock pins at SS, in ps: sign-off holds clock
@@ -95,7 +98,7 @@ ECO1_HOLD_MARGIN   := 5
 ECO1_SETUP_MARGIN  := 10
 
 ECO1_SETTINGS = ECO_ANCHOR='$(ECO1_ANCHOR)' ECO_CLOCK=$(ECO1_CLOCK) ECO_RELEASE_GATES='$(ECO1_RELEASE_GATES)' \
-                ECO_LEAF_BUFFER=$(firstword $(ECO1_LEAF_SIZES)) ECO_LEAF_SIZES='$(ECO1_LEAF_SIZES)' ECO_CLOCK_SLEW=$(ECO1_CLOCK_SLEW) \
+                ECO_LEAF_BUFFER=$(firstword $(ECO1_LEAF_SIZES)) ECO_LEAF_SIZES='$(ECO1_LEAF_SIZES)' ECO_LEAF_DRIVER=$(ECO1_LEAF_DRIVER) ECO_CLOCK_SLEW=$(ECO1_CLOCK_SLEW) \
                 ECO_SCAN_BUFFER=$(ECO1_SCAN_BUFFER) ECO_ISOLATE_SLACK=$(ECO1_ISOLATE_SLACK) \
                 ECO_ISOLATE_BUFFER=$(ECO1_ISOLATE_BUFFER) ECO_REPAIR_TCL=$(abspath $(ECO1_REPAIR_TCL)) \
                 ECO_FILL_TCL=$(abspath flow/eco1/fill.tcl) HOLD_SLACK_MARGIN=$(ECO1_HOLD_MARGIN) \
@@ -206,7 +209,7 @@ ECO1_START_DEF := $(FLOW_WORK)/results/$(PLATFORM)/$(TOP)/eco/6_final.def
 .PHONY: eco1-except
 eco1-except:
 	python3 flow/eco1/frozen_except.py --start $(ECO1_START_DEF) --final $(ECO1_RESULTS)/6_final.def \
-	  --clock-leaf eco1_cell_clock_leaf --out $(ECO1_DIR)/frozen_except.toml
+	  --clock-leaf eco1_cell_clock_leaf --clock-cells 'eco1_cell_clock_*' --out $(ECO1_DIR)/frozen_except.toml
 	@cmp -s $(ECO1_DIR)/frozen_except.toml $(ECO1_EXCEPT) \
 	  || { diff $(ECO1_EXCEPT) $(ECO1_DIR)/frozen_except.toml | head -n 20; \
 	       echo "eco1-except: $(ECO1_EXCEPT) differs from the layouts; copy $(ECO1_DIR)/frozen_except.toml over it"; exit 1; }

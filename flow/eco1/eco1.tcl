@@ -772,11 +772,15 @@ puts "eco1: $isolated release nets with under $::env(ECO_ISOLATE_SLACK) ps of se
 
 # The gated flops must arrive inside the release's spread of clk arrivals
 # with sharp edges. Of the sizes whose slew at the flops is within
-# ECO_CLOCK_SLEW at SS, the leaf buffer takes the one whose mean arrival lies
-# nearest the release's mean. BUFx2 put them inside the spread with 127 ps of
-# slew at SS, 92 ps at TT, over sign-off's 60 ps (run full_g). Release nets
-# keep their extracted parasitics, and nets that the ECO made or changed are
-# estimated from the placement.
+# ECO_CLOCK_SLEW at SS and whose arrivals lie inside the spread, the leaf
+# buffer takes the one whose mean arrival lies nearest the release's mean.
+# BUFx2 put the flops inside the spread with 127 ps of slew at SS, 92 ps at
+# TT, over sign-off's 60 ps (run full_g), and BUFx4f, the first size sharp
+# enough, put them 12 ps ahead of it (run full_h). Where no size alone does
+# both, a driver buffer (ECO_LEAF_DRIVER) goes between the gate and the leaf
+# buffer to delay the sharp sizes, and the sizes are tried again. Release
+# nets keep their extracted parasitics, and nets that the ECO made or
+# changed are estimated from the placement.
 set release_arrivals {}
 foreach pin [all_registers -clock_pins -clock [get_clocks $clock_port]] {
   if { [dict exists $release [get_full_name [get_cells -of_objects $pin]]] } {
@@ -788,7 +792,9 @@ set low  [tcl::mathfunc::min {*}$release_arrivals]
 set high [tcl::mathfunc::max {*}$release_arrivals]
 puts [format "eco1: release clk arrivals %.1f to %.1f ps, mean %.1f ps" $low $high $mean]
 
-if { $leaf_buffer ne "" } {
+# Size of the leaf buffer that fits, or "" if none does
+proc choose_leaf_size { leaf_buffer label } {
+  global low high mean
   set chosen ""
   set best ""
   foreach master $::env(ECO_LEAF_SIZES) {
@@ -803,16 +809,41 @@ if { $leaf_buffer ne "" } {
       }
     }
     set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set sharp [expr {$slew <= $::env(ECO_CLOCK_SLEW)}]
-    puts [format "eco1: leaf buffer %-22s gated flops %.1f to %.1f ps, slew %.1f ps%s" $master \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $slew [expr {$sharp ? "" : ", too slow"}]]
-    if { $sharp && ($best eq "" || abs($average - $mean) < $best) } {
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last  [tcl::mathfunc::max {*}$arrivals]
+    set sharp  [expr {$slew <= $::env(ECO_CLOCK_SLEW)}]
+    set inside [expr {$first >= $low && $last <= $high}]
+    set verdict [expr {!$sharp ? ", too slow" : (!$inside ? ", outside the spread" : "")}]
+    puts [format "eco1: leaf buffer %-22s%s gated flops %.1f to %.1f ps, slew %.1f ps%s" $master $label \
+      $first $last $slew $verdict]
+    if { $sharp && $inside && ($best eq "" || abs($average - $mean) < $best) } {
       set chosen $master
       set best [expr {abs($average - $mean)}]
     }
   }
+  return $chosen
+}
+
+if { $leaf_buffer ne "" } {
+  set chosen [choose_leaf_size $leaf_buffer ""]
   if { $chosen eq "" } {
-    error "eco1: no leaf buffer size keeps the clock slew at the gated flops within $::env(ECO_CLOCK_SLEW) ps"
+    set driver [odb::dbInst_create $block [$db findMaster $::env(ECO_LEAF_DRIVER)] eco1_cell_clock_driver]
+    $driver setLocation {*}[$leaf_buffer getLocation]
+    $driver setPlacementStatus PLACED
+    lappend added $driver
+    set driver_net [odb::dbNet_create $block eco1_net_clock_driver]
+    $driver_net setSigType CLOCK
+    lappend new_nets $driver_net
+    set leaf_input [$leaf_buffer findITerm A]
+    set gate_net [$leaf_input getNet]
+    $leaf_input disconnect
+    [$driver findITerm A] connect $gate_net
+    [$driver findITerm Y] connect $driver_net
+    $leaf_input connect $driver_net
+    set chosen [choose_leaf_size $leaf_buffer " behind $::env(ECO_LEAF_DRIVER)"]
+  }
+  if { $chosen eq "" } {
+    error "eco1: no leaf buffer size puts the gated flops inside the release's clk spread within $::env(ECO_CLOCK_SLEW) ps of slew"
   }
   replace_cell [get_cells [$leaf_buffer getName]] [get_lib_cells $chosen]
   puts "eco1: leaf buffer $chosen"
@@ -829,7 +860,7 @@ foreach inst $locked {
   set_dont_touch [get_cells [$inst getName]]
 }
 if { $leaf_buffer ne "" } {
-  set_dont_touch [get_cells [$leaf_buffer getName]]
+  set_dont_touch [get_cells "eco1_cell_clock_*"]
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
@@ -838,7 +869,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 if { $leaf_buffer ne "" } {
-  unset_dont_touch [get_cells [$leaf_buffer getName]]
+  unset_dont_touch [get_cells "eco1_cell_clock_*"]
 }
 check_placement -verbose
 

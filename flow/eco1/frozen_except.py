@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -19,7 +20,7 @@ HEADER = """\
 # the ECO's final DEF; make eco1-except writes it again and fails where it
 # differs. Removed cells are the release's read multiplexer cone, which the
 # patched cone replaces; added cells are the counter's flops, its clock
-# gate and leaf buffer, and the stall count copy.
+# gate, leaf buffer and its driver, and the stall count copy.
 """
 
 
@@ -48,6 +49,7 @@ def main():
     parser.add_argument("--start", required=True, help="final DEF of the release")
     parser.add_argument("--final", required=True, help="final DEF of the ECO")
     parser.add_argument("--clock-leaf", required=True, help="name of the ECO's leaf clock buffer")
+    parser.add_argument("--clock-cells", required=True, help="pattern of the ECO's own clock buffers")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -55,7 +57,7 @@ def main():
     final = components(args.final)
     removed = sorted(name for name in start if name not in final and not FILL.match(name))
     added = sorted(name for name, master in final.items()
-                   if name not in start and (CLOCK_TREE.match(master) or name == args.clock_leaf))
+                   if name not in start and (CLOCK_TREE.match(master) or fnmatch.fnmatchcase(name, args.clock_cells)))
     if not removed and not added:
         fail("the two layouts have the same cells")
     if args.clock_leaf not in added:
