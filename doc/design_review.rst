@@ -2,9 +2,9 @@
 .. design_review.rst : review findings and their cover
 .. ===========================================================================
 
-==============================
+===============================
 Yangqin-LOM design review table
-==============================
+===============================
 
 1. Findings on the plan
 =======================
@@ -200,7 +200,8 @@ cover.
      - high
      - The gate takes an ungated clk net at the depth of the release's own
        gates and drives the flops through a leaf buffer sized so that they
-       arrive inside the release's spread.
+       arrive inside the release's spread with sharp edges, behind a driver
+       buffer where no size alone does both.
      - the clock tree check (check-clock-tree) on the ECO layout at SS and
        FF, over every register and macro clock pin
    * - R14
@@ -241,7 +242,7 @@ cover.
 =====================
 
 The following table gives the last result of each cover, from release 1.1
-(commit 9fafbad) for R1 to S3 and from release 1.2 (runs full_g and eco1_i)
+(commit 9fafbad) for R1 to S3 and from release 1.2 (run full_j)
 for R12 to R16. The testbench runs are those of the sign-off bench check of
 the whole run full_e (12 of 12 runs passed); the layout checks ran on the
 layout of full_e; the model figures come from
@@ -277,13 +278,14 @@ S2     test=select                                      pass (full_e)
 S3     test=dense                                       pass (full_e)
 S3     stall_lane0 of the match unit harness, LANES 4   pass
 R12    test=core_reset, sign-off gatesim                pass: 16 of 16 bench items, gatesim 24 of 24
-                                                        from random starts and all ones (full_g)
-R13    check-clock-tree, sign-off clocks                pass: clk 314.9 ps / 45.2 ps at SS (full_g);
-                                                        314.8 ps / 54.8 ps with the BUFx4f leaf (eco1_i);
-                                                        clock slew failed with full_g's BUFx2 leaf and
-                                                        passed on eco1_i (partial run dev_c)
-R14    eqcheck, check-scan, every bench pass            pass: EQUIVALENT, 12 chains of one clock each,
-                                                        exact count in every pass (full_g)
-R15    test=map_full, check-stall                       pass: stall setup +17.7 ps at SS (full_g)
-R16    test=lite_reset                                  pass (full_g)
+                                                        from random starts and all ones (full_j)
+R13    check-clock-tree, sign-off clocks                pass: clk 314.8 ps / 45.0 ps at SS, 206.4 ps /
+                                                        29.6 ps at FF, counter flops at 292 to 295 ps
+                                                        inside the release's 287 to 316 ps (stage
+                                                        estimate); clocks 16 of 16 (full_j)
+R14    make eco1-eqcheck, check-scan, every bench pass  pass: equivalent, 12 chains of one clock each,
+                                                        exact count in every pass (full_j)
+R15    test=map_full, check-stall                       pass: stall setup +16.4 ps at SS (full_j)
+R16    test=lite_reset                                  pass, with the exact count at a cancel in the
+                                                        middle of a stall (full_j)
 =====  ===============================================  ===================================================

@@ -17,9 +17,9 @@ Release 1.1 (commit 9fafbad) passed the whole sign-off run full_e (SIGNOFF
 PASS), and its views read back within 0.6 ps of the flat block (run
 views_e); section 12 lists what is open. Release 1.2 is release 1.1 with ECO 1
 (the STALL_CYCLES register, section 9); it is not signed off (its whole run
-full_g failed the clocks and rtl checks, see the run record ECO 1), its
-views are written by ``make eco1-views`` into build/eco1/views/ and read back
-within 5 ps of the flat block (run views_g). Its pins, outline and port
+full_j leaves the rtl check open, see the run record ECO 1), its views are
+written by ``make eco1-views`` into build/eco1/views/ and read back within
+5 ps of the flat block (run views_j). Its pins, outline and port
 budgets are those of release 1.1, and its figures are in the README's table
 of targets and in the run record ECO 1; the figures of section 11 are
 release 1.1's.

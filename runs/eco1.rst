@@ -38,7 +38,8 @@ reports) gave:
 Comparing support sets alone had also marked event_pending[2] and two
 issue_low_even bits, whose synthesized cones differ only by redundant
 inputs, so the comparison keeps to fan-in of added or removed registers, and
-eqcheck of the final netlist against the patched RTL stands behind it.
+the equivalence checker's run of the final netlist against the patched RTL
+stands behind it.
 
 2. Runs of the stage
 ====================
@@ -142,7 +143,7 @@ synthesis gave it, was 320.65 ps short of setup before repair.
 ==================
 
 The run of release 1.2 is ``make signoff THREADS=8`` in a clean clone with
-an empty build/, made in two calls of the same clone. The first, ``make
+an empty build/, made in calls of the same clone. The first, ``make
 signoff-release`` at commit 0c0e9a3 (run full_f, 110 minutes), rebuilt
 release 1.1 from its frozen sources and ran its whole sign-off and the
 project's checks. Its final DEF is byte-identical to run full_e's:
@@ -154,7 +155,8 @@ project's checks. Its final DEF is byte-identical to run full_e's:
 
 The second, ``make signoff ECO1_SIGNOFF_FLAGS=--record`` at commit a127a20
 (run full_g), found the release's run passed with the same inputs (its stamp
-is keyed on them), then built and judged ECO 1. Its ECO database is
+is keyed on them), then built and judged ECO 1. Every later call did the
+same. Its ECO database is
 byte-identical to that of run eco1_h in the working build, apart from the
 escaped names of the new flops. The sign-off command ended:
 
@@ -190,65 +192,199 @@ BUFx4f           278.9 ps        70.4 ps            53.5 ps
 BUFx6f           271.4 ps        52.7 ps            41.9 ps
 ===============  ==============  =================  =================
 
-The stage now takes the size nearest the release's mean arrival among those
-within 75 ps of slew at SS (commit 9347554), BUFx4f. That layout (run eco1_i,
-working build) was judged by a partial sign-off run (dev_c) and the
-project's checks; its figures stand in the README's table.
+The stage then took the size nearest the release's mean arrival among those
+within 75 ps of slew at SS (commit 9347554), BUFx4f. The second call was
+made again in the same clone at commit a2a151e (run full_h, 101 minutes).
+Its ECO DEF is byte-identical to that of run eco1_i in the working build
+(sha256 adf93e1c2a96e56e...), and sign-off ended:
 
-The rtl miss lies outside the ECO's logic. The registers without a partner
-are those of the fit's covariance and unit-vector stages and of the
-transform's products, whose names and register records are identical in the
-release's synthesis and in the copy's. Release 1.1's rtl check passed on the
-same registers (full_f). The cause was not found. The project's own
-equivalence run of the ECO's final netlist against the patched RTL (make
-eco1-eqcheck, registers free, scan_en held at 0) is a whole proof.
+.. code-block:: text
 
-5. Before and after
+   FAIL  clocks       16 of 17 items passed, 3020 s
+           fail pending/*: nothing fails under the pending row yangqin_lom_eco1:clocks:*: remove the row
+   OPEN  rtl          5 of 6 items passed, 4353 s
+   SIGNOFF FAIL yangqin_lom_eco1 (not signed off): 27 passed; failed: clocks; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Every clock item passed, and only the open row of the slew miss failed,
+since nothing failed under it any more. The row was removed. The project's
+checks passed, but the clock tree check read a clk skew of 54.8 ps at SS
+against release 1.1's 43.0 ps. The stage's own estimate showed why: the
+counter flops arrived at 275 to 278 ps, 12 ps ahead of the release's
+earliest clk pin, where the review (R13) asks for them inside the release's
+spread. No single size is both sharp and inside it:
+
+.. code-block:: text
+
+   eco1: release clk arrivals 286.9 to 316.1 ps, mean 296.9 ps
+   eco1: leaf buffer BUFx3_ASAP7_75t_SL     gated flops 281.2 to 284.2 ps, slew 88.3 ps, too slow
+   eco1: leaf buffer BUFx4f_ASAP7_75t_SL    gated flops 275.1 to 278.1 ps, slew 67.9 ps, outside the spread
+   eco1: leaf buffer BUFx4f_ASAP7_75t_SL    behind BUFx2_ASAP7_75t_L gated flops 292.1 to 295.1 ps, slew 67.9 ps
+
+The stage now takes a size only if it is both, and where none is, it puts
+an LVT BUFx2 driver between the gate and the leaf buffer and tries the
+sizes again (commit ff683ad). BUFx4f behind the driver puts the flops at
+292 to 295 ps, and the clock tree check read 45.0 ps of skew at SS on that
+layout in the working build. The except list of the frozen check names the
+driver as the 36th added clock tree cell.
+
+The last call, at commit ff683ad in the same clone (run full_j), rebuilt
+the ECO stage with the driver and judged it, with the bench of section 7
+and the open list of section 8. Its ECO DEF is byte-identical to the
+working build's (sha256 58c380c3891572a7...). Sign-off ended:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 789 s
+           note: placement: frozen.except allows 827 changes
+           note: clock_tree: frozen.except allows 36 changes
+   PASS  bench        16 of 16 items passed, 1218 s
+   PASS  slack        36 of 36 items passed, 1375 s
+   PASS  clocks       16 of 16 items passed, 3486 s
+   OPEN  rtl          5 of 6 items passed, 4766 s
+           fail registers: 338 of 19123 registers' next states differ from the RTL: u_fit.u_covariance.g_entry[0].held[0], ...
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN yangqin_lom_eco1 (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check but rtl passed, and rtl is open under its 'tool:' row (section
+5). The worst clock slew was 52.9 ps against sign-off's 60 ps, and the
+project's checks on the layout all passed (section 6).
+
+5. The rtl check
+================
+
+In runs full_g and full_h the sign-off rtl check failed on 338 registers of
+u_fit.u_covariance, u_fit.u_unit, u_fit.u_edge_unit and
+u_match.u_transform, which ECO 1 does not change. Its notes read that 640
+registers of the RTL and 624 of the final netlist have no partner, the
+registers of the multi-dimensional arrays difference, factor, product and
+product_q. These are the same names and the same failure as in release
+1.0's work (runs/rtl_check.rst): the check left its reading of the RTL as
+written for an optimised reading, which names such registers by a flat
+index, while the netlist keeps the RTL's indices. Release 1.1's check
+passes on the same registers (full_f), with no optimised reading.
+
+Three attempts were made, each the check alone (``--only rtl``) on the
+layout of eco1_i, byte-identical to full_h's:
+
+==========  =================================================  ===================================================
+Run         Change                                             Result
+==========  =================================================  ===================================================
+rtl_a       every time-out doubled (patience = 2), since       fail, as full_h: the optimised reading began 22
+            full_g's optimised reading began 42 minutes into   minutes in, so the first reading had not run out
+            the check, about as long as full_f's first         of time
+            reading took
+rtl_synth   the copy's synthesized netlist as the final        fail, as full_h: neither the ECO's placement,
+            netlist, with no layout                            routing nor repair brings the open points
+rtl_seed2   another draw (--seed 2), same files                pass: 18,069 registers proved, 1,686 points on
+                                                               20,000 random cycles, no optimised reading
+rtl_seed3   --seed 3                                           fail, as full_h
+rtl_seed4   --seed 4                                           fail, as full_h
+==========  =================================================  ===================================================
+
+The doubled time-outs were taken out again. On the same final netlist and
+RTL the check passes with one draw and fails with three others, and the
+registers that it fails lie in logic that ECO 1 does not change. The
+optimised reading cannot pair the registers of multi-dimensional arrays, so
+once the check takes it, it reports differences that come from its own
+names. What in the patched design leads the first reading to leave points
+open with most draws was not found: the only logic that differs from
+release 1.1 is the ECO's counter, read multiplexer and stall copy, and the
+check's files do not name the points that made it change reading. The item
+stands in the open list as a 'tool:' row. The equivalence checker's run of
+the final netlist against the patched RTL (make eco1-eqcheck, part of make
+signoff) stands in for it. It found the two equivalent in runs full_g,
+full_h and full_j, with registers free rather than paired one to one and
+scan_en held at 0.
+
+6. Before and after
 ===================
 
 The following table compares release 1.1 (run full_e, commit 9fafbad) with
-ECO 1 (run full_g, commit a127a20, and the project's checks on its layout).
+ECO 1 (run full_j, commit ff683ad, and the project's checks on its layout).
 
 =================================  ======================  ======================
-Figure                             Release 1.1 (full_e)    ECO 1 (full_g)
+Figure                             Release 1.1 (full_e)    ECO 1 (full_j)
 =================================  ======================  ======================
-setup slack, functional, SS        +8.6 ps                 +9.4 ps
-setup slack, functional, TT, FF    +107.5 ps, +155.5 ps    +107.2 ps, +155.5 ps
-hold slack, FF and SS              +11.7 ps, +29.1 ps      +7.8 ps, +21.6 ps
-clk insertion and skew, SS         313.3 ps, 43.0 ps       314.9 ps, 45.2 ps
-clk insertion and skew, FF         205.5 ps, 28.4 ps       206.4 ps, 29.7 ps
-stall slack, SS (setup, hold)      +14.8 ps, +123.8 ps     +17.7 ps, +120.7 ps
+setup slack, functional, SS        +8.6 ps                 +6.6 ps
+setup slack, functional, TT, FF    +107.5 ps, +155.5 ps    +105.5 ps, +154.7 ps
+hold slack, FF and SS              +11.7 ps, +29.1 ps      +6.6 ps, +18.4 ps
+clk insertion and skew, SS         313.3 ps, 43.0 ps       314.8 ps, 45.0 ps
+clk insertion and skew, FF         205.5 ps, 28.4 ps       206.4 ps, 29.6 ps
+stall slack, SS (setup, hold)      +14.8 ps, +123.8 ps     +16.4 ps, +120.7 ps
 cells after synthesis              95,633                  96,632
-cells placed (no taps, no fill)    113,460                 113,892
-cell area                          17,089.9 um²            17,145.5 um²
-wire length                        689,679 um              695,037 um
-SLVT share                         7.4%                    8.1%
+cells placed (no taps, no fill)    113,460                 113,893
+cell area                          17,089.9 um²            17,145.1 um²
+wire length                        689,679 um              694,984 um
+SLVT share                         7.4%                    8.2%
 power on the workload (estimate)   89.06 mW                89.12 mW
 sign-off static drop               0.26%                   0.26%
 =================================  ======================  ======================
 
-The hold slack at FF fell by 3.9 ps, on release paths whose neighbours the
-ECO's routing moved. The ECO repairs hold only below 5 ps (section 2).
+The hold slack at FF fell by 5.1 ps, on release paths whose neighbours the
+ECO's routing moved, and lies under the 10 ps that release 1.1 keeps for
+flat timing at the SoC. The ECO repairs hold only below 5 ps (section 2).
+Setup at SS fell by 2.0 ps. The frozen figures of full_j are 0 cells moved,
+1,260 added, 827 removed, 773 resized and 5,626 nets routed again, within
+the ECO's goals.
 
-6. Not checked, and open
+The views of the ECO layout were read back by ``make eco1-views-readback``
+in the clone of full_j (run views_j):
+
+.. code-block:: text
+
+   sign-off setup at SS: flat 6.6 ps, sign-off 6.6 ps, within 3 ps
+   sign-off hold at FF: flat 6.3 ps, sign-off 6.6 ps, within 3 ps
+   PASS  slack: every port group of the top within 5 ps of the flat block in 4 runs, the flat block within 3 ps of sign-off
+
+The read-back's timing runs were made while full_j ran, before it had
+recorded its figures, so its first comparison was against full_g's. The
+comparison step (flow/views/compare_slack.py, as make calls it) was run
+again after full_j had recorded, and its lines are those above. The LEF and
+GDS checks of the views passed.
+
+7. The lite reset cancel
 ========================
 
-- The whole sign-off run of commit 9347554 (the BUFx4f leaf buffer) was not
-  made. Its layout (run eco1_i) passed a partial run (dev_c: frozen,
-  structure, parasitics, electrical, slack, clocks; its goals item could not
-  judge the locked goals, which need the bench and placement checks) and
-  every project check: clk 314.8 ps and 54.8 ps at SS, 206.4 ps and 34.9 ps
-  at FF; setup +6.7 ps at SS, hold +7.6 ps at FF; 1,259 cells added, 797
-  resized, 5,671 nets routed again, none moved.
-- The sign-off rtl check fails on full_g (section 4), cause not found.
+The bench of full_g and full_h did not catch a counter gate enable without
+its busy term, which counts one cycle more when lite_rst_n cancels a pass
+during a stall. The lite reset run now cancels a dense pass twice by
+lite_rst_n, once 40 cycles in and once aimed at the middle of a stall, and
+checks STALL_CYCLES exactly against the stall cycles of the datasheet's slot
+schedule (section 6.5, slot lengths written by the model into slots.hex)
+that lie inside the PASS_CYCLES read back. In the simulator the aimed
+cancel read PASS_CYCLES 69 and STALL_CYCLES 29, as the schedule gives. With
+the busy term removed from the patched RTL, the run failed:
+
+.. code-block:: text
+
+   STALL_CYCLES 16 of dense cancelled with PASS_CYCLES 39, expected 15 from the slot schedule
+   STALL_CYCLES 30 of dense cancelled with PASS_CYCLES 69, expected 29 from the slot schedule
+
+and the sign-off bench on that copy read 15 of 16. The unchanged patch
+passed 16 of 16 (make eco1-bench, CI at commit 6b335f8, and run full_j).
+The check assumes that PASS_CYCLES of a cancelled pass counts the pass's
+cycles up to the cancel, which the interface specification implies
+(STALL_CYCLES counts only in cycles that PASS_CYCLES counts) but does not
+state. A design whose two counters ran on for the same extra cycles would
+pass it. The patched test plan lists this.
+
+8. Not checked, and open
+========================
+
+- The sign-off rtl check stays open as a 'tool:' row (section 5), so
+  release 1.2 is not signed off. Its verdict is SIGNOFF OPEN at best.
 - The ECO's mutant check passed with survivors 9, 18, 22, 91 and 109; 109
   lies in the transform's late stage, where the release's 108 did, and the
   two were not compared.
-- The patched bench does not catch a gate enable without its busy term
-  (tb/pending), and the copy's tests/cases/README.rst does not describe the
-  added case stall_ends or the stalls.hex files.
+- The project's gate simulation with the kit's SRAM models (make
+  gatesim-dense) runs only the dense test. Those models OR a new write into
+  the old word, so the lite reset run, which fills the map again without a
+  core reset, fails on them. Sign-off's gate simulation ran every run and
+  passed.
+- The copy's tests/cases/README.rst does not describe the added case
+  stall_ends or the stalls.hex and slots.hex files.
 - No layer could be held under [frozen]: the ECO's nets and the neighbours
   that the router moved take wires on every signal layer from M1 (pin
   access) to M7. The supply grid was not changed.
-- 776 release cells were swapped to SLVT by the repair (section 2), which
-  the frozen check counts as resized; none moved.
+- The frozen check counts as resized the release cells that the repair
+  swapped to SLVT with the same footprint (section 2); none moved.

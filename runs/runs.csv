@@ -68,3 +68,15 @@ ci12,4ff92a1,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,n
 full_g,a127a20,lanes8 2f22326e240cf218,eco1,9.4,0.0,7.8,0,0,17145.5,not read,release 1.2 ECO 1 in the clone of full_f by make signoff ECO1_SIGNOFF_FLAGS=--record (release run skipped by its stamp); SIGNOFF FAIL for yangqin_lom_eco1: 27 passed; clocks failed (91.9 ps clock slew at TT on the 32 counter flops behind a BUFx2 leaf) and rtl failed (338 registers differ in random runs through unpaired fit and transform registers); every project check passed; eqcheck EQUIVALENT (runs/eco1.rst)
 views_g,a127a20,lanes8 2f22326e240cf218,eco1,9.7,not read,7.8,not read,not read,not read,not read,ECO 1 views read back on the layout of full_g: pass; every port group within 5 ps of the flat block; flat block within 3 ps of sign-off
 eco1_i,9347554,lanes8 2f22326e240cf218,eco1,6.7,0.0,7.6,0,0,not read,not read,ECO 1 with the leaf buffer sized for slew (BUFx4f) in the working build; partial sign-off dev_c passed frozen structure parasitics electrical slack and clocks (clock slew 52.8 ps); every project check passed; no whole sign-off run
+full_h,a2a151e,lanes8 2f22326e240cf218,eco1,6.7,0.0,7.6,0,0,17145.8,not read,release 1.2 ECO 1 with the BUFx4f leaf in the clone of full_f by make signoff ECO1_SIGNOFF_FLAGS=--record (release run skipped by its stamp); ECO DEF byte-identical to eco1_i's; SIGNOFF FAIL for yangqin_lom_eco1: 27 passed; every clock item passed and only the stale open row of the slew miss failed; rtl open; every project check passed; clk skew 54.8 ps at SS with the counter flops 12 ps ahead of the release's spread (runs/eco1.rst)
+rtl_a,a2a151e,lanes8 2f22326e240cf218,eco1,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on eco1_i's layout with every time-out doubled (patience 2): fails as full_h in 1712 s; the optimised reading began 22 minutes in
+rtl_synth,e48949c,lanes8 2f22326e240cf218,synth,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone with the copy's synthesized netlist (a DEF written from it without placement) as the final netlist: fails as full_h
+rtl_seed2,e48949c,lanes8 2f22326e240cf218,eco1,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on eco1_i's layout with --seed 2: pass; 18069 registers proved and 1686 points on 20000 random cycles
+rtl_seed3,e48949c,lanes8 2f22326e240cf218,eco1,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on eco1_i's layout with --seed 3: fails as full_h
+rtl_seed4,e48949c,lanes8 2f22326e240cf218,eco1,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on eco1_i's layout with --seed 4: fails as full_h
+views_h,a2a151e,lanes8 2f22326e240cf218,eco1,6.1,not read,7.4,not read,not read,not read,not read,ECO 1 views read back on the layout of full_h: pass; every port group within 5 ps of the flat block; flat block within 3 ps of sign-off
+ci14,6b335f8,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME: 8 passed and 0 failed in about 15 minutes; the ECO copy's bench with the exact lite reset cancel check passed (16 of 16)
+full_i,6b335f8,lanes8 2f22326e240cf218,eco1,not read,not read,not read,not read,not read,not read,not read,whole ECO sign-off on the layout of full_h with the new bench and open list; stopped after about 20 minutes when the R13 fix landed; no verdict
+eco1_j,ff683ad,lanes8 2f22326e240cf218,eco1,6.3,0.0,6.3,0,0,not read,not read,ECO 1 with an LVT BUFx2 driver ahead of the BUFx4f leaf buffer in the working build; counter flops at 292 to 295 ps inside the release's 287 to 316 ps (stage estimate); check-clock-tree clk 314.8 ps / 45.0 ps at SS
+full_j,ff683ad,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,17145.1,not read,release 1.2 ECO 1 in the clone of full_f by make signoff ECO1_SIGNOFF_FLAGS=--record (release run skipped by its stamp); ECO DEF byte-identical to eco1_j's; SIGNOFF OPEN for yangqin_lom_eco1: 28 passed and rtl open under its tool row; every project check passed (runs/eco1.rst)
+views_j,ff683ad,lanes8 2f22326e240cf218,eco1,6.6,not read,6.3,not read,not read,not read,not read,ECO 1 views read back on the layout of full_j: pass; every port group within 5 ps of the flat block; flat block within 3 ps of full_j's recorded sign-off figures (comparison step run again after full_j recorded)

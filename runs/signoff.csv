@@ -13,15 +13,15 @@ yangqin_lom,synth_cells,95633
 yangqin_lom,timed_endpoints,103405
 yangqin_lom,wire_length_um,689679
 yangqin_lom_eco1,bench_cycles_per_feature,7.486
-yangqin_lom_eco1,cell_area_um2,17145.5
+yangqin_lom_eco1,cell_area_um2,17145.1
 yangqin_lom_eco1,core_area_um2,44318.8
 yangqin_lom_eco1,die_area_um2,46171.9
 yangqin_lom_eco1,excepted_endpoints,0
 yangqin_lom_eco1,exceptions,1
-yangqin_lom_eco1,hold_slack_ns,0.007775
+yangqin_lom_eco1,hold_slack_ns,0.006561
 yangqin_lom_eco1,period_ns,0.888888
-yangqin_lom_eco1,power_mw,89.1172
-yangqin_lom_eco1,setup_slack_ns,0.009377
+yangqin_lom_eco1,power_mw,89.1195
+yangqin_lom_eco1,setup_slack_ns,0.006573
 yangqin_lom_eco1,synth_cells,96632
 yangqin_lom_eco1,timed_endpoints,103573
-yangqin_lom_eco1,wire_length_um,695037
+yangqin_lom_eco1,wire_length_um,694984
