@@ -483,7 +483,8 @@ gate, enabled by the copy while the match pass is busy, by the clear
 the flops while no stall is seen. The busy term leaves out the cycle after
 lite_rst_n cancels a pass, in which the copy still holds the last stall
 decision. The gate is tapped from an ungated clk net at the depth of the
-release's own gates and drives the flops through one leaf buffer.
+release's own gates and drives the flops through one leaf buffer, with a
+driver buffer ahead of it that delays them into the release's clk spread.
 
 The patch netlist is what the resynthesized copy adds or changes against the
 release's synthesis. The following table gives it, from the ECO stage's
