@@ -214,6 +214,9 @@ include flow/views.mk
 # ECO 1 on the routed release database
 include flow/eco1.mk
 
+# The compact derivative, laid out anew from ECO 1's synthesized copy
+include flow/compact.mk
+
 # The whole run of each level: the release from its final layout, then the
 # ECO on top of it, each with the sign-off command and the project's checks.
 # All of them run, and the target fails if any of them failed. SIGNOFF_FLAGS

@@ -9,6 +9,8 @@ import sys
 from collections import defaultdict
 
 # Targets
+# Starting utilization: the flow settings' FLOORPLAN_UTILIZATION, else the
+# release's 54%.
 UTILIZATION_START = 54.0
 UTILIZATION_TOLERANCE = 3.0
 ASPECT = 1.3
@@ -198,9 +200,10 @@ def check_outline(checks, design, settings, sizes, floorplan):
             area += sizes[master][0] * sizes[master][1]
         return 100.0 * area / (width * height), missing
 
+    target = float(settings.get("FLOORPLAN_UTILIZATION", UTILIZATION_START))
     start, missing = utilization(floorplan["components"])
-    checks.result("utilization start", not missing and abs(start - UTILIZATION_START) <= UTILIZATION_TOLERANCE,
-                  f"{start:.1f}% after the scan swap (target {UTILIZATION_START} +- {UTILIZATION_TOLERANCE})"
+    checks.result("utilization start", not missing and abs(start - target) <= UTILIZATION_TOLERANCE,
+                  f"{start:.1f}% after the scan swap (target {target:g} +- {UTILIZATION_TOLERANCE})"
                   + (f", no size for {sorted(missing)[:3]}" if missing else ""))
     placed, missing = utilization(design["components"])
     checks.result("utilization placed", not missing, f"{placed:.1f}% with the flow's buffers"
