@@ -229,12 +229,22 @@ RELEASE_SIGNOFF_KEY   := $(call content_key,$(SIGNOFF_CFG) $(SIGNOFF_LIMITS) des
                            $(FLOW_KEY_eco) $(VIEWS_KEY) $(shell signoff --version 2>&1) $(SIGNOFF_FLAGS) $(SIGNOFF_CHECKS))
 RELEASE_SIGNOFF_STAMP := $(BUILD)/signoff/stamps/release.$(RELEASE_SIGNOFF_KEY)
 
-.PHONY: signoff signoff-release
+.PHONY: signoff signoff-release check-digests
 signoff:
 	status=0; \
 	 $(MAKE) --no-print-directory signoff-release || status=1; \
 	 $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	 $(MAKE) --no-print-directory check-digests || status=1; \
+	 $(MAKE) --no-print-directory signoff-compact || status=1; \
 	 exit $$status
+
+# Release 1.1 and ECO 1 are rebuilt byte for byte: their final DEF must
+# match the digests that their signed runs recorded.
+RELEASE_DIGESTS := flow/release_digests.sha256
+
+check-digests:
+	@$(call need_inputs,$(RELEASE_DIGESTS),check-digests)
+	cd $(BUILD) && grep -v '^#' $(abspath $(RELEASE_DIGESTS)) | sha256sum --check --strict -
 
 signoff-release: | $(GDS_STAMP) $(VIEWS_STAMP)
 	@if [ -f $(RELEASE_SIGNOFF_STAMP) ]; then echo "signoff-release: passed with these inputs, $$(cat $(RELEASE_SIGNOFF_STAMP))"; exit 0; fi; \

@@ -226,8 +226,19 @@ ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 eco1-bench: eco1-sources
 	signoff run $(ECO1_CFG) --only lock,design,bench -j $(THREADS) --out $(ECO1_DIR)/signoff/bench
 
+# A run whose sign-off ended without failure (PASS, or OPEN on its listed
+# rows) and whose checks all passed leaves a stamp keyed on its inputs, the
+# open list among them, so a later call runs it again only when one of them
+# has changed.
+ECO1_SIGNOFF_KEY   = $(call content_key,$(ECO1_CFG) $(ECO1_EXCEPT) signoff/$(TOP).limits.toml $(ECO1_SRC)/design.json \
+                       $(ECO1_RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/* tb/pending eco/stall_cycles/* constraints/* checks/*)),\
+                       $(ECO1_KEY) $(ECO1_SRC_KEY) $(shell signoff --version 2>&1) $(ECO1_SIGNOFF_FLAGS) $(ECO1_CHECKS))
+ECO1_SIGNOFF_STAMP = $(BUILD)/signoff/stamps/eco1.$(ECO1_SIGNOFF_KEY)
+
 eco1-signoff: eco1-gds eco1-views
-	status=0; \
+	@if [ -f $(ECO1_SIGNOFF_STAMP) ]; then echo "eco1-signoff: ended without failure with these inputs, $$(cat $(ECO1_SIGNOFF_STAMP))"; exit 0; fi; \
+	 status=0; \
 	 signoff run $(ECO1_CFG) -j $(THREADS) --out $(ECO1_DIR)/signoff/full $(ECO1_SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory eco1-checks || status=1; \
+	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(ECO1_SIGNOFF_STAMP)); date -u > $(ECO1_SIGNOFF_STAMP); fi; \
 	 exit $$status
