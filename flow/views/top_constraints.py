@@ -23,6 +23,28 @@ def fail(message):
     sys.exit(1)
 
 
+def merged(base, extra):
+    for key, value in extra.items():
+        if isinstance(value, dict) and isinstance(base.get(key), dict):
+            merged(base[key], value)
+        elif isinstance(value, list) and isinstance(base.get(key), list):
+            base[key] = base[key] + value
+        else:
+            base[key] = value
+    return base
+
+
+# A limits file may include others, as the sign-off command reads it: their
+# tables come first, and the file's own entries are added to them.
+def load_limits(path):
+    own = tomllib.load(open(path, "rb"))
+    includes = own.pop("include", [])
+    limits = {}
+    for name in [includes] if isinstance(includes, str) else includes:
+        merged(limits, load_limits(name))
+    return merged(limits, own)
+
+
 def first_match(entries, port, mode, key):
     for entry in entries:
         names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
@@ -40,7 +62,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    limits = tomllib.load(open(args.limits, "rb"))
+    limits = load_limits(args.limits)
     clocks = limits["timing"]["clock"]
     ports = limits["timing"]["port"]
 
