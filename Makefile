@@ -217,6 +217,9 @@ include flow/eco1.mk
 # The compact derivative, laid out anew from ECO 1's synthesized copy
 include flow/compact.mk
 
+# Runs of the sign-off rtl check on ECO 1, its parts and the release's draws
+include tests/rtl_check/rtl_check.mk
+
 # The whole run of each level: the release from its final layout, then the
 # ECO on top of it, each with the sign-off command and the project's checks.
 # All of them run, and the target fails if any of them failed. SIGNOFF_FLAGS

@@ -1,0 +1,16 @@
+# ============================================================================
+# netlist_def.tcl : unplaced DEF of a synthesized netlist
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
+
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+write_def $::env(DEF)
