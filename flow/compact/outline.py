@@ -102,7 +102,7 @@ def main():
             for line in wrong:
                 print(f"FAIL outline: {args.config}: {line}")
             return 1
-        print(f"PASS outline: {args.config} holds the derived outline")
+        print(f"PASS outline: {args.config} holds the derived outline, {die_width * die_height:.1f} um2 within the slot's {SLOT_UM2:.0f} um2")
     return 0
 
 
