@@ -13,7 +13,7 @@ The plan was reviewed against the requirements before design work started.
 Each row below gives a failing case, its severity, the fix taken into the
 datasheet (or the reason for none) and the testbench run or flow run that
 covers it. Testbench runs are named by their plusargs. The state of each cover
-is given in section 4.
+is given in section 5.
 
 .. list-table::
    :header-rows: 1
@@ -238,12 +238,67 @@ cover.
        registers cleared by rst_n alone.
      - ``test=lite_reset`` (STALL_CYCLES read before and after lite_rst_n)
 
-4. State of the cover
+4. Findings on the compact derivative
+====================================
+
+The plan of the compact derivative (datasheet, section 15) was reviewed
+before its floorplan was written. Each row gives the failing case, the fix
+taken into the plan and the cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R17
+     - At the slot's 38,800 um² and 1.3:1 the core holds at most 37,100
+       um². The copy's standard cells with scan take about 15,660 um² and
+       the macros 8,427 um², so a 65% rule leaves less than one row, and the
+       floorplan check, which counts taps and port buffers, needs a die of
+       about 39,060 um² for 65%, over the slot.
+     - medium
+     - The slot is the requirement. The outline is the largest rectangle
+       near 1.3:1 that fits it on the row and site grid, and the starting
+       utilization follows (about 65.5% by the floorplan check). The
+       release's 54% rule applies to the release alone.
+     - the floorplan check's utilization item and the goals check on
+       die_area_um2, on the derivative's placed database in CI
+   * - R18
+     - The derivative's configuration must include a locked limits file of
+       its own name. The locked open list's one row ``*`` also lets the
+       project list a miss of release 1.1 or ECO 1.
+     - medium
+     - The derivative's limits (the release's locked limits and the die
+       area goal) are locked before the first run. The row ``*`` stays,
+       since the release's done criteria ask for SIGNOFF PASS, so a listed
+       release miss is still a miss.
+     - the sign-off lock check, alone and in the derivative's run, and the
+       release's verdict in make signoff
+   * - R19
+     - The rst_n port path to the transform's issue counter has been the
+       worst setup path of every release. A registered local reset in
+       rtl/ would move release 1.1's netlist, and one in ECO 1's patch its
+       cones and frozen figures, and nothing in make signoff would notice a
+       changed release layout.
+     - medium
+     - A derivative's RTL change is a patch set of its own on top of the
+       ECO 1 copy, synthesized apart. make signoff compares the digests of
+       release 1.1's and ECO 1's final DEF with recorded ones and fails on
+       a difference.
+     - the digest comparison (make check-digests), seen to fail once on an
+       altered DEF, and ECO 1's frozen figures in the release run
+
+5. State of the cover
 =====================
 
 The following table gives the last result of each cover, from release 1.1
-(commit 9fafbad) for R1 to S3 and from release 1.2 (run full_j)
-for R12 to R16. The testbench runs are those of the sign-off bench check of
+(commit 9fafbad) for R1 to S3, from release 1.2 (run full_j) for R12 to
+R16, and from release 1.3 (the derivative's runs and the rebuilds full_k
+and full_l) for R17 to R19. The testbench runs are those of the sign-off bench check of
 the whole run full_e (12 of 12 runs passed); the layout checks ran on the
 layout of full_e; the model figures come from
 ``python3 model/lom_model.py cycles tests/cases/workload``.
@@ -288,4 +343,13 @@ R14    make eco1-eqcheck, check-scan, every bench pass  pass: equivalent, 12 cha
 R15    test=map_full, check-stall                       pass: stall setup +16.4 ps at SS (full_j)
 R16    test=lite_reset                                  pass, with the exact count at a cancel in the
                                                         middle of a stall (full_j)
+R17    floorplan check, goals (compact, CI)             pass: utilization 65.4% at the start against the
+                                                        derivation's 65.5% (22 of 22 items, compact_b);
+                                                        die 38,797.5 um² within the goal of 38,800 um²
+                                                        (early sign-off of the placed database, ci16)
+R18    signoff lock, lock in the derivative's run       pass: lock 3 of 3 items (compact_dev_a); the
+                                                        release's verdict SIGNOFF PASS (full_k)
+R19    make check-digests                               pass on both rebuilt final DEF (full_k, full_l);
+                                                        fails on a DEF with one line added (digest_probe);
+                                                        ECO 1's frozen figures as in full_j (full_l)
 =====  ===============================================  ===================================================

@@ -22,7 +22,9 @@ written by ``make eco1-views`` into build/eco1/views/ and read back within
 5 ps of the flat block (run views_j). Its pins, outline and port
 budgets are those of release 1.1, and its figures are in the README's table
 of targets and in the run record ECO 1; the figures of section 11 are
-release 1.1's.
+release 1.1's. Release 1.3 adds the compact derivative for the second SoC
+floorplan's smaller slot, with the same ports and budgets in a smaller
+outline (section 13).
 
 ``make views`` writes the hand-off views from the final ECO database into
 build/views/, and ``make signoff`` builds them before its run. The following
@@ -342,3 +344,53 @@ The following items are open, each with its figure.
   Mutants 91 and 108 are proved equivalent at the match subsystem's outputs
   under assumptions that are not proved, and 9, 18 and 22 have neither a
   killing test nor a whole proof (the test plan, sections 9.1 and 9.2).
+
+13. Compact derivative
+======================
+
+The compact derivative (configuration ``yangqin_lom_compact``, macro name
+``yangqin_lom``) is release 1.2's function laid out anew for the second SoC
+floorplan's smaller slot (datasheet, section 15). Its ports, clocks, modes,
+port budgets, supply pins and scan chains are those of sections 3 to 9.
+``make compact-views`` writes its views, named as in section 1, into
+build/compact/views/, and ``make compact-views-readback`` reads them back
+as in section 10.5.
+
+The die is 223.128 x 173.880 um (38,797.5 um²), with the core 2.16 um
+inside it on every side. The pins keep the release's edges, layers, widths
+and order along each edge. The following table gives their positions on
+the derivative's layout (run compact_b), from the die's lower left corner.
+
+==========================  ======  =====  ======  ======================
+Pins                        Edge    Layer  Count   Position (um)
+==========================  ======  =====  ======  ======================
+s_pt_*                      west    M4     67      y 105.276 to 111.612
+m_feat_*                    north   M5     67      x 10.812 to 17.148
+s_map_*                     north   M5     67      x 177.372 to 183.708
+clk                         south   M5     1       x 6.396
+lite_clk                    south   M5     1       x 6.492
+rst_n                       south   M5     1       x 6.588
+lite_rst_n                  south   M5     1       x 6.684
+scan_en, scan_in, scan_out  south   M5     25      x 34.332 to 36.636
+s_axil_*                    south   M5     106     x 142.812 to 152.892
+irq                         south   M5     1       x 152.988
+==========================  ======  =====  ======  ======================
+
+The M7 supply straps keep the release's pitch and offsets from the core's
+lower left corner, so the SoC's M8 straps cross fewer of them. The views of
+compact_b read back with every port group of the test top within 1.4 ps of
+the flat block in all four runs. The following table gives the
+derivative's main figures (compact_b and its partial sign-off runs,
+compact_dev_a and compact_dev_b).
+
+================================================  ======================================
+Figure                                            Value
+================================================  ======================================
+setup slack at SS, functional                     +8.8 ps
+hold slack at FF                                  +11.1 ps
+clk insertion and skew at SS                      298.9 ps, 29.6 ps
+clk insertion and skew at FF                      201.2 ps, 22.2 ps
+static drop at the assumed SoC straps, workload   VDD 3.73 mV (0.53%), VSS 5.51 mV
+                                                  (0.79%)
+SLVT share                                        6.0%
+================================================  ======================================

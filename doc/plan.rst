@@ -469,6 +469,9 @@ Release       Change                          Registers
 1.1           frozen base                     as the interface specification, without
                                               STALL_CYCLES (0x098 reads 0)
 1.2           ECO 1, the stall cycle count    STALL_CYCLES at 0x098
+1.3           compact derivative (section     as release 1.2
+              15), laid out anew in a
+              smaller SoC slot
 ============  ==============================  ==========================================
 
 14.1 ECO 1
@@ -507,3 +510,118 @@ cell moved, at most 1,400 cells added (the patch and a fifth more for the
 buffers of isolation and repair), and at most 6,000 nets routed again (the
 patch's nets, and the nets of up to 800 cells that the repair on the
 extracted layout resizes).
+
+15. Compact derivative
+======================
+
+The compact derivative is the function of release 1.2 in the slot of a second
+SoC floorplan, which holds a die of at most 38,800 um² near 1.3:1. It has the
+ports, clocks, corners, modes, port budgets and limits of the release. It is
+laid out anew from the netlist that make synthesizes for ECO 1 (the patched
+copy of the release sources), by the release's stage scripts with a flow
+configuration of its own (configuration ``yangqin_lom_compact``, macro name
+``yangqin_lom``). Only the outline differs, and the floorplan follows from it.
+The release's 54% outline rule of section 13 applies to the release alone.
+
+15.1 Outline
+------------
+
+The outline is the largest rectangle near 1.3:1 that fits the slot on the
+row and site grid, with the core 2.16 um inside the die. As in the release,
+the core width is a whole number of four-site steps (0.216 um) and the core
+height a whole number of 2.16 um steps plus 1.08 um, so that both bank rows
+are flush with the core edges with their pins on M4 tracks. For each such
+height the widest core that fits the slot is taken, and of those the one
+whose core aspect is nearest 1.3. The following table gives the candidates
+next to it, from the derivation script of the derivative's flow
+(flow/compact/outline.py).
+
+=======================  ========  ===========  =======================  ===========
+Core (um)                Aspect    Core (um²)   Die (um)                 Die (um²)
+=======================  ========  ===========  =======================  ===========
+224.424 x 165.240        1.358     37,083.8     228.744 x 169.560        38,785.8
+221.616 x 167.400        1.324     37,098.5     225.936 x 171.720        38,797.7
+**218.808 x 169.560**    1.290     37,101.1     **223.128 x 173.880**    38,797.5
+216.000 x 171.720        1.258     37,091.5     220.320 x 176.040        38,785.1
+=======================  ========  ===========  =======================  ===========
+
+The die is 223.128 x 173.880 um (38,797.5 um²), 2.7 um² inside the slot. The
+starting utilization follows from it: the floorplan check measures 65.4%
+after the scan swap, taps and port buffers included (run compact_b), against
+54.5% in the release. Placement brings it to 66.9%, and the clock tree and
+repair to about 71%.
+
+15.2 Macros and regions
+-----------------------
+
+The macros keep the release's topology, since the data flow is unchanged.
+They take 142.4 of the core's 218.8 um of width, against 154.2 of 240.0 um in
+the release, so the bank rows and the feature store column are sized first,
+with every channel that holds cells at the 14 um minimum. The following table
+gives the macro columns and rows.
+
+=========================  =========================  ============================================
+Item                       Position (um)              Size
+=========================  =========================  ============================================
+west column                x 2.160 to 16.200          14.04 um, the selector rows at the s_pt_ pins
+feature store column       x 16.200 to 63.646         two 16.72 x 84 um macros, 14.006 um channel
+                           y 43.200 to 127.200        centred within 1.74 um of the core
+south bank row             x 63.646 to 158.578        four 16.72 x 42 um banks, flush with the core
+                           y 2.160 to 44.160          edge, two channels of 14.0 um
+north bank row             x 63.646 to 158.578        as the south row
+                           y 129.600 to 171.600
+centre                     between the rows           85.44 um high
+east column                x 158.578 to 220.968       62.39 um
+=========================  =========================  ============================================
+
+The following table gives each region's free area (outside the macros and
+their 1 um halos) against the standard-cell area that placement put there,
+from the placed database of run compact_b and of release 1.1 (flow report
+of flow/compact/plan_figures.py). The feature store region covers the
+column's full height, with the rows above and below the macros.
+
+=================  ==========  ==========  =======  ==========  ==========  =======
+Region             Free (um²)  Cells       Density  Release     Release     Release
+                               (um²)                free (um²)  cells       density
+=================  ==========  ==========  =======  ==========  ==========  =======
+west column        2,295       1,209       53%      3,235       1,184       37%
+feature store      4,911       2,992       61%      6,356       2,902       46%
+bank channels (4)  2,023       1,104       55%      2,687       1,110       41%
+centre             7,881       4,832       61%      10,107      5,050       50%
+east column        10,493      6,270       60%      12,433      5,931       48%
+total              27,603      16,407      59%      34,819      16,176      46%
+=================  ==========  ==========  =======  ==========  ==========  =======
+
+Every region keeps room at about 60%, and none is over the core's mean by
+more than two points, so the placer spreads the logic as in the release
+rather than packing one region.
+
+15.3 Pins
+---------
+
+The pins stand on the release's edges in the release's order along each
+edge, each group inside the same fraction of its edge's length as in the
+release, where the pin placer puts it next to its logic. The following
+table gives the signal pins of each edge against its length, from run
+compact_b.
+
+=====  ==========  ====  ===========  ======================
+Edge   Length      Pins  um per pin   Release (um per pin)
+=====  ==========  ====  ===========  ======================
+west   173.880 um  67    2.60         2.82
+north  223.128 um  134   1.67         1.82
+south  223.128 um  136   1.64         1.80
+east   173.880 um  0     .            .
+=====  ==========  ====  ===========  ======================
+
+Pins are placed on M4 and M5 at least two tracks apart, so every edge holds
+more than ten times its pins.
+
+15.4 Clock tree, grid and scan
+------------------------------
+
+The clock trunk runs from the clk port at the southwest corner up to the
+centre of the smaller core (112, 87 um), through a midpoint at (60, 44 um).
+The tree, insertion and skew limits, the power grid's straps and pitches,
+the assumed SoC M8 straps of section 12 and the 12 scan chains are those of
+the release.

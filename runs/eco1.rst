@@ -372,10 +372,12 @@ pass it. The patched test plan lists this.
 ========================
 
 - The sign-off rtl check stays open as a 'tool:' row (section 5), so
-  release 1.2 is not signed off. Its verdict is SIGNOFF OPEN at best.
-- The ECO's mutant check passed with survivors 9, 18, 22, 91 and 109; 109
-  lies in the transform's late stage, where the release's 108 did, and the
-  two were not compared.
+  release 1.2 is not signed off. Its verdict is SIGNOFF OPEN at best. The
+  diagnosis of release 1.3 found release 1.1's own layout failing in the
+  same way under seeds 3 and 4 (runs/rtl_check.rst, section 5).
+- The ECO's mutant check passed with survivors 9, 18, 22, 91 and 109. 109
+  is the release's 108, the same line and mutation, renumbered by one new
+  mutant in the counter's logic (runs/rtl_check.rst, section 5.6).
 - The project's gate simulation with the kit's SRAM models (make
   gatesim-dense) runs only the dense test. Those models OR a new write into
   the old word, so the lite reset run, which fills the map again without a

@@ -80,3 +80,22 @@ full_i,6b335f8,lanes8 2f22326e240cf218,eco1,not read,not read,not read,not read,
 eco1_j,ff683ad,lanes8 2f22326e240cf218,eco1,6.3,0.0,6.3,0,0,not read,not read,ECO 1 with an LVT BUFx2 driver ahead of the BUFx4f leaf buffer in the working build; counter flops at 292 to 295 ps inside the release's 287 to 316 ps (stage estimate); check-clock-tree clk 314.8 ps / 45.0 ps at SS
 full_j,ff683ad,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,17145.1,not read,release 1.2 ECO 1 in the clone of full_f by make signoff ECO1_SIGNOFF_FLAGS=--record (release run skipped by its stamp); ECO DEF byte-identical to eco1_j's; SIGNOFF OPEN for yangqin_lom_eco1: 28 passed and rtl open under its tool row; every project check passed (runs/eco1.rst)
 views_j,ff683ad,lanes8 2f22326e240cf218,eco1,6.6,not read,6.3,not read,not read,not read,not read,ECO 1 views read back on the layout of full_j: pass; every port group within 5 ps of the flat block; flat block within 3 ps of full_j's recorded sign-off figures (comparison step run again after full_j recorded)
+compact_p0,uncommitted after 6f1f944,lanes8 2f22326e240cf218,place,-19.0,-19.0,-8.3,not read,not read,not read,not read,compact derivative first placement with 14.0 um channels: floorplan check failed its channels item (13.95 and 13.97 um) since macro positions round down to the site grid; the setting became 14.05 um
+compact_a,uncommitted after 6f1f944,lanes8 2f22326e240cf218,eco,8.8,0.0,11.3,0,0,not read,not read,compact derivative first whole layout (8 threads): global route 51 tracks over the adjusted capacity on 49 edges and none over the real tracks; detailed route 0 violations; ECO stage start +8.9 ps setup and +7.5 ps hold on the sign-off extraction (runs/compact.rst)
+compact_b,7a84d7b,lanes8 2f22326e240cf218,eco,8.8,0.0,11.3,0,0,17755,66.9,compact derivative flow again after a key change: final DEF byte-identical to compact_a's (sha256 b98b7fc19d08a021); every project check passed on it (make compact-checks); views read back with every port group within 1.4 ps of the flat block
+compact_dev_a,7a84d7b,lanes8 2f22326e240cf218,eco,8.8,0.0,11.1,0,0,17755,not read,partial sign-off on compact_b's layout: 18 checks passed (timing and layout groups); drc and lvs found no GDS during its merge; goals found no bench figure as the bench was not in the run
+compact_dev_b,7a84d7b,lanes8 2f22326e240cf218,eco,not read,not read,not read,not read,not read,not read,not read,partial sign-off on compact_b's layout with its GDS: lvs power and ir passed; drc as recorded in runs/compact.rst
+digest_probe,252fdf2,lanes8 9b35e2862b06cc77,eco,not read,not read,not read,not read,not read,not read,not read,make check-digests on a copy of release 1.1's rebuilt final DEF: OK; after one comment line was added to the copy: FAILED and make exit 2
+rtl_rel_default,uncommitted after 6f1f944,lanes8 9b35e2862b06cc77,eco,not timed,not timed,not timed,not read,not read,not read,not read,sign-off rtl check alone on release 1.1's final layout (full_e's DEF sha256 eb7b6769db06bacc) with the default draw: pass in 808 s; 18038 of 19723 registers proved and 1685 of 60157 points on 20000 random cycles with 0 differences; no optimised reading (runs/rtl_check.rst section 5)
+rtl_rel_seed2,uncommitted after 6f1f944,lanes8 9b35e2862b06cc77,eco,not timed,not timed,not timed,not read,not read,not read,not read,sign-off rtl check alone on release 1.1's final layout with --seed 2: pass in 806 s; 18037 of 19723 registers proved and 1686 of 60157 points on 20000 random cycles with 0 differences; no optimised reading
+rtl_rel_seed3,uncommitted after 6f1f944,lanes8 9b35e2862b06cc77,eco,not timed,not timed,not timed,not read,not read,not read,not read,sign-off rtl check alone on release 1.1's final layout with --seed 3: fail in 952 s; 338 of 19090 registers differ after the optimised reading; 640 RTL and 624 netlist registers without partner; the same lists as ECO 1's failing runs
+rtl_rel_seed4,uncommitted after 6f1f944,lanes8 9b35e2862b06cc77,eco,not timed,not timed,not timed,not read,not read,not read,not read,sign-off rtl check alone on release 1.1's final layout with --seed 4: fail in 946 s; 338 of 19090 registers differ after the optimised reading; 640 RTL and 624 netlist registers without partner
+rtl_snap,uncommitted after 6f1f944,lanes8 2f22326e240cf218,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,sign-off rtl check alone with the default draw on ECO 1's synthesized netlist as an unplaced DEF; folder copied every 20 s: fail in 634 s; 338 of 19123 registers differ; 640 and 624 without partner; the first reading leaves 1289 points open and proves a 338-point step just before the optimised reading
+rtl_snap_fine,uncommitted after 6f1f944,lanes8 2f22326e240cf218,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,rtl_snap repeated with the folder copied every second: fail in 616 s as rtl_snap; no list of the first reading's points appears before the change
+rtl_part_counter,uncommitted after 6f1f944,lanes8 bd96724bc44e9815,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,sign-off rtl check alone with the default draw on the stall counter part of ECO 1 alone (copy tied off and count unread; counter flops removed by synthesis) as an unplaced DEF: pass in 912 s; 18037 of 19723 registers proved and 1686 points on random cycles
+rtl_part_mux,uncommitted after 6f1f944,lanes8 b4432d85bc33be98,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,sign-off rtl check alone with the default draw on the read multiplexer part of ECO 1 alone (count tied to 0; netlist byte-identical to the release's synthesized netlist) as an unplaced DEF: fail in 912 s; 338 of 19090 registers differ; 640 and 624 without partner
+rtl_part_copy,uncommitted after 6f1f944,lanes8 7144621cba9e546a,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,sign-off rtl check alone with the default draw on the stall count copy part of ECO 1 alone (copy unread) as an unplaced DEF: fail in 763 s; 338 of 19090 registers differ; 640 and 624 without partner
+rtl_release_synth,uncommitted after 6f1f944,lanes8 9b35e2862b06cc77,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,control: sign-off rtl check alone with the default draw on release 1.1's RTL synthesized again (netlist byte-identical to the release's and to rtl_part_mux's) as an unplaced DEF: pass in 768 s; 18044 of 19723 registers proved and 1679 points on random cycles
+full_k,6f1f944,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,0,0,17089.9,58.0,release 1.1 rebuilt on this machine by make signoff in a clean clone at 8 threads (its checks and the ECO part from 36af924's make files): final DEF byte-identical to full_e's (sha256 eb7b6769db06bacc); SIGNOFF PASS with 29 checks in 36 minutes; every project check passed
+full_l,36af924,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,17145.1,not read,ECO 1 rebuilt in the clone of full_k: final DEF byte-identical to full_j's (sha256 58c380c3891572a7); SIGNOFF OPEN for yangqin_lom_eco1 with 29 passed and rtl open; frozen 0 moved 1260 added 827 removed 773 resized 5626 rerouted; every project check passed
+ci16,3452f06,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 4 threads: 11 passed and 0 failed; the compact derivative's placement floorplan check and early sign-off passed
