@@ -265,8 +265,10 @@ taken into the plan and the cover.
        near 1.3:1 that fits it on the row and site grid, and the starting
        utilization follows (about 65.5% by the floorplan check). The
        release's 54% rule applies to the release alone.
-     - the floorplan check's utilization item and the goals check on
-       die_area_um2, on the derivative's placed database in CI
+     - the floorplan check's utilization item and the outline's
+       derivation on the derivative's placed database in CI, and the goals
+       check on die_area_um2 in its whole run, since the early sign-off
+       that CI runs leaves the goals check out
    * - R18
      - The derivative's configuration must include a locked limits file of
        its own name. The locked open list's one row ``*`` also lets the
@@ -343,10 +345,12 @@ R14    make eco1-eqcheck, check-scan, every bench pass  pass: equivalent, 12 cha
 R15    test=map_full, check-stall                       pass: stall setup +16.4 ps at SS (full_j)
 R16    test=lite_reset                                  pass, with the exact count at a cancel in the
                                                         middle of a stall (full_j)
-R17    floorplan check, goals (compact, CI)             pass: utilization 65.4% at the start against the
-                                                        derivation's 65.5% (22 of 22 items, compact_b);
-                                                        die 38,797.5 um² within the goal of 38,800 um²
-                                                        (early sign-off of the placed database, ci16)
+R17    floorplan check and outline (CI), goals          pass: utilization 65.4% at the start against the
+                                                        derivation's 65.5% (22 of 22 items, compact_b and
+                                                        ci16); outline equal to the derivation, 38,797.5
+                                                        um² in the slot (ci16). The early sign-off that CI
+                                                        runs leaves the goals check out, so the die area
+                                                        goal is judged in the whole run
 R18    signoff lock, lock in the derivative's run       pass: lock 3 of 3 items (compact_dev_a); the
                                                         release's verdict SIGNOFF PASS (full_k)
 R19    make check-digests                               pass on both rebuilt final DEF (full_k, full_l);
