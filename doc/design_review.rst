@@ -239,7 +239,7 @@ cover.
      - ``test=lite_reset`` (STALL_CYCLES read before and after lite_rst_n)
 
 4. Findings on the compact derivative
-====================================
+=====================================
 
 The plan of the compact derivative (datasheet, section 15) was reviewed
 before its floorplan was written. Each row gives the failing case, the fix

@@ -545,7 +545,7 @@ Core (um)                Aspect    Core (um²)   Die (um)                 Die (u
 216.000 x 171.720        1.258     37,091.5     220.320 x 176.040        38,785.1
 =======================  ========  ===========  =======================  ===========
 
-The die is 223.128 x 173.880 um (38,797.5 um²), 2.7 um² inside the slot. The
+The die is 223.128 x 173.880 um (38,797.5 um²), 2.5 um² inside the slot. The
 starting utilization follows from it: the floorplan check measures 65.4%
 after the scan swap, taps and port buffers included (run compact_b), against
 54.5% in the release. Placement brings it to 66.9%, and the clock tree and
@@ -563,11 +563,11 @@ gives the macro columns and rows.
 =========================  =========================  ============================================
 Item                       Position (um)              Size
 =========================  =========================  ============================================
-west column                x 2.160 to 16.200          14.04 um, the selector rows at the s_pt_ pins
+west column                x 2.160 to 16.200          14.04 um, the selector rows at the ``s_pt_`` pins
 feature store column       x 16.200 to 63.646         two 16.72 x 84 um macros, 14.006 um channel
                            y 43.200 to 127.200        centred within 1.74 um of the core
 south bank row             x 63.646 to 158.578        four 16.72 x 42 um banks, flush with the core
-                           y 2.160 to 44.160          edge, two channels of 14.0 um
+                           y 2.160 to 44.160          edge, two channels of 14.03 um
 north bank row             x 63.646 to 158.578        as the south row
                            y 129.600 to 171.600
 centre                     between the rows           85.44 um high
