@@ -146,7 +146,19 @@ parasitics, electrical, slack, corners, routing, exceptions, constrained,
 clocks and sdc. Its drc and lvs items found no GDS, which was being merged
 at the time, and its goals item found no bench figure, since the bench was
 not in the run; compact_dev_b ran drc, lvs, power and ir again on the
-merged GDS.
+merged GDS, and all four passed.
+
+The rtl check alone on the same layout failed with the default draw (run
+compact_dev_rtl, 766 s) as ECO 1's does, on the same 338 registers through
+the same 640 RTL and 624 netlist registers without a partner, and passed
+with --seed 2 (run compact_dev_rtl_seed2, 533 s: 18,074 of 19,756
+registers proved, 1,682 of 60,256 points on 64 random runs of 20,000
+cycles, 0 differences). The derivative's netlist is the synthesis of ECO
+1's copy, and the diagnosis of runs/rtl_check.rst (section 5) places the
+cause in the check's draw and the RTL's form, so the item stands under a
+'tool:' row of the derivative's own in tb/pending, and the equivalence
+checker's proof of the final netlist against the patched RTL stands in
+(equivalent).
 
 5. Digest of the releases' layouts
 ==================================
