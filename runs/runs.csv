@@ -99,5 +99,5 @@ rtl_release_synth,uncommitted after 6f1f944,lanes8 9b35e2862b06cc77,synth,not ti
 full_k,6f1f944,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,0,0,17089.9,58.0,release 1.1 rebuilt on this machine by make signoff in a clean clone at 8 threads (its checks and the ECO part from 36af924's make files): final DEF byte-identical to full_e's (sha256 eb7b6769db06bacc); SIGNOFF PASS with 29 checks in 36 minutes; every project check passed
 full_l,36af924,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,17145.1,not read,ECO 1 rebuilt in the clone of full_k: final DEF byte-identical to full_j's (sha256 58c380c3891572a7); SIGNOFF OPEN for yangqin_lom_eco1 with 29 passed and rtl open; frozen 0 moved 1260 added 827 removed 773 resized 5626 rerouted; every project check passed
 ci16,3452f06,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 4 threads: 11 passed and 0 failed; the compact derivative's placement floorplan check and early sign-off passed
-compact_dev_rtl,2ab2d81,lanes8 2f22326e240cf218,eco,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on compact_b's layout with the default draw: fails in 766 s as ECO 1's (338 registers differ; 640 RTL and 624 netlist registers without a partner)
-compact_dev_rtl_seed2,2ab2d81,lanes8 2f22326e240cf218,eco,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on compact_b's layout with --seed 2: pass in 533 s; 18074 of 19756 registers proved and 1682 of 60256 points on random cycles with 0 differences
+compact_dev_rtl,uncommitted after 3452f06,lanes8 2f22326e240cf218,eco,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on compact_b's layout with the default draw: fails in 766 s as ECO 1's (338 registers differ; 640 RTL and 624 netlist registers without a partner)
+compact_dev_rtl_seed2,uncommitted after f5e5ada,lanes8 2f22326e240cf218,eco,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on compact_b's layout with --seed 2: pass in 533 s; 18074 of 19756 registers proved and 1682 of 60256 points on random cycles with 0 differences
