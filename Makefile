@@ -273,6 +273,8 @@ help:
 	@echo "         mutant-attempts-match mutant-attempts-fit"
 	@echo "         bench early check-placed check-floorplan placed-image routed-image views views-readback"
 	@echo "         eco1-sources eco1-synth eco1 eco1-gds eco1-checks eco1-views eco1-views-readback eco1-bench eco1-signoff"
+	@echo "         compact-place compact-floorplan-check compact-early compact compact-gds compact-checks compact-views"
+	@echo "         compact-views-readback compact-routed-image signoff-compact check-digests rtl-check-runs"
 	@echo "         signoff signoff-release ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"
 
