@@ -283,4 +283,4 @@ keys:
 	  place $(FLOW_KEY_place) cts $(FLOW_KEY_cts) route $(FLOW_KEY_route) final $(FLOW_KEY_final)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco1
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco1 $(BUILD)/compact $(BUILD)/rtl_check
