@@ -101,3 +101,4 @@ full_l,36af924,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,17145.1,not read,ECO
 ci16,3452f06,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 4 threads: 11 passed and 0 failed; the compact derivative's placement floorplan check and early sign-off passed
 compact_dev_rtl,uncommitted after 3452f06,lanes8 2f22326e240cf218,eco,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on compact_b's layout with the default draw: fails in 766 s as ECO 1's (338 registers differ; 640 RTL and 624 netlist registers without a partner)
 compact_dev_rtl_seed2,uncommitted after f5e5ada,lanes8 2f22326e240cf218,eco,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone on compact_b's layout with --seed 2: pass in 533 s; 18074 of 19756 registers proved and 1682 of 60256 points on random cycles with 0 differences
+ci17,2ab2d81,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 4 threads beside the sign-off run full_m: 11 passed and 0 failed in 33 minutes
