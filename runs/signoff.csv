@@ -12,6 +12,19 @@ yangqin_lom,setup_slack_ns,0.008589
 yangqin_lom,synth_cells,95633
 yangqin_lom,timed_endpoints,103405
 yangqin_lom,wire_length_um,689679
+yangqin_lom_compact,bench_cycles_per_feature,7.486
+yangqin_lom_compact,cell_area_um2,17755.2
+yangqin_lom_compact,core_area_um2,37101.1
+yangqin_lom_compact,die_area_um2,38797.5
+yangqin_lom_compact,excepted_endpoints,0
+yangqin_lom_compact,exceptions,1
+yangqin_lom_compact,hold_slack_ns,0.011089
+yangqin_lom_compact,period_ns,0.888888
+yangqin_lom_compact,power_mw,89.539
+yangqin_lom_compact,setup_slack_ns,0.008825
+yangqin_lom_compact,synth_cells,96632
+yangqin_lom_compact,timed_endpoints,103573
+yangqin_lom_compact,wire_length_um,665124
 yangqin_lom_eco1,bench_cycles_per_feature,7.486
 yangqin_lom_eco1,cell_area_um2,17145.1
 yangqin_lom_eco1,core_area_um2,44318.8

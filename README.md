@@ -9,17 +9,104 @@ Jacobian row into JᵀJ and Jᵀr, from which the host solves the next pose. The
 level `yangqin_lom` is one flat ASAP7 hard macro with ten SRAM macros, timed
 at 1.125 GHz at SS with 5% OCV.
 
-<img src="doc/images/routed.png" alt="routed layout" width="420">
+<img src="doc/images/routed.png" alt="routed layout of release 1.2" width="400"> <img src="doc/images/compact_routed.png" alt="routed layout of the compact derivative" width="366">
 
-The routed layout of release 1.2 (run full_j, commit ff683ad: release 1.1
-with ECO 1), drawn by `make routed-image` with the supply grid left out: the feature store pair at
-the west, the map banks in facing pairs along the north and south edges.
+The routed layouts of release 1.2 (left; run full_j, commit ff683ad:
+release 1.1 with ECO 1, 244.296 x 189.000 um) and of the compact
+derivative (right; run compact_b, commit 7a84d7b, 223.128 x 173.880 um),
+drawn at one scale by `make routed-image` and `make compact-routed-image`
+with the supply grid left out: the feature store pair at the west, the map
+banks in facing pairs along the north and south edges.
 
 The specification is the datasheet in doc/plan.rst (Yangqin-LOM lidar
 odometry engine datasheet). Ports and registers are in doc/interface.rst
 (Yangqin-LOM interface specification), the review findings with the runs
 that cover them are in doc/design_review.rst, and the notes for SoC
 integration are in doc/integration.rst.
+
+## Release 1.3
+
+Release 1.3 adds the compact derivative, configuration
+`yangqin_lom_compact` (top module and macro name `yangqin_lom`): the
+function of release 1.2 in the smaller slot of a second SoC floorplan, which
+holds a die of at most 38,800 um² near 1.3:1 (datasheet, section 15). Its
+outline is the largest rectangle near 1.3:1 that fits the slot on the row
+and site grid, 223.128 x 173.880 um (38,797.5 um²), derived by
+flow/compact/outline.py, and its starting utilization follows from it
+(65.4% by the floorplan check, against the release's 54.5%). It is laid out
+anew from ECO 1's synthesized copy of the release sources by the release's
+own stage scripts, with a flow configuration of its own
+(flow/compact/config.mk) and make targets of its own (flow/compact.mk), in
+build/compact/. Its sign-off configuration is signoff/yangqin_lom_compact.toml,
+which includes the locked limits of the slot. No RTL change was needed: the
+rst_n port path, the worst setup path of every release so far, has +9.0 ps
+at SS on the derivative's layout, and the worst path there (+8.8 ps) lies in
+the selector. Release 1.1 and ECO 1 stay as they were, and `make signoff`
+fails if their final DEF differ from the recorded digests
+(flow/release_digests.sha256). The record is runs/compact.rst.
+
+**Release 1.3 is not signed off.** The runs of `make signoff THREADS=8 COMPACT_SIGNOFF_FLAGS=--record`
+in one clean clone of this machine ended as follows:
+
+- Release 1.1 (run full_k, commit 6f1f944, 36 minutes of sign-off): final
+  DEF byte-identical to full_e's, **SIGNOFF PASS** for yangqin_lom with 29
+  checks, and every project check passed. The call at commit ffbe00a found
+  this run passed with the same inputs.
+- ECO 1 on top of it (run full_l, and again in run full_m at commit ffbe00a
+  after the open list changed): final DEF byte-identical to full_j's,
+  **SIGNOFF OPEN** for yangqin_lom_eco1 with 29 checks passed and the rtl
+  check open, and every project check passed.
+- The digests of both final DEF against flow/release_digests.sha256: OK
+  (full_m).
+- The compact derivative (run full_n, commit ffbe00a, in the same call):
+  final DEF byte-identical to compact_b's, **SIGNOFF OPEN** for
+  yangqin_lom_compact with 27 checks passed and the rtl check open (record
+  not applicable at its first recording), and every project check passed.
+
+- The rtl check of the derivative fails as ECO 1's does, on the same 338
+  registers of the fit and the transform, through the check's optimised
+  reading of the RTL (run compact_dev_rtl). The diagnosis of this release
+  (runs/rtl_check.rst, section 5) found the cause in the check's draw, not
+  in the design or the patch: release 1.1's own final layout fails in the
+  same way, with the same lists, under seeds 3 and 4 and passes with the
+  default draw and seed 2, so release 1.1's verdict rests on its draw too;
+  and ECO 1's read multiplexer entry alone brings the change with a
+  synthesized netlist byte-identical to the release's, which passes. The
+  item stands in tb/pending as a 'tool:' row for each configuration, and
+  the equivalence checker's whole proof of each final netlist against the
+  patched RTL stands in (equivalent).
+- The derivative's own layout met every figure at its first whole run
+  (compact_a), and the same flow repeated it byte for byte (compact_b).
+
+### Compact derivative: targets and results
+
+The following table compares the targets with the derivative's results.
+Sign-off figures are from run full_n (commit ffbe00a, clean clone, 8
+threads), whose layout is byte-identical to compact_b's, and the project's
+checks ran on that layout in the same run. The before-and-after table
+against release 1.1 is in runs/compact.rst. SRAM timing and power rest on
+the kit's typical-only views, so those figures are estimates.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Outline | the largest rectangle near 1.3:1 inside a slot of at most 38,800 um² | 223.128 x 173.880 um, 38,797.5 um², core 1.290:1 (datasheet, section 15); die area goal of 38,800 um² passes | compact-outline, goals, full_n |
+| Starting utilization | follows from the outline, about 65.5% | 65.4% by the floorplan check, 66.9% placed; floorplan check 22 of 22, channels 14.01 to 14.03 um | full_n |
+| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +8.8 ps at SS, +115.0 ps at TT, +169.3 ps at FF; shift mode +5,133.9 ps | full_n |
+| Clock edges | sign-off's clock slew bar, 60 ps at TT | pass, 16 of 16, worst clock slew 32.9 ps | full_n |
+| Hold | no miss at any corner, 10 ps kept at FF | WNS +11.1 ps at FF, +29.3 ps at SS | full_n |
+| Insertion delay and skew | at most 350 ps and 80 ps | clk 298.9 ps and 29.6 ps at SS, 201.2 ps and 22.2 ps at FF; lite_clk 296.7 ps and 9.9 ps at SS | check-clock-tree, full_n |
+| Cycles per feature | at most 11 | 7.486 (testbench) | full_n |
+| Standard cells | planned size 96,000 | 96,632 after the copy's synthesis, 119,106 placed with taps | full_n |
+| Stall net slack | not negative at SS and FF | every group passes at SS and FF, least setup +14.6 ps at SS | check-stall, full_n |
+| SLVT share | at most 25% | 6.0% (7,142 of 119,106) | check-slvt, full_n |
+| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 3.73 mV (0.53%), VSS 5.51 mV (0.79%) at the workload's activity (estimate) | check-ir, full_n |
+| Power | on the sustained workload | 89.5 mW, 75.6 mW of it in the SRAM macros (estimate) | full_n |
+| Testbench, coverage, mutants | sign-off bars | 16 of 16 bench items; lines 100%, branches 99.8%; 27 of 30 and 18 of 20 mutants caught | full_n |
+| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations; routing, DRC and LVS (traced) pass | full_n |
+| Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,760 flops; every chain returns its pattern | check-scan, full_n |
+| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_n |
+| Equivalence | final netlist equal to the RTL | equiv pass; **rtl open** ('tool:' row; it passes the same layout with --seed 2); the equivalence run of the final netlist against the patched RTL: equivalent | full_n, compact_dev_rtl_seed2 |
+| Hand-off views | read back within 5 ps of the flat block | LEF and GDS clean; every port group of the top within 1.4 ps of the flat block in all four runs | compact-views-readback on compact_b |
 
 ## Release 1.2
 
@@ -67,9 +154,9 @@ The ECO's open item stands in tb/pending, the project's one list of open items
 (the sign-off command takes one list only). CI runs the ECO copy's lock,
 design and bench checks beside the release's; the ECO's coverage and
 mutants run only in `make signoff` (full_j: coverage 100% of lines and
-99.8% of branches, 27 of 30 and 18 of 20 mutants caught; the survivors are 9, 18, 22, 91 and 109, the last in
-the transform's late stage, where the release's 108 was; the two were not
-compared further).
+99.8% of branches, 27 of 30 and 18 of 20 mutants caught; the survivors are 9, 18, 22, 91 and 109, the last the
+same mutation as the release's 108, renumbered by one new mutant of the
+counter; runs/rtl_check.rst, section 5.6).
 
 Release 1.1 (commit 9fafbad, tag v1.1) is the frozen base. Its RTL,
 constraints and layout scripts are unchanged, and `make signoff` rebuilds
@@ -138,13 +225,19 @@ Fixed on the way to this release (records in runs/):
 
 Open:
 
-- ECO 1's rtl check (run full_j): 338 registers of the fit and the
-  transform fail through the check's optimised reading of the RTL, and the
-  same files pass with another draw (runs/eco1.rst, section 5). It stands
-  in tb/pending as a 'tool:' row, and the project's whole proof of the
-  final netlist against the patched RTL (make eco1-eqcheck) stands in.
+- The rtl check of ECO 1 (runs full_j, full_m) and of the compact
+  derivative (compact_dev_rtl): 338 registers of the fit and the transform
+  fail through the check's optimised reading of the RTL. Release 1.1's own
+  layout fails in the same way under seeds 3 and 4 and passes with the
+  default draw, so every level's verdict on this check rests on its draw
+  (runs/rtl_check.rst, section 5). Each stands in tb/pending as a 'tool:'
+  row, and the project's whole proof of the final netlist against the
+  patched RTL (make eco1-eqcheck, and eqcheck-final of make compact-checks)
+  stands in.
 - Five mutants of the draw survive (three of 30 over all modules, two of 20
   in control logic), and no test at the ports was found that kills them.
+  ECO 1's survivor 109 is the release's 108 (the same line and mutation,
+  renumbered by one new mutant in the counter's logic).
   `make mutant-proofs`, which proves each mutated RTL copy against the
   synthesized netlist from reset, gives no answer on four of them (run
   mut_proof_a) and finds mutant 91 not equivalent at the enable pin of an
@@ -174,8 +267,9 @@ Open:
   (runs/eco1.rst, section 6).
 
 The run records are in runs/, runs/runs.csv holds the table of runs, and
-runs/signoff.csv holds the figures of run full_e for yangqin_lom and of run
-full_j for yangqin_lom_eco1, written by the sign-off command with --record.
+runs/signoff.csv holds the figures of run full_e for yangqin_lom, of run
+full_j for yangqin_lom_eco1 and of run full_n for yangqin_lom_compact,
+written by the sign-off command with --record.
 
 ## 3. Use
 
@@ -198,13 +292,20 @@ and later stages were not compared.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test of continuous integration (.ci/run), about 15 minutes on 8 threads |
+| `make ci` | the test of continuous integration (.ci/run): the model's self-check, the release's synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan check, the benches of the release and of ECO 1's copy, and the compact derivative through placement with its floorplan check and early sign-off, so that every landing holds the derivative's outline, utilization and constraints; 33 minutes on 4 threads beside a sign-off run (ci17), so somewhat over 20 minutes on 8 threads alone is expected |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 15 minutes |
-| `make signoff` | release 1.1 and then ECO 1: for each, the hand-off views, the whole sign-off run and the project's own checks (checks/); about 110 minutes for the release and 90 for the ECO on 8 threads; a passed release run is not repeated while its inputs stay the same; `SIGNOFF_FLAGS=--record` (both) or `ECO1_SIGNOFF_FLAGS=--record` (the ECO alone) writes runs/signoff.csv |
+| `make signoff` | release 1.1, then ECO 1, then the digests of their final DEF, then the compact derivative: for each level, the hand-off views, the whole sign-off run and the project's own checks (checks/); about an hour a level on 8 threads; a release run that passed, or an ECO run that ended without failure, is not repeated while its inputs stay the same; `SIGNOFF_FLAGS=--record` (all), `ECO1_SIGNOFF_FLAGS=--record` or `COMPACT_SIGNOFF_FLAGS=--record` (one level) writes runs/signoff.csv |
 | `make eco1` | ECO 1 on the release's final database: patched copy, its synthesis, the ECO stage and its repair, about 7 minutes |
 | `make eco1-bench` | sign-off's lock, design and bench checks of the patched copy |
 | `make eco1-checks` | the project's checks on the ECO layout, the equivalence run of its netlist against the patched RTL, and the frozen check's except list against both layouts |
 | `make eco1-views`, `make eco1-views-readback` | the ECO revision's views in build/eco1/views/ and their read-back |
+| `make signoff-compact` | the compact derivative alone: its layout in build/compact/, views, whole sign-off run and the project's checks; `COMPACT_SIGNOFF_FLAGS=--record` writes its rows of runs/signoff.csv |
+| `make compact-place`, `make compact-floorplan-check`, `make compact-early` | the derivative through placement, its floorplan check and early sign-off, as CI runs them |
+| `make compact`, `make compact-gds` | the derivative's layout through the ECO repair stage, and its GDS |
+| `make compact-checks` | the project's checks on the derivative's layout, with its outline against the derivation |
+| `make compact-views`, `make compact-views-readback` | the derivative's views in build/compact/views/ and their read-back |
+| `make check-digests` | release 1.1's and ECO 1's final DEF against flow/release_digests.sha256 |
+| `make rtl-check-runs` | the runs of the rtl check's diagnosis (runs/rtl_check.rst, section 5), about 15 minutes each |
 | `make views` | hand-off views in build/views/: GDS, LEF, Liberty, netlist, SPEF and SDC, about 2 minutes |
 | `make views-readback` | reads every view back in the program that consumes it, about 9 minutes |
 | `make routed-image` | picture of the routed layout |
