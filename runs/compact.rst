@@ -100,8 +100,8 @@ about 60%, with no empty channel and no heap at a channel mouth
 The following table compares the derivative's layout (compact_b) with
 release 1.1's (full_e, whose final DEF this machine rebuilt byte for byte).
 Sign-off figures of the derivative are from the partial sign-off runs
-compact_dev_a and compact_dev_b on that layout, the rest from the project's
-checks on it.
+compact_dev_a and compact_dev_b on that layout and equal those of the
+release run full_n (section 5), the rest from the project's checks on it.
 
 ===============================  ===========================  ===========================
 Figure                           Compact derivative           Release 1.1 (full_e)
@@ -120,6 +120,9 @@ clk insertion and skew at FF     201.2 ps, 22.2 ps            205.5 ps, 28.4 ps
 static IR at the workload        VDD 3.73 mV (0.53%),         VDD 6.09 mV (0.87%),
                                  VSS 5.51 mV (0.79%)          VSS 5.31 mV (0.76%)
 SLVT share (check-slvt)          6.0%                         7.4%
+power on the workload            89.5 mW (75.6 mW macros)     89.1 mW (75.7 mW macros)
+cells placed (sign-off)          119,106                      113,460
+synthesized cells                96,632 (ECO 1's copy)        95,633
 ===============================  ===========================  ===========================
 
 4. Checks
@@ -160,7 +163,39 @@ cause in the check's draw and the RTL's form, so the item stands under a
 checker's proof of the final netlist against the patched RTL stands in
 (equivalent).
 
-5. Digest of the releases' layouts
+5. Release run
+==============
+
+Release 1.3 was run by ``make signoff THREADS=8
+COMPACT_SIGNOFF_FLAGS=--record`` at commit ffbe00a in a clean clone of this
+machine, in which release 1.1 (run full_k) and ECO 1 (run full_l) had been
+built and signed off before. The release's run was skipped by its stamp,
+ECO 1's ran again since the open list had changed (run full_m, SIGNOFF
+OPEN, 29 passed, rtl open), the digests of both final DEF were OK, and the
+derivative (run full_n) was laid out, its views written, signed off and
+checked. Its final DEF is byte-identical to compact_b's. The sign-off
+command's summary of full_n:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 364 s
+   PASS  clocks       16 of 16 items passed, 1199 s
+   PASS  power        4 of 4 items passed, 1490 s
+   PASS  gatesim      24 of 24 items passed, 1533 s
+   OPEN  rtl          5 of 6 items passed, 1626 s
+   PASS  drc          3 of 3 items passed, 1667 s
+   PASS  ir           2 of 2 items passed, 1699 s
+   PASS  mutants      2 of 2 items passed, 1898 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN yangqin_lom_compact (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check of make compact-checks passed in the same call, with
+the figures of section 4. The goals check holds the die (38,797.5 um²) to
+the slot's 38,800 um², and the cycles per feature of the bench (7.486) to
+11.
+
+6. Digest of the releases' layouts
 ==================================
 
 make signoff now runs make check-digests after ECO 1's run. It holds the
@@ -170,7 +205,7 @@ or a missing file. Run digest_probe: on a copy of release 1.1's rebuilt DEF
 it passed, and after one comment line was added at the top of the copy it
 failed (``6_final.def: FAILED``, make exit 2).
 
-6. Failed on the way
+7. Failed on the way
 ====================
 
 - Two make calls with different thread counts shared the derivative's build
