@@ -141,7 +141,9 @@ patched RTL (equivalent). The hand-off views were written and read back
 group of the test top lies within 1.4 ps of the flat block in all four
 runs; the last step, which compares the flat block with the recorded
 sign-off figures, failed because the derivative had no recorded sign-off
-yet.
+yet. After run full_n recorded them, the read-back of its views (run
+views_n) passed whole: the flat block within 3 ps of sign-off (setup 8.8
+against 8.8 ps at SS, hold 10.9 against 11.1 ps at FF).
 
 Partial sign-off runs on the same layout: compact_dev_a passed lock,
 design, size, placement, structure, grid, macros, equiv, crossings,

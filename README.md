@@ -106,7 +106,7 @@ the kit's typical-only views, so those figures are estimates.
 | Scan | 8 to 16 chains, one clock each | 12 chains, 390 to 1,760 flops; every chain returns its pattern | check-scan, full_n |
 | Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_n |
 | Equivalence | final netlist equal to the RTL | equiv pass; **rtl open** ('tool:' row; it passes the same layout with --seed 2); the equivalence run of the final netlist against the patched RTL: equivalent | full_n, compact_dev_rtl_seed2 |
-| Hand-off views | read back within 5 ps of the flat block | LEF and GDS clean; every port group of the top within 1.4 ps of the flat block in all four runs | compact-views-readback on compact_b |
+| Hand-off views | read back within 5 ps of the flat block | LEF and GDS clean; every port group of the top within 1.4 ps of the flat block in all four runs; the flat block within 3 ps of sign-off (setup 8.8 against 8.8 ps, hold 10.9 against 11.1 ps) | make compact-views-readback on full_n's layout (run views_n), ffbe00a |
 
 ## Release 1.2
 
