@@ -349,11 +349,11 @@ R17    floorplan check and outline (CI), goals          pass: utilization 65.4% 
                                                         derivation's 65.5% (22 of 22 items, compact_b and
                                                         ci16); outline equal to the derivation, 38,797.5
                                                         um² in the slot (ci16). The early sign-off that CI
-                                                        runs leaves the goals check out, so the die area
-                                                        goal is judged in the whole run
-R18    signoff lock, lock in the derivative's run       pass: lock 3 of 3 items (compact_dev_a); the
+                                                        runs leaves the goals check out; the die area goal
+                                                        passes in the whole run (full_n)
+R18    signoff lock, lock in the derivative's run       pass: lock 3 of 3 items (full_n); the
                                                         release's verdict SIGNOFF PASS (full_k)
-R19    make check-digests                               pass on both rebuilt final DEF (full_k, full_l);
+R19    make check-digests                               pass on both rebuilt final DEF (full_m);
                                                         fails on a DEF with one line added (digest_probe);
                                                         ECO 1's frozen figures as in full_j (full_l)
 =====  ===============================================  ===================================================
