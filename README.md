@@ -165,11 +165,13 @@ it first, byte for byte (run full_f).
 ## 1. Targets and results
 
 The following table compares the targets of the specification with the
-results of release 1.2. Sign-off figures are from run full_j (commit
+results of release 1.2 (ECO 1). The compact derivative's table is in the
+release 1.3 section above. Sign-off figures are from run full_j (commit
 ff683ad, clean clone, 8 threads), and the project's checks ran on its
-layout in the same run. Release 1.1's figures (runs full_e and full_f) are
-in runs/signoff_release.rst, and the before-and-after table is in
-runs/eco1.rst. SRAM timing and power rest on the kit's typical-only views,
+layout in the same run; the rebuilds full_l and full_m gave the same final
+DEF and figures. Release 1.1's figures (runs full_e and full_f, rebuilt
+unchanged by full_k) are in runs/signoff_release.rst, and the
+before-and-after table is in runs/eco1.rst. SRAM timing and power rest on the kit's typical-only views,
 so those figures are estimates.
 
 | Target | Specification | Result | Run, commit |
