@@ -204,8 +204,9 @@ coverage in CI, both modes' constraints, the floorplan, power grid, pins and
 scan chains, the clock tree from a trunk at the southwest corner, routing on
 M2 to M7 with M7 supply pins, the ECO stage on the sign-off extraction of
 the routed database, the GDS, the hand-off views with their read-back and
-integration notes, and the whole sign-off run in both modes with the
-project's own checks in `make signoff`.
+integration notes, the whole sign-off run in both modes with the
+project's own checks in `make signoff`, and the compact derivative's
+outline, layout, views and checks (release 1.3).
 
 Fixed on the way to this release (records in runs/):
 
