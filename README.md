@@ -333,9 +333,10 @@ The following table lists the folders.
 | tests/cases/ | generated testbench cases (tests/cases/README.rst) |
 | tests/unit/ | unit harnesses of the front end, the match unit and the fit |
 | tests/mutants/ | mutated RTL copies of the mutant check's survivors, for their proofs |
+| tests/rtl_check/ | the runs of the sign-off rtl check's diagnosis: the ECO patch's parts, their configuration and scripts |
 | tb/ | top-level testbench, its test plan and the pending list of misses (tb/pending) |
 | constraints/ | SDC of the functional and scan shift modes |
-| flow/ | flow settings, floorplan, pins, power grid, scan and the checks |
+| flow/ | flow settings, floorplan, pins, power grid, scan and the checks; flow/eco1/ for ECO 1, flow/compact/ for the compact derivative's settings and outline |
 | signoff/ | sign-off configuration and locked limits |
 | tools/ | the programs of each step, their versions and scripts |
 | checks/ | the project's own sign-off checks and their make include |
