@@ -105,3 +105,4 @@ ci17,2ab2d81,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,n
 full_m,ffbe00a,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,17145.1,not read,make signoff THREADS=8 COMPACT_SIGNOFF_FLAGS=--record in the clone of full_k (release run skipped by its stamp): ECO 1 run again after the open list changed; final DEF byte-identical to full_j's; SIGNOFF OPEN for yangqin_lom_eco1 with 29 passed and rtl open; every project check passed; make check-digests OK for both final DEF
 full_n,ffbe00a,lanes8 2f22326e240cf218,compact,8.8,0.0,11.1,0,0,17755.2,71.0,compact derivative in the same call as full_m: final DEF byte-identical to compact_b's (sha256 b98b7fc19d08a021); SIGNOFF OPEN for yangqin_lom_compact with 27 passed and rtl open under its tool row (record not applicable at its first recording); every project check passed; figures written to runs/signoff.csv
 views_n,ffbe00a,lanes8 2f22326e240cf218,compact,8.8,not read,10.9,not read,not read,not read,not read,compact derivative views read back on the layout of full_n after it recorded: pass; every port group within 1.4 ps of the flat block; flat block within 3 ps of the recorded sign-off figures
+ci18,22379ad,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads: 11 passed and 0 failed in 895 s (15 minutes)

@@ -295,7 +295,7 @@ and later stages were not compared.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test of continuous integration (.ci/run): the model's self-check, the release's synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan check, the benches of the release and of ECO 1's copy, and the compact derivative through placement with its floorplan check and early sign-off, so that every landing holds the derivative's outline, utilization and constraints; 33 minutes on 4 threads beside a sign-off run (ci17), so somewhat over 20 minutes on 8 threads alone is expected |
+| `make ci` | the test of continuous integration (.ci/run): the model's self-check, the release's synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan check, the benches of the release and of ECO 1's copy, and the compact derivative through placement with its floorplan check and early sign-off, so that every landing holds the derivative's outline, utilization and constraints; 15 minutes on 8 threads (ci18), 33 minutes on 4 threads beside a sign-off run (ci17) |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 15 minutes |
 | `make signoff` | release 1.1, then ECO 1, then the digests of their final DEF, then the compact derivative: for each level, the hand-off views, the whole sign-off run and the project's own checks (checks/); about an hour a level on 8 threads; a release run that passed, or an ECO run that ended without failure, is not repeated while its inputs stay the same; `SIGNOFF_FLAGS=--record` (all), `ECO1_SIGNOFF_FLAGS=--record` or `COMPACT_SIGNOFF_FLAGS=--record` (one level) writes runs/signoff.csv |
 | `make eco1` | ECO 1 on the release's final database: patched copy, its synthesis, the ECO stage and its repair, about 7 minutes |
