@@ -62,7 +62,6 @@ in one clean clone of this machine ended as follows:
   final DEF byte-identical to compact_b's, **SIGNOFF OPEN** for
   yangqin_lom_compact with 27 checks passed and the rtl check open (record
   not applicable at its first recording), and every project check passed.
-
 - The rtl check of the derivative fails as ECO 1's does, on the same 338
   registers of the fit and the transform, through the check's optimised
   reading of the RTL (run compact_dev_rtl). The diagnosis of this release
@@ -77,6 +76,11 @@ in one clean clone of this machine ended as follows:
   patched RTL stands in (equivalent).
 - The derivative's own layout met every figure at its first whole run
   (compact_a), and the same flow repeated it byte for byte (compact_b).
+  Its global route ended with 49 gcell edges over the router's adjusted
+  capacity by 51 tracks in all, none over its real tracks (release 1.1: 11
+  edges by 11 tracks), most of them where the feature store's back meets
+  the first bank of each row; detailed routing cleared every violation, and
+  the floorplan was not changed for it (runs/compact.rst, section 2).
 
 ### Compact derivative: targets and results
 
