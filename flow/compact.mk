@@ -19,7 +19,8 @@ COMPACT_LIMITS := signoff/$(TOP)_$(COMPACT_NAME).limits.toml
 # Variables of the release's rules, with the derivative's values. The copy's
 # RTL is read from its design.json, which eco1-sources writes.
 COMPACT_VARS = BUILD=$(COMPACT_BUILD) FLOW_CONFIG=$(COMPACT_CONFIG) SIGNOFF_CFG=$(COMPACT_CFG) \
-               SIGNOFF_LIMITS=$(COMPACT_LIMITS) SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)"
+               SIGNOFF_LIMITS=$(COMPACT_LIMITS) SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)" \
+               FLOW_PLACE_SCRIPTS="flow/spares.tcl flow/spares_stitch.tcl"
 COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
 
 # The project's checks of the derivative's layout, as the release's

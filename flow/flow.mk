@@ -5,6 +5,9 @@
 # Included by the Makefile, which gives TOP, BUILD, THREADS, FLOW_HOME,
 # PLATFORM, SYNTH_NETLIST, SYNTH_STAMP, SYNTH_KEY, SYNTH_LIBS, SDC_FUNC,
 # SDC_SHIFT, SIGNOFF_CFG, content_key and the PNR_ settings of tools.mk.
+# FLOW_PLACE_SCRIPTS names the placement scripts that a flow configuration
+# adds to the release's (the compact base's spares), which key its placement
+# stage; the release sets none.
 
 # ----------------------------------------------------------------------------
 # Flow command
@@ -68,7 +71,7 @@ FLOW_KEY_netlist   := $(call content_key,$(FLOW_CONFIG),$(SYNTH_KEY) $(PNR_VERSI
 FLOW_KEY_floorplan := $(call content_key,flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                         flow/scan_swap.tcl flow/route_layers.tcl $(SDC_FUNC) $(SDC_SHIFT),\
                         $(FLOW_KEY_netlist) $(call config_section,Floorplan))
-FLOW_KEY_place     := $(call content_key,flow/scan_stitch.tcl tools/place_repair.tcl,$(FLOW_KEY_floorplan) $(call config_section,Placement))
+FLOW_KEY_place     := $(call content_key,flow/scan_stitch.tcl tools/place_repair.tcl $(FLOW_PLACE_SCRIPTS),$(FLOW_KEY_floorplan) $(call config_section,Placement))
 FLOW_KEY_cts       := $(call content_key,flow/cts_pre.tcl flow/cts_post.tcl tools/cts_trunk.tcl,$(FLOW_KEY_place) $(call config_section,Clock tree) \
                         $(call config_section,Timing repair))
 FLOW_KEY_route     := $(call content_key,flow/grt_pre.tcl,$(FLOW_KEY_cts) $(call config_section,Routing))

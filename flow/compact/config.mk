@@ -94,7 +94,28 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 
 export SCAN_CHAINS             = 12
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+
+# Spare clusters are inserted after global placement, ahead of the scan
+# stitch (spares.tcl): a grid of about 20 x 20 um over the standard-cell
+# rows, and a group of four clusters among the lite_clk registers, each of
+# the mix below (function, count, the tie that holds its inputs). The
+# flip-flop is the design's scan form, clocked by the ungated net of its
+# clock: lite_clk in the register group, clk elsewhere. The kit has no 2:1
+# multiplexer; AO22 stands in for it.
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/spares_stitch.tcl
+export SPARE_PITCH             = 20
+export SPARE_ROWS              = 3
+export SPARE_REGISTER_CLUSTERS = 4
+export SPARE_REGISTER_CLOCK    = lite_clk
+export SPARE_CLOCK             = clk
+export SPARE_MIX               = nand2 4 lo nor2 4 hi inv 2 lo nand3 1 lo nor3 1 hi aoi22 1 lo oai22 1 hi \
+                                 ao22 1 lo xor2 1 lo buf 1 lo dff 2 lo
+export SPARE_MASTERS           = nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L inv INVx1_ASAP7_75t_L \
+                                 nand3 NAND3x1_ASAP7_75t_L nor3 NOR3x1_ASAP7_75t_L aoi22 AOI22x1_ASAP7_75t_L \
+                                 oai22 OAI22x1_ASAP7_75t_L ao22 AO22x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L \
+                                 buf BUFx4_ASAP7_75t_L dff SDFHx1_ASAP7_75t_L
+export SPARE_TIE_HI            = TIEHIx1_ASAP7_75t_L
+export SPARE_TIE_LO            = TIELOx1_ASAP7_75t_L
 # Setup repair on the legal placement uses options of the router's own, so
 # its hook stands with the other tool files.
 export POST_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/tools/place_repair.tcl
