@@ -220,6 +220,9 @@ include flow/compact.mk
 # Runs of the sign-off rtl check on ECO 1, its parts and the release's draws
 include tests/rtl_check/rtl_check.mk
 
+# Bad spare layouts, which the floorplan check must fail
+include tests/spares/spares.mk
+
 # The whole run of each level: the release from its final layout, then the
 # ECO on top of it, each with the sign-off command and the project's checks.
 # All of them run, and the target fails if any of them failed. SIGNOFF_FLAGS
@@ -271,9 +274,11 @@ ci:
 help:
 	@echo "targets: synth units floorplan place cts route final eco gds eqcheck eqcheck-synth eqcheck-final mutant-proofs"
 	@echo "         mutant-attempts-match mutant-attempts-fit"
-	@echo "         bench early check-placed check-floorplan placed-image routed-image views views-readback"
+	@echo "         bench early check-placed check-floorplan check-spares check-spares-probes placed-image routed-image"
+	@echo "         views views-readback"
 	@echo "         eco1-sources eco1-synth eco1 eco1-gds eco1-checks eco1-views eco1-views-readback eco1-bench eco1-signoff"
-	@echo "         compact-place compact-floorplan-check compact-early compact compact-gds compact-checks compact-views"
+	@echo "         compact-place compact-floorplan-check compact-spares-probes compact-early compact compact-gds"
+	@echo "         compact-checks compact-views"
 	@echo "         compact-views-readback compact-routed-image signoff-compact check-digests rtl-check-runs"
 	@echo "         signoff signoff-release ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"

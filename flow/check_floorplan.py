@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : floorplan and scan targets of the placed design
+# check_floorplan.py : floorplan, scan and spare targets of the placed design
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -50,25 +51,42 @@ class Checks:
 # ----------------------------------------------------------------------------
 
 def read_lefs(paths):
-    """Cell sizes and output pins of every LEF macro."""
-    sizes, outputs = {}, defaultdict(set)
+    """Sizes, classes and signal pins of every LEF macro, and the site sizes."""
+    library = {"sizes": {}, "classes": {}, "outputs": defaultdict(set), "inputs": defaultdict(set), "sites": {}}
     for path in paths:
-        macro = pin = None
+        macro = pin = site = None
+        direction = use = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-            elif words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "SITE" and macro is None and len(words) == 2:
+                site = words[1]
+            elif words[0] == "SIZE" and (macro or site):
+                size = (float(words[1]), float(words[3]))
+                if macro:
+                    library["sizes"][macro] = size
+                else:
+                    library["sites"][site] = size
+            elif words[0] == "CLASS" and macro and pin is None and macro not in library["classes"]:
+                library["classes"][macro] = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
-                outputs[macro].add(pin)
-            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                macro = pin = None
-    return sizes, outputs
+                pin, direction, use = words[1], None, None
+            elif words[0] == "DIRECTION" and pin:
+                direction = words[1]
+                if direction == "OUTPUT":
+                    library["outputs"][macro].add(pin)
+            elif words[0] == "USE" and pin:
+                use = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                if direction == "INPUT" and use not in ("POWER", "GROUND"):
+                    library["inputs"][macro].add(pin)
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] in (macro, site):
+                macro = pin = site = None
+    return library
 
 
 def def_sections(path):
@@ -98,16 +116,36 @@ def def_sections(path):
 
 def read_def(path):
     header, sections = def_sections(path)
-    design = {"units": None, "die": None, "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"units": None, "die": None, "rows": [], "blockages": [], "components": {}, "pins": {}, "nets": {},
+              "special_layers": set()}
     for words in header:
         if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
             design["units"] = float(words[3])
+        if words[0] == "ROW":
+            design["rows"].append({"site": words[2], "x": int(words[3]), "y": int(words[4]), "orient": words[5],
+                                   "count": int(words[words.index("DO") + 1]) if "DO" in words else 1,
+                                   "step": int(words[words.index("STEP") + 1]) if "STEP" in words else 0})
         if words[0] == "DIEAREA":
             numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
             design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
     for section in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
         if section not in sections:
             raise SystemExit(f"check_floorplan: the DEF has no {section} section")
+
+    # Placement blockages only, each as its bounding box, as the spare insertion reads them
+    for words in sections.get("BLOCKAGES", []):
+        if words[1] != "PLACEMENT":
+            continue
+        for index, word in enumerate(words):
+            if word in ("RECT", "POLYGON"):
+                corners = []
+                for value in words[index + 1:]:
+                    if re.fullmatch(r"-?\d+(\.\d+)?", value):
+                        corners.append(int(float(value)))
+                    elif value not in ("(", ")"):
+                        break
+                design["blockages"].append((min(corners[0::2]), min(corners[1::2]),
+                                            max(corners[0::2]), max(corners[1::2])))
 
     for words in sections["COMPONENTS"]:
         name, master = words[1], words[2]
@@ -149,11 +187,32 @@ def read_def(path):
 
 def read_config(path):
     settings = {}
+    statement = ""
     for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        statement += line.rstrip("\n")
+        if statement.endswith("\\"):
+            statement = statement[:-1] + " "
+            continue
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", statement)
         if match:
             settings[match.group(1)] = match.group(2)
+        statement = ""
     return settings
+
+
+def connectivity(design, outputs):
+    """Net of every pin, and the driver of every net: an input port or a cell output."""
+    pin_net, drivers = {}, {}
+    components = design["components"]
+    for net, terminals in design["nets"].items():
+        for owner, pin in terminals:
+            pin_net[(owner, pin)] = net
+            if owner == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    drivers[net] = ("PIN", pin)
+            elif pin in outputs.get(components.get(owner, {}).get("master"), ()):
+                drivers[net] = (owner, pin)
+    return pin_net, drivers
 
 
 def layer_number(name):
@@ -361,16 +420,7 @@ def check_scan(checks, design, settings, outputs):
     nets = design["nets"]
     chain_count = int(settings.get("SCAN_CHAINS", "0"))
 
-    pin_net = {}
-    drivers = {}
-    for net, terminals in nets.items():
-        for owner, pin in terminals:
-            pin_net[(owner, pin)] = net
-            if owner == "PIN":
-                if design["pins"].get(pin, {}).get("direction") == "INPUT":
-                    drivers[net] = ("PIN", pin)
-            elif pin in outputs.get(components.get(owner, {}).get("master"), ()):
-                drivers[net] = (owner, pin)
+    pin_net, drivers = connectivity(design, outputs)
 
     def master(name):
         return components[name]["master"] if name in components else ""
@@ -474,30 +524,472 @@ def check_scan(checks, design, settings, outputs):
                   + (f", such as {loose[0]} off them" if loose else ""))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Holds the placed design to the floorplan and scan targets.")
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--floorplan-def", required=True, help="DEF written after the floorplan")
-    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
-    parser.add_argument("--pdn", required=True, help="power grid script")
-    parser.add_argument("--lef", action="append", required=True, help="LEF with the cell sizes, repeated")
-    parser.add_argument("--report", help="copy of the result lines")
-    arguments = parser.parse_args()
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
 
-    sizes, outputs = read_lefs(arguments.lef)
+SPARE_NAME = re.compile(r"spare_c(\d+)_(\w+)$")
+CLOCK_CELLS = re.compile(r"(BUF|INV|HB|CKINV)")
+INVERTERS = re.compile(r"(INV|CKINV)")
+REGISTERS = re.compile(r"(SDF|DFF)")
+SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ASYNC|ICG)")
+PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "CORE TIEHIGH", "CORE TIELOW")
+
+
+def tcl_round(value):
+    return int(math.floor(abs(value) + 0.5)) * (1 if value >= 0 else -1)
+
+
+# Cell function without drive strength or threshold flavour (SDFHx3_ASAP7_75t_R is SDFH)
+def cell_function(master):
+    match = re.match(r"[A-Z0-9]+?(?=x(p|\d))", master)
+    return match.group(0) if match else master
+
+
+def cell_box(component, sizes, units):
+    width, height = (round(value * units) for value in sizes[component["master"]])
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def box_centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+class Nearest:
+    """Nearest of a set of points, by buckets of a fixed size."""
+
+    def __init__(self, points, bucket):
+        self.bucket = bucket
+        self.buckets = defaultdict(list)
+        for point in points:
+            self.buckets[(int(point[0] // bucket), int(point[1] // bucket))].append(point)
+        self.span = max((max(abs(i), abs(j)) for i, j in self.buckets), default=0) * 2 + 2
+
+    def find(self, x, y):
+        column, row = int(x // self.bucket), int(y // self.bucket)
+        best, best_point = math.inf, None
+        for ring in range(self.span + 1):
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    if max(abs(i - column), abs(j - row)) != ring:
+                        continue
+                    for point in self.buckets.get((i, j), ()):
+                        distance = math.hypot(point[0] - x, point[1] - y)
+                        if distance < best:
+                            best, best_point = distance, point
+            if best <= ring * self.bucket:
+                break
+        return best, best_point
+
+
+def clock_source(net, pin_net, drivers, components, through_gates):
+    """Port behind a clock pin's net, the inversions and cells on the way, and what stopped the trace."""
+    inversions = depth = 0
+    for depth in range(256):
+        if net is None:
+            return None, inversions, depth, "an unconnected pin"
+        driver = drivers.get(net)
+        if driver is None:
+            return None, inversions, depth, f"the undriven net {net}"
+        owner, pin = driver
+        if owner == "PIN":
+            return pin, inversions, depth, None
+        master = components[owner]["master"]
+        if CLOCK_CELLS.match(master):
+            inversions += INVERTERS.match(master) is not None
+            net = pin_net.get((owner, "A"))
+        elif through_gates and master.startswith("ICG"):
+            net = pin_net.get((owner, "CLK"))
+        else:
+            return None, inversions, depth, f"{owner} ({master})"
+    return None, inversions, depth, "more than 256 cells"
+
+
+def spare_settings(settings):
+    """Mix, masters and limits of the spare settings, or the settings that are wrong."""
+    faults = []
+    names = ("SPARE_PITCH", "SPARE_ROWS", "SPARE_REGISTER_CLUSTERS", "SPARE_REGISTER_CLOCK", "SPARE_CLOCK",
+             "SPARE_MIX", "SPARE_MASTERS", "SPARE_TIE_HI", "SPARE_TIE_LO", "SPARE_REACH", "SPARE_REGISTER_REACH")
+    missing = [name for name in names if not settings.get(name)]
+    if missing:
+        return None, [f"{', '.join(missing)} not set"]
+    words = settings["SPARE_MIX"].split()
+    pairs = settings["SPARE_MASTERS"].split()
+    masters = dict(zip(pairs[0::2], pairs[1::2]))
+    if len(words) % 3 or len(pairs) % 2:
+        faults.append("SPARE_MIX or SPARE_MASTERS not in triples and pairs")
+    mix = []
+    for function, count, tie in zip(words[0::3], words[1::3], words[2::3]):
+        if not count.isdigit() or tie not in ("lo", "hi") or function not in masters:
+            faults.append(f"SPARE_MIX entry {function} {count} {tie}")
+        else:
+            mix.append((function, int(count), tie))
+    spare = {"mix": mix, "masters": masters, "tie_hi": settings["SPARE_TIE_HI"], "tie_lo": settings["SPARE_TIE_LO"],
+             "register_clock": settings["SPARE_REGISTER_CLOCK"], "clock": settings["SPARE_CLOCK"]}
+    try:
+        for name in ("SPARE_PITCH", "SPARE_REACH", "SPARE_REGISTER_REACH"):
+            spare[name[6:].lower()] = float(settings[name])
+        spare["rows"] = int(settings["SPARE_ROWS"])
+        spare["register_clusters"] = int(settings["SPARE_REGISTER_CLUSTERS"])
+    except ValueError as error:
+        faults.append(str(error))
+    return (None if faults else spare), faults
+
+
+def spare_grid(design, library, spare, group_centre):
+    """Grid points of the spare insertion, each with its free cluster position or None.
+
+    Follows flow/spares.tcl in database units: the cluster's rows and width,
+    the free test against rows, macro halos and placement blockages, and the
+    search within half a pitch on a step of four rows, nearest first.
+    """
+    units = design["units"]
+    sizes = library["sizes"]
+
+    def width_of(master):
+        return round(sizes[master][0] * units)
+
+    # Cluster size
+    cells = [(f"{function}{k}", width_of(spare["masters"][function]))
+             for function, count, _ in spare["mix"] for k in range(count)]
+    cells += [("tiehi", width_of(spare["tie_hi"])), ("tielo", width_of(spare["tie_lo"]))]
+    cells.sort(key=lambda cell: -cell[1])
+    row_widths = [0] * spare["rows"]
+    for _, width in cells:
+        least = row_widths.index(min(row_widths))
+        row_widths[least] += width
+    cluster_width = max(row_widths)
+
+    # Rows, halos and blockages
+    rows = design["rows"]
+    site_width, row_height = (round(value * units) for value in library["sites"][rows[-1]["site"]])
+    rows_at = defaultdict(list)
+    for row in rows:
+        rows_at[row["y"]].append((row["x"], row["x"] + (row["count"] - 1) * row["step"] + site_width))
+    core = (min(row["x"] for row in rows), min(row["y"] for row in rows),
+            max(row["x"] + (row["count"] - 1) * row["step"] + site_width for row in rows),
+            max(row["y"] for row in rows) + row_height)
+    keepouts = list(design["blockages"])
+    for component in design["components"].values():
+        if library["classes"].get(component["master"]) == "BLOCK":
+            box = cell_box(component, sizes, units)
+            left, bottom, right, top = component["halo"] or (0, 0, 0, 0)
+            keepouts.append((box[0] - left, box[1] - bottom, box[2] + right, box[3] + top))
+
+    cluster_height = spare["rows"] * row_height
+
+    def free(x0, y0):
+        x1, y1 = x0 + cluster_width, y0 + cluster_height
+        for kx0, ky0, kx1, ky1 in keepouts:
+            if x0 < kx1 and kx0 < x1 and y0 < ky1 and ky0 < y1:
+                return False
+        return all(any(left <= x0 and right >= x1 for left, right in rows_at.get(y0 + r * row_height, ()))
+                   for r in range(spare["rows"]))
+
+    def snapped(x, y):
+        x0 = x - cluster_width // 2
+        y0 = y - cluster_height // 2
+        return (core[0] + tcl_round((x0 - core[0]) / site_width) * site_width,
+                core[1] + tcl_round((y0 - core[1]) / row_height) * row_height)
+
+    search_step = 4 * row_height
+    reach = tcl_round(spare["pitch"] * units) // 2
+    span = int(math.ceil(reach / search_step))
+    offsets = sorted(((math.hypot(i, j) * search_step, i * search_step, j * search_step)
+                      for i in range(-span, span + 1) for j in range(-span, span + 1)
+                      if math.hypot(i, j) * search_step <= reach), key=lambda offset: offset[0])
+
+    def free_near(x, y):
+        for _, dx, dy in offsets:
+            spot = snapped(x + dx, y + dy)
+            if free(*spot):
+                return spot
+        return None
+
+    # Grid over the core
+    pitch = tcl_round(spare["pitch"] * units)
+    nx = max(1, tcl_round((core[2] - core[0]) / pitch))
+    ny = max(1, tcl_round((core[3] - core[1]) / pitch))
+    step_x, step_y = (core[2] - core[0]) / nx, (core[3] - core[1]) / ny
+    points = []
+    for j in range(ny):
+        for i in range(nx):
+            x, y = core[0] + (i + 0.5) * step_x, core[1] + (j + 0.5) * step_y
+            if math.hypot(x - group_centre[0], y - group_centre[1]) < pitch:
+                points.append((x, y, "group", None))
+                continue
+            spot = free_near(x, y)
+            points.append((x, y, "room" if spot else "no room", spot))
+    grid = {"nx": nx, "ny": ny, "step_x": step_x, "step_y": step_y, "core": core, "reach": reach,
+            "cluster": (cluster_width, cluster_height)}
+    return points, grid
+
+
+def check_spares(checks, design, settings, library):
+    units = design["units"]
+    components = design["components"]
+    sizes, classes = library["sizes"], library["classes"]
+
+    spare, faults = spare_settings(settings)
+    if spare is None:
+        checks.result("spare settings", False, "; ".join(faults))
+        return
+    unsized = sorted({component["master"] for component in components.values()
+                      if component["master"] not in sizes or component["master"] not in classes})
+    if unsized:
+        checks.result("spare settings", False, f"no LEF macro for {unsized[:3]}")
+        return
+    if not design["rows"] or design["rows"][-1]["site"] not in library["sites"]:
+        checks.result("spare settings", False, "the DEF has no rows, or no LEF site for them")
+        return
+
+    # Clusters by number
+    suffixes = {f"{function}{k}": function for function, count, _ in spare["mix"] for k in range(count)}
+    suffixes.update(tiehi="tiehi", tielo="tielo")
+    wanted_master = dict(spare["masters"], tiehi=spare["tie_hi"], tielo=spare["tie_lo"])
+    clusters = defaultdict(dict)
+    for name in components:
+        match = SPARE_NAME.match(name)
+        if match:
+            clusters[int(match.group(1))][match.group(2)] = name
+    if not clusters:
+        checks.result("spare cells", False, "no spare_cNN_ cell in the DEF")
+        return
+    numbers = sorted(clusters)
+    spare_cells = [name for cluster in clusters.values() for name in cluster.values()]
+    centres = {}
+    for number, cluster in clusters.items():
+        boxes = [cell_box(components[name], sizes, units) for name in cluster.values()
+                 if components[name]["x"] is not None]
+        if boxes:
+            centres[number] = box_centre((min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                          max(b[2] for b in boxes), max(b[3] for b in boxes)))
+
+    # Count and area
+    counts = defaultdict(int)
+    for cluster in clusters.values():
+        for suffix in cluster:
+            counts[suffixes.get(suffix, "other")] += 1
+    wanted_counts = {function: count * len(clusters) for function, count, _ in spare["mix"]}
+    wanted_counts.update(tiehi=len(clusters), tielo=len(clusters))
+    off = [f"{function} {counts[function]} against {wanted}" for function, wanted in wanted_counts.items()
+           if counts[function] != wanted] + ([f"{counts['other']} cells outside the mix"] if counts["other"] else [])
+
+    def area_of(masters):
+        return sum(sizes[master][0] * sizes[master][1] for master in masters)
+
+    area = area_of(components[name]["master"] for name in spare_cells)
+    standard = [component["master"] for component in components.values() if component["x"] is not None
+                and classes[component["master"]].startswith("CORE") and classes[component["master"]] != "CORE SPACER"]
+    cell_share = 100.0 * len(spare_cells) / max(1, len(standard))
+    area_share = 100.0 * area / max(1e-9, area_of(standard))
+    mix_counts = ", ".join(f"{function} {counts[function]}" for function in wanted_counts)
+    checks.result("spare cells", not off,
+                  (f"{len(clusters)} clusters of the mix ({mix_counts})" if not off else "; ".join(off[:4]))
+                  + f"; {len(spare_cells)} cells, {area:.1f} um2, {cell_share:.1f}% of the placed standard cells "
+                  f"without fill and {area_share:.1f}% of their area; "
+                  "dont_touch not readable from DEF, set by the insertion script")
+
+    # Completeness, numbering and the grid. Clock gates count toward the
+    # register group's centroid, as in the insertion, whose query of
+    # sequential masters takes them.
+    pin_net, drivers = connectivity(design, library["outputs"])
+    spare_names = set(spare_cells)
+    registers, sequential = [], []
+    for name, component in components.items():
+        if name in spare_names or not SEQUENTIAL.match(component["master"]) or component["x"] is None:
+            continue
+        port, inversions, _, _ = clock_source(pin_net.get((name, "CLK")), pin_net, drivers, components, True)
+        if port == spare["register_clock"]:
+            sequential.append(box_centre(cell_box(component, sizes, units)))
+            if REGISTERS.match(component["master"]) and inversions % 2 == 0:
+                registers.append(sequential[-1])
+    if not sequential:
+        checks.result("spare clusters", False, f"no register on {spare['register_clock']}")
+        return
+    group_centre = (sum(point[0] for point in sequential) / len(sequential),
+                    sum(point[1] for point in sequential) / len(sequential))
+    points, grid = spare_grid(design, library, spare, group_centre)
+    on_grid = [point for point in points if point[2] == "room"]
+
+    incomplete = []
+    for number in numbers:
+        cluster = clusters[number]
+        missing = sorted(set(suffixes) - set(cluster))
+        extra = sorted(set(cluster) - set(suffixes))
+        wrong = sorted(suffix for suffix in set(cluster) & set(suffixes)
+                       if cell_function(components[cluster[suffix]]["master"])
+                       != cell_function(wanted_master[suffixes[suffix]]))
+        if missing or extra or wrong:
+            incomplete.append(f"c{number:02d} lacks {missing[:2]}" if missing else
+                              f"c{number:02d} has {extra[:2]} beyond the mix" if extra else
+                              f"c{number:02d} has {wrong[:2]} of another function")
+    gaps = [number for number in range(len(numbers)) if number not in clusters]
+    derived = spare["register_clusters"] + len(on_grid)
+    detail = [f"{len(numbers)} clusters c00 to c{numbers[-1]:02d}" if not gaps else
+              f"{len(numbers)} clusters up to c{numbers[-1]:02d}, numbers {['c%02d' % n for n in gaps[:3]]} missing"]
+    detail.append("each with the whole mix and both ties" if not incomplete else "; ".join(incomplete[:3]))
+    detail.append(f"{derived} derived ({spare['register_clusters']} in the register group, {len(on_grid)} on the grid)")
+    checks.result("spare clusters", not incomplete and not gaps and len(numbers) == derived, ", ".join(detail))
+
+    # Every grid point with room holds a cluster of its own, near the position
+    # that the insertion derives for it.
+    limit = grid["reach"] / 2
+    width, height = grid["cluster"]
+    pairs = sorted((math.hypot(centre[0] - spot[0] - width / 2, centre[1] - spot[1] - height / 2), index, number)
+                   for index, (_, _, _, spot) in enumerate(on_grid) for number, centre in centres.items())
+    held, used = {}, set()
+    for distance, index, number in pairs:
+        if distance <= limit and index not in held and number not in used:
+            held[index] = number
+            used.add(number)
+    empty = [f"({x / units:.2f}, {y / units:.2f})" for index, (x, y, _, _) in enumerate(on_grid) if index not in held]
+    dropped_group = sum(point[2] == "group" for point in points)
+    dropped_room = sum(point[2] == "no room" for point in points)
+    checks.result("spare grid", not empty,
+                  f"{len(held)} of {len(on_grid)} grid points with room within half a pitch hold a cluster of their "
+                  f"own, at most {limit / units:.1f} um (a quarter pitch) from the position the insertion derives; "
+                  f"grid {grid['nx']} x {grid['ny']} of {grid['step_x'] / units:.2f} x {grid['step_y'] / units:.2f}"
+                  " um, "
+                  f"{dropped_group} points within a pitch of the {spare['register_clock']} registers' centroid, "
+                  f"{dropped_room} without room"
+                  + (f"; none at the points {', '.join(empty[:3])}" if empty else ""))
+
+    # Reach of every logic cell
+    nearest_cluster = Nearest(list(centres.values()), grid["reach"])
+    worst, worst_cell, worst_point = 0.0, None, None
+    unplaced = 0
+    for name, component in components.items():
+        cell_class = classes[component["master"]]
+        if not cell_class.startswith("CORE") or cell_class in PHYSICAL_CLASSES:
+            continue
+        if component["x"] is None:
+            unplaced += 1
+            continue
+        x, y = box_centre(cell_box(component, sizes, units))
+        distance, _ = nearest_cluster.find(x, y)
+        if distance > worst:
+            worst, worst_cell, worst_point = distance, name, (x, y)
+    if worst_cell is None:
+        checks.result("spare reach", False, "no placed logic cell")
+    else:
+        cluster_of = {centre: number for number, centre in centres.items()}
+        checks.result("spare reach", worst / units <= spare["reach"] and not unplaced,
+                      f"largest {worst / units:.2f} um (limit {spare['reach']:g} um), from {worst_cell} at "
+                      f"({worst_point[0] / units:.2f}, {worst_point[1] / units:.2f}) to the centre of spare_c"
+                      f"{cluster_of[nearest_cluster.find(*worst_point)[1]]:02d}"
+                      + (f", {unplaced} cells unplaced" if unplaced else ""))
+
+    flops = {number: sorted(name for name in cluster.values() if REGISTERS.match(components[name]["master"]))
+             for number, cluster in clusters.items()}
+
+    # Register group
+    group = []
+    for number in numbers:
+        sources = [clock_source(pin_net.get((flop, "CLK")), pin_net, drivers, components, True)
+                   for flop in flops[number]]
+        if sources and all(source[0] == spare["register_clock"] and source[1] % 2 == 0 for source in sources):
+            group.append(number)
+    nearest_register = Nearest(registers, grid["reach"])
+    far = []
+    farthest = 0.0
+    for number in group:
+        distance, _ = nearest_register.find(*centres[number])
+        farthest = max(farthest, distance)
+        if distance / units > spare["register_reach"]:
+            far.append(f"c{number:02d} {distance / units:.2f} um")
+    checks.result("spare register group", len(group) >= spare["register_clusters"] and not far and bool(registers),
+                  f"{len(group)} clusters on {spare['register_clock']} ({', '.join('c%02d' % n for n in group[:6])}; "
+                  f"at least {spare['register_clusters']}), each within {farthest / units:.2f} um of one of the "
+                  f"{len(registers)} {spare['register_clock']} registers (limit {spare['register_reach']:g} um)"
+                  + (f"; beyond it {', '.join(far[:3])}" if far else ""))
+
+    # Driven inputs
+    floating = []
+    pins = 0
+    for name, component in components.items():
+        for pin in library["inputs"].get(component["master"], ()):
+            pins += 1
+            net = pin_net.get((name, pin))
+            if net is None or net not in drivers:
+                floating.append(f"{name} {pin}" + ("" if net else " unconnected"))
+    spare_floating = [entry for entry in floating if entry.split()[0] in spare_names]
+    spare_pins = sum(len(library["inputs"].get(components[name]["master"], ())) for name in spare_cells)
+    checks.result("driven inputs", not floating,
+                  f"{pins - len(floating)} of {pins} cell inputs on a driven net, "
+                  f"{spare_pins - len(spare_floating)} of {spare_pins} on spare cells"
+                  + (f"; floating {', '.join(floating[:3])}" if floating else ""))
+
+    # Spare flop clocks, through buffers and inverters alone
+    wrong = []
+    by_clock = defaultdict(int)
+    deepest = 0
+    for number in numbers:
+        wanted = spare["register_clock"] if number < spare["register_clusters"] else spare["clock"]
+        for flop in flops[number]:
+            net = pin_net.get((flop, "CLK"))
+            port, inversions, depth, stop = clock_source(net, pin_net, drivers, components, False)
+            if stop:
+                wrong.append(f"{flop} CLK behind {stop}")
+            elif port != wanted:
+                wrong.append(f"{flop} CLK on {port}, not {wanted}")
+            elif inversions % 2:
+                wrong.append(f"{flop} CLK inverted from {port}")
+            else:
+                by_clock[port] += 1
+                deepest = max(deepest, depth)
+    total = sum(len(names) for names in flops.values())
+    checks.result("spare clocks", not wrong and total > 0,
+                  f"{total - len(wrong)} of {total} spare flops on their clock port through buffers and inverters "
+                  f"alone, up to {deepest} deep: "
+                  + ", ".join(f"{count} on {port}" for port, count in sorted(by_clock.items()))
+                  + f"; c00 to c{spare['register_clusters'] - 1:02d} must be on {spare['register_clock']}, "
+                  f"the rest on {spare['clock']}"
+                  + (f"; {', '.join(wrong[:3])}" if wrong else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds the placed design to the floorplan, scan and spare targets.")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF, or a routed one with --spares-only")
+    parser.add_argument("--floorplan-def", help="DEF written after the floorplan")
+    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--pdn", help="power grid script")
+    parser.add_argument("--lef", action="append", required=True, help="LEF with the cell sizes, repeated")
+    parser.add_argument("--spares-only", action="store_true", help="spare cell items alone")
+    parser.add_argument("--report", help="copy of the result lines")
+    parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
+                        help="a check limit that the flow settings do not hold, repeated")
+    arguments = parser.parse_args()
+    if not arguments.spares_only and not (arguments.floorplan_def and arguments.pdn):
+        parser.error("--floorplan-def and --pdn are needed unless --spares-only is given")
+
+    library = read_lefs(arguments.lef)
+    sizes, outputs = library["sizes"], library["outputs"]
     design = read_def(arguments.def_file)
-    floorplan = read_def(arguments.floorplan_def)
     settings = read_config(arguments.config)
-    pdn_text = open(arguments.pdn).read()
+    for setting in arguments.setting:
+        name, _, value = setting.partition("=")
+        settings[name] = value
     if design["units"] is None or design["die"] is None:
         raise SystemExit("check_floorplan: the DEF has no UNITS or DIEAREA line")
 
     checks = Checks()
-    core = check_outline(checks, design, settings, sizes, floorplan)
-    check_macros(checks, design, settings, sizes, core)
-    check_pins(checks, design, settings)
-    check_layers(checks, design, settings, pdn_text)
-    check_scan(checks, design, settings, outputs)
+    if not arguments.spares_only:
+        floorplan = read_def(arguments.floorplan_def)
+        pdn_text = open(arguments.pdn).read()
+        core = check_outline(checks, design, settings, sizes, floorplan)
+        check_macros(checks, design, settings, sizes, core)
+        check_pins(checks, design, settings)
+        check_layers(checks, design, settings, pdn_text)
+        check_scan(checks, design, settings, outputs)
+
+    # Spare items only where the flow settings insert spares
+    if arguments.spares_only and not settings.get("SPARE_PITCH"):
+        checks.result("spare settings", False, f"SPARE_PITCH not set in {arguments.config}")
+    elif settings.get("SPARE_PITCH"):
+        check_spares(checks, design, settings, library)
 
     checks.lines.append(f"check_floorplan: {len(checks.lines) - checks.failed} passed, {checks.failed} failed")
     text = "\n".join(checks.lines)

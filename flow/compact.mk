@@ -21,10 +21,15 @@ COMPACT_LIMITS := signoff/$(TOP)_$(COMPACT_NAME).limits.toml
 COMPACT_VARS = BUILD=$(COMPACT_BUILD) FLOW_CONFIG=$(COMPACT_CONFIG) SIGNOFF_CFG=$(COMPACT_CFG) \
                SIGNOFF_LIMITS=$(COMPACT_LIMITS) SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL_FILES)" \
                FLOW_PLACE_SCRIPTS="flow/spares.tcl flow/spares_stitch.tcl"
-COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
+COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS) FLOORPLAN_CHECK_SETTINGS="$(COMPACT_SPARE_LIMITS)"
+
+# Limits of the spare items, in um: every standard cell within 20 um of a
+# cluster, and each register-group cluster within 15 um of a lite_clk
+# register (datasheet, spare cells)
+COMPACT_SPARE_LIMITS := --setting SPARE_REACH=20 --setting SPARE_REGISTER_REACH=15
 
 # The project's checks of the derivative's layout, as the release's
-COMPACT_CHECKS ?= compact-outline check-floorplan check-scan check-reset check-clock-tree check-slvt check-stall \
+COMPACT_CHECKS ?= compact-outline check-floorplan check-spares check-scan check-reset check-clock-tree check-slvt check-stall \
                   check-ir eqcheck-final
 
 # ----------------------------------------------------------------------------
@@ -32,7 +37,8 @@ COMPACT_CHECKS ?= compact-outline check-floorplan check-scan check-reset check-c
 # ----------------------------------------------------------------------------
 
 .PHONY: compact-outline compact-floorplan compact-place compact-cts compact-route compact-final compact \
-        compact-gds compact-early compact-floorplan-check compact-placed-image compact-routed-image
+        compact-gds compact-early compact-floorplan-check compact-spares-probes compact-placed-image \
+        compact-routed-image
 # The derivation of the outline from the SoC slot, held against the
 # derivative's flow configuration
 compact-outline:
@@ -62,6 +68,10 @@ compact-placed-image: compact-place
 	$(COMPACT_MAKE) placed-image
 compact-routed-image: compact
 	$(COMPACT_MAKE) routed-image
+
+# Bad copies of the placed DEF, which the spare items must fail
+compact-spares-probes: compact-place
+	$(COMPACT_MAKE) check-spares-probes
 
 # ----------------------------------------------------------------------------
 # Checks, views and sign-off

@@ -201,7 +201,9 @@ check-placed:
 	 fi; \
 	 echo "check-placed: no faults in the placed design or in $$(echo $$logs | wc -w) flow logs"
 
-# Floorplan and scan targets, held against the placed DEF and the settings.
+# Floorplan, scan and spare targets, held against the placed DEF and the
+# settings. FLOORPLAN_CHECK_SETTINGS gives limits that the flow settings do
+# not hold (the spares' reach, from compact.mk).
 FLOW_LEF_DIR  := $(FLOW_HOME)/platforms/$(PLATFORM)/lef
 FLOW_LEFS     := $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -209,9 +211,17 @@ FLOW_LEFS     := $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
 
 .PHONY: check-floorplan
 check-floorplan: | $(call flow_stamp,place)
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) $(FLOORPLAN_CHECK_SETTINGS) \
 	  --config $(FLOW_CONFIG) --pdn flow/pdn.tcl $(addprefix --lef ,$(FLOW_LEFS)) \
 	  --report $(FLOW_REPORTS)/check_floorplan.txt
+
+# Spare cell items alone, on the routed DEF, where the spare flops hang on the
+# clock tree. A flow configuration without spares fails it.
+.PHONY: check-spares
+check-spares: | $(call flow_stamp,eco)
+	mkdir -p $(FLOW_REPORTS)
+	python3 flow/check_floorplan.py --spares-only --def $(FINAL_DEF) --config $(FLOW_CONFIG) $(FLOORPLAN_CHECK_SETTINGS) \
+	  $(addprefix --lef ,$(FLOW_LEFS)) --report $(FLOW_REPORTS)/check_spares.txt
 
 # Early sign-off on the placed DEF, in a folder of its own because a run
 # empties it.

@@ -323,7 +323,9 @@ and later stages were not compared.
 | `make eqcheck-final` | equivalence of the final netlist with the RTL |
 | `make mutant-proofs` | proofs from reset of the five surviving mutants against the synthesized netlist, about 12 minutes each |
 | `make early` | early sign-off of the placed design |
-| `make check-floorplan` | floorplan and scan check of the placed design |
+| `make check-floorplan` | floorplan and scan check of the placed design, with the spare cell items where the flow configuration sets SPARE_PITCH |
+| `make check-spares` | the spare cell items alone on the final DEF, where the spare flops hang on the clock tree; a configuration without spares fails it |
+| `make compact-spares-probes` | the spare cell items on the derivative's placed DEF and on two bad copies of it, one without a cluster and one with a spare flop behind a clock gate, each of which must fail its item |
 | `python3 model/check_model.py` | self-check of the model and of the committed cases |
 
 ## 4. Repository
@@ -338,6 +340,7 @@ The following table lists the folders.
 | tests/unit/ | unit harnesses of the front end, the match unit and the fit |
 | tests/mutants/ | mutated RTL copies of the mutant check's survivors, for their proofs |
 | tests/rtl_check/ | the runs of the sign-off rtl check's diagnosis: the ECO patch's parts, their configuration and scripts |
+| tests/spares/ | bad copies of a placed DEF with spares, which the floorplan check's spare items must fail |
 | tb/ | top-level testbench, its test plan and the pending list of misses (tb/pending) |
 | constraints/ | SDC of the functional and scan shift modes |
 | flow/ | flow settings, floorplan, pins, power grid, scan and the checks; flow/eco1/ for ECO 1, flow/compact/ for the compact derivative's settings and outline |
