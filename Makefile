@@ -217,6 +217,9 @@ include flow/eco1.mk
 # The compact derivative, laid out anew from ECO 1's synthesized copy
 include flow/compact.mk
 
+# ECO 2, metal only on the spare cells of the compact base
+include flow/eco2.mk
+
 # Runs of the sign-off rtl check on ECO 1, its parts and the release's draws
 include tests/rtl_check/rtl_check.mk
 
@@ -242,6 +245,8 @@ signoff:
 	 $(MAKE) --no-print-directory eco1-signoff || status=1; \
 	 $(MAKE) --no-print-directory check-digests || status=1; \
 	 $(MAKE) --no-print-directory signoff-compact || status=1; \
+	 $(MAKE) --no-print-directory compact-check-digest || status=1; \
+	 $(MAKE) --no-print-directory signoff-compact-eco2 || status=1; \
 	 exit $$status
 
 # Release 1.1 and ECO 1 are rebuilt byte for byte: their final DEF must
@@ -250,7 +255,13 @@ RELEASE_DIGESTS := flow/release_digests.sha256
 
 check-digests:
 	@$(call need_inputs,$(RELEASE_DIGESTS),check-digests)
-	cd $(BUILD) && grep -v '^#' $(abspath $(RELEASE_DIGESTS)) | sha256sum --check --strict -
+	cd $(BUILD) && grep -v -e '^#' -e ' compact/' $(abspath $(RELEASE_DIGESTS)) | sha256sum --check --strict -
+
+# The compact base's final DEF, once it is built
+.PHONY: compact-check-digest
+compact-check-digest:
+	@$(call need_inputs,$(RELEASE_DIGESTS),compact-check-digest)
+	cd $(BUILD) && grep ' compact/' $(abspath $(RELEASE_DIGESTS)) | sha256sum --check --strict -
 
 signoff-release: | $(GDS_STAMP) $(VIEWS_STAMP)
 	@if [ -f $(RELEASE_SIGNOFF_STAMP) ]; then echo "signoff-release: passed with these inputs, $$(cat $(RELEASE_SIGNOFF_STAMP))"; exit 0; fi; \
