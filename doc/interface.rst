@@ -200,3 +200,58 @@ AW and W in the same cycle, or in either       one write, performed once both ar
 order
 first cycle after rst_n or lite_rst_n ends     transfers are accepted normally
 =============================================  ======================================================
+
+6. ECO 2, MAP_DROP interrupt
+============================
+
+ECO 2 is a metal revision of the compact derivative's base (release 1.4,
+metal revision 0x02). It adds one interrupt, MAP_DROP, which tells the host
+that a map fill has dropped points, so that the driver can raise
+VOXEL_SHIFT for the next sweep. Bits 7:0 of ID hold the metal revision. The
+following table gives the fields that differ between the revisions. Every
+other register is as in section 4 in each of them.
+
+================  ===================  ===================  ===================
+Field             Release 1.1          Releases 1.2, 1.3    Release 1.4 (ECO 2)
+================  ===================  ===================  ===================
+ID                0x4C4F4D01           0x4C4F4D01           0x4C4F4D02
+IRQ_STATUS bit 4  reads 0              reads 0              MAP_DROP
+IRQ_ENABLE bit 4  reads 0, not stored  reads 0, not stored  enables MAP_DROP
+STALL_CYCLES      0x098 reads 0        at 0x098             at 0x098
+================  ===================  ===================  ===================
+
+The following table gives the registers that ECO 2 changes, as they read in
+release 1.4. Reset values apply at lite_rst_n.
+
+=======  ================  ====  ==========  ===========================================
+Offset   Name              Type  Reset       Bits
+=======  ================  ====  ==========  ===========================================
+0x000    ID                RO    0x4C4F4D02  block identifier, 7:0 the metal revision
+0x00C    IRQ_STATUS        W1C   0           0 SEL_DONE, 1 MAP_DONE, 2 MATCH_DONE,
+                                             3 ERROR, 4 MAP_DROP
+0x010    IRQ_ENABLE        RW    0           4:0, one bit for each IRQ_STATUS bit
+=======  ================  ====  ==========  ===========================================
+
+MAP_DROP is set by the map-done event itself, in the lite cycle in which
+that event sets MAP_DONE, when the fill that ends has dropped at least one
+point (MAP_DROPPED not zero). It is set whatever IRQ_STATUS already holds,
+so a fill that ends while MAP_DONE is still set from an earlier fill sets it
+again. Nothing else sets it, and a fill that drops no point leaves it as it
+is. A fill whose only dropped point is its last word sets it, because the
+drop is recorded no later than the done event. A fill that ends while
+lite_rst_n is asserted raises MAP_DONE after the reset, as the datasheet
+states (Yangqin-LOM lidar odometry engine datasheet, section 8.2), and
+MAP_DROP with it.
+
+Bit 4 is cleared by writing 1 with WSTRB[0] set, as bits 3:0 are. A write of
+1 to bit 4 in the lite cycle in which the event sets it leaves the bit set,
+as for the other bits. irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+zero over bits 4:0, from the same lite_clk register as before. lite_rst_n
+clears both new bits. A core reset clears MAP_DROPPED and leaves IRQ_STATUS
+as it is, MAP_DROP included.
+
+Note that a core reset whose first low clk edge falls between the map-done
+event leaving the core and the lite_clk edge that takes it into IRQ_STATUS
+clears the record of the drops first. The window is one clk cycle and opens
+only when the event leaves the core at a lite_clk edge. MAP_DONE is then set
+without MAP_DROP, and MAP_DROPPED reads 0 because the reset has cleared it.
