@@ -102,7 +102,8 @@ $(ECO2_STAMP): | $(call flow_stamp,eco)
 	python3 flow/eco2/plan.py --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
 	  $(addprefix --lib ,$(ECO2_LIBS)) --id-old $(ECO2_ID_OLD) --id-new $(ECO2_ID_NEW) --masters "$(ECO2_MASTERS)" \
 	  --slack $(ECO2_REPORTS)/base_slack.txt --slack-min $(ECO2_SLACK_MIN) \
-	  --tcl $(ECO2_RESULTS)/patch.tcl --touched $(ECO2_RESULTS)/touched.txt --report $(ECO2_REPORTS)/plan.txt \
+	  --tcl $(ECO2_RESULTS)/patch.tcl --touched $(ECO2_RESULTS)/touched.txt --registers $(ECO2_RESULTS)/registers.txt \
+	  --report $(ECO2_REPORTS)/plan.txt \
 	  > $(ECO2_LOGS)/6_0_plan.log 2>&1 \
 	  || { cat $(ECO2_LOGS)/6_0_plan.log; exit 1; }
 	@tail -n 1 $(ECO2_LOGS)/6_0_plan.log
@@ -157,9 +158,10 @@ ECO2_LAYOUT_VARS = ECO_RESULTS=$(ECO2_RESULTS) ECO_LOGS=$(ECO2_LOGS) FINAL_SPEF=
                    VIEWS_DIR=$(ECO2_DIR)/views VIEWS_STAMP=$(ECO2_DIR)/views/stamp.$(ECO2_KEY) \
                    GDS_STAMP=$(ECO2_GDS_STAMP) SIGNOFF_CFG=$(ECO2_CFG)
 
-ECO2_CHECKS := check-floorplan check-scan check-clock-tree check-slvt check-stall check-ir
+ECO2_CHECKS := check-floorplan check-spares check-scan check-clock-tree check-slvt check-stall check-ir
 
-.PHONY: eco2-checks eco2-checks-stage eco2-eqcheck eco2-eqcheck-stage eco2-views eco2-views-readback
+.PHONY: eco2-checks eco2-checks-stage eco2-eqcheck eco2-eqcheck-stage eco2-views eco2-views-stage \
+        eco2-views-readback eco2-views-readback-stage
 eco2-checks: eco2 eco2-synth
 	@$(ECO2_MAKE) eco2-checks-stage
 
@@ -174,7 +176,10 @@ eco2-checks-stage:
 	 exit $$status
 
 # The ECO's final netlist against the patched RTL, with the hints of the
-# copy's synthesis
+# copy's synthesis. The check reads a copy of the netlist in which the three
+# spare flip-flops and the clock gates take the names that the copy's
+# synthesis gives the same registers and gates (names.py), so that it pairs
+# them; only instance names differ from the final netlist.
 ECO2_EQUIV_DIR := $(ECO2_DIR)/equiv
 
 eco2-eqcheck: eco2 eco2-synth
@@ -183,13 +188,21 @@ eco2-eqcheck: eco2 eco2-synth
 eco2-eqcheck-stage:
 	rm -rf $(ECO2_EQUIV_DIR) && mkdir -p $(ECO2_EQUIV_DIR)
 	printf '%s\n' $(abspath $(ECO2_RTL_FILES)) > $(ECO2_EQUIV_DIR)/rtl.f
-	$(call equiv_run,$(ECO2_EQUIV_DIR)/final,$(abspath $(ECO2_RESULTS)/6_final.v),$(abspath $(ECO2_SYNTH_DIR)/hints),$(abspath $(ECO2_EQUIV_DIR)/rtl.f))
+	python3 flow/eco2/names.py --netlist $(ECO2_RESULTS)/6_final.v --reference $(ECO2_SYNTH_DIR)/$(TOP).v \
+	  --registers $(ECO2_RESULTS)/registers.txt --out $(ECO2_EQUIV_DIR)/final_named.v
+	$(call equiv_run,$(ECO2_EQUIV_DIR)/final,$(abspath $(ECO2_EQUIV_DIR)/final_named.v),$(abspath $(ECO2_SYNTH_DIR)/hints),$(abspath $(ECO2_EQUIV_DIR)/rtl.f))
 
 eco2-views: eco2-gds
-	@$(ECO2_MAKE) views $(ECO2_LAYOUT_VARS)
+	@$(ECO2_MAKE) eco2-views-stage
+
+eco2-views-stage:
+	$(MAKE) --no-print-directory views $(ECO2_LAYOUT_VARS)
 
 eco2-views-readback: eco2-views
-	@$(ECO2_MAKE) views-readback $(ECO2_LAYOUT_VARS)
+	@$(ECO2_MAKE) eco2-views-readback-stage
+
+eco2-views-readback-stage:
+	$(MAKE) --no-print-directory views-readback $(ECO2_LAYOUT_VARS)
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO

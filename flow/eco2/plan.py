@@ -190,6 +190,7 @@ class Patch:
         self.gates = []
         self.flops = []
         self.moves = []
+        self.registers = {}
         self.count = 0
 
     def gate(self, function, inputs, label, near=None, first=False):
@@ -200,8 +201,10 @@ class Patch:
         self.gates.append((f"g{self.count}_{label}", function, dict(zip(self.PINS[function], inputs)), net, near, first))
         return net
 
-    def flop(self, label, clock, anchor):
+    def flop(self, label, clock, anchor, register):
+        """A spare flip-flop that holds the RTL's register of that name."""
         self.flops.append((label, clock, anchor))
+        self.registers[label] = register
         return f"@{label}.QN"
 
     def move(self, cell, pin, net):
@@ -331,6 +334,7 @@ def main():
     parser.add_argument("--slack-min", type=float, required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--touched", required=True, help="list of the touched nets, written")
+    parser.add_argument("--registers", required=True, help="spare flip-flop and RTL register of each new register, written")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -398,11 +402,12 @@ def main():
         if net in netlist.driver or net in netlist.loads:
             by_value.setdefault(value, []).append(net)
 
-    def find(name, value, need_low=True):
+    def find(name, value, need_low=True, among=None):
         """A net of the value or of its complement, the one with fewest loads."""
         for inverted in (False, True):
             wanted = mask & ~value if inverted else value
-            candidates = [net for net in by_value.get(wanted, []) if not need_low or low(net)]
+            candidates = [net for net in by_value.get(wanted, []) if (not need_low or low(net))
+                          and (among is None or net in among)]
             candidates = [net for net in candidates if not net.startswith("spare_")]
             if candidates:
                 enough = [n for n in candidates if slack.get(n, 0) >= args.slack_min]
@@ -445,7 +450,11 @@ def main():
     nets["event"] = find("map_event", done ^ seen)
     nets["write_status"] = find("write_status", write_status)
     nets["write_enable"] = find("write_enable", write_enable)
-    nets["reset"] = find("lite_reset", lite_reset)
+    # The reset is taken only from the buffer and inverter tree of its
+    # port, since a clock gate's enable that ORs it with a rare write
+    # decode reads the same in every vector.
+    copies = port_copies(netlist, "lite_rst_n")
+    nets["reset"] = find("lite_reset", lite_reset, among=copies)
 
     # Write data bit 4 as the new bits see it: a net that equals it in
     # every write of IRQ_STATUS or IRQ_ENABLE, from the cone of w_data[4]
@@ -553,15 +562,15 @@ def main():
 
     # Drop flag beside the map store, clk: set by a drop, cleared with the
     # counter
-    flag = patch.flop("flag", "clk", nets["drop"][0])
+    flag = patch.flop("flag", "clk", nets["drop"][0], "u_match.u_map_store.map_drop_flag")
     no_drop = inverse_of("drop")
     clear_net = true_of("clear")
     patch.move("@flag", "D", patch.gate("aoi22", [flag, no_drop, clear_net, clear_net], "flag_next"))
     flag_far = patch.gate("buf", [flag], "flag_far")
 
     # IRQ_STATUS bit 4 and IRQ_ENABLE bit 4, lite_clk
-    status = patch.flop("status4", "lite_clk", nets["write_status"][0])
-    enable = patch.flop("enable4", "lite_clk", nets["write_status"][0])
+    status = patch.flop("status4", "lite_clk", nets["write_status"][0], "u_regs.irq_status[4]")
+    enable = patch.flop("enable4", "lite_clk", nets["write_status"][0], "u_regs.irq_enable[4]")
     reset = true_of("reset")
     data_true = nets["data"][0]
 
@@ -710,6 +719,9 @@ def main():
         for net in touched:
             handle.write(f"  {{{net}}}\n")
         handle.write("}\n")
+    with open(args.registers, "w") as handle:
+        for label, register in patch.registers.items():
+            handle.write(f"{chosen[label]} {register}\n")
     with open(args.touched, "w") as handle:
         handle.write("\n".join(touched) + "\n")
     with open(args.report, "w") as handle:
@@ -725,6 +737,22 @@ def main():
           f"{len(touched)} nets touched, {len(high)} above M4")
     if high:
         sys.exit("plan: nets wired above M4 in the base would be touched: " + " ".join(high))
+
+
+def port_copies(netlist, port):
+    """Nets that a port reaches through buffers and inverters alone."""
+    copies = {port}
+    front = [port]
+    while front:
+        following = []
+        for net in front:
+            for name, pin in netlist.loads.get(net, []):
+                master, pins = netlist.cells[name]
+                if re.match(r"(BUF|INV|HB)", master) and pin == "A" and pins.get("Y") not in copies:
+                    copies.add(pins["Y"])
+                    following.append(pins["Y"])
+        front = following
+    return copies
 
 
 def cone(netlist, starts, depth):
