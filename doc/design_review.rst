@@ -294,13 +294,78 @@ taken into the plan and the cover.
      - the digest comparison (make check-digests), seen to fail once on an
        altered DEF, and ECO 1's frozen figures in the release run
 
-5. State of the cover
+5. Findings on the spare cells and ECO 2
+========================================
+
+The plan of the spare cells and of ECO 2 (datasheet, section 16) was
+reviewed before the spares were inserted. Each row gives the failing case,
+the fix taken into the plan and the cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R20
+     - Each MAP_DROPPED bit runs about 100 um from the map store to the
+       read multiplexer and may lie on M5 or M7. A 16-input OR loads all
+       16 nets, the router reroutes a touched net whole, and a tap on an
+       M5 wire adds a V4 via, so the held layers change.
+     - high
+     - The ECO touches only nets wired wholly on M1 to M4 in the base,
+       found by query before the spares are chosen. "Not zero" is a clk
+       flag on a spare flop beside the map store, set by a drop and
+       cleared with the counter, described the same way in the RTL patch,
+       with one new net to the register region on M2 to M4.
+     - the [frozen] check with M5 to M7 and the vias above M4 held on
+       ECO 2's final layout, and the stage's list of touched nets with
+       their base layers
+   * - R21
+     - The register unit is clock-gated. A spare on the leaf of a gate
+       enabled by AXI4-Lite writes, used as IRQ_STATUS bit 4, gets no edge
+       when the map-done event arrives with no write in progress.
+     - medium
+     - Spare flops are clocked by the ungated net of their clock, and the
+       spare check traces each one's clock pin to its port through buffers
+       and inverters alone.
+     - the spare check, seen to fail once on a spare flop behind a gate,
+       and a bench case with the event on an idle bus
+   * - R22
+     - The kit has no 2:1 multiplexer, and the mix's counts were off (21
+       cells a cluster, not 20).
+     - low
+     - AO22 stands in for the multiplexer; the plan states 21 cells a
+       cluster and a register group of four clusters.
+     - the spare check's count, cluster and area figures on the base
+   * - R23
+     - "When MAP_DONE is set" built as a rising edge misses a second
+       dropping fill while MAP_DONE is still set.
+     - low
+     - MAP_DROP is set by the map-done event itself, whatever IRQ_STATUS
+       holds.
+     - a bench case with MAP_DONE left set across fills that drop, bit 4
+       cleared alone between them
+   * - R24
+     - A registered count or flag becomes non-zero one clk cycle after the
+       last word's drop, when the done event may already have left.
+     - medium
+     - The drop is seen no later than the done event: the flag is set at
+       the clk edge that raises map_done for the last word.
+     - a bench case, on RTL and netlists, of a fill whose only dropped
+       point is its last word
+
+6. State of the cover
 =====================
 
 The following table gives the last result of each cover, from release 1.1
 (commit 9fafbad) for R1 to S3, from release 1.2 (run full_j) for R12 to
 R16, and from release 1.3 (the derivative's runs and the rebuilds full_k
-and full_l) for R17 to R19. The testbench runs are those of the sign-off bench check of
+and full_l) for R17 to R19, and from release 1.4 (the base's run base_a, ECO 2's
+stage eco2_n and its bench run eco2_bench_a) for R20 to R24. The testbench runs are those of the sign-off bench check of
 the whole run full_e (12 of 12 runs passed); the layout checks ran on the
 layout of full_e; the model figures come from
 ``python3 model/lom_model.py cycles tests/cases/workload``.
@@ -356,4 +421,17 @@ R18    signoff lock, lock in the derivative's run       pass: lock 3 of 3 items 
 R19    make check-digests                               pass on both rebuilt final DEF (full_m);
                                                         fails on a DEF with one line added (digest_probe);
                                                         ECO 1's frozen figures as in full_j (full_l)
+R20    [frozen] with M5 to M7 and V4 to V6 held on      pass: 13 of 13 items, 0 cells added, removed,
+       ECO 2's layout; the stage's touched nets         resized or moved, 63 nets rerouted; every touched
+                                                        net on M1 to M4 before and after (eco2_n,
+                                                        runs/eco2.rst, section 4)
+R21    spare check, spare clocks; bench case of the     pass: 154 of 154 spare flops on their port through
+       event on an idle bus                             buffers (base_a, eco2_n); fails on a spare flop
+                                                        behind clockgate$_100 (compact-spares-probes);
+                                                        idle-bus case passes (eco2_bench_a)
+R22    spare check, count, clusters and area            pass: 77 clusters of 21 cells, 202.2 um² (base_a)
+R23    bench case, MAP_DONE left set across fills       pass: four fills, bit 4 cleared alone between them
+                                                        (eco2_bench_a)
+R24    bench case, only the last word dropped           pass on the RTL (eco2_bench_a); on the netlists in
+                                                        the sign-off gatesim check of ECO 2's run
 =====  ===============================================  ===================================================

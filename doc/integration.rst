@@ -394,3 +394,73 @@ static drop at the assumed SoC straps, workload   VDD 3.73 mV (0.53%), VSS 5.51 
                                                   (0.79%)
 SLVT share                                        6.0%
 ================================================  ======================================
+
+14. Spare cells and ECO 2
+=========================
+
+From release 1.4 the compact derivative's base holds spare cells, so that
+a functional change can be made in metal alone. Release 1.1 and releases
+1.2 and 1.3 hold none: a change to them needs new base layers. The base
+keeps release 1.3's outline, pins, clocks, supply and chains (section 13),
+and ECO 2 is the first change made on it (datasheet, section 16).
+
+14.1 Spare cells
+----------------
+
+The spares stand in 77 clusters (run base_a): 73 on a grid of about 20 x
+20 um over the standard-cell rows and a group of four among the lite_clk
+registers of the register region. Every standard cell lies within 18.8 um
+of a cluster. The following table gives the mix of each cluster.
+
+============================================  ======  ==================================
+Cells                                         Count   Inputs
+============================================  ======  ==================================
+NAND2x1, NOR2x1                               4 each  the cluster's tie cells
+INVx1                                         2       the cluster's tie cells
+NAND3x1, NOR3x1, AOI22x1, OAI22x1             1 each  the cluster's tie cells
+AO22x1 (in place of a 2:1 multiplexer),       1 each  the cluster's tie cells
+XOR2x1
+BUFx4                                         1       the cluster's tie cells
+SDFHx1, the design's scan flop                2       D tied low, SE on scan_en, on a
+                                                      scan chain, clock ungated
+TIEHIx1, TIELOx1                              1 each  none
+============================================  ======  ==================================
+
+Spare gates have their outputs open and are dont_touch. Spare flops are
+clocked by the ungated net of their clock (lite_clk in the register group,
+clk elsewhere) and stitched into that clock's chains, so the chains of
+section 7 hold 154 more flops than before. Instances are named
+``spare_cNN_FUNCTIONk``. The spare flops take part in scan shift, which
+the SoC's scan patterns must allow for.
+
+14.2 Metal-only changes
+-----------------------
+
+A change on the base keeps every cell's master and place, fill included,
+and only wires and vias change. The project's procedure, as ECO 2 ran it:
+
+1. The patched RTL is synthesized as the reference for the equivalence
+   checks.
+2. The nets to tap are found in the base's netlist by their function, and
+   each must be wired on M1 to M4 alone in the base, because the router
+   routes a touched net again whole.
+3. The nearest free spare of each master takes each gate of the change, and
+   the spare's tie connections are cut.
+4. The touched nets are routed on M2 to M4 with every other net held, and
+   their wiring is put into the base's DEF.
+5. The sign-off configuration's [frozen] table holds the ports, pins, pin
+   order, outline, placement, base layers and clock tree against the
+   base's final DEF, and M5, M6, M7 and the vias above M4.
+
+Masks from M5 up are therefore the base's, which a foundry can reuse. The
+base layers of a later change must be ordered only if a change cannot be
+mapped on the free spares.
+
+14.3 Metal revision
+-------------------
+
+Bits 7:0 of ID give the metal revision. Release 1.1 and releases 1.2 and
+1.3 read 0x4C4F4D01, and release 1.4 (ECO 2) reads 0x4C4F4D02. A driver
+that reads ID can tell whether IRQ_STATUS bit 4 (MAP_DROP) and IRQ_ENABLE
+bit 4 exist. The register changes of ECO 2 stand in the interface
+specification, section 6.

@@ -472,6 +472,10 @@ Release       Change                          Registers
 1.3           compact derivative (section     as release 1.2
               15), laid out anew in a
               smaller SoC slot
+1.4           ECO 2, the MAP_DROP interrupt   ID 0x4C4F4D02, bit 4 of IRQ_STATUS and
+              (section 16), a metal-only      IRQ_ENABLE
+              change of the compact base
+              with spare cells
 ============  ==============================  ==========================================
 
 14.1 ECO 1
@@ -625,3 +629,162 @@ centre of the smaller core (112, 87 um), through a midpoint at (60, 44 um).
 The tree, insertion and skew limits, the power grid's straps and pitches,
 the assumed SoC M8 straps of section 12 and the 12 scan chains are those of
 the release.
+
+16. ECO 2, MAP_DROP interrupt, a metal-only change
+==================================================
+
+ECO 2 adds one interrupt, MAP_DROP, raised when a map fill has dropped
+points. The SoC driver handles map completion in a low-priority task and
+needs an interrupt only for a fill that lost points, which it answers by
+raising VOXEL_SHIFT for the next sweep. The change is release 1.4. It is
+made on the compact derivative's base, which now holds spare cells, as a
+metal-only ECO. Every cell of the base keeps its master and its place, fill
+included, and only wires and vias change. The base with spares supersedes
+release 1.3's compact layout, which stays buildable from its release commit.
+Release 1.1 and ECO 1 stay as they are, byte for byte.
+
+16.1 Function
+-------------
+
+The following table gives the register changes. The interface specification
+states the exact rules for the new bits, their resets and their meeting
+with a write (Yangqin-LOM interface specification, section 6).
+
+======  ==========  ===============================================================
+Offset  Name        Change
+======  ==========  ===============================================================
+0x000   ID          reads 0x4C4F4D02, bits 7:0 are the metal revision (0x01 before)
+0x00C   IRQ_STATUS  bit 4 MAP_DROP, W1C, reset 0
+0x010   IRQ_ENABLE  4:0, bit 4 enables MAP_DROP, reset 0
+======  ==========  ===============================================================
+
+MAP_DROP is set by the map-done event itself when the fill that ends has
+dropped at least one point (MAP_DROPPED not zero). It does not wait for
+MAP_DONE to rise, because a driver that enables bit 4 alone never clears
+MAP_DONE, and a later fill that drops points must still raise the interrupt.
+A fill whose only dropped point is its last word sets it too, so the drop
+must be recorded no later than the done event.
+
+16.2 Structure
+--------------
+
+The MAP_DROPPED counter sits in the map store, and its bits run to the read
+multiplexer in the register region in the southeast. The base's router may
+have put that run on M5 or M7, which the ECO must not touch (section 16.3),
+and an OR of the 16 bits at the register region would load every one of
+those nets. "Not zero" is therefore built beside the map store, as a clk
+register (``map_drop_flag``) that one new net carries to the register
+region. The flag is cleared with the counter, by rst_n or by MAP_START taken,
+and is set by every drop. It equals "MAP_DROPPED not zero", because every
+drop is counted until the counter saturates at 0xFFFF, and the counter
+never returns to zero until it is cleared.
+
+The flag is set at the clk edge at which the counter counts the drop. For
+the last word of a fill, that edge also raises map_done, so a drop of the
+last word is recorded when the done event leaves the map store and before
+the register block can take it.
+
+In the register block, bit 4 of IRQ_STATUS holds its value unless a write of
+1 clears it, and is set when the map-done event meets the flag, whatever a
+write does in the same cycle. Bit 4 of IRQ_ENABLE is written with bits 3:0,
+in byte lane 0. irq is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 4:0,
+and both registers read through the existing read multiplexer. The new ID
+changes the multiplexer's constant terms of read data bits 1:0. The
+following table gives the registers that ECO 2 adds.
+
+===============  ========  ========================  =================================
+Register         Clock     Cleared by                Cell
+===============  ========  ========================  =================================
+map_drop_flag    clk       rst_n, MAP_START taken    clk spare flop beside the map
+                                                     store
+irq_status[4]    lite_clk  lite_rst_n, write of 1    lite_clk spare flop of the
+                                                     register region
+irq_enable[4]    lite_clk  lite_rst_n, write of 0    lite_clk spare flop of the
+                                                     register region
+===============  ========  ========================  =================================
+
+The flag's path to the flop of IRQ_STATUS bit 4 crosses from clk to
+lite_clk. Since lite_clk is clk divided by two with rising edges aligned, it
+is timed at one clk period, as every crossing from the core (section 10),
+with no multicycle path.
+
+16.3 Metal-only implementation
+------------------------------
+
+The patched copy of the sources (ECO 1's copy with the ECO 2 patches of
+eco/) is synthesized by the release's script. Its netlist is the reference
+for the sign-off equivalence check and for the equivalence check of the
+final netlist. The RTL patch describes the structure that is built, flag
+included, so that equivalence pairs every register.
+
+The added logic is mapped onto free spare cells of the compact base, of each
+master the spare nearest its cone, found by query. The three new flops are
+spare flops, which are clocked from the ungated net of their clock, so they
+take every edge. A set of bit 4 in a lite cycle with no AXI4-Lite transfer
+in progress is therefore not missed, as it would be on a flop behind one of
+the clock gates that synthesis infers in the register block. Tie
+connections are cut, the spares are wired, and the touched nets are routed
+incrementally on the base's routed database. No cell is added, removed,
+moved or resized, so timing is mended only by the choice of spares and by
+spare buffers.
+
+The ECO changes only M1 to M4 and the vias up to M4. M5, M6 and M7, which
+carry the grid straps and the clock trunk, and the vias above M4 stay
+exactly as in the base. The router reroutes a touched net whole, so the ECO
+touches only nets whose base wiring lies wholly on M1 to M4, found by query
+before the spares are chosen. The flag's new net is routed on M2 to M4.
+
+The sign-off configuration of ECO 2, ``yangqin_lom_compact_eco2`` (macro
+``yangqin_lom``), must include the locked compact limits unchanged and add
+a [frozen] table against the base's final database (ports, pins, pin order,
+outline, placement, base layers and clock tree kept, the upper layers held)
+and a target of at most 500 nets rerouted. Setup must keep 3 ps at SS and
+hold 10 ps at FF on every path that the ECO touches, or the path is listed.
+make signoff is to build release 1.1, ECO 1, the compact base and ECO 2, in
+that order.
+
+16.4 Spare cells of the base
+---------------------------
+
+The compact base is release 1.3's derivative laid out again with spare
+cells, in the same outline (integration notes, section 14). A cluster holds
+21 cells: four NAND2 and four NOR2, two inverters, one each of NAND3, NOR3,
+AOI22, OAI22, AO22 (the kit has no 2:1 multiplexer), XOR2 and a BUFx4, two
+scan flops and a tie-high and tie-low pair that hold the gates' inputs.
+Clusters stand on a grid of about 20 x 20 um over the standard-cell rows,
+moved up to half a pitch where a grid point has no room, and a group of
+four stands among the lite_clk registers. The base holds 77 clusters,
+1,617 cells and 202 um² (1.2% of the placed cell area), and every standard
+cell lies within 18.8 um of a cluster (run base_a). The plan's estimate of
+about 66 clusters and 136 um² assumed that points beside the macros would
+be dropped and that the smallest sizes would be used.
+
+16.5 ECO 2 on the base
+----------------------
+
+The stage (run eco2_n) maps ECO 2 onto 31 spare gates and 3 spare flops:
+the flag and its next-state logic beside the map store, a spare buffer that
+drives the flag's one long net, and in the register region the two new
+bits, irq's new term and the read data of bits 0, 1 and 4. It reroutes 63
+nets, all on M1 to M4 in the base and again after the ECO, and no cell is
+added, removed, moved or resized. The read address decodes that the read
+data need are taken from nets of the read multiplexer that depend on the
+address alone, with at least 150 ps of setup slack and a driver of size x1
+or larger, since each tap adds the wire to a spare to a net of the read
+path. The following table gives the ECO's figures against the base.
+
+==============================  ====================  ====================
+Figure                          Base (base_a)         ECO 2 (eco2_n)
+==============================  ====================  ====================
+Cells                           as placed             none added, removed,
+                                                      moved or resized
+Nets rerouted                   none                  63 (target at most
+                                                      500)
+Setup slack at SS, extracted    +9.8 ps               +5.8 ps
+Hold slack at FF, extracted     +10.7 ps              +10.7 ps
+Read data bit 4 setup at SS     +158.6 ps             +62.0 ps
+==============================  ====================  ====================
+
+The slack figures are those of the stage's own report on the sign-off
+extraction; the sign-off figures of both layouts stand in the release
+record (README and the run records).

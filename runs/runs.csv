@@ -106,3 +106,10 @@ full_m,ffbe00a,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,17145.1,not read,mak
 full_n,ffbe00a,lanes8 2f22326e240cf218,compact,8.8,0.0,11.1,0,0,17755.2,71.0,compact derivative in the same call as full_m: final DEF byte-identical to compact_b's (sha256 b98b7fc19d08a021); SIGNOFF OPEN for yangqin_lom_compact with 27 passed and rtl open under its tool row (record not applicable at its first recording); every project check passed; figures written to runs/signoff.csv
 views_n,ffbe00a,lanes8 2f22326e240cf218,compact,8.8,not read,10.9,not read,not read,not read,not read,compact derivative views read back on the layout of full_n after it recorded: pass; every port group within 1.4 ps of the flat block; flat block within 3 ps of the recorded sign-off figures
 ci18,22379ad,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads: 11 passed and 0 failed in 895 s (15 minutes)
+rtl_retry_eco1,ffbe00a,lanes8 2f22326e240cf218,eco1,not read,not read,not read,not read,not read,not read,not read,sign-off rtl check alone under sign-off version 1.6d on full_m's ECO 1 layout: fails as before on the same 338 registers through 640 RTL and 624 netlist registers without a partner; the 'tool:' row stays
+base_a,ae5edd8,lanes8 2f22326e240cf218,compact,9.9,0.0,10.1,46 edges by 47 tracks over adjusted capacity,0,17294.8,69.8,compact base with 77 spare clusters (1617 cells 202.2 um2) laid out in the working build at 8 threads; whole sign-off run FAIL on the record check alone (the recorded figures were release 1.3's); rtl passes under 1.6d; every project check passed incl. the spare items (29 and 7); final DEF sha256 8dad8454e3485579
+eco2_a,dce4840 before commit,lanes8 2f22326e240cf218,eco2,-15.5,not read,10.7,not read,0,not read,not read,first ECO 2 stage with the flow's incremental routing on every layer: 47 touched nets took M5 and M6
+eco2_f,dce4840 before commit,lanes8 2f22326e240cf218,eco2,-172.2,not read,10.7,not read,0,not read,not read,touched nets routed alone with every other net held as special wiring and spliced back: 0 violations and no untouched net changed; decode gates far from their nets
+eco2_k,dce4840 before commit,lanes8 2f22326e240cf218,eco2,-3.6,not read,10.7,not read,0,not read,not read,decodes among the 40 nets nearest a cluster; read path through a NAND2x1 decode net loaded to 18 fF
+eco2_m,dce4840,lanes8 2f22326e240cf218,eco2,6.2,not read,10.7,not read,0,not read,not read,decodes from cells of size x1 or larger with 150 ps of slack; frozen 13 of 13 and 63 nets rerouted; the sign-off equivalence check failed IRQ_STATUS and IRQ_ENABLE bit 4 on a wrong lite reset tap
+eco2_n,e9ffaf1,lanes8 2f22326e240cf218,eco2,5.8,not read,10.7,not read,0,not read,not read,lite reset from its port's buffer tree: sign-off equivalence passes and the final netlist is proved equal to the patched RTL; every ECO 2 project check passed (floorplan and spares 29 and 7, scan, clock tree, SLVT, stall, IR, reset)

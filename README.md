@@ -9,20 +9,84 @@ Jacobian row into JᵀJ and Jᵀr, from which the host solves the next pose. The
 level `yangqin_lom` is one flat ASAP7 hard macro with ten SRAM macros, timed
 at 1.125 GHz at SS with 5% OCV.
 
-<img src="doc/images/routed.png" alt="routed layout of release 1.2" width="400"> <img src="doc/images/compact_routed.png" alt="routed layout of the compact derivative" width="366">
+<img src="doc/images/routed.png" alt="routed layout of release 1.2" width="400"> <img src="doc/images/compact_base_routed.png" alt="routed layout of the compact base with spare cells" width="366">
 
 The routed layouts of release 1.2 (left; run full_j, commit ff683ad:
-release 1.1 with ECO 1, 244.296 x 189.000 um) and of the compact
-derivative (right; run compact_b, commit 7a84d7b, 223.128 x 173.880 um),
-drawn at one scale by `make routed-image` and `make compact-routed-image`
-with the supply grid left out: the feature store pair at the west, the map
-banks in facing pairs along the north and south edges.
+release 1.1 with ECO 1, 244.296 x 189.000 um) and of the compact base with
+spare cells of release 1.4 (right; run base_a, commit ae5edd8, 223.128 x
+173.880 um), drawn at one scale by `make routed-image` and `make
+compact-routed-image` with the supply grid left out: the feature store pair
+at the west, the map banks in facing pairs along the north and south edges.
+ECO 2 changes only wires on M1 to M4 of the right-hand layout. Release
+1.3's compact layout is doc/images/compact_routed.png.
 
 The specification is the datasheet in doc/plan.rst (Yangqin-LOM lidar
 odometry engine datasheet). Ports and registers are in doc/interface.rst
 (Yangqin-LOM interface specification), the review findings with the runs
 that cover them are in doc/design_review.rst, and the notes for SoC
 integration are in doc/integration.rst.
+
+## Release 1.4
+
+Release 1.4 gives the compact derivative spare cells and makes the next
+functional change, ECO 2, on it in metal alone (datasheet, section 16).
+
+The compact base is release 1.3's derivative laid out again in the same
+outline with 77 clusters of spare cells (1,617 cells, 202 um²), inserted
+after global placement by flow/spares.tcl: 73 on a grid of about 20 x 20 um
+derived from the core and the rows, and four among the lite_clk registers
+of the register region. Spare gates have their inputs on their cluster's
+tie cells and are dont_touch; spare flops are the design's scan flops, on
+the ungated net of their clock, in the chains. The floorplan check holds
+the spares (count, area, clusters, reach, register group, driven inputs,
+and each spare flop's clock traced to its port through buffers and
+inverters alone), and is seen to fail on a DEF without a cluster and on one
+with a spare flop behind a clock gate (make compact-spares-probes). The base
+replaces release 1.3's compact layout, which stays buildable from its
+release commit, and its final DEF digest joins flow/release_digests.sha256.
+The record is runs/compact_base.rst.
+
+ECO 2 adds the MAP_DROP interrupt: IRQ_STATUS bit 4, set by the map-done
+event when the fill has dropped points, IRQ_ENABLE bit 4, and ID 0x4C4F4D02,
+whose low byte is the metal revision (interface specification, section 6).
+The RTL, testbench and model changes are patches in eco/map_drop/ on top of
+ECO 1's copy. The stage (flow/eco2/, make eco2) finds the nets to tap by
+their function in the base's netlist, keeps to nets wired on M1 to M4,
+takes the nearest free spare of each master, rewires the spares on the
+base's database, routes the touched nets on M2 to M4 with every other net
+held, and splices their wiring into the base's DEF. Its sign-off
+configuration, signoff/yangqin_lom_compact_eco2.toml, includes the locked
+compact limits and holds the base in a [frozen] table. The record is
+runs/eco2.rst.
+
+### Compact base: targets and results
+
+The following table compares the targets with the base's results. Sign-off
+figures are from run base_a (the working build at 8 threads, commit
+ae5edd8 with the spares), and the project's checks ran on its layout in the
+same run; its sign-off ended FAIL on the record check alone, because the
+figures recorded for the configuration were release 1.3's (runs/compact_base.rst).
+SRAM timing and power rest on the kit's typical-only views, so those
+figures are estimates.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Outline | release 1.3's, at most 38,800 um² near 1.3:1 | 223.128 x 173.880 um, 38,797.5 um², goals pass | base_a |
+| Spare cells | clusters of the plan's mix, about 20 x 20 um, four in the register region | 77 clusters of 21 cells, 1,617 cells, 202.2 um²; largest distance from a standard cell to a cluster 18.8 um (limit 20); register group of 4 clusters within 3.5 um of the lite_clk registers; every spare flop's clock traced to its port through buffers alone; spare items 7 of 7 on the placed and the final DEF | check-floorplan, check-spares, base_a |
+| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +9.9 ps at SS, +117.0 ps at TT, +171.4 ps at FF; shift mode +5,247.9 ps | base_a |
+| Hold | no miss at any corner, 10 ps kept at FF | WNS +10.1 ps at FF, +31.7 ps at SS | base_a |
+| Insertion delay and skew | at most 350 ps and 80 ps | clk 293.5 ps and 34.6 ps at SS, 195.5 ps and 25.5 ps at FF | check-clock-tree, base_a |
+| Cycles per feature | at most 11 | 7.486 (testbench) | base_a |
+| Standard cells | planned size 96,000 | 96,632 after synthesis, 114,381 placed with taps and spares | base_a |
+| Stall net slack | not negative at SS and FF | every group passes, least setup +13.3 ps at SS | check-stall, base_a |
+| SLVT share | at most 25% | 5.8% (6,672 of 114,381) | check-slvt, base_a |
+| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 3.63 mV (0.52%), VSS 5.49 mV (0.78%) at the workload's activity (estimate) | check-ir, base_a |
+| Power | on the sustained workload | 89.6 mW, 75.6 mW of it in the SRAM macros (estimate) | base_a |
+| Testbench, coverage, mutants | sign-off bars | 16 of 16 bench items; lines 100%, branches 99.8%; mutants 90% caught | base_a |
+| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations; routing, DRC and LVS pass; global route 46 gcell edges over the adjusted capacity by 47 tracks, none over the real tracks | base_a |
+| Scan | 8 to 16 chains, one clock each | 12 chains, 398 to 1,773 flops with the spare flops; every chain returns its pattern | check-scan, base_a |
+| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, base_a |
+| Equivalence | final netlist equal to the RTL | equiv and rtl pass (rtl's random runs cover 1,685 of 60,369 points); the equivalence run of the final netlist against ECO 1's RTL: equivalent | base_a |
 
 ## Release 1.3
 
@@ -209,8 +273,9 @@ scan chains, the clock tree from a trunk at the southwest corner, routing on
 M2 to M7 with M7 supply pins, the ECO stage on the sign-off extraction of
 the routed database, the GDS, the hand-off views with their read-back and
 integration notes, the whole sign-off run in both modes with the
-project's own checks in `make signoff`, and the compact derivative's
-outline, layout, views and checks (release 1.3).
+project's own checks in `make signoff`, the compact derivative's outline,
+layout, views and checks (release 1.3), and the compact base with spare
+cells and ECO 2 on it in metal alone (release 1.4).
 
 Fixed on the way to this release (records in runs/):
 
@@ -232,15 +297,25 @@ Fixed on the way to this release (records in runs/):
 
 Open:
 
-- The rtl check of ECO 1 (runs full_j, full_m) and of the compact
-  derivative (compact_dev_rtl): 338 registers of the fit and the transform
-  fail through the check's optimised reading of the RTL. Release 1.1's own
-  layout fails in the same way under seeds 3 and 4 and passes with the
-  default draw, so every level's verdict on this check rests on its draw
-  (runs/rtl_check.rst, section 5). Each stands in tb/pending as a 'tool:'
-  row, and the project's whole proof of the final netlist against the
-  patched RTL (make eco1-eqcheck, and eqcheck-final of make compact-checks)
-  stands in.
+- The rtl check of ECO 1 (runs full_j, full_m, and again under sign-off
+  version 1.6d in run rtl_retry_eco1): 338 registers of the fit and the
+  transform fail through the check's optimised reading of the RTL. Release
+  1.1's own layout fails in the same way under seeds 3 and 4 and passes with
+  the default draw, so every level's verdict on this check rests on its
+  draw (runs/rtl_check.rst, section 5). It stands in tb/pending as a
+  'tool:' row, and the project's whole proof of the final netlist against
+  the patched RTL (make eco1-eqcheck) stands in. On the compact base (run
+  base_a) the check passes under 1.6d, and the derivative's row was
+  removed, since the check fails a run with a row that nothing fails under.
+- ECO 2 (release 1.4): a core reset whose first low clk edge falls in the
+  one cycle between a dropping fill's done event and the lite edge that
+  takes it clears the drop record first, so MAP_DONE is set without
+  MAP_DROP. This follows the specification's rule (MAP_DROPPED not zero,
+  which the reset clears), the interface specification states it, and the
+  bench checks it. The read data paths of IRQ_STATUS, IRQ_ENABLE and ID
+  keep +62 ps or more at SS, but the taps load nets of the read
+  multiplexer, and the block's worst setup path moved from +9.9 to +5.8 ps
+  at SS in the ECO stage's report (runs/eco2.rst).
 - Five mutants of the draw survive (three of 30 over all modules, two of 20
   in control logic), and no test at the ports was found that kills them.
   ECO 1's survivor 109 is the release's 108 (the same line and mutation,
@@ -299,9 +374,9 @@ and later stages were not compared.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test of continuous integration (.ci/run): the model's self-check, the release's synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan check, the benches of the release and of ECO 1's copy, and the compact derivative through placement with its floorplan check and early sign-off, so that every landing holds the derivative's outline, utilization and constraints; 15 minutes on 8 threads (ci18), 33 minutes on 4 threads beside a sign-off run (ci17) |
+| `make ci` | the test of continuous integration (.ci/run): the model's self-check, the release's synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan check, the benches of the release, of ECO 1's copy and of ECO 2's copy, and the compact base through placement with its spares, its floorplan check, early sign-off and the spare probes, so that every landing holds the base's outline, utilization, spares and constraints; 15 minutes on 8 threads before ECO 2 (ci18) |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 15 minutes |
-| `make signoff` | release 1.1, then ECO 1, then the digests of their final DEF, then the compact derivative: for each level, the hand-off views, the whole sign-off run and the project's own checks (checks/); about an hour a level on 8 threads; a release run that passed, or an ECO run that ended without failure, is not repeated while its inputs stay the same; `SIGNOFF_FLAGS=--record` (all), `ECO1_SIGNOFF_FLAGS=--record` or `COMPACT_SIGNOFF_FLAGS=--record` (one level) writes runs/signoff.csv |
+| `make signoff` | release 1.1, then ECO 1, then the digests of their final DEF, then the compact base and its digest, then ECO 2: for each level, the hand-off views, the whole sign-off run and the project's own checks (checks/); about an hour a level on 8 threads; a release run that passed, or an ECO run that ended without failure, is not repeated while its inputs stay the same; `SIGNOFF_FLAGS=--record` (all), `ECO1_SIGNOFF_FLAGS=--record` `COMPACT_SIGNOFF_FLAGS=--record` or `ECO2_SIGNOFF_FLAGS=--record` (one level) writes runs/signoff.csv |
 | `make eco1` | ECO 1 on the release's final database: patched copy, its synthesis, the ECO stage and its repair, about 7 minutes |
 | `make eco1-bench` | sign-off's lock, design and bench checks of the patched copy |
 | `make eco1-checks` | the project's checks on the ECO layout, the equivalence run of its netlist against the patched RTL, and the frozen check's except list against both layouts |
@@ -311,7 +386,12 @@ and later stages were not compared.
 | `make compact`, `make compact-gds` | the derivative's layout through the ECO repair stage, and its GDS |
 | `make compact-checks` | the project's checks on the derivative's layout, with its outline against the derivation |
 | `make compact-views`, `make compact-views-readback` | the derivative's views in build/compact/views/ and their read-back |
-| `make check-digests` | release 1.1's and ECO 1's final DEF against flow/release_digests.sha256 |
+| `make check-digests`, `make compact-check-digest` | release 1.1's and ECO 1's final DEF, and the compact base's, against flow/release_digests.sha256 |
+| `make signoff-compact-eco2` | ECO 2 alone: the base if not built, the ECO stage, GDS, views, whole sign-off run and the project's checks |
+| `make eco2` | ECO 2 on the base's final database: the plan, the rewiring of the spares, the routing of the touched nets with every other net held, the splice and the final report, about 5 minutes |
+| `make eco2-bench` | sign-off's lock, design and bench checks of ECO 2's patched copy |
+| `make eco2-checks`, `make eco2-eqcheck` | the project's checks on ECO 2's layout, and the equivalence run of its final netlist against the patched RTL |
+| `make eco2-views`, `make eco2-views-readback` | ECO 2's views in build/eco2/views/ and their read-back |
 | `make rtl-check-runs` | the runs of the rtl check's diagnosis (runs/rtl_check.rst, section 5), about 15 minutes each |
 | `make views` | hand-off views in build/views/: GDS, LEF, Liberty, netlist, SPEF and SDC, about 2 minutes |
 | `make views-readback` | reads every view back in the program that consumes it, about 9 minutes |
@@ -343,7 +423,8 @@ The following table lists the folders.
 | tests/spares/ | bad copies of a placed DEF with spares, which the floorplan check's spare items must fail |
 | tb/ | top-level testbench, its test plan and the pending list of misses (tb/pending) |
 | constraints/ | SDC of the functional and scan shift modes |
-| flow/ | flow settings, floorplan, pins, power grid, scan and the checks; flow/eco1/ for ECO 1, flow/compact/ for the compact derivative's settings and outline |
+| flow/ | flow settings, floorplan, pins, power grid, scan, spare cells and the checks; flow/eco1/ for ECO 1, flow/compact/ for the compact derivative's settings and outline, flow/eco2/ for ECO 2's stage |
+| eco/ | the patches of each ECO on the release sources: eco/stall_cycles/ (ECO 1), eco/map_drop/ (ECO 2, on top of ECO 1's) |
 | signoff/ | sign-off configuration and locked limits |
 | tools/ | the programs of each step, their versions and scripts |
 | checks/ | the project's own sign-off checks and their make include |
