@@ -679,10 +679,10 @@ and is set by every drop. It equals "MAP_DROPPED not zero", because every
 drop is counted until the counter saturates at 0xFFFF, and the counter
 never returns to zero until it is cleared.
 
-The flag is set at the clk edge at which the counter counts the drop. For
-the last word of a fill, that edge also raises map_done, so a drop of the
-last word is recorded when the done event leaves the map store and before
-the register block can take it.
+The flag is set at the clk edge at which the map store drops the word,
+where the counter counts it. For the last word of a fill, that edge also
+raises map_done, so a drop of the last word is recorded when the done event
+leaves the map store and before the register block can take it.
 
 In the register block, bit 4 of IRQ_STATUS holds its value unless a write of
 1 clears it, and is set when the map-done event meets the flag, whatever a

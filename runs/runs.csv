@@ -113,3 +113,6 @@ eco2_f,dce4840 before commit,lanes8 2f22326e240cf218,eco2,-172.2,not read,10.7,n
 eco2_k,dce4840 before commit,lanes8 2f22326e240cf218,eco2,-3.6,not read,10.7,not read,0,not read,not read,decodes among the 40 nets nearest a cluster; read path through a NAND2x1 decode net loaded to 18 fF
 eco2_m,dce4840,lanes8 2f22326e240cf218,eco2,6.2,not read,10.7,not read,0,not read,not read,decodes from cells of size x1 or larger with 150 ps of slack; frozen 13 of 13 and 63 nets rerouted; the sign-off equivalence check failed IRQ_STATUS and IRQ_ENABLE bit 4 on a wrong lite reset tap
 eco2_n,e9ffaf1,lanes8 2f22326e240cf218,eco2,5.8,not read,10.7,not read,0,not read,not read,lite reset from its port's buffer tree: sign-off equivalence passes and the final netlist is proved equal to the patched RTL; every ECO 2 project check passed (floorplan and spares 29 and 7, scan, clock tree, SLVT, stall, IR, reset)
+full_o,dce4840,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,0,0,not read,not read,release 1.1 rebuilt in a clean clone (build empty) at 8 threads by make signoff-release eco1-signoff check-digests: SIGNOFF PASS for yangqin_lom with 29 checks; every project check passed; final DEF matches its recorded digest
+full_p,dce4840,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,not read,not read,ECO 1 in the same call: SIGNOFF OPEN for yangqin_lom_eco1 with 29 passed and rtl open under its 'tool:' row; every project check passed; final DEF matches its recorded digest
+eco2_bench_a,f5027e5,not synthesized,eco2,not read,not read,not read,not read,not read,not read,not read,make eco2-bench in the working build: lock 2 of 2, design 14 of 14, bench 16 of 16 on ECO 2's patched copy, 7.486 cycles per feature

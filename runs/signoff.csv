@@ -13,18 +13,18 @@ yangqin_lom,synth_cells,95633
 yangqin_lom,timed_endpoints,103405
 yangqin_lom,wire_length_um,689679
 yangqin_lom_compact,bench_cycles_per_feature,7.486
-yangqin_lom_compact,cell_area_um2,17755.2
+yangqin_lom_compact,cell_area_um2,17294.8
 yangqin_lom_compact,core_area_um2,37101.1
 yangqin_lom_compact,die_area_um2,38797.5
 yangqin_lom_compact,excepted_endpoints,0
 yangqin_lom_compact,exceptions,1
-yangqin_lom_compact,hold_slack_ns,0.011089
+yangqin_lom_compact,hold_slack_ns,0.0101
 yangqin_lom_compact,period_ns,0.888888
-yangqin_lom_compact,power_mw,89.539
-yangqin_lom_compact,setup_slack_ns,0.008825
+yangqin_lom_compact,power_mw,89.5717
+yangqin_lom_compact,setup_slack_ns,0.009905
 yangqin_lom_compact,synth_cells,96632
-yangqin_lom_compact,timed_endpoints,103573
-yangqin_lom_compact,wire_length_um,665124
+yangqin_lom_compact,timed_endpoints,104035
+yangqin_lom_compact,wire_length_um,648657
 yangqin_lom_eco1,bench_cycles_per_feature,7.486
 yangqin_lom_eco1,cell_area_um2,17145.1
 yangqin_lom_eco1,core_area_um2,44318.8

@@ -62,31 +62,32 @@ runs/eco2.rst.
 ### Compact base: targets and results
 
 The following table compares the targets with the base's results. Sign-off
-figures are from run base_a (the working build at 8 threads, commit
-ae5edd8 with the spares), and the project's checks ran on its layout in the
-same run; its sign-off ended FAIL on the record check alone, because the
-figures recorded for the configuration were release 1.3's (runs/compact_base.rst).
-SRAM timing and power rest on the kit's typical-only views, so those
-figures are estimates.
+figures are from run full_q (a clean clone at commit e9ffaf1, 8 threads,
+**SIGNOFF PASS** for yangqin_lom_compact with 28 checks, figures recorded),
+whose final DEF is byte-identical to that of run base_a in the working
+build, and the project's checks ran on that layout in both runs. SRAM
+timing and power rest on the kit's typical-only views, so those figures are
+estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Outline | release 1.3's, at most 38,800 um² near 1.3:1 | 223.128 x 173.880 um, 38,797.5 um², goals pass | base_a |
-| Spare cells | clusters of the plan's mix, about 20 x 20 um, four in the register region | 77 clusters of 21 cells, 1,617 cells, 202.2 um²; largest distance from a standard cell to a cluster 18.8 um (limit 20); register group of 4 clusters within 3.5 um of the lite_clk registers; every spare flop's clock traced to its port through buffers alone; spare items 7 of 7 on the placed and the final DEF | check-floorplan, check-spares, base_a |
-| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +9.9 ps at SS, +117.0 ps at TT, +171.4 ps at FF; shift mode +5,247.9 ps | base_a |
-| Hold | no miss at any corner, 10 ps kept at FF | WNS +10.1 ps at FF, +31.7 ps at SS | base_a |
-| Insertion delay and skew | at most 350 ps and 80 ps | clk 293.5 ps and 34.6 ps at SS, 195.5 ps and 25.5 ps at FF | check-clock-tree, base_a |
-| Cycles per feature | at most 11 | 7.486 (testbench) | base_a |
-| Standard cells | planned size 96,000 | 96,632 after synthesis, 114,381 placed with taps and spares | base_a |
-| Stall net slack | not negative at SS and FF | every group passes, least setup +13.3 ps at SS | check-stall, base_a |
-| SLVT share | at most 25% | 5.8% (6,672 of 114,381) | check-slvt, base_a |
-| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 3.63 mV (0.52%), VSS 5.49 mV (0.78%) at the workload's activity (estimate) | check-ir, base_a |
-| Power | on the sustained workload | 89.6 mW, 75.6 mW of it in the SRAM macros (estimate) | base_a |
-| Testbench, coverage, mutants | sign-off bars | 16 of 16 bench items; lines 100%, branches 99.8%; mutants 90% caught | base_a |
-| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations; routing, DRC and LVS pass; global route 46 gcell edges over the adjusted capacity by 47 tracks, none over the real tracks | base_a |
-| Scan | 8 to 16 chains, one clock each | 12 chains, 398 to 1,773 flops with the spare flops; every chain returns its pattern | check-scan, base_a |
-| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, base_a |
-| Equivalence | final netlist equal to the RTL | equiv and rtl pass (rtl's random runs cover 1,685 of 60,369 points); the equivalence run of the final netlist against ECO 1's RTL: equivalent | base_a |
+| Outline | release 1.3's, at most 38,800 um² near 1.3:1 | 223.128 x 173.880 um, 38,797.5 um², goals pass | full_q |
+| Spare cells | clusters of the plan's mix, about 20 x 20 um, four in the register region | 77 clusters of 21 cells, 1,617 cells, 202.2 um²; largest distance from a standard cell to a cluster 18.8 um (limit 20); register group of 4 clusters within 3.5 um of the lite_clk registers; every spare flop's clock traced to its port through buffers alone; spare items 7 of 7 on the placed and the final DEF | check-floorplan, check-spares, full_q |
+| Clock | 1.125 GHz at SS, 5% OCV | setup WNS +9.9 ps at SS, +117.0 ps at TT, +171.4 ps at FF; shift mode +5,247.9 ps | full_q, base_a |
+| Hold | no miss at any corner, 10 ps kept at FF | WNS +10.1 ps at FF, +31.7 ps at SS | full_q, base_a |
+| Insertion delay and skew | at most 350 ps and 80 ps | clk 293.5 ps and 34.6 ps at SS, 195.5 ps and 25.5 ps at FF | check-clock-tree, full_q |
+| Cycles per feature | at most 11 | 7.486 (testbench) | full_q, base_a |
+| Standard cells | planned size 96,000 | 96,632 after synthesis, 114,381 placed with taps and spares | full_q, base_a |
+| Stall net slack | not negative at SS and FF | every group passes, least setup +13.3 ps at SS | check-stall, full_q |
+| SLVT share | at most 25% | 5.8% (6,672 of 114,381) | check-slvt, full_q |
+| Static IR drop | at most 2% per rail at assumed SoC M8 straps | VDD 3.63 mV (0.52%), VSS 5.49 mV (0.78%) at the workload's activity (estimate) | check-ir, full_q |
+| Power | on the sustained workload | 89.6 mW, 75.6 mW of it in the SRAM macros (estimate) | full_q, base_a |
+| Testbench, coverage, mutants | sign-off bars | 16 of 16 bench items; lines 100%, branches 99.8%; mutants 90% caught | full_q, base_a |
+| Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations; routing, DRC and LVS pass; global route 46 gcell edges over the adjusted capacity by 47 tracks, none over the real tracks | full_q, base_a |
+| Scan | 8 to 16 chains, one clock each | 12 chains, 398 to 1,773 flops with the spare flops; every chain returns its pattern | check-scan, full_q |
+| Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_q |
+| Equivalence | final netlist equal to the RTL | equiv and rtl pass (rtl's random runs cover 1,685 of 60,369 points); the equivalence run of the final netlist against ECO 1's RTL: equivalent | full_q, base_a |
+| Digest | the base's final DEF fixed once its layout is | sha256 8dad8454e3485579 recorded; make compact-check-digest OK on the clean rebuild | full_q |
 
 ## Release 1.3
 
