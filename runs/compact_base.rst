@@ -92,6 +92,21 @@ stays.
 
 Every project check passed on base_a: outline, floorplan and spares (29
 items), spares on the final DEF (7 items), scan (12 chains), reset, clock
-tree, SLVT, stall slack (+157.3 ps), IR and the equivalence check of the
-final netlist against ECO 1's RTL (equivalent). The final DEF's sha256,
+tree, SLVT, stall slack (least +13.3 ps), IR and the equivalence check of
+the final netlist against ECO 1's RTL (equivalent). The final DEF's sha256,
 8dad8454e3485579, joins the recorded digests.
+
+3. Release run
+==============
+
+Run full_q built the base again in a clean clone at commit e9ffaf1 (build
+folder empty, 8 threads, make -k signoff-compact compact-check-digest
+signoff-compact-eco2 with the figures recorded). Its final DEF is
+byte-identical to base_a's (make compact-check-digest: OK), and the
+sign-off run ended **SIGNOFF PASS** for yangqin_lom_compact with 28
+checks, the record check being not applicable in a recording run. Every
+project check passed again, with the same figures. The views of base_a
+were written and read back (make compact-views-readback, run
+views_base_a): LEF pins, GDS cells and every port group of the test top
+within 5 ps of the flat block, the flat block within 3 ps of the recorded
+sign-off figures (setup 9.9 against 9.9 ps, hold 10.1 against 10.1 ps).

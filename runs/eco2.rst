@@ -212,3 +212,62 @@ list; the 31 new nets of the change had none):
 After the ECO every touched net is wired on M1 to M4 alone, and no other
 net of the base changed: the comparison of the two final DEF's NETS
 sections found differences in the 63 touched nets only.
+
+5. Against the base
+===================
+
+The following table compares ECO 2's release run (full_r, clean clone at
+e9ffaf1) with the base's (full_q). Both final DEF are byte-identical to
+those of the working build's runs (eco2_n and base_a).
+
+================================  ====================  ====================
+Figure                            Base (full_q)         ECO 2 (full_r)
+================================  ====================  ====================
+Verdict                           SIGNOFF PASS, 28      SIGNOFF PASS, 29
+Cells added, removed, resized,    (start)               0, 0, 0, 0
+moved
+Nets rerouted                     (start)               63
+Synthesized cells (reference)     96,632                96,817
+Placed cells                      114,381               114,381
+Cell area                         17,294.8 um²          17,294.8 um²
+Wire length                       648,656.7 um          650,055.2 um
+Wire on M5, M6, M7                109,010.5, 82,545.5,  the same
+                                  25,098.4 um
+Vias                              1,118,317             1,119,074
+Setup slack at SS                 +9.9 ps               +6.1 ps
+Hold slack at FF                  +10.1 ps              +10.1 ps
+Power                             89.57 mW              89.58 mW
+Static IR drop, workload          0.52% and 0.78%       0.52% and 0.78%
+SLVT share                        5.8%                  5.8%
+DRC, router violations            0, 0                  0, 0
+================================  ====================  ====================
+
+The frozen check of full_r:
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 385 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS yangqin_lom_compact_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutant check's survivors are the release's (9, 18, 22, 91 and 109),
+none of them in ECO 2's lines; the bench's own mutants of the patch's lines
+(38) were all killed.
+
+6. Open and not checked
+=======================
+
+- A core reset in the one clk cycle between a dropping fill's done event and
+  the lite edge that takes it clears the drop record first, so MAP_DONE is
+  set without MAP_DROP. The specification's rule (MAP_DROPPED not zero) and
+  the interface specification state it, and the bench checks it.
+- The plan takes nets by their function over sampled vectors; only the
+  equivalence checks prove the result, as eco2_m showed. A later change on
+  this base should be run through both before its layout is trusted.
+- The read path of IRQ_STATUS, IRQ_ENABLE and ID keeps +62 ps. The block's
+  worst setup slack at SS went from +9.9 ps (the fit's covariance in the
+  base) to +6.1 ps, on a path of the accumulator's multiplier 4, which the
+  ECO does not touch; the cause was not traced further than the changed
+  extraction around the new wires.
+- The spare check cannot read dont_touch from a DEF; the insertion script
+  sets it on the spare gates and ties.

@@ -116,3 +116,6 @@ eco2_n,e9ffaf1,lanes8 2f22326e240cf218,eco2,5.8,not read,10.7,not read,0,not rea
 full_o,dce4840,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,0,0,not read,not read,release 1.1 rebuilt in a clean clone (build empty) at 8 threads by make signoff-release eco1-signoff check-digests: SIGNOFF PASS for yangqin_lom with 29 checks; every project check passed; final DEF matches its recorded digest
 full_p,dce4840,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,0,0,not read,not read,ECO 1 in the same call: SIGNOFF OPEN for yangqin_lom_eco1 with 29 passed and rtl open under its 'tool:' row; every project check passed; final DEF matches its recorded digest
 eco2_bench_a,f5027e5,not synthesized,eco2,not read,not read,not read,not read,not read,not read,not read,make eco2-bench in the working build: lock 2 of 2, design 14 of 14, bench 16 of 16 on ECO 2's patched copy, 7.486 cycles per feature
+full_q,e9ffaf1,lanes8 2f22326e240cf218,compact,9.9,0.0,10.1,46 edges by 47 tracks over adjusted capacity,0,17294.8,69.8,compact base rebuilt in a clean clone at 8 threads by make -k signoff-compact compact-check-digest signoff-compact-eco2 with figures recorded: final DEF byte-identical to base_a's (digest OK); SIGNOFF PASS for yangqin_lom_compact with 28 checks; every project check passed
+full_r,e9ffaf1,lanes8 2f22326e240cf218,eco2,6.1,0.0,10.1,not read,0,17294.8,69.8,ECO 2 in the same call: final DEF byte-identical to eco2_n's; SIGNOFF PASS for yangqin_lom_compact_eco2 with 29 checks; frozen 13 of 13 with M5 to M7 and V4 to V6 held; 0 cells added removed resized or moved; 63 nets rerouted; figures recorded
+views_base_a,1fe668c,lanes8 2f22326e240cf218,compact,9.9,not read,10.1,not read,not read,not read,not read,make compact-views-readback on base_a's layout after full_q recorded: pass; every port group within 5 ps of the flat block; flat block equal to the recorded sign-off figures

@@ -25,6 +25,19 @@ yangqin_lom_compact,setup_slack_ns,0.009905
 yangqin_lom_compact,synth_cells,96632
 yangqin_lom_compact,timed_endpoints,104035
 yangqin_lom_compact,wire_length_um,648657
+yangqin_lom_compact_eco2,bench_cycles_per_feature,7.486
+yangqin_lom_compact_eco2,cell_area_um2,17294.8
+yangqin_lom_compact_eco2,core_area_um2,37101.1
+yangqin_lom_compact_eco2,die_area_um2,38797.5
+yangqin_lom_compact_eco2,excepted_endpoints,0
+yangqin_lom_compact_eco2,exceptions,1
+yangqin_lom_compact_eco2,hold_slack_ns,0.0101
+yangqin_lom_compact_eco2,period_ns,0.888888
+yangqin_lom_compact_eco2,power_mw,89.5751
+yangqin_lom_compact_eco2,setup_slack_ns,0.006071
+yangqin_lom_compact_eco2,synth_cells,96817
+yangqin_lom_compact_eco2,timed_endpoints,104041
+yangqin_lom_compact_eco2,wire_length_um,650055
 yangqin_lom_eco1,bench_cycles_per_feature,7.486
 yangqin_lom_eco1,cell_area_um2,17145.1
 yangqin_lom_eco1,core_area_um2,44318.8

@@ -59,6 +59,30 @@ configuration, signoff/yangqin_lom_compact_eco2.toml, includes the locked
 compact limits and holds the base in a [frozen] table. The record is
 runs/eco2.rst.
 
+**Release 1.4 is not signed off, because ECO 1 is open on its rtl 'tool:'
+row; release 1.1, the compact base and ECO 2 end SIGNOFF PASS.** The
+release run was `make signoff` at 8 threads in clean clones of this machine
+(empty build folders), in two parts, since its first part was started while
+ECO 2's files were still being written:
+
+- `make signoff-release eco1-signoff check-digests` at commit dce4840:
+  release 1.1 (run full_o) **SIGNOFF PASS** for yangqin_lom with 29 checks;
+  ECO 1 (run full_p) **SIGNOFF OPEN** for yangqin_lom_eco1 with 29 passed
+  and the rtl check open under its 'tool:' row; every project check passed
+  on both; both final DEF match their recorded digests.
+- `make -k signoff-compact compact-check-digest signoff-compact-eco2` with
+  the figures recorded, at commit e9ffaf1: the compact base (run full_q)
+  **SIGNOFF PASS** for yangqin_lom_compact with 28 checks, its final DEF
+  byte-identical to base_a's and matching its recorded digest; ECO 2 (run
+  full_r) **SIGNOFF PASS** for yangqin_lom_compact_eco2 with 29 checks,
+  frozen check 13 of 13 with M5 to M7 and the vias above M4 held, 63 nets
+  rerouted and no cell added, removed, resized or moved; every project
+  check passed on both.
+
+The commits between dce4840 and e9ffaf1 change ECO 2's files alone, which
+the keys of release 1.1 and ECO 1 do not read, and the later commits change
+documents, CI and the tools' README alone.
+
 ### Compact base: targets and results
 
 The following table compares the targets with the base's results. Sign-off
@@ -88,6 +112,27 @@ estimates.
 | Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_q |
 | Equivalence | final netlist equal to the RTL | equiv and rtl pass (rtl's random runs cover 1,685 of 60,369 points); the equivalence run of the final netlist against ECO 1's RTL: equivalent | full_q, base_a |
 | Digest | the base's final DEF fixed once its layout is | sha256 8dad8454e3485579 recorded; make compact-check-digest OK on the clean rebuild | full_q |
+
+### ECO 2: targets and results
+
+The following table compares ECO 2's targets with its results. Sign-off
+figures are from run full_r (clean clone at e9ffaf1, 8 threads), whose
+final DEF is byte-identical to that of run eco2_n in the working build; the
+project's checks and the views' read-back ran on that layout (eco2_n).
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Metal only | no cell added, removed, moved or resized; base layers, placement, ports, pins, pin order, outline and clock tree kept | frozen 13 of 13: cells_added, cells_removed, cells_resized, cells_moved 0 | full_r |
+| Held layers | M5, M6, M7 and the vias above M4 as in the base | held; every touched net wired on M1 to M4 in the base and after the ECO, and no other net's wiring changed; wire on M5, M6 and M7 109,010.5, 82,545.5 and 25,098.4 um in both | full_r, eco2_n |
+| Nets rerouted | at most 500 | 63 (32 nets of the base, 31 new) | full_r |
+| Spares | of the base, the nearest of each master, the two new flops lite_clk spares of the register region | 31 gates and 3 flip-flops: IRQ_STATUS[4] and IRQ_ENABLE[4] on spare_c02, the drop flag on spare_c43 beside the map store; list in runs/eco2.rst | eco2_n |
+| Function | ID 0x4C4F4D02, IRQ_STATUS bit 4 MAP_DROP, IRQ_ENABLE bit 4 (interface specification, section 6) | bench 16 of 16 items, every case of the plan on the RTL; gatesim 24 of 24 on the netlists; 38 mutants of the patch's lines all killed | full_r, eco2_bench_a |
+| Clock | 1.125 GHz at SS, 5% OCV, 3 ps kept | setup WNS +6.1 ps at SS (base +9.9), +116.7 ps at TT, +170.7 ps at FF; shift mode +5,176.0 ps; read data of IRQ_STATUS, IRQ_ENABLE and ID +62 ps or more at SS | full_r |
+| Hold | 10 ps kept at FF | WNS +10.1 ps at FF, +31.7 ps at SS, as the base | full_r |
+| Equivalence | final netlist equal to the patched RTL | equiv and rtl pass (rtl's random runs cover 1,678 of 60,375 points); the equivalence run of the final netlist against the patched RTL: equivalent | full_r, eco2_n |
+| Project checks | as on the base | floorplan and spares 29 and 7 of 7, scan, reset, clock tree, SLVT 5.8%, stall, IR (VDD 0.52%, VSS 0.78%) pass | eco2_n, full_r |
+| Power | on the sustained workload | 89.6 mW (estimate) | full_r |
+| Routing and DRC | as the base | 0 router violations; routing, DRC and LVS pass | full_r |
 
 ## Release 1.3
 
@@ -315,8 +360,9 @@ Open:
   which the reset clears), the interface specification states it, and the
   bench checks it. The read data paths of IRQ_STATUS, IRQ_ENABLE and ID
   keep +62 ps or more at SS, but the taps load nets of the read
-  multiplexer, and the block's worst setup path moved from +9.9 to +5.8 ps
-  at SS in the ECO stage's report (runs/eco2.rst).
+  multiplexer, and the block's worst setup slack at SS went from +9.9 ps
+  (full_q) to +6.1 ps (full_r), still above the 3 ps kept
+  (runs/eco2.rst).
 - Five mutants of the draw survive (three of 30 over all modules, two of 20
   in control logic), and no test at the ports was found that kills them.
   ECO 1's survivor 109 is the release's 108 (the same line and mutation,
@@ -351,8 +397,9 @@ Open:
 
 The run records are in runs/, runs/runs.csv holds the table of runs, and
 runs/signoff.csv holds the figures of run full_e for yangqin_lom, of run
-full_j for yangqin_lom_eco1 and of run full_n for yangqin_lom_compact,
-written by the sign-off command with --record.
+full_j for yangqin_lom_eco1, of run full_q for yangqin_lom_compact (the
+base with spares) and of run full_r for yangqin_lom_compact_eco2, written
+by the sign-off command with --record.
 
 ## 3. Use
 
