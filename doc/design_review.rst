@@ -365,7 +365,7 @@ The following table gives the last result of each cover, from release 1.1
 (commit 9fafbad) for R1 to S3, from release 1.2 (run full_j) for R12 to
 R16, and from release 1.3 (the derivative's runs and the rebuilds full_k
 and full_l) for R17 to R19, and from release 1.4 (the base's run base_a, ECO 2's
-stage eco2_n and its bench run eco2_bench_a) for R20 to R24. The testbench runs are those of the sign-off bench check of
+stage eco2_n, its bench run eco2_bench_a and the release run full_r) for R20 to R24. The testbench runs are those of the sign-off bench check of
 the whole run full_e (12 of 12 runs passed); the layout checks ran on the
 layout of full_e; the model figures come from
 ``python3 model/lom_model.py cycles tests/cases/workload``.
@@ -422,8 +422,8 @@ R19    make check-digests                               pass on both rebuilt fin
                                                         fails on a DEF with one line added (digest_probe);
                                                         ECO 1's frozen figures as in full_j (full_l)
 R20    [frozen] with M5 to M7 and V4 to V6 held on      pass: 13 of 13 items, 0 cells added, removed,
-       ECO 2's layout; the stage's touched nets         resized or moved, 63 nets rerouted; every touched
-                                                        net on M1 to M4 before and after (eco2_n,
+       ECO 2's layout; the stage's touched nets         resized or moved, 63 nets rerouted (full_r); every
+                                                        touched net on M1 to M4 before and after (eco2_n,
                                                         runs/eco2.rst, section 4)
 R21    spare check, spare clocks; bench case of the     pass: 154 of 154 spare flops on their port through
        event on an idle bus                             buffers (base_a, eco2_n); fails on a spare flop
@@ -432,6 +432,6 @@ R21    spare check, spare clocks; bench case of the     pass: 154 of 154 spare f
 R22    spare check, count, clusters and area            pass: 77 clusters of 21 cells, 202.2 um² (base_a)
 R23    bench case, MAP_DONE left set across fills       pass: four fills, bit 4 cleared alone between them
                                                         (eco2_bench_a)
-R24    bench case, only the last word dropped           pass on the RTL (eco2_bench_a); on the netlists in
-                                                        the sign-off gatesim check of ECO 2's run
+R24    bench case, only the last word dropped           pass on the RTL (eco2_bench_a, full_r bench); on
+                                                        the netlists, gatesim 24 of 24 items (full_r)
 =====  ===============================================  ===================================================

@@ -464,3 +464,14 @@ Bits 7:0 of ID give the metal revision. Release 1.1 and releases 1.2 and
 that reads ID can tell whether IRQ_STATUS bit 4 (MAP_DROP) and IRQ_ENABLE
 bit 4 exist. The register changes of ECO 2 stand in the interface
 specification, section 6.
+
+14.4 Views of ECO 2
+-------------------
+
+``make eco2-views`` writes ECO 2's views, named as in section 1, into
+build/eco2/views/, and ``make eco2-views-readback`` reads them back as in
+section 10.5. The pins, outline and supply of ECO 2 are the base's. Its
+views read back with every port group of the test top within 5 ps of the
+flat block, and the flat block at the recorded sign-off figures (setup
++6.1 ps at SS, hold +10.1 ps at FF; run views_eco2_n on the layout of
+full_r).

@@ -133,6 +133,7 @@ project's checks and the views' read-back ran on that layout (eco2_n).
 | Project checks | as on the base | floorplan and spares 29 and 7 of 7, scan, reset, clock tree, SLVT 5.8%, stall, IR (VDD 0.52%, VSS 0.78%) pass | eco2_n, full_r |
 | Power | on the sustained workload | 89.6 mW (estimate) | full_r |
 | Routing and DRC | as the base | 0 router violations; routing, DRC and LVS pass | full_r |
+| Hand-off views | written and read back | LEF pins and GDS cells clean; every port group of the top within 5 ps of the flat block; the flat block at the recorded figures (setup 6.1, hold 10.1 ps) | views_eco2_n |
 
 ## Release 1.3
 
