@@ -120,3 +120,4 @@ full_q,e9ffaf1,lanes8 2f22326e240cf218,compact,9.9,0.0,10.1,46 edges by 47 track
 full_r,e9ffaf1,lanes8 2f22326e240cf218,eco2,6.1,0.0,10.1,not read,0,17294.8,69.8,ECO 2 in the same call: final DEF byte-identical to eco2_n's; SIGNOFF PASS for yangqin_lom_compact_eco2 with 29 checks; frozen 13 of 13 with M5 to M7 and V4 to V6 held; 0 cells added removed resized or moved; 63 nets rerouted; figures recorded
 views_base_a,1fe668c,lanes8 2f22326e240cf218,compact,9.9,not read,10.1,not read,not read,not read,not read,make compact-views-readback on base_a's layout after full_q recorded: pass; every port group within 5 ps of the flat block; flat block equal to the recorded sign-off figures
 views_eco2_n,2db0426,lanes8 2f22326e240cf218,eco2,6.1,not read,10.1,not read,not read,not read,not read,make eco2-views-readback on eco2_n's layout after full_r recorded: pass; every port group within 5 ps of the flat block; flat block equal to the recorded sign-off figures
+ci19,4bd2a57,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads beside the end of the release run: 13 passed and 0 failed in 18 minutes (benches of the release and of ECO 1's and ECO 2's copies; the compact base through placement with its spares; the spare probes)

@@ -423,7 +423,7 @@ and later stages were not compared.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test of continuous integration (.ci/run): the model's self-check, the release's synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan check, the benches of the release, of ECO 1's copy and of ECO 2's copy, and the compact base through placement with its spares, its floorplan check, early sign-off and the spare probes, so that every landing holds the base's outline, utilization, spares and constraints; 15 minutes on 8 threads before ECO 2 (ci18). ECO 2's bench now follows ECO 1's on the same share of threads, and the compact steps wait for both benches, so CI takes longer; it was not timed again before this landing |
+| `make ci` | the test of continuous integration (.ci/run): the model's self-check, the release's synthesis, placement, equivalence of the placed netlist, early sign-off and floorplan check, the benches of the release, of ECO 1's copy and of ECO 2's copy, and the compact base through placement with its spares, its floorplan check, early sign-off and the spare probes, so that every landing holds the base's outline, utilization, spares and constraints; 18 minutes on 8 threads on a clean clone with an empty HOME (ci19, 13 passed), against 15 before ECO 2 (ci18): ECO 2's bench follows ECO 1's on the same share of threads, and the compact steps wait for both benches |
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS, about 15 minutes |
 | `make signoff` | release 1.1, then ECO 1, then the digests of their final DEF, then the compact base and its digest, then ECO 2: for each level, the hand-off views, the whole sign-off run and the project's own checks (checks/); about an hour a level on 8 threads; a release run that passed, or an ECO run that ended without failure, is not repeated while its inputs stay the same; `SIGNOFF_FLAGS=--record` (all), `ECO1_SIGNOFF_FLAGS=--record` `COMPACT_SIGNOFF_FLAGS=--record` or `ECO2_SIGNOFF_FLAGS=--record` (one level) writes runs/signoff.csv |
 | `make eco1` | ECO 1 on the release's final database: patched copy, its synthesis, the ECO stage and its repair, about 7 minutes |
