@@ -122,10 +122,10 @@ EQUIV_PLACED := $(EQUIV_DIR)/placed/stamp.$(call content_key,,$(EQUIV_KEY) $(FLO
 EQUIV_SYNTH  := $(EQUIV_DIR)/synth/stamp.$(call content_key,,$(EQUIV_KEY) $(SYNTH_KEY))
 EQUIV_FINAL  := $(EQUIV_DIR)/final/stamp.$(call content_key,,$(EQUIV_KEY) $(FLOW_KEY_eco))
 
-.PHONY: eqcheck eqcheck-synth eqcheck-final
-eqcheck: $(EQUIV_PLACED)
-eqcheck-synth: $(EQUIV_SYNTH)
-eqcheck-final: $(EQUIV_FINAL)
+.PHONY: equivalence equivalence-synth equivalence-final
+equivalence: $(EQUIV_PLACED)
+equivalence-synth: $(EQUIV_SYNTH)
+equivalence-final: $(EQUIV_FINAL)
 
 $(EQUIV_PLACED): | $(call flow_stamp,place)
 	mkdir -p $(EQUIV_DIR)
@@ -153,7 +153,7 @@ $(EQUIV_SYNTH): | $(SYNTH_STAMP)
 
 # A survivor of the sign-off mutant check is written into a copy of the RTL,
 # which is proved equal to the synthesized netlist from a reset. With the
-# netlist proved equal to the RTL (eqcheck-synth), a pass shows that the
+# netlist proved equal to the RTL (equivalence-synth), a pass shows that the
 # mutant is equivalent. Mutant 107 is caught by the bench, and its proof
 # must fail.
 include tools/mutants.mk
@@ -206,7 +206,7 @@ bench:
 # Every target named here must exist, so a check that is missing fails.
 include checks/checks.mk
 SIGNOFF_CHECKS ?= check-placed check-floorplan check-scan check-reset check-clock-tree check-slvt check-stall check-ir \
-                  eqcheck-final
+                  equivalence-final
 
 # Hand-off views, written from the final layout before the run
 include flow/views.mk
@@ -283,7 +283,7 @@ ci:
 
 .PHONY: help keys clean
 help:
-	@echo "targets: synth units floorplan place cts route final eco gds eqcheck eqcheck-synth eqcheck-final mutant-proofs"
+	@echo "targets: synth units floorplan place cts route final eco gds equivalence equivalence-synth equivalence-final mutant-proofs"
 	@echo "         mutant-attempts-match mutant-attempts-fit"
 	@echo "         bench early check-placed check-floorplan check-spares check-spares-probes placed-image routed-image"
 	@echo "         views views-readback"

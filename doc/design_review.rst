@@ -213,7 +213,7 @@ cover.
      - The clock net is found by tracing its drivers back to the clk port
        through buffers alone, and the flops join the nearest chain whose
        flops are all clocked by clk.
-     - equivalence of the ECO netlist with the patched RTL (eqcheck-final),
+     - equivalence of the ECO netlist with the patched RTL (equivalence-final),
        the scan check (one clock per chain, every chain shifts its pattern)
        and the exact count against the model in every testbench pass
    * - R15
@@ -405,7 +405,7 @@ R13    check-clock-tree, sign-off clocks                pass: clk 314.8 ps / 45.
                                                         29.6 ps at FF, counter flops at 292 to 295 ps
                                                         inside the release's 287 to 316 ps (stage
                                                         estimate); clocks 16 of 16 (full_j)
-R14    make eco1-eqcheck, check-scan, every bench pass  pass: equivalent, 12 chains of one clock each,
+R14    make eco1-equivalence, check-scan, every bench pass  pass: equivalent, 12 chains of one clock each,
                                                         exact count in every pass (full_j)
 R15    test=map_full, check-stall                       pass: stall setup +16.4 ps at SS (full_j)
 R16    test=lite_reset                                  pass, with the exact count at a cancel in the

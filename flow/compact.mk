@@ -30,7 +30,7 @@ COMPACT_SPARE_LIMITS := --setting SPARE_REACH=20 --setting SPARE_REGISTER_REACH=
 
 # The project's checks of the derivative's layout, as the release's
 COMPACT_CHECKS ?= compact-outline check-floorplan check-spares check-scan check-reset check-clock-tree check-slvt check-stall \
-                  check-ir eqcheck-final
+                  check-ir equivalence-final
 
 # ----------------------------------------------------------------------------
 # Layout

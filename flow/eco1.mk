@@ -175,7 +175,7 @@ ECO1_LAYOUT_VARS = ECO_RESULTS=$(ECO1_RESULTS) ECO_LOGS=$(ECO1_LOGS) FINAL_SPEF=
 
 ECO1_CHECKS := eco1-except check-floorplan check-scan check-clock-tree check-slvt check-stall check-ir
 
-.PHONY: eco1-checks eco1-eqcheck eco1-views eco1-views-readback
+.PHONY: eco1-checks eco1-equivalence eco1-views eco1-views-readback
 eco1-checks: eco1
 	status=0; \
 	 for check in $(ECO1_CHECKS); do \
@@ -183,14 +183,14 @@ eco1-checks: eco1
 	 done; \
 	 $(MAKE) --no-print-directory check-reset $(ECO1_LAYOUT_VARS) RTL_FILES="$(ECO1_RTL_FILES)" \
 	   || { echo "eco1-checks: check-reset failed"; status=1; }; \
-	 $(MAKE) --no-print-directory eco1-eqcheck || { echo "eco1-checks: eco1-eqcheck failed"; status=1; }; \
+	 $(MAKE) --no-print-directory eco1-equivalence || { echo "eco1-checks: eco1-equivalence failed"; status=1; }; \
 	 exit $$status
 
 # The ECO's final netlist against the patched RTL, with the hints of the
 # copy's synthesis
 ECO1_EQUIV_DIR := $(ECO1_DIR)/equiv
 
-eco1-eqcheck:
+eco1-equivalence:
 	rm -rf $(ECO1_EQUIV_DIR) && mkdir -p $(ECO1_EQUIV_DIR)
 	printf '%s\n' $(abspath $(ECO1_RTL_FILES)) > $(ECO1_EQUIV_DIR)/rtl.f
 	$(call equiv_run,$(ECO1_EQUIV_DIR)/final,$(abspath $(ECO1_RESULTS)/6_final.v),$(abspath $(ECO1_SYNTH_DIR)/hints),$(abspath $(ECO1_EQUIV_DIR)/rtl.f))

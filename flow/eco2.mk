@@ -160,7 +160,7 @@ ECO2_LAYOUT_VARS = ECO_RESULTS=$(ECO2_RESULTS) ECO_LOGS=$(ECO2_LOGS) FINAL_SPEF=
 
 ECO2_CHECKS := check-floorplan check-spares check-scan check-clock-tree check-slvt check-stall check-ir
 
-.PHONY: eco2-checks eco2-checks-stage eco2-eqcheck eco2-eqcheck-stage eco2-views eco2-views-stage \
+.PHONY: eco2-checks eco2-checks-stage eco2-equivalence eco2-equivalence-stage eco2-views eco2-views-stage \
         eco2-views-readback eco2-views-readback-stage
 eco2-checks: eco2 eco2-synth
 	@$(ECO2_MAKE) eco2-checks-stage
@@ -172,7 +172,7 @@ eco2-checks-stage:
 	 done; \
 	 $(MAKE) --no-print-directory check-reset $(ECO2_LAYOUT_VARS) RTL_FILES="$(ECO2_RTL_FILES)" \
 	   || { echo "eco2-checks: check-reset failed"; status=1; }; \
-	 $(MAKE) --no-print-directory eco2-eqcheck-stage || { echo "eco2-checks: eco2-eqcheck failed"; status=1; }; \
+	 $(MAKE) --no-print-directory eco2-equivalence-stage || { echo "eco2-checks: eco2-equivalence failed"; status=1; }; \
 	 exit $$status
 
 # The ECO's final netlist against the patched RTL, with the hints of the
@@ -182,10 +182,10 @@ eco2-checks-stage:
 # them; only instance names differ from the final netlist.
 ECO2_EQUIV_DIR := $(ECO2_DIR)/equiv
 
-eco2-eqcheck: eco2 eco2-synth
-	@$(ECO2_MAKE) eco2-eqcheck-stage
+eco2-equivalence: eco2 eco2-synth
+	@$(ECO2_MAKE) eco2-equivalence-stage
 
-eco2-eqcheck-stage:
+eco2-equivalence-stage:
 	rm -rf $(ECO2_EQUIV_DIR) && mkdir -p $(ECO2_EQUIV_DIR)
 	printf '%s\n' $(abspath $(ECO2_RTL_FILES)) > $(ECO2_EQUIV_DIR)/rtl.f
 	python3 flow/eco2/names.py --netlist $(ECO2_RESULTS)/6_final.v --reference $(ECO2_SYNTH_DIR)/$(TOP).v \

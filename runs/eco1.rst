@@ -291,7 +291,7 @@ open with most draws was not found: the only logic that differs from
 release 1.1 is the ECO's counter, read multiplexer and stall copy, and the
 check's files do not name the points that made it change reading. The item
 stands in the open list as a 'tool:' row. The equivalence checker's run of
-the final netlist against the patched RTL (make eco1-eqcheck, part of make
+the final netlist against the patched RTL (make eco1-equivalence, part of make
 signoff) stands in for it. It found the two equivalent in runs full_g,
 full_h and full_j, with registers free rather than paired one to one and
 scan_en held at 0.

@@ -147,7 +147,7 @@ netlist failed on annotation:
 
 .. code-block:: text
 
-   FAIL  match  447106 pins annotated from /work/wt_ir/build/checks/activity/match.saif, 6411 left without activity
+   FAIL  match  447106 pins annotated from build/checks/activity/match.saif, 6411 left without activity
 
 6. Not checked
 ==============

@@ -128,7 +128,7 @@ Run mut_attempt_91 is
 .. code-block:: sh
 
    make -f Makefile -f tests/mutants/match.mk mutant-attempts-match \
-     BUILD=/var/cache/mut_match_build \
+     BUILD=build/mut_match \
      MUTANT_ATTEMPT_JOBS="lane91 lane91_wrong stale91 stale91_wrong flow91 flow91_wrong"
 
 on commit ee9fd8b with the harnesses of this record, one job at a time

@@ -65,7 +65,7 @@ eco1_g,0c0e9a3,lanes8 2f22326e240cf218,eco1,8.9,0.0,7.0,0,0,not read,not read,EC
 eco1_h,c7013f9,lanes8 2f22326e240cf218,eco1,9.1,0.0,7.6,0,0,not read,not read,ECO 1: moved loads kept off the ECO's own buffers; sign-off frozen and structure pass; sign-off slack +9.4 ps SS and +5.9 ps FF (partial run dev_b)
 full_f,0c0e9a3,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,0,0,17089.9,58.0,release 1.1 rebuilt in a clean clone by make signoff-release at 8 threads in 110 minutes: final DEF byte-identical to full_e's (sha256 eb7b6769db06bacc); SIGNOFF PASS with 29 checks; every project check passed
 ci12,4ff92a1,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME: 8 passed and 0 failed in 15 minutes; the ECO copy's lock design and bench checks passed (bench 16 of 16)
-full_g,a127a20,lanes8 2f22326e240cf218,eco1,9.4,0.0,7.8,0,0,17145.5,not read,release 1.2 ECO 1 in the clone of full_f by make signoff ECO1_SIGNOFF_FLAGS=--record (release run skipped by its stamp); SIGNOFF FAIL for yangqin_lom_eco1: 27 passed; clocks failed (91.9 ps clock slew at TT on the 32 counter flops behind a BUFx2 leaf) and rtl failed (338 registers differ in random runs through unpaired fit and transform registers); every project check passed; eqcheck EQUIVALENT (runs/eco1.rst)
+full_g,a127a20,lanes8 2f22326e240cf218,eco1,9.4,0.0,7.8,0,0,17145.5,not read,release 1.2 ECO 1 in the clone of full_f by make signoff ECO1_SIGNOFF_FLAGS=--record (release run skipped by its stamp); SIGNOFF FAIL for yangqin_lom_eco1: 27 passed; clocks failed (91.9 ps clock slew at TT on the 32 counter flops behind a BUFx2 leaf) and rtl failed (338 registers differ in random runs through unpaired fit and transform registers); every project check passed; the equivalence check proved the final netlist equivalent (runs/eco1.rst)
 views_g,a127a20,lanes8 2f22326e240cf218,eco1,9.7,not read,7.8,not read,not read,not read,not read,ECO 1 views read back on the layout of full_g: pass; every port group within 5 ps of the flat block; flat block within 3 ps of sign-off
 eco1_i,9347554,lanes8 2f22326e240cf218,eco1,6.7,0.0,7.6,0,0,not read,not read,ECO 1 with the leaf buffer sized for slew (BUFx4f) in the working build; partial sign-off dev_c passed frozen structure parasitics electrical slack and clocks (clock slew 52.8 ps); every project check passed; no whole sign-off run
 full_h,a2a151e,lanes8 2f22326e240cf218,eco1,6.7,0.0,7.6,0,0,17145.8,not read,release 1.2 ECO 1 with the BUFx4f leaf in the clone of full_f by make signoff ECO1_SIGNOFF_FLAGS=--record (release run skipped by its stamp); ECO DEF byte-identical to eco1_i's; SIGNOFF FAIL for yangqin_lom_eco1: 27 passed; every clock item passed and only the stale open row of the slew miss failed; rtl open; every project check passed; clk skew 54.8 ps at SS with the counter flops 12 ps ahead of the release's spread (runs/eco1.rst)

@@ -230,7 +230,7 @@ check-stall         worst setup +13.0 ps and hold +106.2 ps at SS, setup
                     +179.7 ps and hold +38.7 ps at FF
 check-ir            workload: VDD 6.09 mV (0.87%, map phase), VSS 5.30 mV
                     (0.76%, match phase); uniform 0.1, not judged: 4.38%, 3.33%
-eqcheck-final       EQUIVALENT (every RTL x free)
+equivalence-final       EQUIVALENT (every RTL x free)
 ==================  ===========================================================
 
 5. Release 1.1 (run full_e)
@@ -299,5 +299,5 @@ check-stall         worst setup +14.8 ps and hold +123.8 ps at SS, setup
                     +180.9 ps and hold +34.9 ps at FF
 check-ir            workload: VDD 6.09 mV (0.87%, map phase), VSS 5.31 mV
                     (0.76%, match phase); uniform 0.1, not judged: 4.51%, 3.24%
-eqcheck-final       EQUIVALENT (every RTL x free)
+equivalence-final       EQUIVALENT (every RTL x free)
 ==================  ===========================================================

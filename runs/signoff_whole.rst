@@ -196,7 +196,7 @@ RTL again optimised and found no partner there for registers that the final
 netlist holds under their RTL names, such as u_fit.u_unit.product. The
 registers of the final netlist are the RTL's, and the sign-off equiv check
 passed. The equivalence checker proved the final netlist equal to the RTL
-with every RTL x taken as free (``make eqcheck-final``, 45 s), and that
+with every RTL x taken as free (``make equivalence-final``, 45 s), and that
 proof stands in. The miss stands in tb/pending as a fault of the command.
 With that row, run rtl_retry (``--only lock,rtl``, 4 threads, on the same
 layout with nothing else running) failed in the same way on the same 338

@@ -257,7 +257,7 @@ ECO1_SIGNOFF_FLAGS=--record` in one clean clone ended as follows:
   On the same files it passes with another draw (--seed 2) and fails with
   the default one and seeds 3 and 4. It stands in tb/pending as a 'tool:'
   row, and the project's equivalence run of the final netlist against the
-  patched RTL (make eco1-eqcheck, a whole proof) stands in for it: it found
+  patched RTL (make eco1-equivalence, a whole proof) stands in for it: it found
   the two equivalent (runs/eco1.rst, section 5).
 - Earlier runs of the ECO: full_g (commit a127a20) failed the clock slew
   bar behind a BUFx2 leaf buffer; full_h (commit a2a151e, BUFx4f) passed
@@ -308,7 +308,7 @@ so those figures are estimates.
 | Reset | no control output unknown after reset | 14 of 14 known from cycle 5 | check-reset, full_j |
 | Routing and DRC | no router violation, no DRC class beyond a stock block's | 0 router violations; routing, parasitics, DRC (95 of 475 windows) and LVS (traced) pass | full_j |
 | Testbench, coverage, mutants | sign-off bars | 12 of 12 runs with STALL_CYCLES checked after every pass and exactly at a lite reset cancel; lines 100%, branches 99.8%; 27 of 30 and 18 of 20 mutants caught | full_j |
-| Equivalence | final netlist equal to the RTL | equiv (with the copy's synthesis) pass; **rtl open** ('tool:' row: fails through the check's optimised reading, passes the same files with --seed 2); the equivalence run of the final netlist against the patched RTL (make eco1-eqcheck): equivalent | full_j |
+| Equivalence | final netlist equal to the RTL | equiv (with the copy's synthesis) pass; **rtl open** ('tool:' row: fails through the check's optimised reading, passes the same files with --seed 2); the equivalence run of the final netlist against the patched RTL (make eco1-equivalence): equivalent | full_j |
 | Hand-off views | read back within 5 ps of the flat block | the views of the ECO layout read back: LEF and GDS clean, every port group of the top within 5 ps of the flat block in all four runs, the flat block within 3 ps of sign-off (setup 6.6 against 6.6 ps, hold 6.3 against 6.6 ps) | make eco1-views-readback on full_j's layout (run views_j), ff683ad |
 
 ## 2. State
@@ -351,7 +351,7 @@ Open:
   the default draw, so every level's verdict on this check rests on its
   draw (runs/rtl_check.rst, section 5). It stands in tb/pending as a
   'tool:' row, and the project's whole proof of the final netlist against
-  the patched RTL (make eco1-eqcheck) stands in. On the compact base (run
+  the patched RTL (make eco1-equivalence) stands in. On the compact base (run
   base_a) the check passes under 1.6d, and the derivative's row was
   removed, since the check fails a run with a row that nothing fails under.
 - ECO 2 (release 1.4): a core reset whose first low clk edge falls in the
@@ -439,7 +439,7 @@ and later stages were not compared.
 | `make signoff-compact-eco2` | ECO 2 alone: the base if not built, the ECO stage, GDS, views, whole sign-off run and the project's checks |
 | `make eco2` | ECO 2 on the base's final database: the plan, the rewiring of the spares, the routing of the touched nets with every other net held, the splice and the final report, about 5 minutes |
 | `make eco2-bench` | sign-off's lock, design and bench checks of ECO 2's patched copy |
-| `make eco2-checks`, `make eco2-eqcheck` | the project's checks on ECO 2's layout, and the equivalence run of its final netlist against the patched RTL |
+| `make eco2-checks`, `make eco2-equivalence` | the project's checks on ECO 2's layout, and the equivalence run of its final netlist against the patched RTL |
 | `make eco2-views`, `make eco2-views-readback` | ECO 2's views in build/eco2/views/ and their read-back |
 | `make rtl-check-runs` | the runs of the rtl check's diagnosis (runs/rtl_check.rst, section 5), about 15 minutes each |
 | `make views` | hand-off views in build/views/: GDS, LEF, Liberty, netlist, SPEF and SDC, about 2 minutes |
@@ -448,8 +448,8 @@ and later stages were not compared.
 | `make bench` | sign-off's lock, design, bench and mutants checks |
 | `make synth` | synthesized netlist in build/synth/ |
 | `make place` | floorplan, scan, placement and the placed check in build/flow/ |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
-| `make eqcheck-final` | equivalence of the final netlist with the RTL |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
+| `make equivalence-final` | equivalence of the final netlist with the RTL |
 | `make mutant-proofs` | proofs from reset of the five surviving mutants against the synthesized netlist, about 12 minutes each |
 | `make early` | early sign-off of the placed design |
 | `make check-floorplan` | floorplan and scan check of the placed design, with the spare cell items where the flow configuration sets SPARE_PITCH |
