@@ -59,8 +59,8 @@ read; which stage it was cannot be known now.
 4. Two clean builds
 ===================
 
-Commit 7304fca was cloned twice, into a first clean clone (run full_d, `make signoff`)
-and into a second folder (run rep2, `make eco`, then the project's checks),
+Commit 7304fca was cloned into two folders, one for run full_d (`make signoff`)
+and one for run rep2 (`make eco`, then the project's checks),
 each with an empty build/, and built at 8 threads side by side. A third
 build of the same flow files in a worktree (run flow_e) came before them.
 
