@@ -239,11 +239,36 @@ RELEASE_SIGNOFF_KEY   := $(call content_key,$(SIGNOFF_CFG) $(SIGNOFF_LIMITS) des
 RELEASE_SIGNOFF_STAMP := $(BUILD)/signoff/stamps/release.$(RELEASE_SIGNOFF_KEY)
 
 .PHONY: signoff signoff-release check-digests
+# The levels form chains that share no build folder: the release and ECO 1
+# on its database, and the compact base and ECO 2 on its database. The
+# patched copies are synthesized first, since both chains read ECO 1's, and
+# the chains then run side by side, each writing a log of its own.
+SIGNOFF_CHAINS := release compact
+
 signoff:
+	mkdir -p $(BUILD)/signoff
+	$(MAKE) --no-print-directory eco1-synth eco2-synth
+	status=0; pids=""; \
+	 for chain in $(SIGNOFF_CHAINS); do \
+	   $(MAKE) --no-print-directory signoff-chain-$$chain > $(BUILD)/signoff/chain_$$chain.log 2>&1 & pids="$$pids $$!"; \
+	 done; \
+	 for pid in $$pids; do wait $$pid || status=1; done; \
+	 for chain in $(SIGNOFF_CHAINS); do \
+	   echo "== chain $$chain"; grep -E 'SIGNOFF (PASS|OPEN|FAIL)|: OK$$|FAILED|failed|passed with these inputs|ended without failure' \
+	     $(BUILD)/signoff/chain_$$chain.log || true; \
+	 done; \
+	 exit $$status
+
+.PHONY: signoff-chain-release signoff-chain-compact
+signoff-chain-release:
 	status=0; \
 	 $(MAKE) --no-print-directory signoff-release || status=1; \
 	 $(MAKE) --no-print-directory eco1-signoff || status=1; \
 	 $(MAKE) --no-print-directory check-digests || status=1; \
+	 exit $$status
+
+signoff-chain-compact:
+	status=0; \
 	 $(MAKE) --no-print-directory signoff-compact || status=1; \
 	 $(MAKE) --no-print-directory compact-check-digest || status=1; \
 	 $(MAKE) --no-print-directory signoff-compact-eco2 || status=1; \

@@ -98,8 +98,21 @@ compact-views-readback: compact-views
 # project's checks. COMPACT_SIGNOFF_FLAGS goes to the derivative's run alone.
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
+# A run whose sign-off and checks all passed leaves a stamp keyed on its
+# inputs, the derivative's final layout among them, so that a later call runs
+# it again only when one of them has changed. The layout's key comes from the
+# derivative's own variables.
+COMPACT_SIGNOFF_KEY   = $(call content_key,$(COMPACT_CFG) $(COMPACT_LIMITS) signoff/$(TOP).limits.toml $(ECO1_SRC)/design.json \
+                          $(ECO1_RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/* tb/pending eco/stall_cycles/* constraints/* \
+                          checks/* flow/check_floorplan.py flow/compact/*)),\
+                          $(shell $(COMPACT_MAKE) -s print-eco-key) $(ECO1_SRC_KEY) $(shell signoff --version 2>&1) \
+                          $(COMPACT_SIGNOFF_FLAGS) $(COMPACT_CHECKS))
+COMPACT_SIGNOFF_STAMP = $(BUILD)/signoff/stamps/compact.$(COMPACT_SIGNOFF_KEY)
+
 signoff-compact: compact-gds compact-views
-	status=0; \
+	@if [ -f $(COMPACT_SIGNOFF_STAMP) ]; then echo "signoff-compact: passed with these inputs, $$(cat $(COMPACT_SIGNOFF_STAMP))"; exit 0; fi; \
+	 status=0; \
 	 signoff run $(COMPACT_CFG) -j $(THREADS) --out $(COMPACT_BUILD)/signoff/full $(COMPACT_SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory compact-checks || status=1; \
+	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(COMPACT_SIGNOFF_STAMP)); date -u > $(COMPACT_SIGNOFF_STAMP); fi; \
 	 exit $$status

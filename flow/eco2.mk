@@ -214,8 +214,23 @@ eco2-bench: eco2-sources
 
 ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
+# A passed run leaves a stamp keyed on its inputs, as the base's does. The
+# stage's key comes from the base's variables.
+ECO2_SIGNOFF_KEY   = $(call content_key,$(ECO2_CFG) $(COMPACT_LIMITS) signoff/$(TOP).limits.toml $(ECO2_SRC)/design.json \
+                       $(ECO2_RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/* tb/pending eco/stall_cycles/* eco/map_drop/* \
+                       constraints/* checks/* flow/check_floorplan.py flow/eco2/*)),\
+                       $(shell $(ECO2_MAKE) -s print-eco2-key) $(ECO2_SRC_KEY) $(shell signoff --version 2>&1) \
+                       $(ECO2_SIGNOFF_FLAGS) $(ECO2_CHECKS))
+ECO2_SIGNOFF_STAMP = $(BUILD)/signoff/stamps/eco2.$(ECO2_SIGNOFF_KEY)
+
+.PHONY: print-eco2-key
+print-eco2-key:
+	@echo $(ECO2_KEY)
+
 signoff-compact-eco2: eco2-gds eco2-views eco2-synth
-	status=0; \
+	@if [ -f $(ECO2_SIGNOFF_STAMP) ]; then echo "signoff-compact-eco2: passed with these inputs, $$(cat $(ECO2_SIGNOFF_STAMP))"; exit 0; fi; \
+	 status=0; \
 	 signoff run $(ECO2_CFG) -j $(THREADS) --out $(ECO2_DIR)/signoff/full $(ECO2_SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory eco2-checks || status=1; \
+	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(ECO2_SIGNOFF_STAMP)); date -u > $(ECO2_SIGNOFF_STAMP); fi; \
 	 exit $$status

@@ -81,6 +81,12 @@ FLOW_KEY_eco       := $(call content_key,flow/eco.tcl flow/eco_report.tcl flow/r
 
 flow_stamp = $(FLOW_STAMPS)/$(1).$(FLOW_KEY_$(1))
 
+# The last stage's key, for the sign-off stamps of configurations that call
+# these rules with variables of their own
+.PHONY: print-eco-key
+print-eco-key:
+	@echo $(FLOW_KEY_eco)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
