@@ -129,6 +129,8 @@ check-stall:
 # Power is taken at TT, the nominal supply of the drop limit.
 CORNER_LIBS_TT := $(subst _SS_,_TT_,$(CORNER_LIBS_SS))
 IR_DB          ?= $(FINAL_DB)
+# SRAM power in W for each master, the specification's figures
+IR_MACRO_POWER ?= fakeram_256x64 0.004 fakeram_256x128 0.006
 IR_OUT         := $(CHECKS_OUT)/ir
 
 # Standard-cell activity comes from the workload run on the final netlist,
@@ -157,7 +159,7 @@ check-ir: $(ACTIVITY_STAMP)
 	@status=0; \
 	 CHECK_DB=$(abspath $(IR_DB)) CHECK_SDC=$(abspath $(SDC_FUNC)) SET_RC=$(CHECK_SET_RC) \
 	 CHECK_SPEF=$(call spef_of,$(IR_DB)) CHECK_LIBS="$(CORNER_LIBS_TT)" CHECK_OUT=$(abspath $(IR_OUT)) \
-	 CHECK_SAIF="$(ACTIVITY_SAIF)" \
+	 CHECK_SAIF="$(ACTIVITY_SAIF)" CHECK_MACRO_POWER="$(IR_MACRO_POWER)" \
 	   $(PNR_BATCH) checks/ir_drop.tcl > $(IR_OUT)/ir.log 2>&1 || status=$$?; \
 	 grep -E '^(PASS|FAIL|SENS|sources:) ' $(IR_OUT)/ir.log || true; \
 	 if [ $$status -ne 0 ]; then \

@@ -11,7 +11,11 @@
 set m8_pitch    43.2
 set supply      0.7
 set drop_limit  2.0
+# SRAM power in W, per master, as the configuration's limits give it
 set macro_power [dict create fakeram_256x64 0.004 fakeram_256x128 0.006]
+if { [info exists ::env(CHECK_MACRO_POWER)] && $::env(CHECK_MACRO_POWER) ne "" } {
+  set macro_power [dict create {*}$::env(CHECK_MACRO_POWER)]
+}
 
 # Each phase of the workload comes as a SAIF of the final netlist and is
 # judged. The uniform input activity of 0.1, carried through the logic by
@@ -225,5 +229,5 @@ foreach case $cases {
   }
 }
 
-puts [format "sources: assumed SoC M8 pitch %.1f um per rail, %.2f V, limit %.1f%%" $m8_pitch $supply $drop_limit]
+puts [format "sources: assumed SoC M8 pitch %.1f um per rail, %.2f V, limit %.1f%%, SRAM power %s W" $m8_pitch $supply $drop_limit $macro_power]
 exit [expr {$faults > 0}]
