@@ -113,7 +113,7 @@ fi
 
 # Run
 # The bench reads its case from tests/cases below the working folder.
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=${GATE_SIM_PERIOD:-$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')}
 log="$out/$test.log"
 start=$(date +%s.%N)
 (cd "$cases" && "$out/obj/Vyangqin_lom_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" \
