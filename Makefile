@@ -220,6 +220,9 @@ include flow/compact.mk
 # ECO 2, metal only on the spare cells of the compact base
 include flow/eco2.mk
 
+# The 1.2 GHz grade, laid out anew from release 1.4's function
+include flow/fast.mk
+
 # Runs of the sign-off rtl check on ECO 1, its parts and the release's draws
 include tests/rtl_check/rtl_check.mk
 

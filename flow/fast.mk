@@ -1,0 +1,95 @@
+# ============================================================================
+# fast.mk : the 1.2 GHz grade, laid out anew in the release's outline
+# ============================================================================
+
+# Included by the Makefile after eco2.mk. The grade has release 1.4's
+# function: the release sources with the patches of ECO 1 and ECO 2, as
+# eco2.mk copies them, plus the grade's own patch set for timing. It is
+# synthesized apart and laid out by the release's stage scripts with the
+# settings of its own flow configuration and a build folder of its own.
+
+FAST_NAME    := fast
+FAST_DIR     := $(BUILD)/$(FAST_NAME)
+FAST_PATCHES := $(sort $(wildcard grades/$(FAST_NAME)/*.patch))
+FAST_CONFIG  := flow/$(FAST_NAME)/config.mk
+FAST_CFG     := signoff/$(TOP)_$(FAST_NAME).toml
+FAST_LIMITS  := signoff/$(TOP)_$(FAST_NAME).limits.toml
+FAST_SDC     := constraints/func_fast.sdc
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+FAST_SRC        := $(FAST_DIR)/src
+FAST_SRC_INPUTS := $(ECO1_PATCHES) $(ECO2_PATCHES) $(FAST_PATCHES) design.json flow/eco1/sources.py \
+                   $(sort $(wildcard rtl/* tb/* tb/models/* model/*.py tests/cases/*/*))
+FAST_SRC_KEY    := $(call content_key,$(FAST_SRC_INPUTS),$(FAST_SRC))
+FAST_SRC_STAMP  := $(FAST_SRC)/stamp.$(FAST_SRC_KEY)
+
+.PHONY: fast-sources
+fast-sources: $(FAST_SRC_STAMP)
+
+$(FAST_SRC_STAMP):
+	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)/tests
+	cp -r rtl tb model design.json $(FAST_SRC)/
+	cp -r tests/cases $(FAST_SRC)/tests/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(FAST_PATCHES); do \
+	  patch -p1 -d $(FAST_SRC) --no-backup-if-mismatch -s < $$patch || { echo "fast-sources: $$patch does not apply"; exit 1; }; \
+	done
+	python3 $(FAST_SRC)/model/make_cases.py > $(FAST_DIR)/make_cases.log 2>&1 \
+	  || { tail -n 20 $(FAST_DIR)/make_cases.log; exit 1; }
+	python3 flow/eco1/sources.py --copy $(FAST_SRC) --release-cases tests/cases
+	touch $@
+
+FAST_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The release's script and libraries at the grade's periods
+FAST_SYNTH_DIR := $(FAST_DIR)/synth
+
+.PHONY: fast-synth
+fast-synth: $(FAST_SRC_STAMP)
+	$(MAKE) --no-print-directory synth RTL_FILES="$(FAST_RTL_FILES)" SYNTH_DIR=$(FAST_SYNTH_DIR) SDC_FUNC=$(FAST_SDC)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Variables of the release's rules, with the grade's values
+FAST_VARS = BUILD=$(FAST_DIR) FLOW_CONFIG=$(FAST_CONFIG) SIGNOFF_CFG=$(FAST_CFG) SIGNOFF_LIMITS=$(FAST_LIMITS) \
+            SYNTH_DIR=$(FAST_SYNTH_DIR) RTL_FILES="$(FAST_RTL_FILES)" SDC_FUNC=$(FAST_SDC) \
+            FLOW_PLACE_SCRIPTS="flow/spares.tcl flow/spares_stitch.tcl" \
+            IR_MACRO_POWER="fakeram_256x64 0.004267 fakeram_256x128 0.0064" GATE_SIM_PERIOD=0.833333
+FAST_MAKE = $(MAKE) --no-print-directory $(FAST_VARS) FLOORPLAN_CHECK_SETTINGS="$(COMPACT_SPARE_LIMITS)"
+
+.PHONY: fast-floorplan fast-place fast-cts fast-route fast-final fast fast-gds fast-early fast-floorplan-check \
+        fast-spares-probes fast-placed-image fast-routed-image
+fast-floorplan: fast-synth
+	$(FAST_MAKE) floorplan
+fast-place: fast-synth
+	$(FAST_MAKE) place
+fast-cts: fast-synth
+	$(FAST_MAKE) cts
+fast-route: fast-synth
+	$(FAST_MAKE) route
+fast-final: fast-synth
+	$(FAST_MAKE) final
+fast: fast-synth
+	$(FAST_MAKE) eco
+fast-gds: fast-synth
+	$(FAST_MAKE) gds
+
+# Checks of the placed database, which CI runs
+fast-floorplan-check: fast-place
+	$(FAST_MAKE) check-floorplan
+fast-early: fast-place
+	$(FAST_MAKE) early
+fast-spares-probes: fast-place
+	$(FAST_MAKE) check-spares-probes
+fast-placed-image: fast-place
+	$(FAST_MAKE) placed-image
+fast-routed-image: fast
+	$(FAST_MAKE) routed-image
