@@ -20,11 +20,11 @@ views_e); section 12 lists what is open. Release 1.2 is release 1.1 with ECO 1
 full_j leaves the rtl check open, see the run record ECO 1), its views are
 written by ``make eco1-views`` into build/eco1/views/ and read back within
 5 ps of the flat block (run views_j). Its pins, outline and port
-budgets are those of release 1.1, and its figures are in the README's table
-of targets and in the run record ECO 1; the figures of section 11 are
-release 1.1's. Release 1.3 adds the compact derivative for the second SoC
-floorplan's smaller slot, with the same ports and budgets in a smaller
-outline (section 13).
+budgets are those of release 1.1, and its figures are in the release history
+(Yangqin-LOM release history, section 3) and in the run record ECO 1; the
+figures of section 11 are release 1.1's. Release 1.3 adds the compact
+derivative for the second SoC floorplan's smaller slot, with the same ports
+and budgets in a smaller outline (section 13).
 
 ``make views`` writes the hand-off views from the final ECO database into
 build/views/, and ``make signoff`` builds them before its run. The following

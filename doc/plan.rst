@@ -787,4 +787,4 @@ Read data bit 4 setup at SS     +158.6 ps             +62.0 ps
 
 The slack figures are those of the stage's own report on the sign-off
 extraction; the sign-off figures of both layouts stand in the release
-record (README and the run records).
+history (Yangqin-LOM release history, section 5) and the run records.

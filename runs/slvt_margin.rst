@@ -69,5 +69,5 @@ specification sets; a larger ECO margin only changed more cells.
 The ECO stage's extraction equals sign-off's (runs/correlation.rst), so its
 margins are sign-off's margins: setup 3 ps at SS and hold 10 ps at FF
 (HOLD_SLACK_MARGIN, kept for flat timing at the SoC, which read hold 4 to
-6 ps worse than a block alone). The figures of the released layout are in
-the README.
+6 ps worse than a block alone). The figures of each released layout are in
+doc/releases.rst.
