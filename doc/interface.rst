@@ -255,3 +255,41 @@ event leaving the core and the lite_clk edge that takes it into IRQ_STATUS
 clears the record of the drops first. The window is one clk cycle and opens
 only when the event leaves the core at a lite_clk edge. MAP_DONE is then set
 without MAP_DROP, and MAP_DROPPED reads 0 because the reset has cleared it.
+
+7. The 1.2 GHz grade
+====================
+
+The 1.2 GHz grade (release 1.5, configuration yangqin_lom_fast) has the
+registers, streams and outcomes of release 1.4 (ECO 2, ID 0x4C4F4D02) at clk
+833.333 ps and lite_clk 1666.666 ps. Port budgets are the release's in
+absolute time (section 1). The grade differs from release 1.4 at the ports
+only in the clk cycle after a core reset ends, as stated below.
+
+7.1 Core reset
+--------------
+
+The core reset is split in two. The registers that a port or IRQ_STATUS
+shows in the first clk edge that samples rst_n low are reset by rst_n
+itself, as in every earlier release. They are the following:
+
+- s_pt_tready, s_map_tready, m_feat_tvalid and m_feat_tlast,
+- the AXI4-Lite readies and the core-in-reset indication that holds them low,
+- the map-done event, the phase-end events and the ERROR logic,
+- the drop flag of ECO 2, MAP_DROPPED and MAP_COUNT.
+
+Every other register of the core is reset by a registered copy of rst_n,
+taken by one flip-flop beside the rst_n pin. These registers enter reset one
+clk edge after the first edge that samples rst_n low, and leave it one clk
+edge after the first edge that samples rst_n high. The datasheet lists both
+groups.
+
+In the clk cycle between those two last edges (the reset window), the port
+registers are out of reset and the rest of the core is not. No ready rises
+in the window: s_pt_tready and s_map_tready stay low, m_feat_tvalid stays
+low, and the AXI4-Lite readies stay low while the core-in-reset indication
+still covers the window. A ready rises only for a start that is taken after
+the whole core has left reset. Every other behaviour at the ports, the
+entry into reset, the clk edge at which the map-done event leaves the core
+and ECO 2's reset window (section 6) included, is that of release 1.4. An
+assertion in the grade's RTL fails a simulation in which a stream ready,
+m_feat_tvalid or an AXI4-Lite ready rises in the reset window.
