@@ -20,13 +20,16 @@ TOTAL = re.compile(r"^\s+(?:([-\d.]+)\s+)?([-\d.]+)\s+(clock uncertainty|clock r
 # ----------------------------------------------------------------------------
 
 def read_report(path):
-    """Points of a full_clock_expanded report (launch clock, data, capture clock) and its totals."""
+    """Points of a full_clock_expanded report's first path (launch clock, data, capture clock) and its totals."""
     parts = {"launch": [], "data": [], "capture": []}
     totals = {}
     text = open(path).read()
     found = re.search(r"^Startpoint: (\S+)", text, re.M)
     if not found:
         sys.exit(f"trace_path: {path} holds no path")
+    following = text.find("\nStartpoint: ", found.end())
+    if following >= 0:
+        text = text[:following]
     start = found.group(1)
     part = "launch"
     net = None

@@ -41,8 +41,9 @@ report_parasitic_annotation
 # Paths
 # ----------------------------------------------------------------------------
 
+# One path comes out for each path group, so the worst is sorted first.
 proc write_path { name arguments } {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$arguments]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$arguments]
   if { [llength $paths] == 0 } {
     puts "trace: no path for $name"
     exit 1
@@ -50,7 +51,7 @@ proc write_path { name arguments } {
   set path [lindex $paths 0]
   puts [format "trace: %-12s slack %8.3f ps  from %s to %s" $name [get_property $path slack] \
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 3 \
+  report_checks -path_delay max -group_path_count 1 -sort_by_slack -format full_clock_expanded -digits 3 \
     -fields {capacitance slew fanout input_pin net} {*}$arguments > $::env(TRACE_OUT)/$name.rpt
 }
 
@@ -63,8 +64,8 @@ if { [llength $group] == 0 } {
   exit 1
 }
 # Path ends are freed by the next search, so each slack is read at once.
-set from_slack [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -from $group] 0] slack]
-set to_slack   [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -to $group] 0] slack]
+set from_slack [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -from $group] 0] slack]
+set to_slack   [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -to $group] 0] slack]
 if { $from_slack < $to_slack } {
   write_path group [list -from $group]
 } else {
