@@ -243,14 +243,15 @@ RELEASE_SIGNOFF_STAMP := $(BUILD)/signoff/stamps/release.$(RELEASE_SIGNOFF_KEY)
 
 .PHONY: signoff signoff-release check-digests
 # The levels form chains that share no build folder: the release and ECO 1
-# on its database, and the compact base and ECO 2 on its database. The
+# on its database, the compact base and ECO 2 on its database, and the
+# 1.2 GHz grade. The
 # patched copies are synthesized first, since both chains read ECO 1's, and
 # the chains then run side by side, each writing a log of its own.
-SIGNOFF_CHAINS := release compact
+SIGNOFF_CHAINS := release compact fast
 
 signoff:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) --no-print-directory eco1-synth eco2-synth
+	$(MAKE) --no-print-directory eco1-synth eco2-synth fast-synth
 	status=0; pids=""; \
 	 for chain in $(SIGNOFF_CHAINS); do \
 	   $(MAKE) --no-print-directory signoff-chain-$$chain > $(BUILD)/signoff/chain_$$chain.log 2>&1 & pids="$$pids $$!"; \
@@ -262,7 +263,7 @@ signoff:
 	 done; \
 	 exit $$status
 
-.PHONY: signoff-chain-release signoff-chain-compact
+.PHONY: signoff-chain-release signoff-chain-compact signoff-chain-fast
 signoff-chain-release:
 	status=0; \
 	 $(MAKE) --no-print-directory signoff-release || status=1; \
@@ -277,13 +278,19 @@ signoff-chain-compact:
 	 $(MAKE) --no-print-directory signoff-compact-eco2 || status=1; \
 	 exit $$status
 
+signoff-chain-fast:
+	status=0; \
+	 $(MAKE) --no-print-directory signoff-fast || status=1; \
+	 $(MAKE) --no-print-directory fast-check-digest || status=1; \
+	 exit $$status
+
 # Release 1.1 and ECO 1 are rebuilt byte for byte: their final DEF must
 # match the digests that their signed runs recorded.
 RELEASE_DIGESTS := flow/release_digests.sha256
 
 check-digests:
 	@$(call need_inputs,$(RELEASE_DIGESTS),check-digests)
-	cd $(BUILD) && grep -v -e '^#' -e ' compact/' $(abspath $(RELEASE_DIGESTS)) | sha256sum --check --strict -
+	cd $(BUILD) && grep -v -e '^#' -e ' compact/' -e ' fast/' $(abspath $(RELEASE_DIGESTS)) | sha256sum --check --strict -
 
 # The compact base's final DEF, once it is built
 .PHONY: compact-check-digest
@@ -319,6 +326,9 @@ help:
 	@echo "         compact-place compact-floorplan-check compact-spares-probes compact-early compact compact-gds"
 	@echo "         compact-checks compact-views"
 	@echo "         compact-views-readback compact-routed-image signoff-compact check-digests rtl-check-runs"
+	@echo "         fast-sources fast-synth fast-place fast-floorplan-check fast-spares-probes fast-early fast fast-gds"
+	@echo "         fast-checks fast-views fast-views-readback fast-bench fast-placed-image fast-routed-image signoff-fast"
+	@echo "         fast-check-digest"
 	@echo "         signoff signoff-release ci keys clean"
 	@echo "settings: LANES=$(LANES) THREADS=$(THREADS) TOP=$(TOP) BLACKBOX=$(BLACKBOX)"
 
@@ -327,4 +337,4 @@ keys:
 	  place $(FLOW_KEY_place) cts $(FLOW_KEY_cts) route $(FLOW_KEY_route) final $(FLOW_KEY_final)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco1 $(BUILD)/compact $(BUILD)/rtl_check
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco1 $(BUILD)/compact $(BUILD)/rtl_check $(BUILD)/eco2 $(BUILD)/fast

@@ -93,3 +93,54 @@ fast-placed-image: fast-place
 	$(FAST_MAKE) placed-image
 fast-routed-image: fast
 	$(FAST_MAKE) routed-image
+
+# ----------------------------------------------------------------------------
+# Checks, views and sign-off
+# ----------------------------------------------------------------------------
+
+# The project's checks of the grade's layout, as the compact base's
+FAST_CHECKS ?= check-floorplan check-spares check-scan check-reset check-clock-tree check-slvt check-stall check-ir \
+               equivalence-final
+
+.PHONY: fast-checks fast-views fast-views-readback fast-bench fast-check-digest signoff-fast print-fast-key
+fast-checks: fast
+	status=0; \
+	 for check in $(FAST_CHECKS); do \
+	   $(FAST_MAKE) $$check || { echo "fast-checks: $$check failed"; status=1; }; \
+	 done; \
+	 exit $$status
+
+fast-views: fast-gds
+	$(FAST_MAKE) views
+
+fast-views-readback: fast-views
+	$(FAST_MAKE) views-readback
+
+fast-bench: fast-sources
+	signoff run $(FAST_CFG) --only lock,design,bench -j $(THREADS) --out $(FAST_DIR)/signoff/bench
+
+# The grade's final DEF, once its layout is fixed
+fast-check-digest:
+	@$(call need_inputs,$(RELEASE_DIGESTS),fast-check-digest)
+	cd $(BUILD) && grep ' fast/' $(abspath $(RELEASE_DIGESTS)) | sha256sum --check --strict -
+
+print-fast-key:
+	@echo $(FLOW_KEY_eco)
+
+# The whole run of the grade: sign-off of its final layout, then the
+# project's checks. A passed run leaves a stamp keyed on its inputs.
+FAST_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+FAST_SIGNOFF_KEY   = $(call content_key,$(FAST_CFG) $(FAST_LIMITS) $(FAST_SDC) $(FAST_SRC)/design.json $(FAST_RTL_FILES) \
+                       $(sort $(wildcard tb/*.sv tb/models/* tb/pending eco/stall_cycles/* eco/map_drop/* grades/$(FAST_NAME)/* \
+                       constraints/* checks/* flow/check_floorplan.py flow/$(FAST_NAME)/*)),\
+                       $(shell $(FAST_MAKE) -s print-fast-key) $(FAST_SRC_KEY) $(shell signoff --version 2>&1) \
+                       $(FAST_SIGNOFF_FLAGS) $(FAST_CHECKS))
+FAST_SIGNOFF_STAMP = $(BUILD)/signoff/stamps/fast.$(FAST_SIGNOFF_KEY)
+
+signoff-fast: fast-gds fast-views
+	@if [ -f $(FAST_SIGNOFF_STAMP) ]; then echo "signoff-fast: passed with these inputs, $$(cat $(FAST_SIGNOFF_STAMP))"; exit 0; fi; \
+	 status=0; \
+	 signoff run $(FAST_CFG) -j $(THREADS) --out $(FAST_DIR)/signoff/full $(FAST_SIGNOFF_FLAGS) || status=1; \
+	 $(MAKE) --no-print-directory fast-checks || status=1; \
+	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(FAST_SIGNOFF_STAMP)); date -u > $(FAST_SIGNOFF_STAMP); fi; \
+	 exit $$status
