@@ -267,7 +267,178 @@ none of them in ECO 2's lines; the bench's own mutants of the patch's lines
 - The read path of IRQ_STATUS, IRQ_ENABLE and ID keeps +62 ps. The block's
   worst setup slack at SS went from +9.9 ps (the fit's covariance in the
   base) to +6.1 ps, on a path of the accumulator's multiplier 4, which the
-  ECO does not touch; the cause was not traced further than the changed
-  extraction around the new wires.
+  ECO does not touch. Section 7 traces it to coupling with the touched read
+  decode nets net2912 and _062956_, which were routed on the M4 tracks
+  either side of the path's net _021568_, and with touched nets beside its
+  launching clock leaf. This is an expected effect of the new wiring and no
+  fault.
 - The spare check cannot read dont_touch from a DEF; the insertion script
   sets it on the spare gates and ties.
+
+7. Worst setup path after ECO 2
+===============================
+
+ECO 2's worst setup path at SS runs inside multiplier 4 of the accumulator,
+from ``u_accumulator.g_multiplier[4].ring[0]$_SDFF_PP1_`` to
+``u_accumulator.g_multiplier[4].ring[167]$_SDFF_PP1_``, through 24 cells of
+the multiplier's adder tree. Its cells and its 25 data nets are the base's,
+with the same wiring.
+
+Run eco2_trace_b timed the final layouts of full_q and full_r (the same
+files as base_a's and eco2_n's) in OpenROAD at commit 23d081c. Each layout
+was read from its DEF with its own extraction (6_final.rcx.spef, equal to
+the sign-off run's parasitics), constraints/func.sdc with the propagated
+clock and its 5% derates, and the kit's SS libraries. flow/trace_path.tcl
+writes each layout's worst path, the worst path that starts or ends in
+multiplier 4, and paths named pin by pin with their edges. flow/trace_path.py
+writes the pin list of a path from one layout's report and compares the same
+path in the two: stage delays, slews and loads, the launch and capture clock
+paths, each net's capacitance, coupling and resistance from the SPEF, its
+wiring from the DEF, and the touched nets on the same layer near it. Run
+eco2_trace_a stopped in the comparison, because the report of the worst path
+holds one path for each path group and the script read past the first. The
+fix is in commit 23d081c.
+
+The timer's slacks agree with the sign-off runs' reports (+9.905 and
++6.071 ps against +9.9 and +6.1 ps). The three paths compared, in ps:
+
+==============================================================================  =======  =======
+Path                                                                            Base     ECO 2
+==============================================================================  =======  =======
+Multiplier 4, ring[0] to ring[167], ECO 2's worst                               +10.568  +6.071
+Fit covariance, difference[0][0][1] to g_entry[3].held[27], the base's worst    +9.905   +9.905
+Multiplier 4, left[3] to product[27], the base's worst in multiplier 4          +10.285  +10.284
+==============================================================================  =======  =======
+
+The path ring[0] to ring[167] loses 4.50 ps. The following table gives its
+stages in both layouts. Each delay is the cell's delay with the wire delay
+to the next pin, and each load is the net's capacitance with the pins on it,
+in fF.
+
+=====================  ======================  ==========  ======  ======  =======  =======  ======
+Stage (output pin)     Cell                    Net driven  Load    Load    Delay    Delay    Change
+                                                           base    ECO 2   base     ECO 2
+=====================  ======================  ==========  ======  ======  =======  =======  ======
+ring[0]$_SDFF_PP1_/QN  SDFHx1_ASAP7_75t_L      _000673_      2.30    2.30    77.12    77.34   +0.22
+_104657_/Y             INVx1_ASAP7_75t_L       _021568_      2.70    3.09    30.40    32.79   +2.39
+_105636_/Y             NOR2x1_ASAP7_75t_L      _022621_      2.94    2.94    28.95    29.75   +0.80
+_124850_/CON           FAx1_ASAP7_75t_L        _042341_      1.49    1.49    39.39    39.39   +0.00
+_136146_/CON           FAx1_ASAP7_75t_L        _054831_      2.34    2.34    45.25    45.38   +0.13
+_136150_/Y             OA222x2_ASAP7_75t_L     _054839_      2.21    2.21    51.44    51.46   +0.02
+remap15547/Y           MAJIxp5_ASAP7_75t_L     _054841_      1.52    1.52    30.29    30.29   +0.00
+_151006_/CON           FAx1_ASAP7_75t_SL       _071369_      1.22    1.22    26.55    26.55   +0.00
+_151007_/Y             INVx2_ASAP7_75t_SL      _071371_      3.75    3.75    21.90    21.90   +0.00
+_151008_/Y             AO21x1_ASAP7_75t_SL     _071372_      2.60    2.60    29.83    29.83   +0.00
+_151011_/Y             AO21x1_ASAP7_75t_SL     _071376_      2.52    2.52    27.18    27.18   +0.00
+_162074_/Y             MAJx2_ASAP7_75t_SL      _084111_      4.78    4.78    36.24    36.24   -0.00
+_169373_/Y             AO221x2_ASAP7_75t_SL    _092405_      6.83    6.84    53.94    53.96   +0.02
+_169420_/CON           FAx1_ASAP7_75t_SL       _092457_      1.03    1.03    23.67    23.68   +0.01
+_169422_/Y             MAJx2_ASAP7_75t_SL      _092460_      2.17    2.17    37.86    37.86   +0.00
+_169423_/CON           FAx1_ASAP7_75t_SL       _092461_      1.02    1.02    25.11    25.11   +0.00
+_169425_/Y             MAJx2_ASAP7_75t_SL      _092464_      1.89    1.89    32.06    32.06   +0.00
+_169427_/Y             MAJx2_ASAP7_75t_SL      _092466_      1.78    1.78    25.94    25.95   +0.01
+_169428_/CON           FAx1_ASAP7_75t_SL       _092467_      1.56    1.56    22.51    22.51   +0.01
+_169429_/CON           FAx1_ASAP7_75t_SL       _092469_      1.21    1.21    35.23    35.27   +0.04
+_169430_/Y             INVx2_ASAP7_75t_SL      _092471_      2.79    2.83    15.07    15.21   +0.14
+_169431_/Y             MAJx2_ASAP7_75t_SL      _092472_      2.29    2.29    32.56    32.60   +0.04
+_169433_/Y             MAJx2_ASAP7_75t_SL      _092474_      1.26    1.26    28.07    28.07   +0.00
+_169434_/Y             INVx1_ASAP7_75t_L       _092475_      0.51    0.51    10.72    10.72   +0.00
+_169547_/Y             AO221x1_ASAP7_75t_SL    _092609_      0.53    0.53    25.71    25.71   +0.00
+Data path, QN to D                                                          813.00   816.84   +3.84
+=====================  ======================  ==========  ======  ======  =======  =======  ======
+
+The clock paths and the rest of the check, in ps:
+
+=============================================  ========  ========  ======
+Figure                                         Base      ECO 2     Change
+=============================================  ========  ========  ======
+Launch clock at ring[0] CLK                    293.39    294.26    +0.87
+(clkbuf_leaf_5__020520_ and its net)           (37.20)   (37.88)   (+0.68)
+Data arrival at ring[167] D                    1,106.39  1,111.10  +4.70
+Capture clock at ring[167] CLK, less a period  249.10    249.29    +0.19
+Clock reconvergence pessimism                  35.59     35.60     +0.01
+Setup time, uncertainty (27 ps)                -56.62    -56.61    +0.01
+Data required time                             1,116.96  1,117.17  +0.21
+Slack                                          +10.57    +6.07     -4.50
+=============================================  ========  ========  ======
+
+Launch and capture share the clock tree down to clkbuf_0__020520_. They part
+at the leaf buffers clkbuf_leaf_5__020520_ (launch) and clkbuf_leaf_6__020520_
+(capture), so the launch leaf's 0.68 ps is not taken back by the
+reconvergence pessimism.
+
+The following table gives the two nets whose parasitics changed most. Both
+keep the base's wiring exactly, and their resistance is the same.
+
+=================================  =====================  =====================
+Figure                             _021568_               clknet_leaf_5__020520_
+                                   base, ECO 2            base, ECO 2
+=================================  =====================  =====================
+Driver                             _104657_ (INVx1)       clkbuf_leaf_5__020520_
+                                                          (BUFx4f)
+Wiring (the same in both)          M2 0.32, M3 0.47,      M2 0.72, M3 17.00,
+                                   M4 8.50 um, 8 vias     M4 14.11 um, 69 vias
+Resistance                         318.8, 318.8 ohm       2,030.1, 2,030.1 ohm
+Total capacitance (SPEF)           1.243, 1.634 fF        4.296, 4.800 fF
+Ground capacitance                 0.838, 0.687 fF        2.819, 2.657 fF
+Coupling capacitance               0.405, 0.947 fF        1.477, 2.142 fF
+Coupling to touched nets           0.025, 0.719 fF        0, 0.876 fF
+                                   (net2912 0.340,        (net2912 0.413,
+                                   _062956_ 0.329,        _097722_ 0.311,
+                                   eco2_net_19 0.039)     eco2_net_18 0.140)
+=================================  =====================  =====================
+
+eco2_net_18 and eco2_net_19 are the new nets eco2_net_18_word4_low_read4 and
+eco2_net_19_not_word4_read4. The coupling of both nets to some untouched
+neighbours fell, since the new wires now stand between them (_000704_ by
+0.095 fF and _000494_ by 0.045 fF on _021568_, _000715_ by 0.102 fF on the
+clock leaf).
+
+The inverter _104657_ (x1) drives _021568_, whose wire is 8.5 um on
+M4. ECO 2 rerouted the read address decodes net2912 (word 4) and _062956_
+(word 3) whole, to reach their new spare gates, which took their wiring from
+12.5 to 104.4 um and from 23.9 to 149.0 um. Each now runs on an M4 track
+next to _021568_ (pitch 48 nm), net2912 below it for 3.28 um and _062956_
+above it for 3.17 um, where the base had both more than 30 um away. The
+extraction gives _021568_ 0.39 fF more in all, so the inverter's delay grows
+by 2.4 ps and its slower edge adds 0.8 ps at the NOR2 that follows. net2912,
+_097722_ and the new net eco2_net_18_word4_low_read4 also run beside the
+launching clock leaf clknet_leaf_5__020520_ on M3 and M4 and add 0.50 fF to
+it, which delays the launch by 0.68 ps on its own branch. The other 0.19 ps
+of the launch clock lies in the shared part of the tree, where
+spare_c02_dff0_scan_q now runs beside clknet_0__020520_ and
+clknet_leaf_10_clk_trunk_033983, and is matched at capture. The remaining
+0.65 ps of the data path comes mostly from the slower clock edge at ring[0]
+(+0.22 ps), the slower edge passed on after the NOR2 (+0.13 ps at _136146_)
+and _092471_, which took 0.11 fF of coupling from _062956_ on M3 (+0.14 ps
+at _169430_).
+
+The change is not a fault. The wiring of every untouched net is the
+base's. The comparison of the two final DEF's NETS sections finds 63
+entries that differ, all of them touched nets, and the rest of the two DEF
+files is equal. The wire of _021568_ itself has the same shapes and
+resistance, and its extraction changed only through its new neighbours. The
+touched nets stayed on M2 to M4 as the stage requires, and the routing
+session saw every other net as fixed wiring only, with no timing. The coupling
+is therefore the expected cost of new wires beside old ones, and the layout
+is not changed. The plan screens the tapped nets' own slack (at least
+150 ps) but not that of the nets that their new wiring passes. A later
+change on this base should time the paths beside its new wires, for which
+this trace can serve.
+
+Not checked:
+
+- The timer counts coupling capacitance as grounded, as in the sign-off's
+  timing. Crosstalk delay and noise from the new neighbours were not
+  analysed.
+- Only the three paths above were compared stage by stage. Other paths near
+  the new wires were not listed, and hold at FF was not traced (the sign-off
+  figure is +10.1 ps in both runs).
+- The search for nearby touched nets uses the centre lines of the DEF's
+  wires, without widths, within 0.5 um on the same layer.
+- The timer found 1,594 drivers without parasitics in the base and 1,564 in
+  ECO 2. They were not examined. Every net of the traced paths is in both
+  SPEF files.
+- The timer read the kit's sequential libraries, where the sign-off reads
+  copies of its own with a changed ``when`` condition on the clock gates'
+  tables. The slacks above agree with the sign-off's to 0.01 ps.

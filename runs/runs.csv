@@ -121,3 +121,4 @@ full_r,e9ffaf1,lanes8 2f22326e240cf218,eco2,6.1,0.0,10.1,not read,0,17294.8,69.8
 views_base_a,1fe668c,lanes8 2f22326e240cf218,compact,9.9,not read,10.1,not read,not read,not read,not read,make compact-views-readback on base_a's layout after full_q recorded: pass; every port group within 5 ps of the flat block; flat block equal to the recorded sign-off figures
 views_eco2_n,2db0426,lanes8 2f22326e240cf218,eco2,6.1,not read,10.1,not read,not read,not read,not read,make eco2-views-readback on eco2_n's layout after full_r recorded: pass; every port group within 5 ps of the flat block; flat block equal to the recorded sign-off figures
 ci19,4bd2a57,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads beside the end of the release run: 13 passed and 0 failed in 18 minutes (benches of the release and of ECO 1's and ECO 2's copies; the compact base through placement with its spares; the spare probes)
+eco2_trace_b,23d081c,lanes8 2f22326e240cf218,eco2,6.1,not read,not read,not read,not read,not read,not read,flow/trace_path.tcl and flow/trace_path.py on the final layouts of full_q and full_r at SS with their sign-off extraction: ECO 2's worst path ring[0] to ring[167] of multiplier 4 at +10.57 ps in the base and +6.07 ps in ECO 2; the INVx1 driving _021568_ takes 2.4 ps more (0.8 ps more at the next stage) from 0.39 fF of coupling to the touched decode nets net2912 and _062956_ rerouted on the M4 tracks either side; the launch clock leaf 0.68 ps more; no untouched net's wiring changed; an expected effect and no fault (ECO 2 run record section 7)
