@@ -236,6 +236,21 @@ include tests/spares/spares.mk
 # release run leaves a stamp keyed on its inputs, so a later call runs it
 # again only when one of them has changed.
 SIGNOFF_FLAGS ?=
+
+# A whole sign-off run takes 10 to 14 GB, so runs of chains that go side by
+# side wait for one of SIGNOFF_SLOTS slots, each a lock file. A run that
+# was killed for memory fails like any other.
+SIGNOFF_SLOTS    ?= 2
+SIGNOFF_SLOT_DIR ?= $(abspath $(BUILD))/signoff/slots
+signoff_in_slot   = mkdir -p $(SIGNOFF_SLOT_DIR); \
+                    while :; do \
+                      for slot in $$(seq 1 $(SIGNOFF_SLOTS)); do \
+                        result=0; flock -n -E 200 $(SIGNOFF_SLOT_DIR)/slot.$$slot signoff run $(1) || result=$$?; \
+                        [ $$result -ne 200 ] && break 2; \
+                      done; \
+                      sleep 20; \
+                    done; \
+                    [ $$result -eq 0 ]
 RELEASE_SIGNOFF_KEY   := $(call content_key,$(SIGNOFF_CFG) $(SIGNOFF_LIMITS) design.json $(RTL_FILES) \
                            $(sort $(wildcard tb/*.sv tb/models/* tests/cases/*/* constraints/* checks/*)),\
                            $(FLOW_KEY_eco) $(VIEWS_KEY) $(shell signoff --version 2>&1) $(SIGNOFF_FLAGS) $(SIGNOFF_CHECKS))
@@ -301,7 +316,7 @@ compact-check-digest:
 signoff-release: | $(GDS_STAMP) $(VIEWS_STAMP)
 	@if [ -f $(RELEASE_SIGNOFF_STAMP) ]; then echo "signoff-release: passed with these inputs, $$(cat $(RELEASE_SIGNOFF_STAMP))"; exit 0; fi; \
 	 status=0; \
-	 signoff run $(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	 $(call signoff_in_slot,$(SIGNOFF_CFG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)) || status=1; \
 	 for check in $(SIGNOFF_CHECKS); do \
 	   $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	 done; \

@@ -112,7 +112,7 @@ COMPACT_SIGNOFF_STAMP = $(BUILD)/signoff/stamps/compact.$(COMPACT_SIGNOFF_KEY)
 signoff-compact: compact-gds compact-views
 	@if [ -f $(COMPACT_SIGNOFF_STAMP) ]; then echo "signoff-compact: passed with these inputs, $$(cat $(COMPACT_SIGNOFF_STAMP))"; exit 0; fi; \
 	 status=0; \
-	 signoff run $(COMPACT_CFG) -j $(THREADS) --out $(COMPACT_BUILD)/signoff/full $(COMPACT_SIGNOFF_FLAGS) || status=1; \
+	 $(call signoff_in_slot,$(COMPACT_CFG) -j $(THREADS) --out $(COMPACT_BUILD)/signoff/full $(COMPACT_SIGNOFF_FLAGS)) || status=1; \
 	 $(MAKE) --no-print-directory compact-checks || status=1; \
 	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(COMPACT_SIGNOFF_STAMP)); date -u > $(COMPACT_SIGNOFF_STAMP); fi; \
 	 exit $$status

@@ -238,7 +238,7 @@ ECO1_SIGNOFF_STAMP = $(BUILD)/signoff/stamps/eco1.$(ECO1_SIGNOFF_KEY)
 eco1-signoff: eco1-gds eco1-views
 	@if [ -f $(ECO1_SIGNOFF_STAMP) ]; then echo "eco1-signoff: ended without failure with these inputs, $$(cat $(ECO1_SIGNOFF_STAMP))"; exit 0; fi; \
 	 status=0; \
-	 signoff run $(ECO1_CFG) -j $(THREADS) --out $(ECO1_DIR)/signoff/full $(ECO1_SIGNOFF_FLAGS) || status=1; \
+	 $(call signoff_in_slot,$(ECO1_CFG) -j $(THREADS) --out $(ECO1_DIR)/signoff/full $(ECO1_SIGNOFF_FLAGS)) || status=1; \
 	 $(MAKE) --no-print-directory eco1-checks || status=1; \
 	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(ECO1_SIGNOFF_STAMP)); date -u > $(ECO1_SIGNOFF_STAMP); fi; \
 	 exit $$status

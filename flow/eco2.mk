@@ -230,7 +230,7 @@ print-eco2-key:
 signoff-compact-eco2: eco2-gds eco2-views eco2-synth
 	@if [ -f $(ECO2_SIGNOFF_STAMP) ]; then echo "signoff-compact-eco2: passed with these inputs, $$(cat $(ECO2_SIGNOFF_STAMP))"; exit 0; fi; \
 	 status=0; \
-	 signoff run $(ECO2_CFG) -j $(THREADS) --out $(ECO2_DIR)/signoff/full $(ECO2_SIGNOFF_FLAGS) || status=1; \
+	 $(call signoff_in_slot,$(ECO2_CFG) -j $(THREADS) --out $(ECO2_DIR)/signoff/full $(ECO2_SIGNOFF_FLAGS)) || status=1; \
 	 $(MAKE) --no-print-directory eco2-checks || status=1; \
 	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(ECO2_SIGNOFF_STAMP)); date -u > $(ECO2_SIGNOFF_STAMP); fi; \
 	 exit $$status

@@ -140,7 +140,7 @@ FAST_SIGNOFF_STAMP = $(BUILD)/signoff/stamps/fast.$(FAST_SIGNOFF_KEY)
 signoff-fast: fast-gds fast-views
 	@if [ -f $(FAST_SIGNOFF_STAMP) ]; then echo "signoff-fast: passed with these inputs, $$(cat $(FAST_SIGNOFF_STAMP))"; exit 0; fi; \
 	 status=0; \
-	 signoff run $(FAST_CFG) -j $(THREADS) --out $(FAST_DIR)/signoff/full $(FAST_SIGNOFF_FLAGS) || status=1; \
+	 $(call signoff_in_slot,$(FAST_CFG) -j $(THREADS) --out $(FAST_DIR)/signoff/full $(FAST_SIGNOFF_FLAGS)) || status=1; \
 	 $(MAKE) --no-print-directory fast-checks || status=1; \
 	 if [ $$status -eq 0 ]; then mkdir -p $(dir $(FAST_SIGNOFF_STAMP)); date -u > $(FAST_SIGNOFF_STAMP); fi; \
 	 exit $$status
