@@ -318,6 +318,11 @@ for {set k 0} {$k < $register_count} {incr k} {
   }
   lappend taken $spot
   lappend positions [list register {*}$spot]
+
+  # Later clusters keep off this one, where the free rows near the centroid
+  # are few and two points of the group would take the same place.
+  lappend keepouts [list {*}$spot [expr {[lindex $spot 0] + $cluster_width}] \
+                      [expr {[lindex $spot 1] + $cluster_rows * $row_height}]]
 }
 
 # ----------------------------------------------------------------------------
