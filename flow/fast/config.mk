@@ -98,7 +98,8 @@ export SCAN_CHAINS             = 12
 # flip-flop is the design's scan form, clocked by the ungated net of its
 # clock: lite_clk in the register group, clk elsewhere. The kit has no 2:1
 # multiplexer; AO22 stands in for it.
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/spares_stitch.tcl
+# The reset copy flop is put beside rst_n first (place.tcl).
+export POST_GLOBAL_PLACE_TCL   = $(GRADE_DIR)/place.tcl
 export SPARE_PITCH             = 20
 export SPARE_ROWS              = 3
 export SPARE_REGISTER_CLUSTERS = 4
