@@ -122,3 +122,7 @@ views_base_a,1fe668c,lanes8 2f22326e240cf218,compact,9.9,not read,10.1,not read,
 views_eco2_n,2db0426,lanes8 2f22326e240cf218,eco2,6.1,not read,10.1,not read,not read,not read,not read,make eco2-views-readback on eco2_n's layout after full_r recorded: pass; every port group within 5 ps of the flat block; flat block equal to the recorded sign-off figures
 ci19,4bd2a57,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads beside the end of the release run: 13 passed and 0 failed in 18 minutes (benches of the release and of ECO 1's and ECO 2's copies; the compact base through placement with its spares; the spare probes)
 eco2_trace_b,23d081c,lanes8 2f22326e240cf218,eco2,6.1,not read,not read,not read,not read,not read,not read,flow/trace_path.tcl and flow/trace_path.py on the final layouts of full_q and full_r at SS with their sign-off extraction: ECO 2's worst path ring[0] to ring[167] of multiplier 4 at +10.57 ps in the base and +6.07 ps in ECO 2; the INVx1 driving _021568_ takes 2.4 ps more (0.8 ps more at the next stage) from 0.39 fF of coupling to the touched decode nets net2912 and _062956_ rerouted on the M4 tracks either side; the launch clock leaf 0.68 ps more; no untouched net's wiring changed; an expected effect and no fault (ECO 2 run record section 7)
+trial_a,fda2ef5,lanes8 ECO 2 copy at 833.333 ps,cts,-109.3,-46036.7,not read,not routed,not routed,not read,56.0,1.2 GHz grade trial: ECO 2 copy synthesized at 833.333 ps in the release floorplan with spares; placed -69.5 ps and -20840.8 ps with 1112 endpoints below 0; after the tree 1549 below 0; rst_n -109.3 ps; m_feat_tready -23.2 ps; s_axil_ inputs +72.9 ps
+synth_b,uncommitted after fda2ef5,lanes8 ECO 2 copy at 833.333 ps,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,synthesis at high effort: the medium build stood and the high one rated 7.2% worse; estimate -88.0 ps as medium; not kept
+retime_c,uncommitted after fda2ef5,lanes8 ECO 2 copy at 833.333 ps,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,retiming of fit accumulator lanes merge and selector with unreset registers free: no move paid (RETIME-002); not kept
+fast_b,877e5f0,lanes8 with the reset split,cts,-35.5,-874.3,not read,not routed,not routed,not read,not read,reset split and late m_feat_tready (grades/fast/rtl.patch) and the reset copy beside rst_n: placed -24.0 ps and -111.3 ps; after the tree 39 endpoints below 0 (37 in the power iteration); rst_n +9.5 ps; m_feat_tready +21.7 ps; s_axil_ inputs +12.1 ps

@@ -1,0 +1,111 @@
+.. ===========================================================================
+.. fast.rst : the 1.2 GHz grade, from trial to sign-off
+.. ===========================================================================
+
+=========================================
+The 1.2 GHz grade (release 1.5)
+=========================================
+
+1. Grade
+========
+
+The grade (configuration yangqin_lom_fast) has release 1.4's function, the
+release sources with the patches of ECO 1 and ECO 2, plus a patch set of its
+own in grades/fast, at clk 833.333 ps and lite_clk 1666.666 ps. It is
+synthesized by the release's script with the grade's constraints
+(constraints/func_fast.sdc) and laid out anew in the release's outline, pins
+and macro rows, with the compact base's spare clusters (flow/fast/config.mk).
+Every other limit is the release's, and the port budgets keep their
+absolute values, so the time inside the block falls from 860.8 to 749.7 ps
+on the AXI4-Lite inputs, to 361.3 ps on m_feat_tready and to 389.7 ps on
+rst_n.
+
+2. Trial
+========
+
+Run trial_a placed the ECO 2 copy's netlist, synthesized at 833.333 ps
+(96,486 cells, 15.3% SLVT after placement), in the release's floorplan with
+scan flops, clock gates, OCV and uncertainty in. flow/fast/trial.tcl counts
+the failing endpoints by unit and path group and times every port group.
+The following table gives the counts at placement (ideal clocks) and after
+the clock tree (propagated clocks), both at SS.
+
+==========================  ========  =========================  =========================
+Unit                        Group     Placed: below 0, -25, -50  Tree: below 0, -25, -50
+==========================  ========  =========================  =========================
+u_fit.g_power               reg2reg   318, 144, 30 (-59.6)       294, 169, 155 (-102.8)
+u_accumulator               reg2reg   92, 35, 1 (-50.7)          60, 22, 16 (-102.9)
+u_fit.u_residual            reg2reg   83, 23, 8 (-69.5)          60, 7, 1 (-61.1)
+u_fit.u_edge                reg2reg   28, 10, 6 (-60.0)          23, 7, 3 (-84.1)
+u_fit.u_covariance          reg2reg   60, 20, 0 (-45.3)          49, 18, 5 (-83.9)
+u_match.g_lane              reg2reg   45, 13, 4 (-65.0)          27, 7, 7 (-89.5)
+u_selector                  reg2reg   27, 10, 1 (-62.9)          20, 2, 0 (-44.5)
+u_match.u_merge             reg2reg   85, 9, 0 (-43.4)           69, 1, 0 (-25.4)
+u_match.u_transform         reg2reg   63, 9, 0 (-40.1)           40, 1, 0 (-26.6)
+rst_n to registers          in2reg    175, 4, 2 (-53.5)          811, 277, 267 (-109.3)
+all                                   1,112 (-69.5)              1,549 (-109.3)
+==========================  ========  =========================  =========================
+
+The port groups after the clock tree read as follows (setup slack at SS
+against the absolute budgets): rst_n -109.3 ps, m_feat_tready -23.2 ps,
+s_axil_ inputs +72.9 ps, every other group above +50 ps. The AXI4-Lite
+inputs, which the plan named as the largest miss, kept +202.3 ps at
+placement, because synthesis at the grade's period built the read
+multiplexer for it, so the read multiplexer was not changed.
+
+The placement repair reported that the miss was over 4% of the period and
+was therefore not closed at higher prices. The worst paths after the tree
+were rst_n to the transform's issue counter and rst_n to 271 clock gate
+enables (``clockgate$_156`` among them, -101.2 ps), whose synthesized
+enables carry the synchronous reset. The datapath misses were logic alone:
+the power iteration's row sum took 743 ps of logic from the step register
+to ``held``, and the accumulator's multiplier 750 ps.
+
+3. Attempts before an RTL change
+================================
+
+Two changes of synthesis alone were tried on the same RTL, both in the
+grade's synthesis at 833.333 ps:
+
+- synth_b: high effort, which also builds at medium and keeps the better.
+  The medium build stood, the high one rated 7.2% worse, and synthesis
+  reported that more effort seldom meets a miss of 10.6%.
+- retime_c: register retiming of the fit, accumulator, lanes, merge and
+  selector, with registers without a reset free to move. No move paid, so
+  the pipeline stages are balanced already and the logic of a stage is
+  too deep for the period.
+
+Neither was kept.
+
+4. Reset split and the output buffer
+====================================
+
+The first RTL patch of the grade (grades/fast/rtl.patch) answers the rst_n
+and m_feat_tready groups of trial_a. rst_n itself keeps the registers that
+a port or IRQ_STATUS shows in the first reset edge, and the rest of the core
+takes a registered copy (``core_rst_n_q``), which is put beside the rst_n pin
+after global placement (flow/fast/place.tcl). m_feat_tready only selects
+between prepared outcomes at the output buffer's flops. The patch adds no
+pipeline stage, so every locked case keeps its cycles. The interface
+specification, section 7, states the split and its one-cycle window.
+
+Run fast_b laid out the copy with this patch through the clock tree. With
+the reset off the worst paths, the placement repair went on at higher
+prices. The following table compares it with trial_a.
+
+==============================  ==================  ==================
+Figure                          trial_a             fast_b
+==============================  ==================  ==================
+Synthesized cells               96,486              97,509
+Placed setup WNS, TNS at SS     -69.5, -20,840.8    -24.0, -111.3
+SLVT share at placement         15.3%               18.7%
+Tree: endpoints below 0         1,549               39
+Tree: worst setup at SS         -109.3 ps (rst_n)   -35.5 ps (power)
+Tree: rst_n group               -109.3 ps           +9.5 ps
+Tree: m_feat_tready             -23.2 ps            +21.7 ps
+Tree: s_axil_ inputs            +72.9 ps            +12.1 ps
+==============================  ==================  ==================
+
+After the tree, fast_b leaves 37 endpoints in the power iteration (worst
+-35.5 ps), one in the accumulator's ring (-24.6 ps) and one in the
+transform (-18.6 ps).
