@@ -94,6 +94,25 @@ fast-placed-image: fast-place
 fast-routed-image: fast
 	$(FAST_MAKE) routed-image
 
+# Failing endpoints by unit and path group, and the port groups, of the
+# placed database (ideal clocks) and of the clock tree's (propagated)
+FAST_TRIAL_OUT = $(BUILD)/trial
+
+.PHONY: fast-trial fast-trial-stage
+fast-trial: fast-cts
+	$(FAST_MAKE) fast-trial-stage
+
+fast-trial-stage:
+	mkdir -p $(FAST_TRIAL_OUT)
+	for stage in 3_place:0 4_cts:1; do \
+	  TRIAL_DB=$(abspath $(FLOW_RESULTS))/$${stage%:*}.odb TRIAL_PROPAGATED=$${stage#*:} \
+	  TRIAL_LIBS="$(abspath $(SYNTH_LIBS))" TRIAL_SDC=$(abspath $(SDC_FUNC)) \
+	  SET_RC=$(FLOW_HOME)/platforms/$(PLATFORM)/setRC.tcl TRIAL_PORT_SLACK=$(abspath flow/views/port_slack.tcl) \
+	    $(PNR_BATCH) flow/$(FAST_NAME)/trial.tcl > $(FAST_TRIAL_OUT)/$${stage%:*}.log 2>&1 || exit 1; \
+	  grep -q '^TRIAL DONE' $(FAST_TRIAL_OUT)/$${stage%:*}.log || { echo "fast-trial: $${stage%:*} unfinished"; exit 1; }; \
+	  echo "== $${stage%:*}"; sed -n '/^unit /,/^TRIAL DONE/p' $(FAST_TRIAL_OUT)/$${stage%:*}.log; \
+	done
+
 # ----------------------------------------------------------------------------
 # Checks, views and sign-off
 # ----------------------------------------------------------------------------
