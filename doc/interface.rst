@@ -293,3 +293,11 @@ entry into reset, the clk edge at which the map-done event leaves the core
 and ECO 2's reset window (section 6) included, is that of release 1.4. An
 assertion in the grade's RTL fails a simulation in which a stream ready,
 m_feat_tvalid or an AXI4-Lite ready rises in the reset window.
+
+A core reset of the grade must hold rst_n low for at least two lite_clk
+cycles, so that a lite_clk edge samples it and the whole core sees it. The
+locked testbench holds every core reset for eight clk edges or more. A
+reset of a single clk edge is outside this rule, and the grade then differs
+from release 1.4 at the ports: a STALL_CYCLES read taken at the edge that
+ends such a reset returns the count from before the reset, where release
+1.4 returns 0, because the copy has not yet cleared the counter.
