@@ -788,3 +788,78 @@ Read data bit 4 setup at SS     +158.6 ps             +62.0 ps
 The slack figures are those of the stage's own report on the sign-off
 extraction; the sign-off figures of both layouts stand in the release
 history (Yangqin-LOM release history, section 5) and the run records.
+
+17. The 1.2 GHz grade
+=====================
+
+The grade (release 1.5, configuration ``yangqin_lom_fast``) runs release
+1.4's function at clk 833.333 ps and lite_clk 1666.666 ps, in the release's
+outline, pins and macro rows, with spare clusters as in the compact base. It
+is built from the release sources with the patches of ECO 1, ECO 2 and the
+grade's own set (grades/fast), synthesized apart. Cycles per feature are
+those of release 1.4, so the feature rate rises by 6.7%. The record of its
+runs is runs/fast.rst.
+
+17.1 Periods and budgets
+------------------------
+
+The following table gives the time that each port group has inside the
+block after the 27 ps setup uncertainty.
+
+=====================  ==================  ===============  ===============
+Group                  Budget outside      Release 1.1      Grade
+=====================  ==================  ===============  ===============
+s_pt_ inputs           360 ps              501.9 ps         446.3 ps
+s_map_ inputs          400 ps              461.9 ps         406.3 ps
+m_feat_tready          445 ps              416.9 ps         361.3 ps
+s_axil_ inputs         890 ps (lite_clk)   860.8 ps         749.7 ps
+rst_n, scan_en         half of clk         417.4 ps         389.7 ps
+lite_rst_n             half of lite_clk    861.9 ps         806.3 ps
+=====================  ==================  ===============  ===============
+
+SRAM power for the IR drop limit scales with the clock: 4.267 mW for each
+map bank and 6.4 mW for each feature store macro.
+
+17.2 Core reset
+---------------
+
+rst_n itself resets only the registers that the ports and IRQ_STATUS show
+at the first edge that samples it low. The rest of the core takes a copy of
+rst_n registered by one flip-flop (``core_rst_n_q``), which is placed beside
+the rst_n pin and has a whole clk cycle for its buffer tree. The following
+table gives the split.
+
+=====================  ============================================  ========
+Unit                   Registers                                     Reset
+=====================  ============================================  ========
+selector               s_pt_tready (``accepting``), the selection    rst_n
+                       done event
+map store              s_map_tready, the map-done event, the drop    rst_n
+                       flag, MAP_DROPPED, MAP_COUNT
+output buffer          m_feat_tvalid, m_feat_tlast                   rst_n
+control                phase busy bits, starts, events, ERROR        rst_n
+register block         AXI4-Lite readies, held low until rst_n and   lite_rst_n
+                       the copy are both high
+every unit             pipelines, tokens, counters, bucket counts,   copy
+                       the fit's steps, the accumulator's rings,
+                       PASS_CYCLES, STALL_CYCLES, FEAT_COUNT
+=====================  ============================================  ========
+
+A register on rst_n that takes data from a register on the copy masks that
+data with the copy (the map store's counting and done event, the selection
+done event, the output buffer's offer), so that a short reset passes no
+stale pipeline contents. The interface specification, section 7, gives the
+reset window and the reset length that this needs.
+
+17.3 Pipeline
+-------------
+
+The accumulator adds each 42-bit sum of its ring in three 14-bit segments.
+The carry out of each lower segment is kept beside the sum and enters at
+that segment's next add. When the ring is idle, the carries are settled in
+place in the first cycle without an add, which is the earliest cycle in
+which a pass can end, so MATCH_BUSY reads 0 only after every sum is whole.
+The settle changes no sum's value, and it is not held by the stall. The
+transform's multipliers take registered operands only. No stage is added,
+so every pass keeps the cycles of release 1.4 (ECO 1's slot schedule with
+the first lane read at cycle 8, and the map-done event on its edge).
