@@ -61,7 +61,7 @@ fast-synth: $(FAST_SRC_STAMP)
 # Variables of the release's rules, with the grade's values
 FAST_VARS = BUILD=$(FAST_DIR) FLOW_CONFIG=$(FAST_CONFIG) SIGNOFF_CFG=$(FAST_CFG) SIGNOFF_LIMITS=$(FAST_LIMITS) \
             SYNTH_DIR=$(FAST_SYNTH_DIR) RTL_FILES="$(FAST_RTL_FILES)" SDC_FUNC=$(FAST_SDC) \
-            FLOW_PLACE_SCRIPTS="flow/spares.tcl flow/spares_stitch.tcl flow/$(FAST_NAME)/place.tcl" \
+            FLOW_PLACE_SCRIPTS="flow/spares.tcl flow/spares_stitch.tcl flow/$(FAST_NAME)/place.tcl tools/fast_place_repair.tcl" \
             IR_MACRO_POWER="fakeram_256x64 0.004267 fakeram_256x128 0.0064" GATE_SIM_PERIOD=0.833333
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_VARS) FLOORPLAN_CHECK_SETTINGS="$(COMPACT_SPARE_LIMITS)"
 
