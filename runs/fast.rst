@@ -109,3 +109,65 @@ Tree: s_axil_ inputs            +72.9 ps            +12.1 ps
 After the tree, fast_b leaves 37 endpoints in the power iteration (worst
 -35.5 ps), one in the accumulator's ring (-24.6 ps) and one in the
 transform (-18.6 ps).
+
+5. Match-side reshaping
+=======================
+
+The second RTL patch (grades/fast/stages_match.patch) answers trial_a's
+accumulator and transform paths. Its first form (71a568b) split the lane
+squares, the merge's point sums, the accumulator's products and its ring.
+Run fast_c laid it out and read worse than fast_b: 135 endpoints below 0
+at placement and 337 after the tree, with the merge at -154.2 ps and the
+ring at -104.4 ps. Synthesis builds each path to the period that the whole
+design reaches, which the fit then held some 106 ps beyond the clock, so
+each half of a split operation came out as a slow ripple chain. The
+patch was cut down (55be912) to two changes that add no cycle:
+
+- the accumulator adds each 42-bit sum of its ring in three 14-bit
+  segments, with the carries of the lower two kept beside the sum and
+  settled in place in the first idle cycle (datasheet, section 17.3),
+- the transform's multipliers take registered operands only.
+
+Run fast_e laid out the grade with both patches: +3.0 ps at placement, then
+-50.7 ps after the tree, where the fit's power iteration stood more than 4%
+of the period beyond the clock and the repair stopped short again. After
+routing and the ECO stage it read -15.4 ps at SS, with 119 of 131 failing
+endpoints in the power iteration.
+
+6. Fit stages, taken out
+========================
+
+A third patch (a8c7307) registered the power iteration's products apart
+from their sum and added a stage to the covariance, edge and residual units,
+9 cycles in all behind the lanes (PASS_CYCLES 84 to 89 over the slot sum
+against the bench's 96, cycles per feature 7.495). The locked benches passed
+on it. Its layout trials through the tree read no better, with the power
+iteration at -26.1 ps and the covariance at -28.7 ps, for 6% more cells.
+Run fast_f then closed the same paths without it (section 7), so the patch
+was taken out again (fd4f36e) and the grade keeps release 1.4's cycles.
+
+7. Repair priced for speed
+==========================
+
+In fast_b and fast_e the router reported that the miss was over 4% of the
+period, so it was not closed at higher prices, and that 1% of the period
+was worth 1.9% of area. The frozen outline leaves as much free area as the
+cells take, so the grade's placement hook (tools/fast_place_repair.tcl)
+prices speed at 20 times area before the release's repair, and the setting
+stays in the design for every later repair. The following table gives the
+three layouts after the clock tree, at SS with propagated clocks.
+
+==============================  ============  ============  ============
+Figure                          fast_b        fast_e        fast_f
+==============================  ============  ============  ============
+Patches                         reset split   + match side  + match side
+Repair price                    default       default       speed x 20
+Placed setup WNS                -24.0 ps      +3.0 ps       +0.4 ps
+Tree: endpoints below 0         39            1,610         2
+Tree: worst setup               -35.5 ps      -50.7 ps      -30.5 ps
+Tree: worst path                power         power         ring
+==============================  ============  ============  ============
+
+In fast_f the two endpoints left are bits 41 of the accumulator's ring,
+reached through the carry chain of the top segment, which synthesis built
+as a ripple of 12 full adders.
