@@ -51,3 +51,16 @@ yangqin_lom_eco1,setup_slack_ns,0.006573
 yangqin_lom_eco1,synth_cells,96632
 yangqin_lom_eco1,timed_endpoints,103573
 yangqin_lom_eco1,wire_length_um,694984
+yangqin_lom_fast,bench_cycles_per_feature,7.486
+yangqin_lom_fast,cell_area_um2,18216.2
+yangqin_lom_fast,core_area_um2,44318.8
+yangqin_lom_fast,die_area_um2,46171.9
+yangqin_lom_fast,excepted_endpoints,0
+yangqin_lom_fast,exceptions,1
+yangqin_lom_fast,hold_slack_ns,0.011472
+yangqin_lom_fast,period_ns,0.833333
+yangqin_lom_fast,power_mw,97.3438
+yangqin_lom_fast,setup_slack_ns,0.009324
+yangqin_lom_fast,synth_cells,98949
+yangqin_lom_fast,timed_endpoints,104133
+yangqin_lom_fast,wire_length_um,718278
