@@ -171,3 +171,103 @@ Tree: worst path                power         power         ring
 In fast_f the two endpoints left are bits 41 of the accumulator's ring,
 reached through the carry chain of the top segment, which synthesis built
 as a ripple of 12 full adders.
+
+8. Sign-off
+===========
+
+The grade's layout with the reset split, the match-side changes and the
+repair priced for speed was built and signed off in a clean clone at 8
+threads (run full_s, commit fd4f36e, the inputs of fast_f). Its placement
+repeated fast_f's figures exactly. Global routing ended with 4 gcell edges
+over the router's adjusted capacity by 4 tracks, none short of real tracks,
+and at -0.2 ps of setup, so detailed routing followed. The ECO stage read
++10.9 ps at its start and +8.9 ps at SS and +11.5 ps at FF after it. The
+sign-off run reported:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 469 s
+   PASS  clocks       16 of 16 items passed, 1451 s
+   PASS  rtl          7 of 7 items passed, 1509 s
+   PASS  gatesim      24 of 24 items passed, 1912 s
+   PASS  drc          3 of 3 items passed, 2092 s
+   PASS  mutants      2 of 2 items passed, 2194 s
+   SIGNOFF PASS yangqin_lom_fast: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Lock was not applicable in the clone, which has no locked copy beside it,
+and record because the run wrote the grade's first figures. Every project
+check passed on the layout: floorplan 29 of 29 and spares 7 of 7, scan
+shift through 12 chains, the four-state reset, clock tree, SLVT, stall
+slack at SS and FF, IR drop with 4.267 and 6.4 mW per SRAM, and the final
+netlist proved equivalent to the grade's RTL. The final DEF's digest
+(52e690602f0744f8) joins flow/release_digests.sha256. A last
+``make signoff`` in the same clone at 2d6c7d4 found every level's run
+passed with its inputs and every digest matching (section 10).
+
+9. Before and after
+===================
+
+The following table compares the grade with release 1.1 (run full_e, at
+888.9 ps). Slack is from the sign-off extraction, port groups are the worst
+setup slack of each group at SS against its absolute budget.
+
+==============================  ====================  ====================
+Figure                          Release 1.1 (full_e)  Grade (full_s)
+==============================  ====================  ====================
+clk period                      888.9 ps              833.3 ps
+Setup WNS at SS                 +8.6 ps               +9.3 ps
+Setup TNS at SS                 0                     0
+Hold WNS at FF                  +11.7 ps              +11.5 ps
+rst_n group                     +11.3 ps              +6.7 ps
+m_feat_tready                   +21.8 ps              +8.2 ps
+s_axil_ inputs                  +23.6 ps              +12.5 ps
+Stall setup at SS               +14.8 ps              +8.2 ps
+clk insertion, skew at SS       313.3 ps, 43.0 ps     304.0 ps, 36.6 ps
+clk insertion, skew at FF       not read here         202.3 ps, 31.4 ps
+Synthesized cells               95,633                98,949
+Cell area                       17,089.9 um2          18,216.2 um2
+Utilization, final              58.0%                 60.5%
+Wire length                     689,679 um            718,278 um
+Global route overflow           11 edges by 11        4 edges by 4
+DRC violations                  0                     0
+SLVT share                      7.4%                  8.4%
+IR drop, VDD and VSS            0.87%, 0.76%          0.89%, 0.80%
+Power, workload                 89.1 mW               97.3 mW
+Cycles per feature              7.486                 7.486
+==============================  ====================  ====================
+
+The grade's port groups come from flow/fast/trial.tcl on full_s's final
+database and extraction; release 1.1's from its views run. Power rises with
+the clock and the larger cells. The SRAM power in the IR drop is the
+scaled one.
+
+10. Open and not checked
+========================
+
+- A read accepted at the lite_clk edge one clk cycle after the first edge
+  that samples rst_n low returns the value that PASS_CYCLES, STALL_CYCLES,
+  FEAT_COUNT, USED, SKIPPED and the sums held before the reset, where
+  release 1.4 returns 0, because the copy clears them one edge later. The
+  locked benches do not see it. The interface specification's section 7
+  states it. A mask of about 145 gates beside the read multiplexer would
+  close it and was not made, since the read path keeps only +12.5 ps.
+- m_feat_tdata can take one more word at that edge while m_feat_tvalid is
+  low.
+- A core reset of one clk edge is outside the grade's reset rule
+  (interface specification, section 7). Of the 65 mutants of the reset
+  patch's lines (tests/fast/mutants.py, run mut_d), 33 are killed, 3 are
+  argued equivalent and 29 survive: each moves one register between rst_n
+  and its copy, which only a reset of one edge shows, and the locked
+  testbench holds every reset for eight edges or more. A short-reset probe
+  outside the locked testbench (probe_c) showed 9 of them at the ports.
+  They stand as a listed miss; the script exits 1.
+- The ring's carry settle is not held by the stall. It changes no sum's
+  value, so every held value is as the specification requires, but the
+  registers change in a stall cycle.
+- The match-side changes and the reset split are shown equal to release
+  1.4 by the locked benches and the model's results. Only the output buffer
+  was proved equivalent alone, with registers free. The final netlist was
+  proved equal to the grade's RTL.
+- The unit harness of the match subsystem (tests/unit/match) does not
+  connect the reset copy port and runs on the release RTL alone.
+- The grade's views were written and read back in run views_s (section 8).
