@@ -358,14 +358,66 @@ the fix taken into the plan and the cover.
      - a bench case, on RTL and netlists, of a fill whose only dropped
        point is its last word
 
-6. State of the cover
+6. Findings on the 1.2 GHz grade
+================================
+
+The plan of the grade (datasheet, section 17) was reviewed before its
+first run. Each row gives the failing case, the fix taken into the plan and
+the cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R25
+     - A registered rst_n resets the core one edge late: s_map_tready is
+       still high in a fill at the first edge that samples rst_n low, and
+       in ECO 2's reset-window replay the map-done event sets MAP_DONE
+       alone or with MAP_DROP where the locked bench expects otherwise.
+       The AXI4-Lite readies stay high one lite cycle into the reset.
+     - high
+     - rst_n itself keeps the registers that a port or IRQ_STATUS shows at
+       the first reset edge; the rest takes a registered copy and leaves
+       reset one clk cycle later, and no ready rises in that cycle. The
+       interface specification states the split and the window.
+     - the locked benches on the grade's RTL and netlists, a check in the
+       grade's RTL that no ready rises in the window, the rst_n port group
+       at SS
+   * - R26
+     - The AXI4-Lite inputs keep 890 ps against a lite_clk 111 ps shorter,
+       so release 1.1's +23.6 ps becomes -87.5 ps; m_feat_tready's +21.8
+       ps becomes -33.8 ps.
+     - high
+     - Both groups are judged in the trial at their absolute budgets. The
+       read multiplexer is restructured if the trial shows the miss; the
+       logic that takes m_feat_tready is reshaped so that it only selects
+       prepared outcomes.
+     - every port group in the trial and at sign-off, the locked bench's
+       read cases
+   * - R27
+     - A stage between MATCH_START and the lanes moves ECO 1's slot
+       schedule, a stage in the power-iteration step costs 6 cycles, and
+       the bench fails a pass above 96 cycles over its slot sum.
+     - medium
+     - No stage ahead of the lanes, at most 16 cycles behind them, the
+       map-done event on its edge; each locked case is checked against
+       these before an RTL patch.
+     - the locked benches on the grade's RTL and netlists, and the record
+       of the cycles that each patch adds
+
+7. State of the cover
 =====================
 
 The following table gives the last result of each cover, from release 1.1
 (commit 9fafbad) for R1 to S3, from release 1.2 (run full_j) for R12 to
 R16, and from release 1.3 (the derivative's runs and the rebuilds full_k
 and full_l) for R17 to R19, and from release 1.4 (the base's run base_a, ECO 2's
-stage eco2_n, its bench run eco2_bench_a and the release run full_r) for R20 to R24. The testbench runs are those of the sign-off bench check of
+stage eco2_n, its bench run eco2_bench_a and the release run full_r) for R20 to R24, and from release 1.5 (the trial trial_a and the grade's run full_s) for R25 to R27. The testbench runs are those of the sign-off bench check of
 the whole run full_e (12 of 12 runs passed); the layout checks ran on the
 layout of full_e; the model figures come from
 ``python3 model/lom_model.py cycles tests/cases/workload``.
@@ -434,4 +486,17 @@ R23    bench case, MAP_DONE left set across fills       pass: four fills, bit 4 
                                                         (eco2_bench_a)
 R24    bench case, only the last word dropped           pass on the RTL (eco2_bench_a, full_r bench); on
                                                         the netlists, gatesim 24 of 24 items (full_r)
+R25    locked benches, the window check, rst_n group    pass: bench 16 of 16 and gatesim 24 of 24
+                                                        (full_s); the window check fails a copy whose
+                                                        s_map_tready rises in the window (win_fail_a) and
+                                                        two whose AXI4-Lite hold lacks the copy (mutants
+                                                        57 and 58); rst_n +6.7 ps at SS (full_s)
+R26    port groups in the trial and at sign-off         trial_a: s_axil_ +202.3 ps at placement, so the
+                                                        read multiplexer was not changed; m_feat_tready
+                                                        -23.2 ps after the tree. full_s: s_axil_ +12.5
+                                                        ps, m_feat_tready +8.2 ps at SS
+R27    locked benches, cycles of each patch             pass: no stage added in the grade, 7.486 cycles
+                                                        per feature (full_s); a fit patch of 9 cycles
+                                                        (PASS_CYCLES up to 89 over the slot sum) passed
+                                                        the benches and was taken out (runs/fast.rst)
 =====  ===============================================  ===================================================
