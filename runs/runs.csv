@@ -126,3 +126,14 @@ trial_a,fda2ef5,lanes8 ECO 2 copy at 833.333 ps,cts,-109.3,-46036.7,not read,not
 synth_b,uncommitted after fda2ef5,lanes8 ECO 2 copy at 833.333 ps,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,synthesis at high effort: the medium build stood and the high one rated 7.2% worse; estimate -88.0 ps as medium; not kept
 retime_c,uncommitted after fda2ef5,lanes8 ECO 2 copy at 833.333 ps,synth,not timed,not timed,not timed,not routed,not routed,not read,not read,retiming of fit accumulator lanes merge and selector with unreset registers free: no move paid (RETIME-002); not kept
 fast_b,877e5f0,lanes8 with the reset split,cts,-35.5,-874.3,not read,not routed,not routed,not read,not read,reset split and late m_feat_tready (grades/fast/rtl.patch) and the reset copy beside rst_n: placed -24.0 ps and -111.3 ps; after the tree 39 endpoints below 0 (37 in the power iteration); rst_n +9.5 ps; m_feat_tready +21.7 ps; s_axil_ inputs +12.1 ps
+fast_c,71a568b,lanes8 with the first match-side patch,cts,-154.2,-5588.7,not read,not routed,not routed,not read,not read,first match-side patch (lane squares merge sums products and ring split): placed -61.8 ps with 135 endpoints below 0; after the tree 337 below 0 with the merge at -154.2 ps and the ring at -104.4 ps; the patch was cut down
+fast_e,55be912,lanes8 with the reset split and the match-side patch,eco,-15.4,-905.8,9.6,not read,0,not read,not read,segmented accumulator ring and registered transform operands: placed +3.0 ps; after the tree -50.7 ps with 1610 endpoints below 0; after the ECO stage -15.4 ps at SS with 119 of 131 failing endpoints in the power iteration
+fit_t3,a8c7307,lanes8 with the fit stages,cts,-28.7,not read,not read,not routed,not routed,not read,not read,fit stages of 9 cycles (PASS_CYCLES up to 89 over the slot sum; 7.495 cycles per feature): power iteration -26.1 ps and covariance -28.7 ps after the tree; 6% more cells; taken out in fd4f36e
+fast_f,2cb0fc2 with 9d6db78,lanes8 with the reset split and the match-side patch,cts,-30.5,-42.2,not read,not routed,not routed,not read,not read,repair priced for speed (area per period 20) in the grade's placement hook: placed +0.4 ps; after the tree 2 endpoints below 0 (accumulator ring bit 41 at -30.5 ps)
+full_s,fd4f36e,lanes8 98949 cells,eco,9.3,0.0,11.5,4 edges by 4 tracks over adjusted capacity,0,18216.2,60.5,1.2 GHz grade in clean clone r15 at 8 threads (make signoff-chain-fast with --record): placed as fast_f; global route -0.2 ps; SIGNOFF PASS with 27 checks; every project check passed; final netlist equivalent; final DEF sha256 52e690602f0744f8
+full_t,ebf9dba,lanes8 9b35e2862b06cc77,eco,8.6,0.0,11.7,not read,0,17089.9,58.0,release 1.1 rebuilt by make signoff in clean clone r15 at 8 threads: SIGNOFF PASS with 28 checks (lock not applicable in the clone); every project check passed; final DEF matches its digest
+full_u,ebf9dba,lanes8 2f22326e240cf218,eco1,6.6,0.0,6.6,not read,0,17145.1,58.1,ECO 1 in the same call: SIGNOFF OPEN with 28 passed and rtl open under its tool row; every project check passed; final DEF matches its digest
+full_v,877e5f0,lanes8 2f22326e240cf218,compact,9.9,0.0,10.1,not read,0,17294.8,69.8,compact base rebuilt in clone r15 after the spare insertion fix keyed it anew: final DEF matches its digest; the sign-off run of the first call was killed for memory and that of the second stopped on a full disk; make signoff-compact: SIGNOFF PASS with 28 checks; every project check passed
+full_w,fd4f36e,lanes8 2f22326e240cf218,eco2,6.1,0.0,10.1,not read,0,17294.8,69.8,ECO 2 in clone r15 by make signoff-compact-eco2 (the first two runs were killed for memory): SIGNOFF PASS; every project check passed
+full_x,2d6c7d4,not synthesized,signoff,not read,not read,not read,not read,not read,not read,not read,last make signoff in clone r15: every level passed with its inputs by its stamp (full_t full_u full_v full_w full_s) and every recorded digest matched (release 1.1 ECO 1 compact base and grade)
+mut_d,98c8bb6,not synthesized,rtl,not read,not read,not read,not read,not read,not read,not read,mutants of the reset patch's lines (tests/fast/mutants.py): 65 mutants; 33 killed; 3 argued equivalent; 29 survive (each moves one register between rst_n and its copy; seen only with a reset of one clk edge); the script exits 1
