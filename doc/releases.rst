@@ -30,13 +30,15 @@ Release  Configuration             Commit   Release run                     Verd
                                                                             (rtl)
 1.4      yangqin_lom_compact       e9ffaf1  full_q (the base with spares)   SIGNOFF PASS
 1.4      yangqin_lom_compact_eco2  e9ffaf1  full_r                          SIGNOFF PASS
+1.5      yangqin_lom_fast          fd4f36e  full_s                          SIGNOFF PASS
 =======  ========================  =======  ==============================  =================
 
 The register changes of each release are given in the datasheet (Yangqin-LOM
 lidar odometry engine datasheet, section 14). runs/runs.csv holds the table
 of runs, and runs/signoff.csv holds the figures that the sign-off command
 recorded: run full_e for yangqin_lom, full_j for yangqin_lom_eco1, full_q
-for yangqin_lom_compact and full_r for yangqin_lom_compact_eco2. SRAM timing
+for yangqin_lom_compact, full_r for yangqin_lom_compact_eco2 and full_s for
+yangqin_lom_fast. SRAM timing
 and power rest on the kit's typical-only views in every release, so those
 figures are estimates.
 
@@ -969,5 +971,44 @@ The following items were open when release 1.4 was made.
 6. Release 1.5
 ==============
 
-Release 1.5 adds the 1.2 GHz grade, configuration ``yangqin_lom_fast``,
-whose record is runs/fast.rst.
+Release 1.5 adds the 1.2 GHz grade, configuration ``yangqin_lom_fast``
+(datasheet, section 17): release 1.4's function at clk 833.333 ps in the
+release's outline, laid out anew with spare cells. Its record is
+runs/fast.rst.
+
+The grade's RTL differs from release 1.4 by a patch set of its own
+(grades/fast): the core reset split between rst_n and a registered copy, a
+late m_feat_tready in the output buffer, the accumulator's segmented ring,
+registered transform operands, and simulation-only checks. No pipeline
+stage is added, so cycles per feature stay at 7.486. The layout prices
+speed at 20 times area in its repairs.
+
+The following table gives the grade's main figures against release 1.1.
+
+==============================  ====================  ====================
+Figure                          Release 1.1 (full_e)  Grade (full_s)
+==============================  ====================  ====================
+clk period                      888.9 ps              833.3 ps
+Setup WNS at SS                 +8.6 ps               +9.3 ps
+Hold WNS at FF                  +11.7 ps              +11.5 ps
+SLVT share                      7.4%                  8.4%
+IR drop, VDD and VSS            0.87%, 0.76%          0.89%, 0.80%
+Power, workload                 89.1 mW               97.3 mW
+Cycles per feature              7.486                 7.486
+Verdict                         SIGNOFF PASS          SIGNOFF PASS
+==============================  ====================  ====================
+
+Release 1.5's runs were made in one clean clone at 8 threads, by a first
+``make signoff`` at ebf9dba (full_t, full_u), calls of the compact chain's
+and the grade's targets at later commits (full_v, full_w, full_s) after two
+sign-off runs were killed for memory and one stopped on a full disk, and a
+last ``make signoff`` at 2d6c7d4 that found every level passed with its
+inputs and every digest matching (full_x). It was not one single call from
+an empty build. Release 1.1 and ECO 1 were rebuilt byte for byte, and the
+compact base too, after the spare insertion's fix keyed it anew.
+
+The design is not signed off, since ECO 1 stays SIGNOFF OPEN on its rtl
+'tool:' row. Open in the grade (runs/fast.rst, section 10): reads accepted
+one clk cycle into a core reset return the values before the reset, a core
+reset of one clk edge is outside the grade's reset rule, and 29 mutants of
+the reset patch that only such a reset shows survive.
