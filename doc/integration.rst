@@ -475,3 +475,53 @@ views read back with every port group of the test top within 5 ps of the
 flat block, and the flat block at the recorded sign-off figures (setup
 +6.1 ps at SS, hold +10.1 ps at FF; run views_eco2_n on the layout of
 full_r).
+
+15. The 1.2 GHz grade
+=====================
+
+The grade (release 1.5, configuration yangqin_lom_fast) has the ports,
+pins, outline, supply and chains of release 1.1 and the registers of
+release 1.4, and runs at clk 833.333 ps and lite_clk 1666.666 ps, lite_clk
+divided by two upstream with rising edges aligned. Its constraints are
+constraints/func_fast.sdc, with the release's port budgets in absolute
+time (datasheet, section 17.1), and constraints/shift.sdc for scan shift.
+
+15.1 Timing at the ports
+------------------------
+
+The following table gives the grade's worst setup slack of each input
+group at SS against its budget, on the layout of run full_s.
+
+==================  ================  ============
+Group               Budget            Setup slack
+==================  ================  ============
+s_pt_ inputs        360 ps            +93.1 ps
+s_map_ inputs       400 ps            +107.0 ps
+m_feat_tready       445 ps            +8.2 ps
+s_axil_ inputs      890 ps            +12.5 ps
+rst_n               416.7 ps          +6.7 ps
+lite_rst_n          833.3 ps          +242.0 ps
+==================  ================  ============
+
+The views are written as for the release (section 10) at the grade's
+periods, into build/fast/views/ by ``make fast-views``, with Liberty models
+at SS and FF for the functional and shift modes.
+
+15.2 Core reset
+---------------
+
+rst_n reaches only the registers that the ports and IRQ_STATUS show in the
+first reset edge. The rest of the core is reset by a copy registered beside
+the rst_n pin, one clk edge later on entry and on exit (interface
+specification, section 7). The SoC must hold rst_n low for at least two
+lite_clk cycles. A read accepted one clk cycle into a core reset returns the
+values from before it.
+
+15.3 Spare cells
+----------------
+
+The grade holds 106 spare clusters of the compact base's mix (section 14.1),
+102 on a grid over the rows and four among the lite_clk registers, and
+every standard cell lies within 16.6 um of one (run full_s). A metal-only
+change of the grade follows section 14.2 with the grade's final DEF as the
+base.

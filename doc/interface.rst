@@ -289,8 +289,9 @@ in the window: s_pt_tready and s_map_tready stay low, m_feat_tvalid stays
 low, and the AXI4-Lite readies stay low while the core-in-reset indication
 still covers the window. A ready rises only for a start that is taken after
 the whole core has left reset. Every other behaviour at the ports, the
-entry into reset, the clk edge at which the map-done event leaves the core
-and ECO 2's reset window (section 6) included, is that of release 1.4. An
+clk edge at which the map-done event leaves the core and ECO 2's reset
+window (section 6) included, is that of release 1.4, but for the read at
+the entry into reset stated below. An
 assertion in the grade's RTL fails a simulation in which a stream ready,
 m_feat_tvalid or an AXI4-Lite ready rises in the reset window.
 
@@ -301,3 +302,10 @@ reset of a single clk edge is outside this rule, and the grade then differs
 from release 1.4 at the ports: a STALL_CYCLES read taken at the edge that
 ends such a reset returns the count from before the reset, where release
 1.4 returns 0, because the copy has not yet cleared the counter.
+
+A read that the register block accepts at the lite_clk edge one clk cycle
+after the first edge that samples rst_n low returns the value that
+PASS_CYCLES, STALL_CYCLES, FEAT_COUNT, USED, SKIPPED and the sums held
+before the reset, where release 1.4 returns 0, because the copy clears
+those registers one edge later. m_feat_tdata can take one more word at that
+edge while m_feat_tvalid is low.
