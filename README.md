@@ -87,6 +87,10 @@ rows of tb/pending are these:
   (no killing test at the ports, no answer from proofs from reset, part of
   each reason proved by induction), and 91 and 108 are proved equivalent at
   the match subsystem's outputs under assumptions that are not proved.
+- `fast-mutants`: 29 of the 65 mutants of the 1.2 GHz grade's reset patch
+  survive, each visible only under a core reset of one clk edge, which the
+  locked testbench never applies and the grade's reset rule excludes
+  (run mut_d).
 
 The DRC deck covers only 95 of the die's 475 windows, the SPEF views carry
 nominal RC at SS and FF, and the fakeram macros are empty in the GDS. ECO 1
