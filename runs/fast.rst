@@ -202,7 +202,7 @@ slack at SS and FF, IR drop with 4.267 and 6.4 mW per SRAM, and the final
 netlist proved equivalent to the grade's RTL. The final DEF's digest
 (52e690602f0744f8) joins flow/release_digests.sha256. A last
 ``make signoff`` in the same clone at 2d6c7d4 found every level's run
-passed with its inputs and every digest matching (section 10).
+passed with its inputs and every digest matching.
 
 9. Before and after
 ===================
@@ -270,4 +270,10 @@ scaled one.
   proved equal to the grade's RTL.
 - The unit harness of the match subsystem (tests/unit/match) does not
   connect the reset copy port and runs on the release RTL alone.
-- The grade's views were written and read back in run views_s (section 8).
+The grade's views (GDS, LEF, Liberty at SS and FF for both modes at the
+grade's periods, netlist, SPEF, SDC) were written from full_s's layout and
+read back (run views_s): every port group of the test top within 5 ps of
+the flat block in 4 runs, and the flat block at sign-off's +9.3 ps setup at
+SS and +11.5 ps hold at FF. For that read-back the clone's flow was built a
+second time at 8 threads (run rep_s), and its final DEF matched the recorded
+digest byte for byte.

@@ -137,3 +137,5 @@ full_v,877e5f0,lanes8 2f22326e240cf218,compact,9.9,0.0,10.1,not read,0,17294.8,6
 full_w,fd4f36e,lanes8 2f22326e240cf218,eco2,6.1,0.0,10.1,not read,0,17294.8,69.8,ECO 2 in clone r15 by make signoff-compact-eco2 (the first two runs were killed for memory): SIGNOFF PASS; every project check passed
 full_x,2d6c7d4,not synthesized,signoff,not read,not read,not read,not read,not read,not read,not read,last make signoff in clone r15: every level passed with its inputs by its stamp (full_t full_u full_v full_w full_s) and every recorded digest matched (release 1.1 ECO 1 compact base and grade)
 mut_d,98c8bb6,not synthesized,rtl,not read,not read,not read,not read,not read,not read,not read,mutants of the reset patch's lines (tests/fast/mutants.py): 65 mutants; 33 killed; 3 argued equivalent; 29 survive (each moves one register between rst_n and its copy; seen only with a reset of one clk edge); the script exits 1
+rep_s,2d6c7d4,lanes8 98949 cells,eco,not read,not read,not read,not read,not read,not read,not read,the grade's flow built a second time in clone r15 at 8 threads: placed +0.4 ps as fast_f and full_s; final DEF matches the recorded digest byte for byte
+views_s,2d6c7d4,lanes8 98949 cells,eco,9.3,not read,11.5,not read,not read,not read,not read,the grade's views read back on rep_s's layout: pass; every port group of the test top within 5 ps of the flat block in 4 runs; flat block equal to the sign-off figures (+9.3 ps setup at SS and +11.5 ps hold at FF)
