@@ -270,6 +270,7 @@ scaled one.
   proved equal to the grade's RTL.
 - The unit harness of the match subsystem (tests/unit/match) does not
   connect the reset copy port and runs on the release RTL alone.
+
 The grade's views (GDS, LEF, Liberty at SS and FF for both modes at the
 grade's periods, netlist, SPEF, SDC) were written from full_s's layout and
 read back (run views_s): every port group of the test top within 5 ps of
