@@ -139,3 +139,4 @@ full_x,2d6c7d4,not synthesized,signoff,not read,not read,not read,not read,not r
 mut_d,98c8bb6,not synthesized,rtl,not read,not read,not read,not read,not read,not read,not read,mutants of the reset patch's lines (tests/fast/mutants.py): 65 mutants; 33 killed; 3 argued equivalent; 29 survive (each moves one register between rst_n and its copy; seen only with a reset of one clk edge); the script exits 1
 rep_s,2d6c7d4,lanes8 98949 cells,eco,not read,not read,not read,not read,not read,not read,not read,the grade's flow built a second time in clone r15 at 8 threads: placed +0.4 ps as fast_f and full_s; final DEF matches the recorded digest byte for byte
 views_s,2d6c7d4,lanes8 98949 cells,eco,9.3,not read,11.5,not read,not read,not read,not read,the grade's views read back on rep_s's layout: pass; every port group of the test top within 5 ps of the flat block in 4 runs; flat block equal to the sign-off figures (+9.3 ps setup at SS and +11.5 ps hold at FF)
+ci20,2d6c7d4,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads beside the grade's rebuild rep_s: 19 passed and 0 failed in 30 minutes (the grade's bench placement floorplan check early sign-off and spare probes added)
