@@ -220,6 +220,9 @@ include flow/compact.mk
 # ECO 2, metal only on the spare cells of the compact base
 include flow/eco2.mk
 
+# ECO 3, metal only on ECO 2's layout
+include flow/eco3.mk
+
 # The 1.2 GHz grade, laid out anew from release 1.4's function
 include flow/fast.mk
 
@@ -258,15 +261,15 @@ RELEASE_SIGNOFF_STAMP := $(BUILD)/signoff/stamps/release.$(RELEASE_SIGNOFF_KEY)
 
 .PHONY: signoff signoff-release check-digests
 # The levels form chains that share no build folder: the release and ECO 1
-# on its database, the compact base and ECO 2 on its database, and the
-# 1.2 GHz grade. The
-# patched copies are synthesized first, since both chains read ECO 1's, and
-# the chains then run side by side, each writing a log of its own.
+# on its database, the compact base with ECO 2 and ECO 3 on its database,
+# and the 1.2 GHz grade. The patched copies are synthesized first, since
+# both chains read ECO 1's, and the chains then run side by side, each
+# writing a log of its own.
 SIGNOFF_CHAINS := release compact fast
 
 signoff:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) --no-print-directory eco1-synth eco2-synth fast-synth
+	$(MAKE) --no-print-directory eco1-synth eco2-synth eco3-synth fast-synth
 	status=0; pids=""; \
 	 for chain in $(SIGNOFF_CHAINS); do \
 	   $(MAKE) --no-print-directory signoff-chain-$$chain > $(BUILD)/signoff/chain_$$chain.log 2>&1 & pids="$$pids $$!"; \
@@ -291,6 +294,7 @@ signoff-chain-compact:
 	 $(MAKE) --no-print-directory signoff-compact || status=1; \
 	 $(MAKE) --no-print-directory compact-check-digest || status=1; \
 	 $(MAKE) --no-print-directory signoff-compact-eco2 || status=1; \
+	 $(MAKE) --no-print-directory signoff-compact-eco3 || status=1; \
 	 exit $$status
 
 signoff-chain-fast:
@@ -341,6 +345,8 @@ help:
 	@echo "         compact-place compact-floorplan-check compact-spares-probes compact-early compact compact-gds"
 	@echo "         compact-checks compact-views"
 	@echo "         compact-views-readback compact-routed-image signoff-compact check-digests rtl-check-runs"
+	@echo "         eco2-sources eco2-synth eco2 eco2-gds eco2-checks eco2-equivalence eco2-views eco2-bench signoff-compact-eco2"
+	@echo "         eco3-sources eco3-synth eco3 eco3-gds eco3-checks eco3-equivalence eco3-views eco3-bench signoff-compact-eco3"
 	@echo "         fast-sources fast-synth fast-place fast-floorplan-check fast-spares-probes fast-early fast fast-gds"
 	@echo "         fast-checks fast-views fast-views-readback fast-bench fast-placed-image fast-routed-image signoff-fast"
 	@echo "         fast-check-digest"
@@ -352,4 +358,4 @@ keys:
 	  place $(FLOW_KEY_place) cts $(FLOW_KEY_cts) route $(FLOW_KEY_route) final $(FLOW_KEY_final)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco1 $(BUILD)/compact $(BUILD)/rtl_check $(BUILD)/eco2 $(BUILD)/fast
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/views $(BUILD)/eco1 $(BUILD)/compact $(BUILD)/rtl_check $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/fast
