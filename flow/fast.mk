@@ -2,9 +2,10 @@
 # fast.mk : the 1.2 GHz grade, laid out anew in the release's outline
 # ============================================================================
 
-# Included by the Makefile after eco2.mk. The grade has release 1.4's
-# function: the release sources with the patches of ECO 1 and ECO 2, as
-# eco2.mk copies them, plus the grade's own patch set for timing. It is
+# Included by the Makefile after eco3.mk. The grade has release 1.4's
+# function with ECO 3: the release sources with the patches of ECO 1, ECO 2
+# and ECO 3, as eco3.mk copies them, plus the grade's own patch set for
+# timing. It is
 # synthesized apart and laid out by the release's stage scripts with the
 # settings of its own flow configuration and a build folder of its own.
 
@@ -21,7 +22,7 @@ FAST_SDC     := constraints/func_fast.sdc
 # ----------------------------------------------------------------------------
 
 FAST_SRC        := $(FAST_DIR)/src
-FAST_SRC_INPUTS := $(ECO1_PATCHES) $(ECO2_PATCHES) $(FAST_PATCHES) design.json flow/eco1/sources.py \
+FAST_SRC_INPUTS := $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(FAST_PATCHES) design.json flow/eco1/sources.py \
                    $(sort $(wildcard rtl/* tb/* tb/models/* model/*.py tests/cases/*/*))
 FAST_SRC_KEY    := $(call content_key,$(FAST_SRC_INPUTS),$(FAST_SRC))
 FAST_SRC_STAMP  := $(FAST_SRC)/stamp.$(FAST_SRC_KEY)
@@ -33,7 +34,7 @@ $(FAST_SRC_STAMP):
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)/tests
 	cp -r rtl tb model design.json $(FAST_SRC)/
 	cp -r tests/cases $(FAST_SRC)/tests/
-	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(FAST_PATCHES); do \
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(FAST_PATCHES); do \
 	  patch -p1 -d $(FAST_SRC) --no-backup-if-mismatch -s < $$patch || { echo "fast-sources: $$patch does not apply"; exit 1; }; \
 	done
 	python3 $(FAST_SRC)/model/make_cases.py > $(FAST_DIR)/make_cases.log 2>&1 \
