@@ -223,7 +223,7 @@ include flow/eco2.mk
 # ECO 3, metal only on ECO 2's layout
 include flow/eco3.mk
 
-# The 1.2 GHz grade, laid out anew from release 1.4's function
+# The 1.2 GHz grade, laid out anew from release 1.6's function
 include flow/fast.mk
 
 # Runs of the sign-off rtl check on ECO 1, its parts and the release's draws

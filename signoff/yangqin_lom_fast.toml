@@ -2,9 +2,9 @@
 # yangqin_lom_fast.toml : sign-off configuration of the 1.2 GHz grade
 # ============================================================================
 
-# Release 1.4's function (the release sources with the patches of both ECOs
-# and the grade's own) at clk 833.333 ps, laid out anew in the release's
-# outline with spare cells. The included limits are the release's with the
+# Release 1.6's function (the release sources with the patches of ECO 1,
+# ECO 2 and ECO 3 and the grade's own) at clk 833.333 ps, laid out anew in
+# the release's outline with spare cells. The included limits are the release's with the
 # grade's periods and SRAM power.
 include = ["signoff/yangqin_lom_fast.limits.toml"]
 design  = "build/fast/src/design.json"
