@@ -123,11 +123,17 @@ lite_rst_n  registers to their reset values, IRQ_STATUS      s_axil_* accepts no
 ==========  ===============================================  ========================================
 
 The ready outputs are registers, so a transfer can still be accepted at the
-first edge that samples a reset low. Its word is discarded, and a start
-taken at that edge is refused with ERROR. The first edge after a reset ends
-accepts transfers normally on s_axil_*. s_pt_tready rises only once SEL_START
-has been taken, and s_map_tready from the cycle after MAP_START
-(interface specification, sections 2 and 3).
+first edge that samples a reset low. A stream word taken there is discarded.
+An AXI4-Lite transfer taken at the first edge of lite_rst_n is discarded,
+and a response still owed is not given, so the SoC must reset the AXI4-Lite
+master with lite_rst_n. An AXI4-Lite transfer taken at the first edge of a
+core reset completes, but a start taken there is refused with ERROR in
+release 1.6 and the 1.2 GHz grade (section 14.3). After a core reset,
+awready, wready and arready rise at the first lite_clk edge that samples
+rst_n high, and in the 1.2 GHz grade at the first that also samples its
+reset copy high (section 15.2). s_pt_tready rises only once SEL_START has
+been taken, and s_map_tready from the cycle after MAP_START (interface
+specification, sections 2 and 3).
 
 5. Port budgets
 ===============
@@ -401,8 +407,9 @@ SLVT share                                        6.0%
 From release 1.4 the compact derivative's base holds spare cells, so that
 a functional change can be made in metal alone. Release 1.1 and releases
 1.2 and 1.3 hold none: a change to them needs new base layers. The base
-keeps release 1.3's outline, pins, clocks, supply and chains (section 13),
-and ECO 2 is the first change made on it (datasheet, section 16).
+keeps release 1.3's outline, pins, clocks, supply and chains (section 13).
+ECO 2 is the first change made on it (datasheet, section 16), and ECO 3,
+release 1.6, the second, on ECO 2's layout (datasheet, section 18).
 
 14.1 Spare cells
 ----------------
@@ -460,10 +467,15 @@ mapped on the free spares.
 -------------------
 
 Bits 7:0 of ID give the metal revision. Release 1.1 and releases 1.2 and
-1.3 read 0x4C4F4D01, and release 1.4 (ECO 2) reads 0x4C4F4D02. A driver
-that reads ID can tell whether IRQ_STATUS bit 4 (MAP_DROP) and IRQ_ENABLE
-bit 4 exist. The register changes of ECO 2 stand in the interface
-specification, section 6.
+1.3 read 0x4C4F4D01, release 1.4 (ECO 2) and release 1.5 as signed off read
+0x4C4F4D02, and release 1.6 (ECO 3) and the 1.2 GHz grade with ECO 3 read
+0x4C4F4D03. From 0x4C4F4D02 on, IRQ_STATUS bit 4 (MAP_DROP) and IRQ_ENABLE
+bit 4 exist. From 0x4C4F4D03 on, a start whose AW or W is accepted at the
+first lite_clk edge of a core reset never runs, whatever the reset's
+length, and its ERROR is set before its write response can be accepted.
+Below 0x4C4F4D03 such a start runs when the reset has ended by the time it
+reaches the core. The register changes stand in the interface
+specification, sections 6 and 8.
 
 14.4 Views of ECO 2
 -------------------
@@ -481,10 +493,12 @@ full_r).
 
 The grade (release 1.5, configuration yangqin_lom_fast) has the ports,
 pins, outline, supply and chains of release 1.1 and the registers of
-release 1.4, and runs at clk 833.333 ps and lite_clk 1666.666 ps, lite_clk
-divided by two upstream with rising edges aligned. Its constraints are
-constraints/func_fast.sdc, with the release's port budgets in absolute
-time (datasheet, section 17.1), and constraints/shift.sdc for scan shift.
+release 1.6 (ECO 3, ID 0x4C4F4D03), and runs at clk 833.333 ps and lite_clk
+1666.666 ps, lite_clk divided by two upstream with rising edges aligned.
+Release 1.5 as signed off (run full_s) has the registers of release 1.4
+(ID 0x4C4F4D02). The grade's constraints are constraints/func_fast.sdc,
+with the release's port budgets in absolute time (datasheet, section 17.1),
+and constraints/shift.sdc for scan shift.
 
 15.1 Timing at the ports
 ------------------------
@@ -515,7 +529,8 @@ first reset edge. The rest of the core is reset by a copy registered beside
 the rst_n pin, one clk edge later on entry and on exit (interface
 specification, section 7). The SoC must hold rst_n low for at least two
 lite_clk cycles. A read accepted one clk cycle into a core reset returns the
-values from before it.
+values from before it. After the reset, the AXI4-Lite readies rise at the
+first lite_clk edge that samples both rst_n and the copy high.
 
 15.3 Spare cells
 ----------------

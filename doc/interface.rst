@@ -97,9 +97,27 @@ are byte addresses, and bits 1:0 are ignored.
 - While lite_rst_n is low, or while the core is in reset, awready, wready and
   arready are low and no transfer is accepted. The readies are registers, so
   a transfer can still be accepted at the first lite_clk edge that samples
-  the reset low. A start taken at that edge is refused with ERROR and is
-  never lost. A transfer in flight when the core reset begins completes
-  normally.
+  the reset low. After a core reset, awready, wready and arready rise at the
+  first lite_clk edge that samples rst_n high, and that edge accepts no
+  transfer, even when rst_n first read high at the clk edge before it. The
+  1.2 GHz grade also waits for its reset copy (section 7).
+- A transfer in flight when the core reset begins completes normally, and so
+  does a transfer accepted at the reset's first lite_clk edge. A start (a
+  CTRL write with WSTRB[0] and a start bit) reaches the core one clk cycle
+  after the lite cycle in which its write is performed, and the core refuses
+  it with ERROR if rst_n is low at that clk edge. A start whose AW and W are
+  accepted at lite_clk edge L with no write response still owed reaches the
+  core at clk edge L+3, counting clk edges from L. With rst_n low from clk
+  edge L+1 it therefore runs if rst_n is high again at L+3 and is refused
+  with ERROR otherwise. A start whose AW or W is accepted at the first
+  lite_clk edge that samples rst_n low never reaches the core. It is refused
+  with ERROR in the lite cycle in which its write is performed, so before
+  its write response can be accepted. Releases 1.1 to 1.5 pass such a start
+  to the core (section 8). Every start that meets a core reset runs or is
+  refused with ERROR, and none is lost.
+- lite_rst_n is the AXI4-Lite interface's reset. A transfer accepted at its
+  first lite_clk edge is discarded, a response still owed is not given, and
+  the master must be reset with it.
 
 4. Registers
 ============
@@ -110,7 +128,8 @@ The following table lists the registers. Reset values apply at lite_rst_n.
 Offset   Name              Type  Reset       Bits
 =======  ================  ====  ==========  ===========================================
 0x000    ID                RO    0x4C4F4D01  block identifier
-0x004    CTRL              WO    .           0 SEL_START, 1 MAP_START, 2 MATCH_START
+0x004    CTRL              WO    .           0 SEL_START, 1 MAP_START, 2 MATCH_START,
+                                             reads 0
 0x008    STATUS            RO    .           0 SEL_BUSY, 1 MAP_BUSY, 2 MATCH_BUSY,
                                              8 CORE_RESET
 0x00C    IRQ_STATUS        W1C   0           0 SEL_DONE, 1 MAP_DONE, 2 MATCH_DONE,
@@ -119,7 +138,8 @@ Offset   Name              Type  Reset       Bits
 0x014    VOXEL_SHIFT       RW    6           3:0, values below 2 or above 10 read as
                                              2 or 10
 0x018    LINES_PER_SWEEP   RW    16          7:0, 0 reads as 1
-0x01C    LINE_CAP          RW    64          10:0, at most 1,024
+0x01C    LINE_CAP          RW    64          10:0, at most 1,024, a value above 1,024
+                                             reads as written and acts as 1,024
 0x020    MIN_GAP           RW    2           3:0
 0x024    EDGE_THR          RW    256         15:0
 0x028    PLANE_THR         RW    26          15:0
@@ -127,7 +147,8 @@ Offset   Name              Type  Reset       Bits
 0x040    POSE_R0 .. R8     RW    identity    15:0 each, Q2.14, row major, 4 bytes
                                              apart (R0, R4, R8 reset to 16384)
 0x064    POSE_T0 .. T2     RW    0           15:0 each, cm, 4 bytes apart
-0x080    FEAT_COUNT        RO    .           10:0, features of the last sweep
+0x080    FEAT_COUNT        RO    .           10:0, features of the sweep, counted from
+                                             0 at SEL_START
 0x084    MAP_COUNT         RO    .           11:0, map points stored
 0x088    MAP_DROPPED       RO    .           15:0, map points dropped, saturating
 0x08C    USED              RO    .           10:0, features fitted in the last pass
@@ -147,11 +168,15 @@ returns the latched bits. Any other read returns the live bits.
 The core registers behind STATUS, FEAT_COUNT, MAP_COUNT, MAP_DROPPED, USED,
 SKIPPED, PASS_CYCLES, STALL_CYCLES and the sums are cleared by rst_n, not by
 lite_rst_n.
-CORE_RESET is 1 while the core is in reset. Because arready is low for the
-whole core reset, no read returns it as 1, and the host sees a core reset as
-ERROR in IRQ_STATUS and as a stalled read channel. A core reset that ends
-while lite_rst_n is low leaves no ERROR, because lite_rst_n clears
-IRQ_STATUS.
+CORE_RESET is 1 while the core is in reset, from a clk register. A read
+accepted at the first lite_clk edge that samples rst_n low returns it as 1
+when rst_n first read low at the clk edge before, and so does a read
+accepted at the lite_clk edge that follows a core reset of one clk edge
+between two lite_clk edges. Every other read returns it as 0, because
+arready is low for the rest of the core reset. The host sees a core reset
+during a busy phase as ERROR in IRQ_STATUS. A core reset while no phase is
+busy sets no bit. A core reset that ends while lite_rst_n is low leaves no
+ERROR, because lite_rst_n clears IRQ_STATUS.
 
 STALL_CYCLES counts the clk cycles of a match pass in which the stall source
 of a lane is high. It is cleared when MATCH_START is taken and counts only in
@@ -168,6 +193,13 @@ IRQ_STATUS bits are set by the core's events and cleared by writing 1. A
 completion sets the bit of its phase; a refused start or a core reset during a
 busy phase sets ERROR. irq is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
 zero, from a lite_clk register, one lite cycle after the cause.
+
+A read accepted after the write response of a start sees its phase busy in
+STATUS, or the phase's done bit or ERROR in IRQ_STATUS. The one exception is
+a read accepted at the first lite_clk edge after the clk edge at which the
+phase ends, which sees the phase idle and its done bit or ERROR not yet set.
+A read accepted after a STATUS read that shows the phase idle sees its done
+bit or ERROR.
 
 5. Requests that meet
 =====================
@@ -188,8 +220,8 @@ in the same lite cycle
 two-word read of a 48-bit sum                  consistent when the high word follows its low word
 map fill during selection                      allowed, they use different memories
 map fill or selection during a match pass      the start is refused
-read of a result during a pass                 returns the accumulator's working value, which is
-                                               a sum only after MATCH_DONE
+read of a sum during a pass                    no defined value; every sum is whole from
+                                               MATCH_DONE
 read of STALL_CYCLES during a pass             returns the live count, which never exceeds the
                                                pass's final count
 MATCH_START refused                            PASS_CYCLES and STALL_CYCLES keep the last pass's
@@ -198,7 +230,8 @@ selection with the output buffer stalled       STALL_CYCLES keeps the last pass'
 after a pass
 AW and W in the same cycle, or in either       one write, performed once both are accepted
 order
-first cycle after rst_n or lite_rst_n ends     transfers are accepted normally
+AXI4-Lite transfer as a reset ends             accepted from the lite_clk edge after the
+                                               readies rise (section 3)
 =============================================  ======================================================
 
 6. ECO 2, MAP_DROP interrupt
@@ -207,18 +240,8 @@ first cycle after rst_n or lite_rst_n ends     transfers are accepted normally
 ECO 2 is a metal revision of the compact derivative's base (release 1.4,
 metal revision 0x02). It adds one interrupt, MAP_DROP, which tells the host
 that a map fill has dropped points, so that the driver can raise
-VOXEL_SHIFT for the next sweep. Bits 7:0 of ID hold the metal revision. The
-following table gives the fields that differ between the revisions. Every
-other register is as in section 4 in each of them.
-
-================  ===================  ===================  ===================
-Field             Release 1.1          Releases 1.2, 1.3    Release 1.4 (ECO 2)
-================  ===================  ===================  ===================
-ID                0x4C4F4D01           0x4C4F4D01           0x4C4F4D02
-IRQ_STATUS bit 4  reads 0              reads 0              MAP_DROP
-IRQ_ENABLE bit 4  reads 0, not stored  reads 0, not stored  enables MAP_DROP
-STALL_CYCLES      0x098 reads 0        at 0x098             at 0x098
-================  ===================  ===================  ===================
+VOXEL_SHIFT for the next sweep. Bits 7:0 of ID hold the metal revision.
+Section 8 gives the fields that differ between the revisions.
 
 The following table gives the registers that ECO 2 changes, as they read in
 release 1.4. Reset values apply at lite_rst_n.
@@ -260,10 +283,13 @@ without MAP_DROP, and MAP_DROPPED reads 0 because the reset has cleared it.
 ====================
 
 The 1.2 GHz grade (release 1.5, configuration yangqin_lom_fast) has the
-registers, streams and outcomes of release 1.4 (ECO 2, ID 0x4C4F4D02) at clk
-833.333 ps and lite_clk 1666.666 ps. Port budgets are the release's in
-absolute time (section 1). The grade differs from release 1.4 at the ports
-only in the clk cycle after a core reset ends, as stated below.
+registers, streams and outcomes of release 1.4 with ECO 3, that is of
+release 1.6 (ID 0x4C4F4D03, section 8), at clk 833.333 ps and lite_clk
+1666.666 ps. Release 1.5 as signed off (run full_s) was built without ECO 3
+and has those of release 1.4 (ID 0x4C4F4D02). Port budgets are the
+release's in absolute time (section 1). The grade differs from release 1.6
+at the ports only at the entry into a core reset and at its end, as stated
+below.
 
 7.1 Core reset
 --------------
@@ -287,25 +313,74 @@ In the clk cycle between those two last edges (the reset window), the port
 registers are out of reset and the rest of the core is not. No ready rises
 in the window: s_pt_tready and s_map_tready stay low, m_feat_tvalid stays
 low, and the AXI4-Lite readies stay low while the core-in-reset indication
-still covers the window. A ready rises only for a start that is taken after
-the whole core has left reset. Every other behaviour at the ports, the
-clk edge at which the map-done event leaves the core and ECO 2's reset
-window (section 6) included, is that of release 1.4, but for the read at
-the entry into reset stated below. An
+still covers the window. The AXI4-Lite readies rise at the first lite_clk
+edge that samples both rst_n and the copy high, which is one lite cycle
+later than in release 1.6 when rst_n first reads high at a lite_clk edge. A
+ready rises only for a start that is taken after the whole core has left
+reset. Every other behaviour at the ports, the clk edge at which the
+map-done event leaves the core and ECO 2's reset window (section 6)
+included, is that of release 1.6, but for the read at the entry into reset
+stated below. An
 assertion in the grade's RTL fails a simulation in which a stream ready,
 m_feat_tvalid or an AXI4-Lite ready rises in the reset window.
 
 A core reset of the grade must hold rst_n low for at least two lite_clk
 cycles, so that a lite_clk edge samples it and the whole core sees it. The
-locked testbench holds every core reset for eight clk edges or more. A
+grade's testbench holds every core reset for eight clk edges or more, but
+for the start refusal cases of its core reset run, which hold rst_n low for
+one to four clk edges (Yangqin-LOM top-level testbench, section 5.1). A
 reset of a single clk edge is outside this rule, and the grade then differs
-from release 1.4 at the ports: a STALL_CYCLES read taken at the edge that
+from release 1.6 at the ports: a STALL_CYCLES read taken at the edge that
 ends such a reset returns the count from before the reset, where release
-1.4 returns 0, because the copy has not yet cleared the counter.
+1.6 returns 0, because the copy has not yet cleared the counter.
 
 A read that the register block accepts at the lite_clk edge one clk cycle
 after the first edge that samples rst_n low returns the value that
 PASS_CYCLES, STALL_CYCLES, FEAT_COUNT, USED, SKIPPED and the sums held
-before the reset, where release 1.4 returns 0, because the copy clears
+before the reset, where release 1.6 returns 0, because the copy clears
 those registers one edge later. m_feat_tdata can take one more word at that
 edge while m_feat_tvalid is low.
+
+8. ECO 3, start refusal
+=======================
+
+ECO 3 is a metal revision of ECO 2's layout of the compact derivative
+(release 1.6, metal revision 0x03). The 1.2 GHz grade holds it in its RTL
+(section 7). It changes two things at the ports: a start accepted at the
+first lite_clk edge of a core reset is refused however short the reset, and
+ID reads 0x4C4F4D03.
+
+The register block marks a write whose AW or W is accepted at a lite_clk
+edge that samples rst_n low. When the marked write is performed, a CTRL
+write with WSTRB[0] and a start bit starts no phase and sets ERROR
+(IRQ_STATUS bit 3) in the lite cycle in which the write is performed, so
+before its write response can be accepted. A marked write to any other
+register, and a marked CTRL write with no start bit, is performed normally.
+The mark is cleared when the write is performed, and by lite_rst_n. A write
+whose AW and W are both accepted before that edge is not marked, and its
+start reaches the core as section 3 states.
+
+Releases 1.1 to 1.5 carry a fault that ECO 3 removes. They mark no write,
+so a start accepted at the first lite_clk edge E that samples rst_n low
+reaches the core as any other start: at clk edge E+3 when its AW and W are
+both accepted by E and no write response is still owed, and later
+otherwise. It runs when rst_n is high again at that clk edge. With no write
+response owed, a start accepted at E therefore runs after a core reset whose
+rst_n reads high again at clk edge E+3, and sets no ERROR.
+
+The following table gives the fields and outcomes that differ between the
+revisions. The 1.2 GHz grade with ECO 3 reads as release 1.6. Every other
+register is as in section 4 in each of them.
+
+================  ===================  ===================  ===================  ===================
+Field             Release 1.1          Releases 1.2, 1.3    Releases 1.4, 1.5    Release 1.6 (ECO 3)
+================  ===================  ===================  ===================  ===================
+ID                0x4C4F4D01           0x4C4F4D01           0x4C4F4D02           0x4C4F4D03
+IRQ_STATUS bit 4  reads 0              reads 0              MAP_DROP             MAP_DROP
+IRQ_ENABLE bit 4  reads 0, not stored  reads 0, not stored  enables MAP_DROP     enables MAP_DROP
+STALL_CYCLES      0x098 reads 0        at 0x098             at 0x098             at 0x098
+start accepted    runs if rst_n is     as release 1.1       as release 1.1       refused with ERROR
+at a core         high when it
+reset's first     reaches the core
+lite_clk edge
+================  ===================  ===================  ===================  ===================

@@ -252,12 +252,13 @@ the sums, USED and SKIPPED.
 6.5 Match-pass timing
 ---------------------
 
-A feature is issued every ISSUE cycles. Lane ``k`` needs ``c_k`` cycles, the
-sum of the counts of its buckets. A feature therefore takes
-``max(ISSUE, max_k c_k)`` cycles. PASS_CYCLES counts from the clk cycle after
-MATCH_START is taken to the cycle in which the pass ends, and equals the sum
-of those slot lengths plus the pipeline latency of the RTL. The testbench
-accepts PASS_CYCLES in ``[sum, sum + 96]``.
+The cycle figures of this section are at LANES = 8, and LANES = 4's are
+given where they differ. A feature is issued every ISSUE cycles. Lane ``k``
+needs ``c_k`` cycles, the sum of the counts of its buckets. A feature
+therefore takes ``max(ISSUE, max_k c_k)`` cycles. PASS_CYCLES counts from
+the clk cycle after MATCH_START is taken to the cycle in which the pass
+ends, and equals the sum of those slot lengths plus the pipeline latency of
+the RTL. The testbench accepts PASS_CYCLES in ``[sum, sum + 96]``.
 
 The match stall source is high in the cycles of a slot after its first ISSUE
 cycles, so a feature stalls for ``max(ISSUE, max_k c_k) - ISSUE`` cycles and a
@@ -266,15 +267,15 @@ feature whose lanes all fit in ISSUE cycles never stalls. STALL_CYCLES
 the pass, which is the slot sum less ``ISSUE * FEAT_COUNT``. The pipeline
 latency, which PASS_CYCLES adds to the slot sum, never enters it. That
 latency is not one fixed number: PASS_CYCLES exceeds the slot sum by 23
-cycles in a pass with no feature and by 75 to 80 cycles in the testbench's
-other cases.
+cycles in a pass with no feature (24 at LANES = 4) and by 75 to 80 cycles in
+the testbench's other cases.
 
 Only the features' own slots can stall. Counting from the first cycle that
 PASS_CYCLES counts as cycle 0, the first feature's slot begins in cycle 8, so
-the earliest stall cycle is cycle 12, and the last stall cycle is the last
-cycle of the last feature's slot, cycle ``slot sum + 7``. The pass then ends
-with no further stall cycle. The output buffer stall of section 7 is never
-counted.
+the earliest stall cycle is cycle ``8 + ISSUE`` (cycle 12, or 16 at
+LANES = 4), and the last stall cycle is the last cycle of the last
+feature's slot, cycle ``slot sum + 7``. The pass then ends with no further
+stall cycle. The output buffer stall of section 7 is never counted.
 
 7. Stall
 ========
@@ -313,10 +314,19 @@ after its level reaches the threshold, plus the feature held back for TLAST.
 8.1 Commands
 ------------
 
-CTRL starts a phase. A start is refused, and ERROR raised, when a conflicting
-phase is busy: SEL_START while selection or a match pass runs, MAP_START while
-map fill or a match pass runs, MATCH_START while any phase runs. A start that
-arrives while the core is in reset is refused in the same way.
+CTRL starts a phase. A start reaches the core one clk cycle after the lite
+cycle in which its write is performed. The core refuses it, and raises
+ERROR, when a conflicting phase is busy (SEL_START while selection or a
+match pass runs, MAP_START while map fill or a match pass runs, MATCH_START
+while any phase runs) or when rst_n is low at that clk edge. A start whose
+AW or W is accepted at the first lite_clk edge that samples rst_n low is
+refused with ERROR by the register block, in the lite cycle in which its
+write is performed, however short the reset (ECO 3, section 18). A start
+whose AW and W are both accepted before that edge reaches the core as any
+other, and runs if rst_n is high again by then. No start that meets a core
+reset is lost. The interface specification states the timing and the rule
+of the earlier releases (Yangqin-LOM interface specification, sections 3
+and 8).
 
 8.2 Resets
 ----------
@@ -340,7 +350,9 @@ While either reset is asserted, the ports behind it accept no transfer: s_pt_,
 s_map_ and m_feat_ are idle while rst_n is low, and s_axil_ while lite_rst_n is
 low. lite_rst_n reaches only lite_clk registers. A clk register that a lite
 reset clears takes a copy of it registered on lite_clk, one lite cycle later.
-The first cycle after either reset ends accepts transfers normally.
+The AXI4-Lite readies rise at the first lite_clk edge that samples the reset
+high (interface specification, section 3), and s_pt_tready and s_map_tready
+only once their phase has started.
 
 9. Sizing and throughput
 ========================
@@ -476,6 +488,15 @@ Release       Change                          Registers
               (section 16), a metal-only      IRQ_ENABLE
               change of the compact base
               with spare cells
+1.5           the 1.2 GHz grade (section      as release 1.4
+              17), laid out anew in the
+              release's outline
+1.6           ECO 3, the start refusal        ID 0x4C4F4D03, a start accepted at the
+              (section 18), a metal-only      first lite_clk edge of a core reset is
+              change of ECO 2's layout of     refused with ERROR
+              the compact derivative; the
+              1.2 GHz grade laid out again
+              with it
 ============  ==============================  ==========================================
 
 14.1 ECO 1
@@ -793,12 +814,15 @@ history (Yangqin-LOM release history, section 5) and the run records.
 =====================
 
 The grade (release 1.5, configuration ``yangqin_lom_fast``) runs release
-1.4's function at clk 833.333 ps and lite_clk 1666.666 ps, in the release's
-outline, pins and macro rows, with spare clusters as in the compact base. It
-is built from the release sources with the patches of ECO 1, ECO 2 and the
-grade's own set (grades/fast), synthesized apart. Cycles per feature are
-those of release 1.4, so the feature rate rises by 6.7%. The record of its
-runs is runs/fast.rst.
+1.4's function with ECO 3 (section 18), and so has the registers of release
+1.6 (ID 0x4C4F4D03), at clk 833.333 ps and lite_clk 1666.666 ps, in the
+release's outline, pins and macro rows, with spare clusters as in the
+compact base. It is built from the release sources with the patches of
+ECO 1, ECO 2, ECO 3 and the grade's own set (grades/fast), synthesized
+apart, and is laid out again with ECO 3. Release 1.5 as signed off (run
+full_s) was built without ECO 3 and reads ID 0x4C4F4D02. Cycles per
+feature are those of release 1.4, so the feature rate rises by 6.7%. The
+record of its runs is runs/fast.rst.
 
 17.1 Periods and budgets
 ------------------------
@@ -863,3 +887,90 @@ The settle changes no sum's value, and it is not held by the stall. The
 transform's multipliers take registered operands only. No stage is added,
 so every pass keeps the cycles of release 1.4 (ECO 1's slot schedule with
 the first lane read at cycle 8, and the map-done event on its edge).
+
+18. ECO 3, start refusal, a metal-only change
+=============================================
+
+ECO 3 refuses, with ERROR, a start whose AW or W the register block accepts
+at the first lite_clk edge that samples rst_n low. Releases 1.1 to 1.5 pass
+such a start to the core as any other, one clk cycle after the lite cycle in
+which its write is performed, and run it when a short core reset has ended
+by then. The change is release 1.6. It is made in metal on ECO 2's layout of
+the compact derivative, with free spare cells of the compact base, so every
+cell keeps its master and its place and only wires and vias change. The
+1.2 GHz grade holds ECO 3 in its RTL and is laid out again with it
+(section 17). Release 1.1, ECO 1, the compact base and ECO 2 stay as they
+are.
+
+18.1 Function
+-------------
+
+The following table gives the register changes. The interface specification
+states the exact rule and its timing (Yangqin-LOM interface specification,
+sections 3 and 8).
+
+======  ==========  ===============================================================
+Offset  Name        Change
+======  ==========  ===============================================================
+0x000   ID          reads 0x4C4F4D03, bits 7:0 are the metal revision (0x02 before)
+0x004   CTRL        a write with WSTRB[0] and a start bit whose AW or W is accepted
+                    at the first lite_clk edge that samples rst_n low starts nothing
+0x00C   IRQ_STATUS  bit 3 (ERROR) is set by that write, in the lite cycle in which
+                    it is performed
+======  ==========  ===============================================================
+
+A write to another register accepted at that edge, and a CTRL write with no
+start bit, is performed normally. The refusal is made in the register block,
+because the core samples a command one clk cycle after its write is
+performed, when a core reset of a few clk edges may already have ended.
+ERROR is set before the write response can be accepted, so a read after the
+response finds it.
+
+18.2 Structure
+--------------
+
+One lite_clk register, ``taken_in_reset``, is added to the register block.
+It is set at a lite_clk edge that accepts AW or W while rst_n is low, holds
+until the write is performed, and is cleared then and by lite_rst_n. Only
+the first lite_clk edge of a core reset can accept a channel, since the
+readies are low after it. In the 1.2 GHz grade the register takes the
+readies' own core-in-reset term, rst_n and its copy (section 17.2). While
+the register is set, the write that is performed leaves the command toggles
+as they are, so the core sees no command. A CTRL write with WSTRB[0] and a
+start bit then sets IRQ_STATUS bit 3 through that bit's next-state term,
+which irq reads too, so irq follows ERROR as for any other event. The new
+ID changes read data bit 0 at ID. The following table gives the register
+that ECO 3 adds.
+
+===============  ========  ===============================  =================================
+Register         Clock     Cleared by                       Cell
+===============  ========  ===============================  =================================
+taken_in_reset   lite_clk  lite_rst_n, write performed      lite_clk spare flop of the
+                                                            register region
+===============  ========  ===============================  =================================
+
+18.3 Metal-only implementation
+------------------------------
+
+The patched copy of the sources (ECO 2's copy with the patches of
+eco/start_refusal) is synthesized by the release's script. Its netlist is
+the reference for the sign-off equivalence check and for the equivalence
+check of the final netlist.
+
+The change is planned from ECO 2's final layout by flow/eco3/plan.py. The
+plan finds the nets to tap in ECO 2's netlist by their function and takes
+only nets wired wholly on M1 to M4 in ECO 2's layout. The CTRL write is
+taken from the product term of the command toggles' clock gate enable that
+equals it, and ERROR enters at the next-state net of IRQ_STATUS bit 3. The
+logic is mapped onto 33 gates and 1 flip-flop, each the nearest free spare
+of its master in the compact base. ECO 2's scripts then cut the spares' tie
+connections, connect them, route the touched nets on M2 to M4 with every
+other net held, and put their wiring into ECO 2's database. No cell is
+added, removed, moved or resized, and the ECO touches nets only on M1 to M4.
+M5, M6 and M7 and the vias above M4 stay exactly as in ECO 2's layout.
+
+The sign-off configuration of ECO 3, ``yangqin_lom_compact_eco3`` (macro
+``yangqin_lom``), includes the locked compact limits unchanged and adds a
+[frozen] table against ECO 2's final database, which keeps the items and
+holds the layers that ECO 2's table keeps and holds against the base, and a
+target of at most 500 nets rerouted. make signoff builds ECO 3 after ECO 2.
