@@ -410,7 +410,58 @@ the cover.
      - the locked benches on the grade's RTL and netlists, and the record
        of the cycles that each patch adds
 
-7. State of the cover
+7. Findings on ECO 3
+====================
+
+The first row is the fault that ECO 3 (datasheet, section 18) removes. The
+others are hazards of making it in metal on ECO 2's layout, which the
+stage's runs showed (runs/eco3.rst, section 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R28
+     - A CTRL start offered after lite edge L is taken at L+2, the first
+       lite_clk edge that samples rst_n low, with rst_n low at clk edges
+       L+1 and L+2 only. The write is performed at L+4 and the core samples
+       the command at L+5 with rst_n high, so the phase runs after the
+       reset and no ERROR is set. Resets of one to four clk edges that
+       cover L+2 give the same.
+     - high
+     - A lite_clk register marks a write whose AW or W was taken at an edge
+       that sampled the core reset low; the performed write then leaves the
+       command toggles as they are and sets ERROR. Made in metal on ECO 2's
+       layout and in the 1.2 GHz grade's RTL. Releases 1.1 to 1.5 keep the
+       fault, which the release history states.
+     - the start refusal cases of the core_reset run on ECO 3's and the
+       grade's copies, and on ECO 2's copy, where they must fail
+   * - R29
+     - The command toggles are clock-gated, so their D differs from their
+       value whenever a w_data bit is set; a start detected from D would set
+       ERROR for a marked write to any register. The gate's enable net runs
+       on M5, which the ECO must not touch.
+     - high
+     - The CTRL write is taken from the enable gate's product term, whose
+       nets run on M1 to M4, and the start bits from w_data[2:0].
+     - the equivalence check of the final netlist against ECO 3's RTL
+   * - R30
+     - lite_rst_n arrives half a lite period late, and the toggles' D nets
+       and the D of IRQ_STATUS bit 3 carry it. rst_n's tap lies by the
+       readies, some 80 um from the free lite_clk spare flip-flops, with 136
+       ps of slack.
+     - medium
+     - lite_rst_n and rst_n each enter the last gate before the register
+       block's own logic or the new register, and the rst_n tap feeds the
+       patch through a buffer beside its driver.
+     - sign-off setup at SS, the rst_n and lite_rst_n port groups
+
+8. State of the cover
 =====================
 
 The following table gives the last result of each cover, from release 1.1

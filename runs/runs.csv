@@ -140,3 +140,13 @@ mut_d,98c8bb6,not synthesized,rtl,not read,not read,not read,not read,not read,n
 rep_s,2d6c7d4,lanes8 98949 cells,eco,not read,not read,not read,not read,not read,not read,not read,the grade's flow built a second time in clone r15 at 8 threads: placed +0.4 ps as fast_f and full_s; final DEF matches the recorded digest byte for byte
 views_s,2d6c7d4,lanes8 98949 cells,eco,9.3,not read,11.5,not read,not read,not read,not read,the grade's views read back on rep_s's layout: pass; every port group of the test top within 5 ps of the flat block in 4 runs; flat block equal to the sign-off figures (+9.3 ps setup at SS and +11.5 ps hold at FF)
 ci20,2d6c7d4,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads beside the grade's rebuild rep_s: 19 passed and 0 failed in 30 minutes (the grade's bench placement floorplan check early sign-off and spare probes added)
+fast_g,579b630,lanes8 9dbb066fd35313ae,eco,8.7,0.0,11.6,not read,0,not read,60,the grade laid out again from ECO 3's sources (99222 synthesized cells) with unchanged scripts and settings in the working build at 8 threads: flow estimate setup +8.74 ps at SS and hold +11.61 ps at FF after the ECO repair; its final DEF digest is the recorded one
+mut_e,5f0fc10,not synthesized,rtl,not read,not read,not read,not read,not read,not read,not read,tests/fast/mutants.py on the grade's copy with ECO 3's bench: 65 mutants; 33 killed; 3 argued equivalent; 29 survive as in mut_d (the start refusal cases check the refused start ERROR and readies only); the script exits 1
+start_a,5f441e5,not synthesized,rtl,not read,not read,not read,not read,not read,not read,not read,ECO 3's testbench patch on ECO 2's copy without the RTL fix: core_reset fails with one message for each of the 27 starts taken at a core reset's first lite edge (each ran); regs fails on the ID
+start_b,5f441e5,not synthesized,rtl,not read,not read,not read,not read,not read,not read,not read,the same runs on ECO 3's copy and on the grade's copy: regs and core_reset pass; 27 of 27 starts refused; 12 copies with one line of the fix changed all fail
+eco3_bench_a,5f441e5,not synthesized,eco3,not read,not read,not read,not read,not read,not read,not read,signoff run --only lock design bench on ECO 3's copy: lock 2 of 2; design 14 of 14; bench 16 of 16; a first attempt with the cases as a 13th run failed the design check's limit of 12 runs so the cases joined core_reset
+eco3_a,uncommitted after dd99c51,lanes8 2f22326e240cf218,eco3,not read,not read,not read,not read,not read,not read,not read,ECO 3's plan on ECO 2's layout stopped: the irq register's D net runs on M5 and M6
+eco3_b,uncommitted after dd99c51,lanes8 2f22326e240cf218,eco3,2.4,not read,10.7,not read,0,not read,not read,whole stage: 23 slew misses; a toggle tap on a net from an INVxp33 took 265 ps on a lite_clk to clk path
+eco3_c,uncommitted after dd99c51,lanes8 2f22326e240cf218,eco3,-11.2,not read,10.7,not read,0,not read,not read,weak taps buffered: lite_rst_n to irq misses through the toggles' D nets; the start detection from D was also wrong for clock-gated toggles
+eco3_d,uncommitted after dd99c51,lanes8 2f22326e240cf218,eco3,5.8,not read,10.7,not read,0,not read,not read,CTRL write from the clock gate enable's product term: no slew or load miss; equivalence check eco3_eq_a NOT-EQUIVALENT at s_axil_rdata[0] (ID left at 0x4C4F4D02)
+eco3_e,0210cee,lanes8 2f22326e240cf218,eco3,5.8,not read,10.7,not read,0,not read,not read,read data bit 0 moved back to its pre-ECO 2 net: setup +5.77 ps (ECO 2's worst path) hold +10.73 ps; 33 gates and 1 flop on spares; 73 nets touched all on M1 to M4; final netlist equivalent to ECO 3's RTL (eco3_eq_b)
