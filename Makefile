@@ -240,10 +240,11 @@ include tests/spares/spares.mk
 # again only when one of them has changed.
 SIGNOFF_FLAGS ?=
 
-# A whole sign-off run takes 10 to 14 GB, so runs of chains that go side by
-# side wait for one of SIGNOFF_SLOTS slots, each a lock file. A run that
-# was killed for memory fails like any other.
-SIGNOFF_SLOTS    ?= 2
+# A whole sign-off run takes 10 GB and more with its jobs, and two of them
+# beside the chains' checks were killed for memory, so runs of chains that
+# go side by side wait for one of SIGNOFF_SLOTS slots, each a lock file. A
+# run that was killed for memory fails like any other.
+SIGNOFF_SLOTS    ?= 1
 SIGNOFF_SLOT_DIR ?= $(abspath $(BUILD))/signoff/slots
 signoff_in_slot   = mkdir -p $(SIGNOFF_SLOT_DIR); \
                     while :; do \
