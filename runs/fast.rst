@@ -321,10 +321,14 @@ u_match.u_transform unpaired. It failed the same way with seed 2 (run
 rtl_fast_seed2, the check alone on the working build's identical layout).
 Release 1.5's layout, whose u_fit and u_transform RTL is the same, passed
 it. The grade's own 'tool:' row (yangqin_lom_fast:rtl:*) was then added to
-tb/pending, with the equivalence proof standing in. The port groups were
+tb/pending, with the equivalence proof standing in, and run r16b_fast
+ended SIGNOFF OPEN with 26 checks passed and rtl open. The port groups were
 not taken apart by flow/fast/trial.tcl on this layout; the sign-off slack
 check holds every port budget.
 
-The grade's views of release 1.6 were written by the sign-off chain from
-this layout. They were not read back.
+The grade's views of release 1.6 were written from the working build's
+identical layout and read back (run views_g): every port group of the test
+top within 5 ps of the flat block in 4 runs, the flat block within 3 ps of
+sign-off, and at SS m_feat_tready +10.7 ps, the ``s_axil_`` inputs +30.8 ps and
+rst_n +38.3 ps with the views' port delays.
 

@@ -150,3 +150,13 @@ eco3_b,uncommitted after dd99c51,lanes8 2f22326e240cf218,eco3,2.4,not read,10.7,
 eco3_c,uncommitted after dd99c51,lanes8 2f22326e240cf218,eco3,-11.2,not read,10.7,not read,0,not read,not read,weak taps buffered: lite_rst_n to irq misses through the toggles' D nets; the start detection from D was also wrong for clock-gated toggles
 eco3_d,uncommitted after dd99c51,lanes8 2f22326e240cf218,eco3,5.8,not read,10.7,not read,0,not read,not read,CTRL write from the clock gate enable's product term: no slew or load miss; equivalence check eco3_eq_a NOT-EQUIVALENT at s_axil_rdata[0] (ID left at 0x4C4F4D02)
 eco3_e,0210cee,lanes8 2f22326e240cf218,eco3,5.8,not read,10.7,not read,0,not read,not read,read data bit 0 moved back to its pre-ECO 2 net: setup +5.77 ps (ECO 2's worst path) hold +10.73 ps; 33 gates and 1 flop on spares; 73 nets touched all on M1 to M4; final netlist equivalent to ECO 3's RTL (eco3_eq_b)
+r16_fast,a9fef8b,lanes8 9dbb066fd35313ae,signoff,9.0,0.0,11.6,not read,0,18082.5,60.2,release 1.6 make signoff in clean clone r16 at 8 threads: the grade's layout rebuilt byte for byte (digest OK); SIGNOFF FAIL for yangqin_lom_fast with 26 passed and rtl failed (338 registers through 640 unpaired RTL registers as in ECO 1's row); every project check passed with the final netlist equivalent; power 98.5 mW; IR 0.89% and 0.80%
+r16_eco3,a9fef8b,lanes8 2f22326e240cf218,signoff,6.1,0.0,10.1,not read,0,17294.8,69.8,release 1.6 clone r16 by make signoff-compact-eco3 after the chains' first two sign-off runs were killed for memory: final DEF equal to eco3_e's; SIGNOFF FAIL for yangqin_lom_compact_eco3 with rtl failed alone (343 registers; 644 RTL registers unpaired incl. the four on spare flops); frozen 13 of 13; 0 cells changed; 73 nets rerouted; every project check passed with the final netlist equivalent; IR 0.52% and 0.78%
+r16_killed,a9fef8b,not synthesized,signoff,not read,not read,not read,not read,not read,not read,not read,the release's and the compact base's sign-off runs of release 1.6's make signoff killed for memory with two sign-off runs beside the chains' checks; the release and compact chains were stopped; make signoff now runs one sign-off at a time
+rtl_retry_eco1c,a9fef8b,lanes8 2f22326e240cf218,rtl,not read,not read,not read,not read,not read,not read,not read,ECO 1's rtl check alone under sign-off 1.6d on the working build's rebuilt ECO 1 layout (digest OK): open; the same 338 registers through 640 and 624 unpaired registers
+rtl_fast_seed2,edf510b,lanes8 9dbb066fd35313ae,rtl,not read,not read,not read,not read,not read,not read,not read,the grade's rtl check alone with seed 2 on the working build's identical layout: fail; the same 338 registers and 640 and 787 unpaired
+rtl_eco3_seed2,edf510b,lanes8 2f22326e240cf218,rtl,not read,not read,not read,not read,not read,not read,not read,ECO 3's rtl check alone with seed 2 on the working build's identical layout: fail; 344 registers and 643 and 741 unpaired
+r16b_fast,ebc9db8,lanes8 9dbb066fd35313ae,signoff,9.0,0.0,11.6,not read,0,18082.5,60.2,make signoff-chain-fast in clone r16 after the grade's 'tool:' row: SIGNOFF OPEN for yangqin_lom_fast with 26 passed and rtl open; every project check passed; digest OK
+ci21,5d9832c,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads beside ECO 3's sign-off run r16b_eco3: 20 passed and 0 failed in 34 minutes (ECO 3's bench added after ECO 2's)
+views_g,5d9832c,lanes8 9dbb066fd35313ae,eco,9.0,not read,11.6,not read,not read,not read,not read,make fast-views-readback on the working build's release 1.6 layout of the grade (identical to r16_fast's): pass; every port group of the test top within 5 ps of the flat block in 4 runs; flat block within 3 ps of sign-off; SS setup m_feat_tready +10.7 s_axil_ inputs +30.8 rst_n +38.3 ps
+r16b_eco3,ebc9db8,lanes8 2f22326e240cf218,signoff,6.1,0.0,10.1,not read,0,17294.8,69.8,make signoff-compact-eco3 in clone r16 after ECO 3's 'tool:' row: SIGNOFF OPEN for yangqin_lom_compact_eco3 with 27 passed and rtl open; frozen 13 of 13
