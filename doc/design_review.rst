@@ -468,7 +468,7 @@ The following table gives the last result of each cover, from release 1.1
 (commit 9fafbad) for R1 to S3, from release 1.2 (run full_j) for R12 to
 R16, and from release 1.3 (the derivative's runs and the rebuilds full_k
 and full_l) for R17 to R19, and from release 1.4 (the base's run base_a, ECO 2's
-stage eco2_n, its bench run eco2_bench_a and the release run full_r) for R20 to R24, and from release 1.5 (the trial trial_a and the grade's run full_s) for R25 to R27. The testbench runs are those of the sign-off bench check of
+stage eco2_n, its bench run eco2_bench_a and the release run full_r) for R20 to R24, and from release 1.5 (the trial trial_a and the grade's run full_s) for R25 to R27, and from release 1.6 (ECO 3's stage eco3_e, the bench runs start_a and start_b and the sign-off runs r16_eco3 and r16b_fast) for R28 to R30. The testbench runs are those of the sign-off bench check of
 the whole run full_e (12 of 12 runs passed); the layout checks ran on the
 layout of full_e; the model figures come from
 ``python3 model/lom_model.py cycles tests/cases/workload``.
@@ -550,4 +550,14 @@ R27    locked benches, cycles of each patch             pass: no stage added in 
                                                         per feature (full_s); a fit patch of 9 cycles
                                                         (PASS_CYCLES up to 89 over the slot sum) passed
                                                         the benches and was taken out (runs/fast.rst)
+R28    start refusal cases of the core_reset run        pass: 27 of 27 starts refused on ECO 3's and the
+                                                        grade's copies (start_b; bench 16 of 16 in
+                                                        r16_eco3 and r16b_fast); fail on ECO 2's copy with
+                                                        one message for each case (start_a)
+R29    equivalence of ECO 3's final netlist             pass: equivalent (eco3_eq_b, and in r16_eco3's
+                                                        project checks); fails on eco3_d, whose plan left
+                                                        the ID unchanged (eco3_eq_a)
+R30    sign-off setup at SS, the stage's worst paths    pass: slack 36 of 36 items, setup +6.1 ps on ECO
+                                                        2's unchanged worst path (r16_eco3); no new path
+                                                        among the three worst of each group (eco3_e)
 =====  ===============================================  ===================================================

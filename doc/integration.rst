@@ -488,10 +488,15 @@ flat block, and the flat block at the recorded sign-off figures (setup
 +6.1 ps at SS, hold +10.1 ps at FF; run views_eco2_n on the layout of
 full_r).
 
+``make eco3-views`` and ``make eco3-views-readback`` do the same for ECO 3
+into build/eco3/views/. ECO 3's views were written by its sign-off chain
+(run r16_eco3) and were not read back.
+
 15. The 1.2 GHz grade
 =====================
 
-The grade (release 1.5, configuration yangqin_lom_fast) has the ports,
+The grade (configuration yangqin_lom_fast, release 1.5, laid out again with
+ECO 3 in release 1.6) has the ports,
 pins, outline, supply and chains of release 1.1 and the registers of
 release 1.6 (ECO 3, ID 0x4C4F4D03), and runs at clk 833.333 ps and lite_clk
 1666.666 ps, lite_clk divided by two upstream with rising edges aligned.
@@ -517,9 +522,17 @@ rst_n               416.7 ps          +6.7 ps
 lite_rst_n          833.3 ps          +242.0 ps
 ==================  ================  ============
 
+On release 1.6's layout the views' read-back (run views_g, section 10.5)
+gives the flat block's worst setup slack at SS, with the views' port
+delays, of +10.7 ps for m_feat_tready, +30.8 ps for the ``s_axil_`` inputs and
++38.3 ps for rst_n. The table's figures come from flow/fast/trial.tcl on
+full_s and were not taken again on the new layout.
+
 The views are written as for the release (section 10) at the grade's
 periods, into build/fast/views/ by ``make fast-views``, with Liberty models
-at SS and FF for the functional and shift modes.
+at SS and FF for the functional and shift modes. Release 1.6's views read
+back with every port group of the test top within 5 ps of the flat block
+in 4 runs, and the flat block within 3 ps of sign-off (run views_g).
 
 15.2 Core reset
 ---------------

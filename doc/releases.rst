@@ -31,14 +31,19 @@ Release  Configuration             Commit   Release run                     Verd
 1.4      yangqin_lom_compact       e9ffaf1  full_q (the base with spares)   SIGNOFF PASS
 1.4      yangqin_lom_compact_eco2  e9ffaf1  full_r                          SIGNOFF PASS
 1.5      yangqin_lom_fast          fd4f36e  full_s                          SIGNOFF PASS
+1.6      yangqin_lom_compact_eco3  ebc9db8  r16b_eco3 (r16_eco3 before its  SIGNOFF OPEN
+                                            'tool:' row)                    (rtl)
+1.6      yangqin_lom_fast          ebc9db8  r16b_fast (r16_fast before its  SIGNOFF OPEN
+                                            'tool:' row)                    (rtl)
 =======  ========================  =======  ==============================  =================
 
 The register changes of each release are given in the datasheet (Yangqin-LOM
 lidar odometry engine datasheet, section 14). runs/runs.csv holds the table
 of runs, and runs/signoff.csv holds the figures that the sign-off command
 recorded: run full_e for yangqin_lom, full_j for yangqin_lom_eco1, full_q
-for yangqin_lom_compact, full_r for yangqin_lom_compact_eco2 and full_s for
-yangqin_lom_fast. SRAM timing
+for yangqin_lom_compact, full_r for yangqin_lom_compact_eco2, r16b_eco3
+for yangqin_lom_compact_eco3 and r16b_fast for yangqin_lom_fast (full_s
+for release 1.5). SRAM timing
 and power rest on the kit's typical-only views in every release, so those
 figures are estimates.
 
@@ -1012,3 +1017,76 @@ The design is not signed off, since ECO 1 stays SIGNOFF OPEN on its rtl
 one clk cycle into a core reset return the values before the reset, a core
 reset of one clk edge is outside the grade's reset rule, and 29 mutants of
 the reset patch that only such a reset shows survive.
+
+7. Release 1.6
+==============
+
+Release 1.6 makes ECO 3 (interface specification, section 8; datasheet,
+section 18). A start whose AW or W the register block accepted at the first
+lite_clk edge that samples rst_n low reached the core one clk cycle after
+its write was performed, and the core refused it only when rst_n was still
+low then, so after a core reset of one to four clk edges the start ran and
+no ERROR was set. Releases 1.1 to 1.5 carry this fault and stay as they
+were released. ECO 3 refuses such a start with ERROR in the register block
+and sets ID to 0x4C4F4D03.
+
+ECO 3 is made in metal on ECO 2's layout of the compact derivative
+(configuration yangqin_lom_compact_eco3): 33 gates and one flip-flop on
+free spares, 73 nets routed again on M1 to M4, no cell added, removed,
+moved or resized, and M5 to M7 and the vias above M4 held (runs/eco3.rst).
+The 1.2 GHz grade takes ECO 3's patches into its RTL and was laid out again
+in its outline with unchanged scripts and settings (runs/fast.rst, section
+11). The RTL and testbench changes are eco/start_refusal/. The testbench's
+core_reset run gained 27 starts taken in a short core reset and three
+writes that start nothing; the starts fail on ECO 2's copy and pass on ECO
+3's and the grade's.
+
+The following table gives ECO 3 against ECO 2 and the grade of release 1.6
+against that of release 1.5.
+
+==============================  ============  ============  ============  ============
+Figure                          ECO 2         ECO 3         Grade 1.5     Grade 1.6
+                                (full_w)      (r16_eco3)    (full_s)      (r16_fast)
+==============================  ============  ============  ============  ============
+Setup WNS at SS                 +6.1 ps       +6.1 ps       +9.3 ps       +9.0 ps
+Hold WNS at FF                  +10.1 ps      +10.1 ps      +11.5 ps      +11.6 ps
+Cells changed, nets rerouted    0, 63 from    0, 73 from    laid out      laid out
+                                the base      ECO 2         anew          anew
+Synthesized cells               96,817        97,128        98,949        99,212
+Wire length                     650,055 um    651,202 um    718,278 um    719,470 um
+IR drop, VDD and VSS            0.52%, 0.78%  0.52%, 0.78%  0.89%, 0.80%  0.89%, 0.80%
+Power, workload                 89.6 mW       89.6 mW       97.3 mW       98.5 mW
+Cycles per feature              7.486         7.486         7.486         7.486
+==============================  ============  ============  ============  ============
+
+The release run was made in one clean clone at 8 threads. ``make
+signoff`` at a9fef8b rebuilt every layout, the grade's and the compact
+base's byte for byte against their recorded digests, but its release and
+compact base sign-off runs were killed for memory, since two sign-off runs
+went side by side with the chains' own checks and views, and the release
+and compact chains were stopped. ``make signoff-compact-eco3`` then gave
+r16_eco3, and the grade's chain r16_fast, one sign-off run at a time. Both
+ended SIGNOFF FAIL on the rtl check alone, with every other check and every
+project check passed and each final netlist proved equivalent to its RTL.
+The check had left its first reading of the files, as ECO 1's 'tool:' row
+records, and failed the same 338 registers of the fit (in ECO 3 also the
+four registers held on spare flip-flops and five that they feed). Both fail
+the same way with seed 2 (rtl_fast_seed2, rtl_eco3_seed2), while the
+layouts before ECO 3 passed (full_s, full_w). Their 'tool:' rows were added
+at ebc9db8, and the runs were made again: r16b_eco3 ended SIGNOFF OPEN for
+yangqin_lom_compact_eco3 with 27 checks passed and rtl open, and r16b_fast
+SIGNOFF OPEN for yangqin_lom_fast with 26 passed and rtl open. ECO 1's row
+was tried again under sign-off 1.6d (rtl_retry_eco1c), unchanged.
+``make signoff`` now runs one sign-off at a time.
+
+Release 1.1, ECO 1, the compact base and ECO 2 were not signed off again in
+release 1.6. Their last runs stand (full_t, full_u, full_v, full_w): the
+final DEF of release 1.1, ECO 1 and the compact base were rebuilt in the
+working build and match their recorded digests, and ECO 2's in the clone
+matches the working build's. It was not one single ``make signoff`` from an
+empty build. CI (ci21, clean clone, empty HOME, 8 threads) passed its 20
+steps in 34 minutes.
+
+The design is not signed off: ECO 1, ECO 3 and the grade end SIGNOFF OPEN
+on their rtl 'tool:' rows, and the open rows of release 1.5 stand.
+
