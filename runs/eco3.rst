@@ -115,3 +115,60 @@ next-state net and ECO 2's read data bit 0 net). Of the base's 1,463 spare
 logic cells, 1,429 were free after ECO 2 and 1,395 are free after ECO 3;
 of the eight lite_clk spare flip-flops of the register region, ECO 2 took
 two and ECO 3 one, and one of the rest has its output on M5 and M6.
+
+5. Against ECO 2
+================
+
+The following table compares ECO 3's sign-off run in the clean clone
+(r16_eco3, final DEF byte-identical to eco3_e's) with ECO 2's release run
+(full_w).
+
+================================  ====================  ====================
+Figure                            ECO 2 (full_w)        ECO 3 (r16_eco3)
+================================  ====================  ====================
+Cells added, removed, resized,    0, 0, 0, 0 from the   0, 0, 0, 0 from ECO 2
+moved                             base
+Nets rerouted                     63                    73
+Synthesized cells (reference)     96,817                97,128
+Placed cells                      114,381               114,381
+Wire length                       650,055.2 um          651,202.1 um
+Wire on M5, M6, M7                109,010.5, 82,545.5,  the same
+                                  25,098.4 um
+Vias                              1,119,074             1,119,866
+Setup slack at SS                 +6.1 ps               +6.1 ps
+Hold slack at FF                  +10.1 ps              +10.1 ps
+Power                             89.58 mW              89.58 mW
+Static IR drop, workload          0.52% and 0.78%       0.52% and 0.78%
+SLVT share                        5.8%                  5.8%
+DRC, router violations            0, 0                  0, 0
+================================  ====================  ====================
+
+The frozen and goals checks of r16_eco3:
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed, 317 s
+   goals nets_rerouted pass 73 (at most 500)
+
+r16_eco3 ended SIGNOFF FAIL on the rtl check alone. The check left its
+first reading of the files, as in ECO 1's 'tool:' row (runs/rtl_check.rst,
+section 5.5): 644 RTL registers got no partner, the 640 of u_fit and
+u_match.u_transform and the four that ECO 2 and ECO 3 hold on spare
+flip-flops (map_drop_flag, IRQ_STATUS bit 4, IRQ_ENABLE bit 4 and
+taken_in_reset), and 343 registers failed: ECO 1's 338, command_toggle[1]
+and [2], irq, IRQ_STATUS bit 3 and read data bit 4. With seed 2 it failed
+the same way (rtl_eco3_seed2). The equivalence checker proves the final
+netlist equal to ECO 3's RTL (eco3_eq_b, and again in r16_eco3's project
+checks). With the 'tool:' row yangqin_lom_compact_eco3:rtl:* in tb/pending,
+run r16b_eco3 ended SIGNOFF OPEN with 27 checks passed and rtl open.
+
+6. Open and not checked
+=======================
+
+- The rtl check's 'tool:' row, above. ECO 2's layout passed that check
+  (full_w), so a metal change on this base can move it.
+- ECO 3's views were written by its sign-off chain and not read back.
+- The plan takes nets by their function over sampled vectors; only the
+  equivalence check proves the result, as eco3_d showed.
+- Of the eight lite_clk spare flip-flops of the register region, four stay
+  free with their output on M1 to M4 for a later change.
