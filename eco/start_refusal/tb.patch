@@ -153,19 +153,22 @@ diff --git a/tb/README.rst b/tb/README.rst
  9. Coverage and mutants
  =======================
  
-@@ -874,6 +973,17 @@
+@@ -874,6 +973,20 @@
    its last word has no such cycle to check. Which write of the series meets the event
    depends on the register block's write path, which the bench does not
    know, so every write of the series is held to the same rule.
 +- A CTRL write whose AW and W are both taken at the lite edge L before a
-+  core reset is performed at L+2. With rst_n low at L+1 and L+2 only, or
-+  at L+2 alone, its start reaches the core after the reset and runs
-+  without ERROR, while a reset still low at L+3 refuses it, as the core
-+  reset run expects of a longer reset (section 5). The interface
-+  specification completes such a transfer normally and does not say
-+  whether its start may run, so the bench does not check it. A scratch
-+  copy of the checks of section 5.1 showed this on the ECO's RTL and on
-+  the 1.2 GHz grade (runs eco3_probe_before and fast_probe_before).
++  core reset is performed at L+2, and its start reaches the core at L+3.
++  With rst_n low at L+1 and L+2 only, or at L+2 alone, it runs after the
++  reset without ERROR, while a reset still low at L+3 refuses it, as the
++  interface specification states (section 3). The bench does not play
++  these cases. A scratch copy of the checks of section 5.1 showed them on
++  the ECO's RTL and on the 1.2 GHz grade (runs eco3_probe_before and
++  fast_probe_before).
++- The core reset run's reset during selection and during map fill waits
++  for the points and map words sent with no limit of its own, so a fault
++  that stops the stream there ends on the watchdog after 400,000 clk
++  cycles rather than on a message of its own (section 8).
 +- The channel orders and the held response of section 5.1 are played with
 +  rst_n low at L+1 and L+2 only.
  - Of the checks of MAP_DROP, these were not seen to fail: the replay's
