@@ -1077,7 +1077,9 @@ at ebc9db8, and the runs were made again: r16b_eco3 ended SIGNOFF OPEN for
 yangqin_lom_compact_eco3 with 27 checks passed and rtl open, and r16b_fast
 SIGNOFF OPEN for yangqin_lom_fast with 26 passed and rtl open. ECO 1's row
 was tried again under sign-off 1.6d (rtl_retry_eco1c), unchanged.
-``make signoff`` now runs one sign-off at a time.
+``make signoff`` now runs one sign-off at a time. A later commit changes
+only the README text of ECO 3's testbench patch, which the sign-off keys
+read, so ``make signoff`` would run ECO 3 and the grade again.
 
 Release 1.1, ECO 1, the compact base and ECO 2 were not signed off again in
 release 1.6. Their last runs stand (full_t, full_u, full_v, full_w): the
