@@ -1,0 +1,2 @@
+rtl/lom_round.sv
+tests/unit/round/lom_round_tb.sv
