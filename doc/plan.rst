@@ -62,8 +62,10 @@ Positions and translation are 16-bit two's complement at 1 cm. Range is
 unsigned 16-bit at 1 cm. Rotation entries are Q2.14 (16-bit, 16384 is 1.0).
 Unit vectors are Q1.14.
 
-Every narrowing goes through one shared rounding function and then
-saturation. The model and the RTL use exactly these definitions.
+Every narrowing is rounded with ``rnd`` and then saturated with ``satN``.
+The model and the RTL use exactly these definitions. Each RTL unit that
+narrows computes them in its own logic. The module ``lom_round`` computes
+``satN(rnd(v, s))`` at its ports, but no unit of the block instantiates it.
 
 - ``rnd(v, s)`` for ``s >= 1`` rounds ``v / 2^s`` to nearest with ties away
   from zero: ``(v + 2^(s-1)) >> s`` for ``v >= 0`` and

@@ -160,3 +160,5 @@ r16b_fast,ebc9db8,lanes8 9dbb066fd35313ae,signoff,9.0,0.0,11.6,not read,0,18082.
 ci21,5d9832c,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads beside ECO 3's sign-off run r16b_eco3: 20 passed and 0 failed in 34 minutes (ECO 3's bench added after ECO 2's)
 views_g,5d9832c,lanes8 9dbb066fd35313ae,eco,9.0,not read,11.6,not read,not read,not read,not read,make fast-views-readback on the working build's release 1.6 layout of the grade (identical to r16_fast's): pass; every port group of the test top within 5 ps of the flat block in 4 runs; flat block within 3 ps of sign-off; SS setup m_feat_tready +10.7 s_axil_ inputs +30.8 rst_n +38.3 ps
 r16b_eco3,ebc9db8,lanes8 2f22326e240cf218,signoff,6.1,0.0,10.1,not read,0,17294.8,69.8,make signoff-compact-eco3 in clone r16 after ECO 3's 'tool:' row: SIGNOFF OPEN for yangqin_lom_compact_eco3 with 27 passed and rtl open; frozen 13 of 13
+round_mut_a,b6feca8,lanes8 99ae69f2f1111a49,synth,-227.0,-192447.1,not timed,not routed,not routed,not read,not read,make synth with a copy of the rounding module whose high clamp is inverted at line 37 beside make synth of the design's files (key 9b35e2862b06cc77): byte-identical netlists (sha256 9c15f893...); no output of the block can show the fault
+round_a,6b728db,none,unit,not timed,not timed,not timed,not routed,not routed,not read,not read,make -C tests/unit/round check verilator: 306130 values in six parameter sets pass in the simulator and in Verilator; self-test: all four faulty copies fail (inverted high clamp: 294780 mismatches)
