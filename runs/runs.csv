@@ -162,3 +162,4 @@ views_g,5d9832c,lanes8 9dbb066fd35313ae,eco,9.0,not read,11.6,not read,not read,
 r16b_eco3,ebc9db8,lanes8 2f22326e240cf218,signoff,6.1,0.0,10.1,not read,0,17294.8,69.8,make signoff-compact-eco3 in clone r16 after ECO 3's 'tool:' row: SIGNOFF OPEN for yangqin_lom_compact_eco3 with 27 passed and rtl open; frozen 13 of 13
 round_mut_a,b6feca8,lanes8 99ae69f2f1111a49,synth,-227.0,-192447.1,not timed,not routed,not routed,not read,not read,make synth with a copy of the rounding module whose high clamp is inverted at line 37 beside make synth of the design's files (key 9b35e2862b06cc77): byte-identical netlists (sha256 9c15f893...); no output of the block can show the fault
 round_a,6b728db,none,unit,not timed,not timed,not timed,not routed,not routed,not read,not read,make -C tests/unit/round check verilator: 306130 values in six parameter sets pass in the simulator and in Verilator; self-test: all four faulty copies fail (inverted high clamp: 294780 mismatches)
+ci22,4c8c6b2,lanes8 9b35e2862b06cc77,place,not read,not read,not read,not read,not read,not read,not read,.ci/run on a clean clone with an empty HOME at 8 threads alone on the machine: 21 passed and 0 failed in 23 minutes (the rounding harness step added)

@@ -124,7 +124,7 @@ of every recorded sign-off run. The following table gives the main targets.
 | `make help` | the targets and settings |
 | `make synth` | synthesized netlist in build/synth/ |
 | `make bench` | sign-off's lock, design, bench, coverage and mutants checks of the release |
-| `make ci` | CI (.ci/run): the model's self-check, the rounding module's unit harness at its ports with its self-test, the release through placement with equivalence, early sign-off and floorplan check, the benches of the release, ECO 1, ECO 2 and ECO 3, the compact base through placement with its spares, and the 1.2 GHz grade's bench and placement with its floorplan check, early sign-off and spare probes; 20 steps in 34 minutes on 8 threads (ci21, beside a sign-off run), over the aim of about 25 because the grade's placement and early sign-off add some 9 minutes after the compact base's |
+| `make ci` | CI (.ci/run): the model's self-check, the rounding module's unit harness at its ports with its self-test, the release through placement with equivalence, early sign-off and floorplan check, the benches of the release, ECO 1, ECO 2 and ECO 3, the compact base through placement with its spares, and the 1.2 GHz grade's bench and placement with its floorplan check, early sign-off and spare probes; 21 steps in 23 minutes on 8 threads (ci22 at 4c8c6b2, clean clone, empty HOME, alone on the machine), within the aim of about 25 |
 | `make signoff` | release 1.1, ECO 1, the compact base, ECO 2, ECO 3 and the 1.2 GHz grade from a clean checkout to GDS, views, the whole sign-off run, the project's checks (checks/) and the recorded digests, in three chains side by side with one sign-off run at a time; a run that passed is not repeated while its inputs stay the same |
 | `make signoff-chain-fast`, `make signoff-fast` | the 1.2 GHz grade's part alone, with and without its digest check; `FAST_SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make fast-place`, `make fast-trial`, `make fast`, `make fast-bench`, `make fast-views-readback` | the grade's placement, its failing endpoints by unit and port group, its layout, its bench on the patched copy, and its views read back |
